@@ -1,0 +1,388 @@
+// ============================================================================
+// csb_elastic_store.sv  Client FIFOs of the store with SEC-DED
+// ============================================================================
+
+module csb_elastic_store
+  import csb_pkg::*;
+  import csb_hsiao_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+
+  input  logic                                 word_valid,
+  input  logic [CLIENT_BITS-1:0]               word_client,
+  input  logic [8*WORD_BYTES-1:0]              word_data,
+
+  input  logic [CLIENTS-1:0][5:0]              map_base,
+  input  logic [CLIENTS-1:0][5:0]              map_count,
+  input  logic                                 ecc_test_armed,
+  input  logic [8:0]                           ecc_test_bit0,
+  input  logic [8:0]                           ecc_test_bit1,
+  input  logic                                 ecc_test_bit1_enable,
+  output logic                                 ecc_test_used,
+  input  logic                                 flush_pulse,
+  input  logic [CLIENT_BITS-1:0]               flush_client,
+
+  input  logic                                 take_valid,
+  input  logic [CLIENT_BITS-1:0]               take_client,
+  input  logic                                 read_valid,
+  input  logic [CLIENT_BITS-1:0]               read_client,
+  output logic [CLIENTS-1:0]                   word_ready,
+  output logic [CLIENTS-1:0][8:0]              store_words,
+  output logic [8*WORD_BYTES-1:0]              read_data,
+
+  output logic                                 overflow_event,
+  output logic                                 ecc_corrected_event,
+  output logic                                 ecc_uncorrectable_event
+);
+
+  localparam int BANKS        = 3;
+  localparam int COLUMNS      = 5;
+  localparam int QUARTERS     = 4;
+  localparam int DATA_BITS    = 8 * WORD_BYTES;
+  localparam int STORED_BITS  = DATA_BITS + 8 * QUARTERS;
+
+  // Per client state
+  logic [CLIENTS-1:0][8:0] write_pointer;
+  logic [CLIENTS-1:0][8:0] read_pointer;
+  logic [CLIENTS-1:0][8:0] turn_count;
+
+  // ==========================================================================
+  // Write decision
+  // ==========================================================================
+
+  logic [8:0] write_pointer_select;
+  logic [8:0] write_words_select;
+  logic [5:0] write_base_select;
+  logic [5:0] write_count_select;
+
+  always_comb begin
+    write_pointer_select = '0;
+    write_words_select   = '0;
+    write_base_select    = '0;
+    write_count_select   = '0;
+    for (int client = 0; client < CLIENTS; client++)
+      if (word_client == CLIENT_BITS'(client)) begin
+        write_pointer_select = write_pointer[client];
+        write_words_select   = turn_count[client];
+        write_base_select    = map_base[client];
+        write_count_select   = map_count[client];
+      end
+  end
+
+  // The packer-side count is the turn-side count plus the word that a turn in
+  // T3 took and reads at the end of this cycle. Its place is not free yet.
+  logic       read_pending;
+  logic       full;
+  logic       write_accept;
+  logic [8:0] write_address;
+  logic [8:0] write_pointer_next;
+
+  always_comb begin
+    read_pending       = read_valid && read_client == word_client;
+    full               = write_words_select + {8'd0, read_pending} == {write_count_select, 3'b000};
+    write_accept       = word_valid && !full;
+    write_address      = {write_base_select, 3'b000} + write_pointer_select;
+    write_pointer_next = (write_pointer_select + 9'd1 == {write_count_select, 3'b000})
+                         ? '0 : write_pointer_select + 9'd1;
+  end
+
+  // ==========================================================================
+  // Encode and test inversion
+  // ==========================================================================
+
+  logic [STORED_BITS-1:0] encoded_word;
+  logic [STORED_BITS-1:0] test_flip;
+
+  always_comb begin
+    encoded_word[DATA_BITS-1:0] = word_data;
+    for (int quarter = 0; quarter < QUARTERS; quarter++)
+      encoded_word[DATA_BITS + 8*quarter +: 8] = hsiao_check(word_data[64*quarter +: 64]);
+
+    for (int index = 0; index < STORED_BITS; index++)
+      test_flip[index] = ecc_test_armed
+                         && (ecc_test_bit0 == 9'(index)
+                             || (ecc_test_bit1_enable && ecc_test_bit1 == 9'(index)));
+  end
+
+  // The armed flag must fall on the same edge, or a word in the next cycle
+  // would be inverted too.
+  assign ecc_test_used = write_accept && ecc_test_armed;
+
+  // ==========================================================================
+  // Write stage registers
+  // ==========================================================================
+
+  logic                   write_enable_w2;
+  logic [8:0]             write_address_w2;
+  logic [STORED_BITS-1:0] write_word_w2;
+  logic                   write_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable_w2 <= 1'b0;
+      overflow_event  <= 1'b0;
+    end else begin
+      write_enable_w2 <= write_accept;
+      overflow_event  <= word_valid && full;
+    end
+  end
+
+  csb_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_accept),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address_w2 <= write_address;
+    write_word_w2    <= encoded_word ^ test_flip;
+  end
+
+  // ==========================================================================
+  // Read address
+  // ==========================================================================
+
+  logic [8:0] read_pointer_select;
+  logic [8:0] take_words_select;
+  logic [5:0] read_base_select;
+  logic [5:0] read_count_select;
+  logic [8:0] read_pointer_next;
+  logic [8:0] read_address_t3;
+
+  always_comb begin
+    read_pointer_select = '0;
+    take_words_select   = '0;
+    read_base_select    = '0;
+    read_count_select   = '0;
+    for (int client = 0; client < CLIENTS; client++)
+      if (take_client == CLIENT_BITS'(client)) begin
+        read_pointer_select = read_pointer[client];
+        take_words_select   = turn_count[client];
+        read_base_select    = map_base[client];
+        read_count_select   = map_count[client];
+      end
+
+    read_pointer_next = (read_pointer_select + 9'd1 == {read_count_select, 3'b000})
+                        ? '0 : read_pointer_select + 9'd1;
+  end
+
+  always_ff @(posedge clk)
+    read_address_t3 <= {read_base_select, 3'b000} + read_pointer_select;
+
+  // ==========================================================================
+  // Client pointers and counts
+  // ==========================================================================
+
+  // Next values are formed once for the writing and the taking client. A
+  // write and a take of one client in one cycle leave its count alone.
+  logic [8:0] words_up;
+  logic [8:0] words_down;
+
+  assign words_up   = write_words_select + 9'd1;
+  assign words_down = take_words_select - 9'd1;
+
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_client
+    logic       write_hit;
+    logic       take_hit;
+    logic       clear;
+    logic       place_write_clock;
+    logic       place_read_clock;
+    logic       words_clock;
+    logic [8:0] write_place;
+    logic [8:0] read_place;
+    logic [8:0] words;
+    logic       ready;
+
+    assign write_hit = write_accept && word_client == CLIENT_BITS'(client);
+    assign take_hit  = take_valid && take_client == CLIENT_BITS'(client);
+    assign clear     = rst || (flush_pulse && flush_client == CLIENT_BITS'(client));
+
+    csb_clock_gate u_write_place_gate (
+      .clk       (clk),
+      .enable    (clear || write_hit),
+      .scan_en   (scan_en),
+      .gated_clk (place_write_clock)
+    );
+
+    always_ff @(posedge place_write_clock)
+      write_place <= clear ? '0 : write_pointer_next;
+
+    csb_clock_gate u_read_place_gate (
+      .clk       (clk),
+      .enable    (clear || take_hit),
+      .scan_en   (scan_en),
+      .gated_clk (place_read_clock)
+    );
+
+    always_ff @(posedge place_read_clock)
+      read_place <= clear ? '0 : read_pointer_next;
+
+    csb_clock_gate u_words_gate (
+      .clk       (clk),
+      .enable    (clear || write_hit != take_hit),
+      .scan_en   (scan_en),
+      .gated_clk (words_clock)
+    );
+
+    always_ff @(posedge words_clock) begin
+      if (clear) begin
+        words <= '0;
+        ready <= 1'b0;
+      end else if (write_hit) begin
+        words <= words_up;
+        ready <= 1'b1;
+      end else begin
+        words <= words_down;
+        ready <= words_down != 9'd0;
+      end
+    end
+
+    assign write_pointer[client] = write_place;
+    assign read_pointer[client]  = read_place;
+    assign turn_count[client]    = words;
+    assign word_ready[client]    = ready;
+  end
+
+  assign store_words = turn_count;
+
+  // ==========================================================================
+  // Macro array
+  // ==========================================================================
+
+  logic [BANKS-1:0]                    bank_write;
+  logic [BANKS-1:0]                    bank_read;
+  logic [COLUMNS-1:0][63:0]            column_data;
+  logic [BANKS-1:0][COLUMNS-1:0][63:0] macro_data;
+
+  for (genvar column = 0; column < COLUMNS - 1; column++) begin : g_column_data
+    assign column_data[column] = write_word_w2[64*column +: 64];
+  end
+
+  assign column_data[COLUMNS-1] = {32'd0, write_word_w2[STORED_BITS-1:DATA_BITS]};
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_write[bank] = write_enable_w2 && write_address_w2[8:7] == 2'(bank);
+    assign bank_read[bank]  = read_valid && read_address_t3[8:7] == 2'(bank);
+
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+      csb_rf_128x64 u_ram (
+        .clk           (clk),
+        .read_enable   (bank_read[bank]),
+        .read_address  (read_address_t3[6:0]),
+        .read_data     (macro_data[bank][column]),
+        .write_enable  (bank_write[bank]),
+        .write_address (write_address_w2[6:0]),
+        .write_data    (column_data[column])
+      );
+    end
+  end
+
+  // ==========================================================================
+  // T4  Bank registers beside the macros
+  // ==========================================================================
+
+  logic [BANKS-1:0]                  bank_read_t4;
+  logic [BANKS-1:0]                  bank_read_t5;
+  logic [BANKS-1:0][STORED_BITS-1:0] bank_word_t5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_read_t4 <= '0;
+      bank_read_t5 <= '0;
+    end else begin
+      bank_read_t4 <= bank_read;
+      bank_read_t5 <= bank_read_t4;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_register
+    logic                   bank_clock;
+    logic [STORED_BITS-1:0] word;
+
+    csb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_read_t4[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock)
+      word <= {macro_data[bank][COLUMNS-1][8*QUARTERS-1:0],
+               macro_data[bank][3], macro_data[bank][2],
+               macro_data[bank][1], macro_data[bank][0]};
+
+    assign bank_word_t5[bank] = word;
+  end
+
+  // ==========================================================================
+  // T5  Bank select and correction
+  // ==========================================================================
+
+  logic [STORED_BITS-1:0] stored_word;
+  logic [DATA_BITS-1:0]   corrected_word;
+  logic [QUARTERS-1:0]    quarter_corrected;
+  logic [QUARTERS-1:0]    quarter_uncorrectable;
+
+  always_comb begin
+    stored_word = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (bank_read_t5[bank])
+        stored_word = stored_word | bank_word_t5[bank];
+  end
+
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
+    hsiao_result_t result;
+
+    assign result = hsiao_decode(stored_word[64*quarter +: 64],
+                                 stored_word[DATA_BITS + 8*quarter +: 8]);
+
+    assign corrected_word[64*quarter +: 64] = result.data;
+    assign quarter_corrected[quarter]       = result.corrected;
+    assign quarter_uncorrectable[quarter]   = result.uncorrectable;
+  end
+
+  logic read_valid_t5;
+  logic read_clock;
+
+  assign read_valid_t5 = |bank_read_t5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_corrected_event     <= 1'b0;
+      ecc_uncorrectable_event <= 1'b0;
+    end else begin
+      ecc_corrected_event     <= read_valid_t5 && |quarter_corrected && !(|quarter_uncorrectable);
+      ecc_uncorrectable_event <= read_valid_t5 && |quarter_uncorrectable;
+    end
+  end
+
+  csb_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_valid_t5),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock)
+    read_data <= corrected_word;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst)
+      assert (!(write_enable_w2 && read_valid && write_address_w2 == read_address_t3))
+        else $error("store word %0d read and written on one edge", read_address_t3);
+    if (!rst && take_valid)
+      assert (word_ready[take_client] && turn_count[take_client] != 9'd0)
+        else $error("store take of client %0d with no word", take_client);
+    if (!rst && word_valid)
+      assert (word_client < CLIENT_BITS'(CLIENTS))
+        else $error("store write for client %0d", word_client);
+  end
+
+endmodule
