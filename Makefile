@@ -1,0 +1,210 @@
+# ============================================================================
+# Makefile  Build targets of the kannur_csb block
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OUTLINE     ?= full
+NUM_CORES   ?= 8
+DESIGN_JSON ?= design.json
+BUILD       ?= build
+FLOW_HOME   ?= /opt/orfs/flow
+
+export TMPDIR = /tmp
+
+# ============================================================================
+# Design and flow locations
+# ============================================================================
+
+RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INC  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+
+WORK     := $(abspath $(BUILD))/flow
+RESULTS   = $(WORK)/results/asap7/kannur_csb/$(OUTLINE)
+REPORTS   = $(WORK)/reports/asap7/kannur_csb/$(OUTLINE)
+LOGS      = $(WORK)/logs/asap7/kannur_csb/$(OUTLINE)
+FULL      = $(WORK)/results/asap7/kannur_csb/full
+
+# The platform assigns DONT_USE_CELLS with '=', so only the command line can
+# add to it. DFFHQx4 has no scan twin, which leaves the mapper DFFHQN cells.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK) FLOW_VARIANT=$(OUTLINE) OUTLINE=$(OUTLINE) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+       VERILOG_FILES='$(abspath $(RTL))' VERILOG_INCLUDE_DIRS='$(abspath $(RTL_INC))'
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage is redone when the digest of its inputs differs from the one kept
+# beside its results. File dates are not used, because every checkout gets
+# new ones. Each digest includes the one of the stage before.
+FLOW_SETTINGS    = flow/config.mk flow/layer_rc.tcl flow/kannur_csb.sdc flow/kannur_csb.func.sdc flow/kannur_csb.shift.sdc
+SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc
+FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+GPLACE_INPUTS    = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     = $(FLOW_SETTINGS)
+CTS_INPUTS       = $(FLOW_SETTINGS) flow/post_cts.tcl
+ROUTE_INPUTS     = $(FLOW_SETTINGS)
+FINAL_INPUTS     = $(FLOW_SETTINGS)
+
+TOOL_VERSIONS   := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
+
+# $(call digest,inputs,earlier stamp,extra words), of contents only
+digest = { cat $(1) && cat $(2) && echo '$(3) $(TOOL_VERSIONS) $(DONT_USE_CELLS)'; } | sha256sum | cut -c1-64
+
+# $(call stage,name,inputs,earlier stamp,result,ORFS targets,extra words)
+define stage
+	@mkdir -p $(RESULTS)
+	@new=$$($(call digest,$(2),$(3),$(6))) || exit 1; \
+	if [ -f $(RESULTS)/$(1).stamp ] && [ -f $(RESULTS)/$(4) ] && [ "$$(cat $(RESULTS)/$(1).stamp)" = "$$new" ]; then \
+	    echo "$(1) ($(OUTLINE)): inputs unchanged, $(4) kept"; \
+	else \
+	    rm -f $(RESULTS)/$(1).stamp && \
+	    $(ORFS) $(5) && \
+	    echo "$$new" > $(RESULTS)/$(1).stamp; \
+	fi
+endef
+
+# Synthesis settings are the part of config.mk above the floorplan section.
+$(WORK)/synth-settings.mk: FORCE
+	@mkdir -p $(WORK)
+	@sed -n '1,/^# Floorplan/p' flow/config.mk > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: synth floorplan gplace place cts route final gds FORCE
+
+ifeq ($(OUTLINE),full)
+synth: $(WORK)/synth-settings.mk
+	$(if $(RTL),,$(error $(DESIGN_JSON) lists no RTL files))
+	$(call stage,synth,$(SYNTH_INPUTS) $(WORK)/synth-settings.mk,/dev/null,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,$(RTL))
+else
+# The reduced outline takes the netlist of the full one unchanged.
+synth:
+	$(MAKE) --no-print-directory synth OUTLINE=full
+	@mkdir -p $(RESULTS)
+	@if ! cmp -s $(FULL)/synth.stamp $(RESULTS)/synth.stamp; then \
+	    cp $(FULL)/1_* $(FULL)/clock_period.txt $(RESULTS)/ && cp $(FULL)/synth.stamp $(RESULTS)/synth.stamp; \
+	    echo "synth ($(OUTLINE)): netlist taken from the full outline"; \
+	fi
+endif
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/synth.stamp,2_floorplan.odb,do-floorplan,$(OUTLINE))
+
+gplace: floorplan
+	$(call stage,gplace,$(GPLACE_INPUTS),$(RESULTS)/floorplan.stamp,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: gplace
+	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/gplace.stamp,3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/place.stamp,4_cts.odb,do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/cts.stamp,5_route.odb,do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/route.stamp,6_final.odb,do-finish)
+
+gds: final
+	$(call stage,gds,$(FINAL_INPUTS),$(RESULTS)/final.stamp,6_final.gds,do-gds)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: ci-flow check-flow check-floorplan check-floorplan-bad place-report place-image synth-units
+
+BAD_CASE = tests/cases/floorplan_bad
+
+# Unmatched SDC names, unconstrained endpoints and supply connections, on the
+# globally placed layout, in each mode
+check-flow:
+	for mode in func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode \
+	        CHECK_MODE=$$mode CHECK_DB=$(RESULTS)/3_3_place_gp.odb || exit 1; \
+	done
+
+# Floorplan and scan rules, with utilization counted at the floorplan
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
+
+# The bad case must be rejected, and for each reason it was made for.
+check-floorplan-bad:
+	@mkdir -p $(WORK)/floorplan_bad
+	@if $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BAD_CASE)/config.mk FLOW_VARIANT=floorplan_bad run \
+	        RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	        CHECK_DEF=$(CURDIR)/$(BAD_CASE)/kannur_csb.def > $(WORK)/floorplan_bad/check.log 2>&1; then \
+	    echo "check_floorplan accepted the bad case"; exit 1; \
+	fi
+	@for rule in $$(cat $(BAD_CASE)/expected_failures); do \
+	    grep -q "^FAIL $$rule:" $(WORK)/floorplan_bad/check.log || { echo "bad case: $$rule did not fail"; exit 1; }; \
+	done
+	@grep '^FAIL' $(WORK)/floorplan_bad/check.log
+	@echo "check_floorplan rejected the bad case as expected"
+
+ci-flow: gplace check-floorplan-bad
+	$(MAKE) --no-print-directory check-flow
+	$(MAKE) --no-print-directory check-floorplan
+
+# Slack at the slow corner and a picture of the placed layout
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report_slow \
+	    REPORT_CORNER=slow CHECK_DB=$(RESULTS)/3_place.odb
+
+place-image: export QT_QPA_PLATFORM = offscreen
+place-image:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=place_image \
+	    CHECK_DB=$(RESULTS)/3_place.odb IMAGE=$(REPORTS)/3_place.png
+
+# Cell counts by unit, from a hierarchical synthesis in a scratch variant.
+synth-units:
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys
+	@cat $(WORK)/reports/asap7/kannur_csb/units/synth_stat.txt | sed -n '/design hierarchy/,$$p'
+
+FORCE:
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The three parts are independent, so 'make -j 3 ci' runs them side by side.
+.PHONY: ci ci-signoff ci-fourstate ci-early
+
+SIGNOFF_CONFIG = signoff/kannur_csb.toml
+CI_CHECKS      = lock,design,bench,mutants
+
+ci: ci-signoff ci-fourstate ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci -j 4
+
+# The negative case leaves the core reset high and must fail.
+ci-fourstate:
+	scripts/fourstate.sh
+	@if scripts/fourstate.sh --no-core-reset > $(BUILD)/fourstate-no-core-reset.log 2>&1; then \
+	    echo "fourstate accepted a run without core reset"; exit 1; \
+	fi
+	@echo "fourstate rejected the run without core reset as expected"
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+
+# Failing endpoints by unit and the worst paths of a stage's database
+ENDPOINTS_DB    ?= $(RESULTS)/3_3_place_gp.odb
+ENDPOINTS_PATHS ?= 20
+
+.PHONY: endpoints
+endpoints:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_endpoints.tcl RUN_LOG_NAME_STEM=endpoints_$(basename $(notdir $(ENDPOINTS_DB))) \
+	    CHECK_DB=$(ENDPOINTS_DB) REPORT_CORNER=slow REPORT_PATHS=$(ENDPOINTS_PATHS)

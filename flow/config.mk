@@ -1,0 +1,115 @@
+# ============================================================================
+# config.mk  ORFS settings of the kannur_csb block
+# ============================================================================
+
+export DESIGN_NAME     = kannur_csb
+export DESIGN_NICKNAME = kannur_csb
+export PLATFORM        = asap7
+
+export CSB_FLOW_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error VERILOG_FILES is empty: run the flow through the Makefile at the top of the tree)
+endif
+
+# ============================================================================
+# Libraries and macros
+# ============================================================================
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+MACRO_MASTERS          = fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS             = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+export LAYER_PARASITICS_FILE = $(CSB_FLOW_DIR)/layer_rc.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SDC_FILE               = $(CSB_FLOW_DIR)/kannur_csb.sdc
+
+# Two lanes give the cell count nearest the planned 50,000
+export VERILOG_TOP_PARAMS     = LOOP_LANES 2
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline of the full block. The reduced outline keeps this frame and raises
+# the lower edge by the strip, which must stay a multiple of 8.64 um so that
+# rows and the M2 to M9 tracks keep their grid.
+export OUTLINE      ?= full
+export BLOCK_WIDTH   = 324.00
+export BLOCK_HEIGHT  = 162.00
+export BLOCK_MARGIN  = 1.08
+export STRIP_HEIGHT  = 8.64
+
+BLOCK_BOTTOM     = $(if $(filter reduced,$(OUTLINE)),$(STRIP_HEIGHT),0)
+export DIE_AREA  = $(shell awk 'BEGIN { printf "0 %.3f %.3f %.3f", $(BLOCK_BOTTOM), $(BLOCK_WIDTH), $(BLOCK_HEIGHT) }')
+export CORE_AREA = $(shell awk 'BEGIN { m = $(BLOCK_MARGIN); printf "%.3f %.3f %.3f %.3f", m, $(BLOCK_BOTTOM) + m, $(BLOCK_WIDTH) - m, $(BLOCK_HEIGHT) - m }')
+
+export FLOORPLAN_UTILIZATION = 51
+
+export FOOTPRINT_TCL       = $(CSB_FLOW_DIR)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(CSB_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export POST_FLOORPLAN_TCL  = $(CSB_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL             = $(CSB_FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The keep-out has no routing capacity, so the placer's congestion estimate
+# counts every tile under it as overflowed and routability mode never settles.
+export PLACE_DENSITY          = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(CSB_FLOW_DIR)/scan_stitch.tcl
+
+# Chains per clock, in the order of the scan ports
+export SCAN_CHAINS    = clk_core 15 clk_reg 1
+export SCAN_END_AVOID = sync
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(CSB_FLOW_DIR)/post_cts.tcl
+export CSB_SDC_FILE           = $(CSB_FLOW_DIR)/kannur_csb.sdc
+export HOLD_SLACK_MARGIN      = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Inputs bounded by set_max_delay alone, with no input delay
+export ASYNC_INPUTS = rst_core_n rst_reg_n
