@@ -43,8 +43,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the digest of its inputs differs from the one kept
 # beside its results. File dates are not used, because every checkout gets
 # new ones. Each digest includes the one of the stage before.
-FLOW_SETTINGS    = flow/config.mk flow/layer_rc.tcl flow/kannur_csb.sdc flow/kannur_csb.func.sdc flow/kannur_csb.shift.sdc
-SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc
+FLOW_SETTINGS    = flow/config.mk flow/layer_rc.tcl flow/kannur_csb.sdc flow/kannur_csb.func.sdc flow/kannur_csb.shift.sdc flow/kannur_csb.flow.sdc
+SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc flow/kannur_csb.flow.sdc
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 GPLACE_INPUTS    = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_SETTINGS)
@@ -129,7 +129,7 @@ BAD_CASE = tests/cases/floorplan_bad
 # Unmatched SDC names, unconstrained endpoints and supply connections, on the
 # globally placed layout, in each mode
 check-flow:
-	for mode in func shift; do \
+	for mode in func flow shift; do \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$$mode \
 	        CHECK_MODE=$$mode CHECK_DB=$(RESULTS)/3_3_place_gp.odb || exit 1; \
 	done
@@ -186,6 +186,11 @@ CI_CHECKS      = lock,design,bench,mutants
 
 ci: ci-signoff ci-fourstate ci-early
 
+# CI holds the placed layout to its constraints and floorplan rules, not to
+# slack, so its global placement skips the timing-driven passes. It works in
+# a folder of its own, so that its stamps never stand for the real flow.
+CI_BUILD = $(BUILD)/ci
+
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci -j 4
 
@@ -197,8 +202,9 @@ ci-fourstate:
 	fi
 	@echo "fourstate rejected the run without core reset as expected"
 
-ci-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+ci-early:
+	$(MAKE) --no-print-directory ci-flow BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_BUILD)/flow/results/asap7/kannur_csb/full/3_3_place_gp.odb
 
 # Failing endpoints by unit and the worst paths of a stage's database
 ENDPOINTS_DB    ?= $(RESULTS)/3_3_place_gp.odb

@@ -9,8 +9,8 @@ Kannur-CSB Design Review
 1. Scope
 ========
 
-The plan was reviewed twice before design work by readers who had only the
-requirements and the plan. Each finding below is a concrete case that fails on the
+The plan was read twice for faults before design work, with only the
+requirements and the plan at hand. Each finding below is a concrete case that fails on the
 plan as first written. The specification carries every fix, and each row names the
 bench run or flow step that covers it. Bench runs are the ``+test=`` names of the
 top-level testbench.
@@ -24,7 +24,7 @@ The findings of the first review are listed in the following table.
 ID     Failing case                                       Severity  Fix                                                   Covered by
 =====  =================================================  ========  ====================================================  ==================================
 DR-1   Contexts and leftover words start at X, so the     serious   40 context-valid flops cleared by the core reset. A   four-state simulation;
-       first turn after power-up or a core reset sends              turn with the flop clear uses A = 0, L = 0 and        ``core_reset``
+       first turn after power-up or a core reset sends              turn with the flop clear uses A = 0, L = 0 and        ``corereset``
        stale bytes and a wrong phase code                           ignores the leftover word
 DR-2   An underrun writes L as if a word were taken, so   serious   The word count enters the T2 decision. With k > L     ``underrun``
        the next turn repeats bytes                                  and no word the turn sends L bytes and L becomes 0
@@ -34,11 +34,11 @@ DR-3   The context macro does not fit south of the store  serious   Phase bank a
 DR-4   A restart is applied twice for a client in         serious   The flag is sampled and cleared in T1, only when      ``restart``
        consecutive slots                                            sampled set. A register write in the same cycle
                                                                     wins
-DR-5   A 16-bit GMP count overflows for clients of five   serious   ``gmp_count`` of 20 bits, errors and counts of 21     ``big_clients``
+DR-5   A 16-bit GMP count overflows for clients of five   serious   ``gmp_count`` of 20 bits, errors and counts of 21     ``bigclient``
        or more slots                                                bits signed
 DR-6   A strip of 7% of the area is off the routing       serious   The strip is a multiple of 8.64 um and the reduced    pin comparison of the two
        grid, so kept pins move                                      die keeps the coordinate frame                        outlines (not run yet)
-DR-7   A core reset changes read data in flight or        serious   The core half of the handshake is reset by the        ``core_reset``
+DR-7   A core reset changes read data in flight or        serious   The core half of the handshake is reset by the        ``corereset``
        serves an acknowledged write twice                           register reset and serves only out of core reset
 DR-8   The leftover word is read on the edge on which     serious   Forwarding of each per-client state over its own      ``slots``; RTL assertions
        an earlier turn of the client writes it                      window, the leftover word at distances 1 to 3
@@ -68,7 +68,7 @@ DR-13  Integrators wind up while a client is configured   serious   An integrato
                                                                     slot
 DR-14  A word written to a place freed in T2 replaces     serious   A place is free for the packer only after its read    ``overflow``
        the word that T3 reads there                                 at the end of T3, and the store has no forwarding
-DR-15  A reset asserted asynchronously reaches            serious   Two plain flops follow each reset synchronizer, so    ``reg_reset``; crossings check
+DR-15  A reset asserted asynchronously reaches            serious   Two plain flops follow each reset synchronizer, so    ``regreset``; crossings check
        synchronous reset logic between edges and can                both edges are synchronous, and a reset lasts at
        corrupt a configuration write in flight                      least 8 cycles
 DR-16  After scan shift the register port holds a         serious   Both resets are asserted together after shift, for    scan shift simulation with a

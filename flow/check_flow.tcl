@@ -4,7 +4,7 @@
 
 # Run through the ORFS 'run' target, so that the flow's libraries and
 # settings are in the environment. CHECK_DB is the layout, CHECK_MODE the
-# constraint mode (func or shift). Any FAIL ends the run with status 1.
+# constraint mode (func, flow or shift). Any FAIL ends the run with status 1.
 
 set failures 0
 proc verdict {rule ok detail} {
@@ -36,6 +36,16 @@ verdict sdc_matches [expr {![llength $unmatched]}] \
     [expr {[llength $unmatched] ? "[llength $unmatched] names match nothing: [lindex $unmatched 0]" : "every name in [file tail $sdc] matches"}]
 
 estimate_parasitics -placement
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift every gated register reads as unclocked. The flow mode leaves
+# scan_en free at mission clocks and times every shift path, so coverage
+# is judged there and the shift constraints are held to their names alone.
+if {$mode eq "shift"} {
+    puts "NOTE shift: coverage is judged in the flow mode, see above"
+    puts "check_flow ($mode): $failures rules failed"
+    exit [expr {$failures ? 1 : 0}]
+}
 
 # Unconstrained endpoints, registers without a clock, loops and ports
 # without a delay. The asynchronous inputs are bounded by set_max_delay alone.

@@ -39,6 +39,7 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export SDC_FILE               = $(CSB_FLOW_DIR)/kannur_csb.sdc
+export CSB_SDC_MODE           = flow
 
 # Two lanes give the cell count nearest the planned 50,000
 export VERILOG_TOP_PARAMS     = LOOP_LANES 2

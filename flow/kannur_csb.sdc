@@ -2,15 +2,21 @@
 # kannur_csb.sdc  Clocks, port budgets and exceptions (ps, fF)
 # ============================================================================
 
+# The mode wrappers set csb_mode. The flow reads this file directly and
+# takes its mode from the environment.
 if {![info exists ::csb_mode]} {
-    set ::csb_mode func
+    if {[info exists ::env(CSB_SDC_MODE)]} {
+        set ::csb_mode $::env(CSB_SDC_MODE)
+    } else {
+        set ::csb_mode func
+    }
 }
 
 # ============================================================================
 # Clocks
 # ============================================================================
 
-if {$::csb_mode eq "func"} {
+if {$::csb_mode in {func flow}} {
     set core_period 941
     set reg_period  4000
 } else {
@@ -28,11 +34,12 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ============================================================================
 
-# Scan enable is held in each mode: low for mission traffic, high for shift.
-if {$::csb_mode eq "func"} {
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    set_case_analysis 1 [get_ports scan_en]
+# Scan enable is held in each sign-off mode: low for mission traffic, high for
+# shift. The flow leaves it free at mission clocks, so that shift paths get
+# hold repair too and no clock gate stops the clock.
+switch $::csb_mode {
+    func  { set_case_analysis 0 [get_ports scan_en] }
+    shift { set_case_analysis 1 [get_ports scan_en] }
 }
 
 # ============================================================================
@@ -90,6 +97,14 @@ set_input_delay  {*}$reg  -max [expr {0.4 * $reg_period}]  [get_ports {scan_in[1
 set_input_delay  {*}$reg  -min 0                           [get_ports {scan_in[15]}]
 set_output_delay {*}$reg  -max [expr {0.4 * $reg_period}]  [get_ports {scan_out[15]}]
 set_output_delay {*}$reg  -min 0                           [get_ports {scan_out[15]}]
+
+# Scan enable, timed only where it is free
+if {$::csb_mode eq "flow"} {
+    set_input_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports scan_en]
+    set_input_delay {*}$core -min 0                           [get_ports scan_en]
+    set_input_delay {*}$reg  -max [expr {0.4 * $reg_period}]  [get_ports scan_en] -add_delay
+    set_input_delay {*}$reg  -min 0                           [get_ports scan_en] -add_delay
+}
 
 # ============================================================================
 # Crossings and resets

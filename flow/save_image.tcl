@@ -4,12 +4,15 @@
 
 read_db $::env(CHECK_DB)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-
-save_image -resolution 0.25 $::env(IMAGE)
+# Cells and macros in outline, with the grid and wiring left out. The display
+# controls act only inside the GUI.
+gui::show {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width 800 $::env(IMAGE)
+} false
 puts "Image: $::env(IMAGE)"

@@ -145,9 +145,22 @@ if {$outline::reduced} {
 # Keep-out
 # ============================================================================
 
+# Global placement still lets cells overlap the blockage. The keep-out has no
+# rows, so legalization moves them out, and only a legalized layout is held
+# to an empty keep-out for cells.
+set global_only [expr {[info exists ::env(CHECK_DB)] && [string match *_gp.odb $::env(CHECK_DB)]}]
 set intruders {}
+set unlegalized 0
 foreach inst [$block getInsts] {
-    if {[overlaps [$inst getBBox] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} { lappend intruders [$inst getName] }
+    if {![overlaps [$inst getBBox] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} continue
+    if {$global_only && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        incr unlegalized
+    } else {
+        lappend intruders [$inst getName]
+    }
+}
+if {$global_only} {
+    puts "NOTE keepout_empty: global placement, $unlegalized cells overlap the keep-out before legalization"
 }
 foreach row [$block getRows] {
     if {[overlaps [$row getBBox] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} { lappend intruders "row [$row getName]" }

@@ -1,0 +1,5 @@
+run,date,commit,outline_um,lanes,stage,cells,std_cell_area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
+r01,2026-12-20,78f281a,268.92x134.46,4,synth,136255,19344,,,,,,flat synthesis; 28153 flops; 142992 cells hierarchical
+r02,2026-12-20,78f281a,268.92x134.46,2,synth,,,,,,,,hierarchical synthesis only: 121540 cells
+r03,2026-12-20,78f281a,345.60x172.80,4,global place,156925,22753,-375,-756285,,,,4671 failing endpoints at SS with placement parasitics; cells include taps
+r04,2026-12-20,a4ae327,324.00x162.00,2,detailed place,129151,19484,-352,-701286,,,,first run at two lanes; 52.4% utilization at the floorplan; check-floorplan and check-flow pass
