@@ -43,14 +43,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the digest of its inputs differs from the one kept
 # beside its results. File dates are not used, because every checkout gets
 # new ones. Each digest includes the one of the stage before.
-FLOW_SETTINGS    = flow/config.mk flow/layer_rc.tcl flow/kannur_csb.sdc flow/kannur_csb.func.sdc flow/kannur_csb.shift.sdc flow/kannur_csb.flow.sdc
-SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc flow/kannur_csb.flow.sdc
-FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-GPLACE_INPUTS    = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_stitch.tcl
-PLACE_INPUTS     = $(FLOW_SETTINGS)
-CTS_INPUTS       = $(FLOW_SETTINGS) flow/post_cts.tcl
-ROUTE_INPUTS     = $(FLOW_SETTINGS)
-FINAL_INPUTS     = $(FLOW_SETTINGS)
+
+# Each stage reads config.mk only up to the end of its own section, so that a
+# setting of a later stage leaves it standing.
+FLOW_FILES       = flow/layer_rc.tcl flow/kannur_csb.sdc flow/kannur_csb.func.sdc flow/kannur_csb.shift.sdc flow/kannur_csb.flow.sdc
+SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc $(WORK)/settings-synth.mk
+FLOORPLAN_INPUTS = $(FLOW_FILES) $(WORK)/settings-floorplan.mk flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-place.mk
+CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk
+FINAL_INPUTS     = $(FLOW_FILES) $(WORK)/settings-final.mk
+
+section_end_synth     = Floorplan
+section_end_floorplan = Placement
+section_end_place     = Clock tree
+section_end_cts       = Routing
+section_end_route     = Finishing
+section_end_final     = Checks
 
 TOOL_VERSIONS   := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
 
@@ -70,10 +80,9 @@ define stage
 	fi
 endef
 
-# Synthesis settings are the part of config.mk above the floorplan section.
-$(WORK)/synth-settings.mk: FORCE
+$(WORK)/settings-%.mk: FORCE
 	@mkdir -p $(WORK)
-	@sed -n '1,/^# Floorplan/p' flow/config.mk > $@.new
+	@sed -n '1,/^# $(section_end_$*)$$/p' flow/config.mk > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ============================================================================
@@ -83,9 +92,9 @@ $(WORK)/synth-settings.mk: FORCE
 .PHONY: synth floorplan gplace place cts route final gds FORCE
 
 ifeq ($(OUTLINE),full)
-synth: $(WORK)/synth-settings.mk
+synth: $(WORK)/settings-synth.mk
 	$(if $(RTL),,$(error $(DESIGN_JSON) lists no RTL files))
-	$(call stage,synth,$(SYNTH_INPUTS) $(WORK)/synth-settings.mk,/dev/null,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,$(RTL))
+	$(call stage,synth,$(SYNTH_INPUTS),/dev/null,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,$(RTL))
 else
 # The reduced outline takes the netlist of the full one unchanged.
 synth:
@@ -97,25 +106,25 @@ synth:
 	fi
 endif
 
-floorplan: synth
+floorplan: synth $(WORK)/settings-floorplan.mk
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/synth.stamp,2_floorplan.odb,do-floorplan,$(OUTLINE))
 
-gplace: floorplan
+gplace: floorplan $(WORK)/settings-place.mk
 	$(call stage,gplace,$(GPLACE_INPUTS),$(RESULTS)/floorplan.stamp,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-place: gplace
+place: gplace $(WORK)/settings-place.mk
 	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/gplace.stamp,3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-cts: place
+cts: place $(WORK)/settings-cts.mk
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/place.stamp,4_cts.odb,do-cts)
 
-route: cts
+route: cts $(WORK)/settings-route.mk
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/cts.stamp,5_route.odb,do-route)
 
-final: route
+final: route $(WORK)/settings-final.mk
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/route.stamp,6_final.odb,do-finish)
 
-gds: final
+gds: final $(WORK)/settings-final.mk
 	$(call stage,gds,$(FINAL_INPUTS),$(RESULTS)/final.stamp,6_final.gds,do-gds)
 
 # ============================================================================

@@ -129,6 +129,9 @@ holds slot 0, and the slots follow in the order 0 to 39 from then on.
 
 Only control state is reset: valid bits, counts, pointers, flags and the
 configuration. Data registers have no reset and are qualified by valid bits.
+The one exception is the store's three bank registers at T4, which hold zero
+whenever their bank was not read, so that T5 merges the banks with an OR. They
+are cleared in reset as well.
 
 3.2 Core reset alone
 --------------------

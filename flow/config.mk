@@ -89,6 +89,8 @@ export SCAN_END_AVOID = sync
 # Clock tree
 # ============================================================================
 
+export PRE_CTS_TCL            = $(CSB_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CSB_FLOW_DIR)/post_cts.tcl
 export CSB_SDC_FILE           = $(CSB_FLOW_DIR)/kannur_csb.sdc
