@@ -378,7 +378,7 @@ raises a level done that crosses back. The held address, data and read data are
 qualified by these levels. The core half of the handshake is reset by the register
 reset, synchronized into the core, and not by the core reset, and it serves a
 request only while the core is out of reset. An access takes about 3 ``clk_reg``
-cycles and 4 ``clk_core`` cycles when the core is running.
+cycles and 5 ``clk_core`` cycles when the core is running.
 
 8.2 Register map
 ----------------

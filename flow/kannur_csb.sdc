@@ -104,6 +104,11 @@ if {$::csb_mode eq "flow"} {
     set_input_delay {*}$core -min 0                           [get_ports scan_en]
     set_input_delay {*}$reg  -max [expr {0.4 * $reg_period}]  [get_ports scan_en] -add_delay
     set_input_delay {*}$reg  -min 0                           [get_ports scan_en] -add_delay
+
+    # Scan enable switches only while the clocks are stopped or shifting at
+    # 100 MHz, and the sign-off modes hold it constant, so it has no setup
+    # check at mission clocks. Its hold check stays.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ============================================================================

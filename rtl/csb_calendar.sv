@@ -19,40 +19,43 @@ module csb_calendar
   // Slot counter
   // ==========================================================================
 
-  logic [5:0] slot;
-  logic [5:0] next_slot;
-
-  assign next_slot = (slot == 6'(SLOTS - 1)) ? 6'd0 : slot + 6'd1;
+  // One-hot ring of the slot looked up, one ahead of the slot in T0. Reset
+  // leaves slot 0 in T0, so the ring starts at slot 1.
+  logic [SLOTS-1:0] lookup_slot;
 
   always_ff @(posedge clk) begin
     if (rst)
-      slot <= '0;
+      lookup_slot <= SLOTS'(2);
     else
-      slot <= next_slot;
+      lookup_slot <= {lookup_slot[SLOTS-2:0], lookup_slot[SLOTS-1]};
   end
 
   // ==========================================================================
   // Lookup one slot ahead
   // ==========================================================================
 
+  logic [SLOTS-1:0]       entry_usable;
   logic                   entry_enable;
   logic [CLIENT_BITS-1:0] entry_client;
 
   always_comb begin
-    entry_enable = 1'b0;
-    entry_client = '0;
     for (int index = 0; index < SLOTS; index++)
-      if (next_slot == 6'(index)) begin
-        entry_enable = cal_enable[index];
-        entry_client = cal_client[index];
-      end
+      entry_usable[index] = cal_enable[index] && cal_client[index] < CLIENT_BITS'(CLIENTS);
+    entry_enable = |(lookup_slot & entry_usable);
+
+    for (int bit_index = 0; bit_index < CLIENT_BITS; bit_index++) begin
+      logic [SLOTS-1:0] column;
+      for (int index = 0; index < SLOTS; index++)
+        column[index] = lookup_slot[index] & cal_client[index][bit_index];
+      entry_client[bit_index] = |column;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       turn_valid <= 1'b0;
     else
-      turn_valid <= entry_enable && entry_client < CLIENT_BITS'(CLIENTS);
+      turn_valid <= entry_enable;
   end
 
   always_ff @(posedge clk)

@@ -86,12 +86,25 @@ module csb_egress_funnel
   // A turn in T6 that took a word writes it as the new leftover word at the
   // end of T6. Later turns of the client read the macro before that write
   // lands, or on the same edge, so they take the word from T6 directly: at
-  // distance 3 into a holding register in T3, at 2 in T4 and at 1 in T5.
+  // distance 3 into a holding register in T3, at 2 in T4 and at 1 in T5. The
+  // hits at distance 2 and 1 are compared a cycle ahead, while the taking
+  // turn is still in T5.
   logic [5:3] forward_hit;
+  logic       forward_next_t4;
+  logic       forward_next_t5;
+  logic [5:4] forward_early;
 
-  assign forward_hit[3] = need_t3 && took_t6 && sent_client == client[6];
-  assign forward_hit[4] = need[4] && took_t6 && client[4] == client[6];
-  assign forward_hit[5] = need[5] && took_t6 && client[5] == client[6];
+  assign forward_next_t4 = need_t3 && valid[5] && take[5] && sent_client == client[5];
+  assign forward_next_t5 = need[4] && valid[5] && take[5] && client[4] == client[5];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      forward_early <= '0;
+    else
+      forward_early <= {forward_next_t5, forward_next_t4};
+  end
+
+  assign forward_hit = {forward_early, need_t3 && took_t6 && sent_client == client[6]};
 
   logic                  held_valid_t4;
   logic [LANES-1:0][7:0] held_word_t4;
@@ -233,6 +246,12 @@ module csb_egress_funnel
   // ==========================================================================
 
   always @(posedge clk) begin
+    if (!rst && need[4] && took_t6 && client[4] == client[6])
+      assert (forward_hit[4])
+        else $error("leftover forward at distance 2 missed for client %0d", client[4]);
+    if (!rst && need[5] && took_t6 && client[5] == client[6])
+      assert (forward_hit[5])
+        else $error("leftover forward at distance 1 missed for client %0d", client[5]);
     if (!rst && need_t3 && took_t6 && sent_client == client[6])
       assert (forward_hit[3])
         else $error("leftover word of client %0d read and written on one edge without a forward",

@@ -49,27 +49,79 @@ module csb_elastic_store
   logic [CLIENTS-1:0][8:0] turn_count;
 
   // ==========================================================================
-  // Write decision
+  // Client selects
   // ==========================================================================
+
+  // Both clients come straight from registers. Their one-hot decodes drive
+  // AND-OR selects, which run in parallel with the late take decision.
+  logic [CLIENTS-1:0] write_hot;
+  logic [CLIENTS-1:0] take_hot;
+
+  always_comb
+    for (int client = 0; client < CLIENTS; client++) begin
+      write_hot[client] = word_client == CLIENT_BITS'(client);
+      take_hot[client]  = take_client == CLIENT_BITS'(client);
+    end
+
+  // Capacity tests of every client, ahead of the select
+  logic [CLIENTS-1:0] at_capacity;
+  logic [CLIENTS-1:0] below_capacity;
+
+  always_comb
+    for (int client = 0; client < CLIENTS; client++) begin
+      at_capacity[client]    = turn_count[client] == {map_count[client], 3'b000};
+      below_capacity[client] = turn_count[client][2:0] == 3'b111
+                               && turn_count[client][8:3] == map_count[client] - 6'd1;
+    end
 
   logic [8:0] write_pointer_select;
   logic [8:0] write_words_select;
   logic [5:0] write_base_select;
   logic [5:0] write_count_select;
+  logic [8:0] read_pointer_select;
+  logic [8:0] take_words_select;
+  logic [5:0] read_base_select;
+  logic [5:0] read_count_select;
 
   always_comb begin
-    write_pointer_select = '0;
-    write_words_select   = '0;
-    write_base_select    = '0;
-    write_count_select   = '0;
-    for (int client = 0; client < CLIENTS; client++)
-      if (word_client == CLIENT_BITS'(client)) begin
-        write_pointer_select = write_pointer[client];
-        write_words_select   = turn_count[client];
-        write_base_select    = map_base[client];
-        write_count_select   = map_count[client];
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      logic [CLIENTS-1:0] write_pointer_column;
+      logic [CLIENTS-1:0] write_words_column;
+      logic [CLIENTS-1:0] read_pointer_column;
+      logic [CLIENTS-1:0] take_words_column;
+      for (int client = 0; client < CLIENTS; client++) begin
+        write_pointer_column[client] = write_hot[client] & write_pointer[client][bit_index];
+        write_words_column[client]   = write_hot[client] & turn_count[client][bit_index];
+        read_pointer_column[client]  = take_hot[client] & read_pointer[client][bit_index];
+        take_words_column[client]    = take_hot[client] & turn_count[client][bit_index];
       end
+      write_pointer_select[bit_index] = |write_pointer_column;
+      write_words_select[bit_index]   = |write_words_column;
+      read_pointer_select[bit_index]  = |read_pointer_column;
+      take_words_select[bit_index]    = |take_words_column;
+    end
+
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      logic [CLIENTS-1:0] write_base_column;
+      logic [CLIENTS-1:0] write_count_column;
+      logic [CLIENTS-1:0] read_base_column;
+      logic [CLIENTS-1:0] read_count_column;
+      for (int client = 0; client < CLIENTS; client++) begin
+        write_base_column[client]  = write_hot[client] & map_base[client][bit_index];
+        write_count_column[client] = write_hot[client] & map_count[client][bit_index];
+        read_base_column[client]   = take_hot[client] & map_base[client][bit_index];
+        read_count_column[client]  = take_hot[client] & map_count[client][bit_index];
+      end
+      write_base_select[bit_index]  = |write_base_column;
+      write_count_select[bit_index] = |write_count_column;
+      read_base_select[bit_index]   = |read_base_column;
+      read_count_select[bit_index]  = |read_count_column;
+    end
   end
+
+  // ==========================================================================
+  // Write decision
+  // ==========================================================================
 
   // The packer-side count is the turn-side count plus the word that a turn in
   // T3 took and reads at the end of this cycle. Its place is not free yet.
@@ -81,7 +133,7 @@ module csb_elastic_store
 
   always_comb begin
     read_pending       = read_valid && read_client == word_client;
-    full               = write_words_select + {8'd0, read_pending} == {write_count_select, 3'b000};
+    full               = read_pending ? |(write_hot & below_capacity) : |(write_hot & at_capacity);
     write_accept       = word_valid && !full;
     write_address      = {write_base_select, 3'b000} + write_pointer_select;
     write_pointer_next = (write_pointer_select + 9'd1 == {write_count_select, 3'b000})
@@ -145,29 +197,11 @@ module csb_elastic_store
   // Read address
   // ==========================================================================
 
-  logic [8:0] read_pointer_select;
-  logic [8:0] take_words_select;
-  logic [5:0] read_base_select;
-  logic [5:0] read_count_select;
   logic [8:0] read_pointer_next;
   logic [8:0] read_address_t3;
 
-  always_comb begin
-    read_pointer_select = '0;
-    take_words_select   = '0;
-    read_base_select    = '0;
-    read_count_select   = '0;
-    for (int client = 0; client < CLIENTS; client++)
-      if (take_client == CLIENT_BITS'(client)) begin
-        read_pointer_select = read_pointer[client];
-        take_words_select   = turn_count[client];
-        read_base_select    = map_base[client];
-        read_count_select   = map_count[client];
-      end
-
-    read_pointer_next = (read_pointer_select + 9'd1 == {read_count_select, 3'b000})
-                        ? '0 : read_pointer_select + 9'd1;
-  end
+  assign read_pointer_next = (read_pointer_select + 9'd1 == {read_count_select, 3'b000})
+                             ? '0 : read_pointer_select + 9'd1;
 
   always_ff @(posedge clk)
     read_address_t3 <= {read_base_select, 3'b000} + read_pointer_select;
@@ -196,8 +230,8 @@ module csb_elastic_store
     logic [8:0] words;
     logic       ready;
 
-    assign write_hit = write_accept && word_client == CLIENT_BITS'(client);
-    assign take_hit  = take_valid && take_client == CLIENT_BITS'(client);
+    assign write_hit = write_accept && write_hot[client];
+    assign take_hit  = take_valid && take_hot[client];
     assign clear     = rst || (flush_pulse && flush_client == CLIENT_BITS'(client));
 
     csb_clock_gate u_write_place_gate (
@@ -298,27 +332,32 @@ module csb_elastic_store
     end
   end
 
+  // A bank register that was not read holds zero, so T5 merges the banks with
+  // a plain OR instead of a select. It is clocked once more after a read to
+  // clear it, and during reset, because no valid bit hides a stale word.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_register
     logic                   bank_clock;
     logic [STORED_BITS-1:0] word;
 
     csb_clock_gate u_gate (
       .clk       (clk),
-      .enable    (bank_read_t4[bank]),
+      .enable    (rst || bank_read_t4[bank] || bank_read_t5[bank]),
       .scan_en   (scan_en),
       .gated_clk (bank_clock)
     );
 
     always_ff @(posedge bank_clock)
-      word <= {macro_data[bank][COLUMNS-1][8*QUARTERS-1:0],
-               macro_data[bank][3], macro_data[bank][2],
-               macro_data[bank][1], macro_data[bank][0]};
+      word <= (bank_read_t4[bank] && !rst)
+              ? {macro_data[bank][COLUMNS-1][8*QUARTERS-1:0],
+                 macro_data[bank][3], macro_data[bank][2],
+                 macro_data[bank][1], macro_data[bank][0]}
+              : '0;
 
     assign bank_word_t5[bank] = word;
   end
 
   // ==========================================================================
-  // T5  Bank select and correction
+  // T5  Bank merge and correction
   // ==========================================================================
 
   logic [STORED_BITS-1:0] stored_word;
@@ -329,8 +368,7 @@ module csb_elastic_store
   always_comb begin
     stored_word = '0;
     for (int bank = 0; bank < BANKS; bank++)
-      if (bank_read_t5[bank])
-        stored_word = stored_word | bank_word_t5[bank];
+      stored_word = stored_word | bank_word_t5[bank];
   end
 
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
@@ -349,16 +387,6 @@ module csb_elastic_store
 
   assign read_valid_t5 = |bank_read_t5;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ecc_corrected_event     <= 1'b0;
-      ecc_uncorrectable_event <= 1'b0;
-    end else begin
-      ecc_corrected_event     <= read_valid_t5 && |quarter_corrected && !(|quarter_uncorrectable);
-      ecc_uncorrectable_event <= read_valid_t5 && |quarter_uncorrectable;
-    end
-  end
-
   csb_clock_gate u_read_gate (
     .clk       (clk),
     .enable    (read_valid_t5),
@@ -368,6 +396,33 @@ module csb_elastic_store
 
   always_ff @(posedge read_clock)
     read_data <= corrected_word;
+
+  // Quarter results are registered first and counted a cycle later
+  logic                read_valid_t6;
+  logic [QUARTERS-1:0] quarter_corrected_t6;
+  logic [QUARTERS-1:0] quarter_uncorrectable_t6;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_t6            <= 1'b0;
+      quarter_corrected_t6     <= '0;
+      quarter_uncorrectable_t6 <= '0;
+    end else begin
+      read_valid_t6            <= read_valid_t5;
+      quarter_corrected_t6     <= quarter_corrected;
+      quarter_uncorrectable_t6 <= quarter_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_corrected_event     <= 1'b0;
+      ecc_uncorrectable_event <= 1'b0;
+    end else begin
+      ecc_corrected_event     <= read_valid_t6 && |quarter_corrected_t6 && !(|quarter_uncorrectable_t6);
+      ecc_uncorrectable_event <= read_valid_t6 && |quarter_uncorrectable_t6;
+    end
+  end
 
   // ==========================================================================
   // Assertions

@@ -40,12 +40,9 @@ module csb_phase_bank
   // T0  Context read
   // ==========================================================================
 
-  // Only the carry of the low sum, the top bits of the phase and the
-  // context fields are used
+  // Only the context fields are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] context_read_data;
-  logic [27:0] low_sum;
-  logic [31:0] phase;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic        context_write;
@@ -53,8 +50,12 @@ module csb_phase_bank
 
   logic                   valid_t1;
   logic [CLIENT_BITS-1:0] client_t1;
+  logic [CLIENTS-1:0]     hot_t1;
+  logic                   near_t1;
+  logic                   far_t1;
   logic                   valid_t2;
   logic [CLIENT_BITS-1:0] client_t2;
+  logic [CLIENTS-1:0]     hot_t2;
   logic                   valid_t3;
   logic [CLIENT_BITS-1:0] client_t3;
   logic [31:0]            accumulator_next_t3;
@@ -70,15 +71,25 @@ module csb_phase_bank
     .write_data    (context_write_data)
   );
 
+  // The turns one and two ahead are compared here, a cycle before the
+  // forward is chosen.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       valid_t1 <= 1'b0;
-    else
+      near_t1  <= 1'b0;
+      far_t1   <= 1'b0;
+    end else begin
       valid_t1 <= turn_valid;
+      near_t1  <= turn_valid && valid_t1 && client_t1 == turn_client;
+      far_t1   <= turn_valid && valid_t2 && client_t2 == turn_client;
+    end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     client_t1 <= turn_client;
+    for (int client = 0; client < CLIENTS; client++)
+      hot_t1[client] <= turn_client == CLIENT_BITS'(client);
+  end
 
   // ==========================================================================
   // T1  Context, step, offset and flags
@@ -87,54 +98,67 @@ module csb_phase_bank
   logic [CLIENTS-1:0] context_valid;
   logic [CLIENTS-1:0] restart_flag;
 
-  logic        forward_far;
   logic [31:0] step_select;
   logic [31:0] offset_select;
   logic        context_valid_select;
   logic        restart_select;
 
   always_comb begin
-    step_select          = '0;
-    offset_select        = '0;
-    context_valid_select = 1'b0;
-    restart_select       = 1'b0;
-    for (int client = 0; client < CLIENTS; client++)
-      if (client_t1 == CLIENT_BITS'(client)) begin
-        step_select          = step[client];
-        offset_select        = offset[client];
-        context_valid_select = context_valid[client];
-        restart_select       = restart_flag[client];
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [CLIENTS-1:0] step_column;
+      logic [CLIENTS-1:0] offset_column;
+      for (int client = 0; client < CLIENTS; client++) begin
+        step_column[client]   = hot_t1[client] & step[client][bit_index];
+        offset_column[client] = hot_t1[client] & offset[client][bit_index];
       end
+      step_select[bit_index]   = |step_column;
+      offset_select[bit_index] = |offset_column;
+    end
+    context_valid_select = |(hot_t1 & context_valid);
+    restart_select       = |(hot_t1 & restart_flag);
   end
 
   // The turn two ahead wrote its context on the edge that read this one, and
-  // the macro returned the old word, so take the result from T3 instead.
-  assign forward_far = valid_t3 && client_t3 == client_t1;
+  // the macro returned the old word, so its result comes from T3 instead. The
+  // turn one ahead is still in T2 and is forwarded there. Both registers are
+  // cleared when the turn starts from zero, so that T2 only has to OR in the
+  // forward.
+  logic        stored_valid;
+  logic        start_zero;
+  logic [31:0] accumulator_stored;
+  logic [4:0]  leftover_stored;
+
+  assign stored_valid       = far_t1 || context_valid_select;
+  assign start_zero         = near_t1 || restart_select || !stored_valid;
+  assign accumulator_stored = far_t1 ? accumulator_next_t3 : context_read_data[31:0];
+  assign leftover_stored    = far_t1 ? leftover_next_t3 : context_read_data[36:32];
 
   logic [31:0] accumulator_t2;
   logic [4:0]  leftover_t2;
-  logic        context_valid_t2;
-  logic        forward_near_t2;
+  logic        near_t2;
+  logic        near_keep_t2;
   logic [31:0] step_t2;
   logic [31:0] offset_t2;
-  logic        restart_t2;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      valid_t2 <= 1'b0;
-    else
-      valid_t2 <= valid_t1;
+    if (rst) begin
+      valid_t2     <= 1'b0;
+      near_t2      <= 1'b0;
+      near_keep_t2 <= 1'b0;
+    end else begin
+      valid_t2     <= valid_t1;
+      near_t2      <= near_t1;
+      near_keep_t2 <= near_t1 && !restart_select;
+    end
   end
 
   always_ff @(posedge clk) begin
-    client_t2        <= client_t1;
-    accumulator_t2   <= forward_far ? accumulator_next_t3 : context_read_data[31:0];
-    leftover_t2      <= forward_far ? leftover_next_t3 : context_read_data[36:32];
-    context_valid_t2 <= forward_far || context_valid_select;
-    forward_near_t2  <= valid_t2 && client_t2 == client_t1;
-    step_t2          <= step_select;
-    offset_t2        <= offset_select;
-    restart_t2       <= restart_select;
+    client_t2      <= client_t1;
+    hot_t2         <= hot_t1;
+    accumulator_t2 <= start_zero ? '0 : accumulator_stored;
+    leftover_t2    <= (near_t1 || !stored_valid) ? '0 : leftover_stored;
+    step_t2        <= step_select;
+    offset_t2      <= offset_select;
   end
 
   // Sample and clear the restart flag; a register write in the same cycle wins
@@ -146,7 +170,7 @@ module csb_phase_bank
         restart_flag[client] <= 1'b1;
       else if (flush_pulse && flush_client == CLIENT_BITS'(client))
         restart_flag[client] <= 1'b0;
-      else if (valid_t1 && client_t1 == CLIENT_BITS'(client))
+      else if (valid_t1 && hot_t1[client])
         restart_flag[client] <= 1'b0;
     end
   end
@@ -155,68 +179,84 @@ module csb_phase_bank
   // T2  Accumulate and length decision
   // ==========================================================================
 
-  logic [31:0] accumulator_previous;
-  logic [4:0]  leftover_previous;
-  logic        context_used;
-  logic [31:0] accumulator_used;
+  // At most one of the two terms is nonzero
   logic [4:0]  leftover_used;
 
-  // The turn one ahead is in T3 with its own result
+  assign leftover_used = leftover_t2 | (near_t2 ? leftover_next_t3 : '0);
+
+  // The carry into bit 27 arrives last. The sums are formed for both
+  // accumulator sources in parallel, and every result that depends on the
+  // carry is prepared for both values and chosen at the end.
+  logic [31:0] sum_stored;
+  logic [31:0] sum_forward;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0] low_sum_stored;
+  logic [27:0] low_sum_forward;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        carry;
+
+  assign sum_stored      = accumulator_t2 + step_t2;
+  assign sum_forward     = accumulator_next_t3 + step_t2;
+  assign low_sum_stored  = {1'b0, accumulator_t2[26:0]} + {1'b0, step_t2[26:0]};
+  assign low_sum_forward = {1'b0, accumulator_next_t3[26:0]} + {1'b0, step_t2[26:0]};
+  assign carry           = near_keep_t2 ? low_sum_forward[27] : low_sum_stored[27];
+
+  logic [4:0] step_bytes;
+  logic [1:0] more_bytes;
+  logic [1:0][4:0] rest;
+  logic [1:0][5:0] byte_count;
+  logic       ready;
+
+  assign step_bytes    = step_t2[31:27];
+  assign more_bytes[0] = step_bytes > leftover_used;
+  assign more_bytes[1] = step_bytes >= leftover_used;
+  assign rest[0]       = leftover_used - step_bytes;
+  assign rest[1]       = leftover_used + ~step_bytes;
+  assign byte_count[0] = {1'b0, step_bytes};
+  assign byte_count[1] = {1'b0, step_bytes} + 6'd1;
+  assign ready         = |(hot_t2 & word_ready);
+
+  // L + 32 - k after a take and L - k otherwise are equal modulo 32
+  logic [1:0]      take_choice;
+  logic [1:0]      underrun_choice;
+  logic [1:0][4:0] leftover_choice;
+  logic [1:0][5:0] sent_choice;
+
   always_comb begin
-    accumulator_previous = forward_near_t2 ? accumulator_next_t3 : accumulator_t2;
-    leftover_previous    = forward_near_t2 ? leftover_next_t3 : leftover_t2;
-    context_used         = forward_near_t2 || context_valid_t2;
-    accumulator_used     = (restart_t2 || !context_used) ? '0 : accumulator_previous;
-    leftover_used        = context_used ? leftover_previous : '0;
+    for (int carry_value = 0; carry_value < 2; carry_value++) begin
+      take_choice[carry_value]     = valid_t2 && more_bytes[carry_value] && ready;
+      underrun_choice[carry_value] = valid_t2 && more_bytes[carry_value] && !ready;
+      leftover_choice[carry_value] = underrun_choice[carry_value] ? 5'd0 : rest[carry_value];
+      sent_choice[carry_value]     = underrun_choice[carry_value] ? {1'b0, leftover_used}
+                                                                  : byte_count[carry_value];
+    end
   end
 
-  // The carry into bit 27 arrives last, so every result that depends on it is
-  // prepared for both values and selected at the end.
-  logic        carry;
-  logic [31:0] accumulator_next;
-  logic [4:0]  step_bytes;
-  logic [5:0]  byte_count;
-  logic        more_bytes;
-  logic [4:0]  rest_no_carry;
-  logic [4:0]  rest;
-  logic        ready;
   logic        take;
   logic        underrun;
   logic [4:0]  leftover_next;
   logic [5:0]  sent;
+  logic [31:0] accumulator_next;
 
-  assign low_sum          = {1'b0, accumulator_used[26:0]} + {1'b0, step_t2[26:0]};
-  assign carry            = low_sum[27];
-  assign accumulator_next = accumulator_used + step_t2;
-  assign step_bytes       = step_t2[31:27];
-  assign byte_count       = {1'b0, step_bytes} + {5'd0, carry};
-  assign more_bytes       = carry ? step_bytes >= leftover_used : step_bytes > leftover_used;
-  assign rest_no_carry    = leftover_used - step_bytes;
-  assign rest             = carry ? rest_no_carry - 5'd1 : rest_no_carry;
-
-  always_comb begin
-    ready = 1'b0;
-    for (int client = 0; client < CLIENTS; client++)
-      if (client_t2 == CLIENT_BITS'(client))
-        ready = word_ready[client];
-  end
-
-  // L + 32 - k after a take and L - k otherwise are equal modulo 32
-  always_comb begin
-    take          = valid_t2 && more_bytes && ready;
-    underrun      = valid_t2 && more_bytes && !ready;
-    leftover_next = underrun ? 5'd0 : rest;
-    sent          = underrun ? {1'b0, leftover_used} : byte_count;
-  end
+  assign take             = take_choice[carry];
+  assign underrun         = underrun_choice[carry];
+  assign leftover_next    = leftover_choice[carry];
+  assign sent             = sent_choice[carry];
+  assign accumulator_next = near_keep_t2 ? sum_forward : sum_stored;
 
   assign take_valid  = take;
   assign take_client = client_t2;
 
-  // Phase code, rounded half up and wrapped
-  logic [6:0]  phase_code;
+  // Phase, rounded in T3
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] phase_stored;
+  logic [31:0] phase_forward;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  phase;
 
-  assign phase      = accumulator_used + offset_t2;
-  assign phase_code = phase[31:25] + {6'd0, phase[24]};
+  assign phase_stored  = accumulator_t2 + offset_t2;
+  assign phase_forward = accumulator_next_t3 + offset_t2;
+  assign phase         = near_keep_t2 ? phase_forward[31:24] : phase_stored[31:24];
 
   // Context write back
   assign context_write      = valid_t2;
@@ -228,7 +268,7 @@ module csb_phase_bank
         context_valid[client] <= 1'b0;
       else if (flush_pulse && flush_client == CLIENT_BITS'(client))
         context_valid[client] <= 1'b0;
-      else if (valid_t2 && client_t2 == CLIENT_BITS'(client))
+      else if (valid_t2 && hot_t2[client])
         context_valid[client] <= 1'b1;
     end
   end
@@ -242,7 +282,7 @@ module csb_phase_bank
         leftover_copy[client] <= '0;
       else if (flush_pulse && flush_client == CLIENT_BITS'(client))
         leftover_copy[client] <= '0;
-      else if (valid_t2 && client_t2 == CLIENT_BITS'(client))
+      else if (valid_t2 && hot_t2[client])
         leftover_copy[client] <= leftover_next;
     end
 
@@ -255,6 +295,7 @@ module csb_phase_bank
 
   logic [5:0] sent_t3;
   logic [4:0] leftover_used_t3;
+  logic [7:0] phase_t3;
   logic [6:0] phase_code_t3;
 
   always_ff @(posedge clk) begin
@@ -275,8 +316,11 @@ module csb_phase_bank
     leftover_next_t3    <= leftover_next;
     sent_t3             <= sent;
     leftover_used_t3    <= leftover_used;
-    phase_code_t3       <= phase_code;
+    phase_t3            <= phase;
   end
+
+  // Phase code, rounded half up and wrapped
+  assign phase_code_t3 = phase_t3[7:1] + {6'd0, phase_t3[0]};
 
   assign read_client   = client_t3;
   assign sent_valid    = valid_t3;
@@ -325,11 +369,14 @@ module csb_phase_bank
       assert (turn_client < CLIENT_BITS'(CLIENTS))
         else $error("phase bank turn for client %0d", turn_client);
     if (!rst && valid_t1 && valid_t3 && client_t1 == client_t3)
-      assert (forward_far)
+      assert (far_t1)
         else $error("context of client %0d read and written on one edge without a forward", client_t1);
+    if (!rst && valid_t1)
+      assert (near_t1 == (valid_t2 && client_t2 == client_t1) && hot_t1[client_t1])
+        else $error("phase bank forward flags of client %0d out of step", client_t1);
     if (!rst && valid_t2)
-      assert (sent == byte_count || (underrun && sent < byte_count))
-        else $error("phase bank sent %0d of %0d bytes", sent, byte_count);
+      assert (sent == byte_count[carry] || (underrun && sent < byte_count[carry]))
+        else $error("phase bank sent %0d of %0d bytes", sent, byte_count[carry]);
   end
 
 endmodule

@@ -94,6 +94,7 @@ module csb_reg_port (
 
   logic taken;
   logic pending;
+  logic settled;
 
   csb_sync #(
     .WIDTH (1)
@@ -105,8 +106,17 @@ module csb_reg_port (
   );
 
   // A pending request waits here through a core reset, so that it is served
-  // once and only after the registers are out of reset.
-  assign access_valid = pending && !core_rst;
+  // once and only after the registers are out of reset. It is served one
+  // cycle after capture at the earliest, once the registers have decoded the
+  // held address.
+  assign access_valid = pending && settled && !core_rst;
+
+  always_ff @(posedge clk_core) begin
+    if (port_rst)
+      settled <= 1'b0;
+    else
+      settled <= pending && !access_valid;
+  end
 
   always_ff @(posedge clk_core) begin
     if (port_rst) begin

@@ -292,22 +292,66 @@ module csb_regs
   // Read data
   // ==========================================================================
 
-  logic [5:0] entry;
+  // The address is held from its capture until the access is served a cycle
+  // or more later, so its decode is registered. One-hot entry selects let the
+  // tables read through AND-OR trees.
+  logic [CLIENTS-1:0] entry_hot;
+  logic [3:0]         read_table;
+  logic [9:0]         read_address;
+  logic [8:0]         cal_read;
+  logic [31:0]        offset_read;
+  logic [11:0]        map_read;
+  logic [31:0]        nominal_read;
 
-  assign entry = index_valid ? index : 6'd0;
+  always_ff @(posedge clk) begin
+    for (int client = 0; client < CLIENTS; client++)
+      entry_hot[client] <= index == 6'(client);
+    read_table   <= table_select;
+    read_address <= access_address;
+  end
+
+  always_comb begin
+
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [CLIENTS-1:0] offset_column;
+      logic [CLIENTS-1:0] nominal_column;
+      for (int client = 0; client < CLIENTS; client++) begin
+        offset_column[client]  = entry_hot[client] & offset[client][bit_index];
+        nominal_column[client] = entry_hot[client] & nominal[client][bit_index];
+      end
+      offset_read[bit_index]  = |offset_column;
+      nominal_read[bit_index] = |nominal_column;
+    end
+
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      logic [CLIENTS-1:0] cal_column;
+      logic [CLIENTS-1:0] base_column;
+      logic [CLIENTS-1:0] count_column;
+      for (int client = 0; client < CLIENTS; client++) begin
+        cal_column[client]   = entry_hot[client] & cal_client[client][bit_index];
+        base_column[client]  = entry_hot[client] & map_base[client][bit_index];
+        count_column[client] = entry_hot[client] & map_count[client][bit_index];
+      end
+      cal_read[bit_index]     = |cal_column;
+      map_read[bit_index]     = |base_column;
+      map_read[6 + bit_index] = |count_column;
+    end
+
+    cal_read[8:6] = {|(entry_hot & cal_enable), 2'd0};
+  end
 
   always_comb begin
     access_rdata = '0;
-    if (table_select == ADDR_CAL[9:6] && index_valid)
-      access_rdata = {23'd0, cal_enable[entry], 2'd0, cal_client[entry]};
-    else if (table_select == ADDR_OFFSET[9:6] && index_valid)
-      access_rdata = offset[entry];
-    else if (table_select == ADDR_STORE_MAP[9:6] && index_valid)
-      access_rdata = {18'd0, map_count[entry], 2'd0, map_base[entry]};
-    else if (table_select == ADDR_NOMINAL[9:6] && index_valid)
-      access_rdata = nominal[entry];
+    if (read_table == ADDR_CAL[9:6])
+      access_rdata = {23'd0, cal_read};
+    else if (read_table == ADDR_OFFSET[9:6])
+      access_rdata = offset_read;
+    else if (read_table == ADDR_STORE_MAP[9:6])
+      access_rdata = {18'd0, map_read[11:6], 2'd0, map_read[5:0]};
+    else if (read_table == ADDR_NOMINAL[9:6])
+      access_rdata = nominal_read;
     else begin
-      case (access_address)
+      case (read_address)
         ADDR_GAIN_GP:     access_rdata = {16'd0, gain_gp};
         ADDR_GAIN_GI:     access_rdata = {16'd0, gain_gi};
         ADDR_GAIN_FP:     access_rdata = {16'd0, gain_fp};

@@ -3,3 +3,4 @@ r01,2026-12-20,78f281a,268.92x134.46,4,synth,136255,19344,,,,,,flat synthesis; 2
 r02,2026-12-20,78f281a,268.92x134.46,2,synth,,,,,,,,hierarchical synthesis only: 121540 cells
 r03,2026-12-20,78f281a,345.60x172.80,4,global place,156925,22753,-375,-756285,,,,4671 failing endpoints at SS with placement parasitics; cells include taps
 r04,2026-12-20,a4ae327,324.00x162.00,2,detailed place,129151,19484,-352,-701286,,,,first run at two lanes; 52.4% utilization at the floorplan; check-floorplan and check-flow pass
+r05,2026-12-20,8127f2d+,324.00x162.00,2,global place,107745,18174,-70,-1427,,,,pipelined RTL; func WNS with placement parasitics; flow SDC timed scan_en at speed (placer saw -1340 ps); stopped after global placement

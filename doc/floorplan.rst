@@ -1,0 +1,48 @@
+.. ===========================================================================
+.. floorplan.rst  Cell counts, outline and regions of kannur_csb
+.. ===========================================================================
+
+=========================
+Kannur-CSB Floorplan Data
+=========================
+
+1. Cell counts
+==============
+
+The planned size was about 50,000 cells at 4 loop-filter lanes. The first
+synthesis of the full RTL gave more than twice that, so ``LOOP_LANES`` is set to
+2, the count nearest the plan. The counts by unit are given in the following
+table, from hierarchical synthesis (``make synth-units``, runs r01 and r02 of the
+run table, RTL of commit 78f281a, ASAP7 at the slow corner). A flat synthesis
+of the same RTL gives about 5% fewer cells (136,255 at 4 lanes, 114,194 at 2).
+
+====================  ===============  ===============  ==============  ==========
+Unit                  Cells, 4 lanes   Cells, 2 lanes   Flops, 2 lanes  Planned
+====================  ===============  ===============  ==============  ==========
+csb_ingress_packer    28,958           28,958           11,017          17,000
+csb_rate_loop         70,464           49,134           7,475           17,000
+csb_regs              16,267           16,145           3,534           n/a
+csb_elastic_store     13,302           13,302           2,556           3,500
+csb_egress_funnel     6,626            6,626            1,373           5,000
+csb_phase_bank        5,647            5,647            532             4,500
+csb_calendar          614              614              13              800
+csb_reg_port          563              563              156             n/a
+Total                 142,992          121,540          26,662          50,000
+====================  ===============  ===============  ==============  ==========
+
+Each loop-filter lane costs about 10,700 cells, mostly its sixteen slice
+products and the wide sums. The per-client state of the packer (40 partial
+words of 256 bits) and of the rate loop (about 140 bits a client) are flops, as
+planned. The excess over the plan comes from the 40-way selects around that
+state, the register file's read multiplexer, and the buffers that the mapper
+adds, about 11,000 of which the floorplan stage removes again.
+
+2. Outline
+==========
+
+The trial outline is 324.00 by 162.00 um, set from the flat synthesis at 2
+lanes. The core is 321.84 by 159.84 um inside a margin of 1.08 um, and the
+keep-out takes 5,066 um2 of it, so 46,377 um2 remain. At the floorplan stage of
+run r04, with scan flops in, cells take 18,895 um2 and macros 5,384 um2, which
+is 52.4% of that area. The outline is derived again at RTL freeze from the
+frozen netlist.
