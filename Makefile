@@ -188,12 +188,12 @@ FORCE:
 # ============================================================================
 
 # The three parts are independent, so 'make -j 3 ci' runs them side by side.
-.PHONY: ci ci-signoff ci-fourstate ci-early
+.PHONY: ci ci-signoff ci-fourstate ci-early ci-latency-bad check-latency
 
 SIGNOFF_CONFIG = signoff/kannur_csb.toml
 CI_CHECKS      = lock,design,bench,mutants
 
-ci: ci-signoff ci-fourstate ci-early
+ci: ci-signoff ci-fourstate ci-early ci-latency-bad
 
 # CI holds the placed layout to its constraints and floorplan rules, not to
 # slack, so its global placement skips the timing-driven passes. It works in
@@ -223,3 +223,13 @@ ENDPOINTS_PATHS ?= 20
 endpoints:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_endpoints.tcl RUN_LOG_NAME_STEM=endpoints_$(basename $(notdir $(ENDPOINTS_DB))) \
 	    CHECK_DB=$(ENDPOINTS_DB) REPORT_CORNER=slow REPORT_PATHS=$(ENDPOINTS_PATHS)
+
+# Latency of the last sign-off run, and the check's bad case
+check-latency:
+	scripts/check_latency.tcl $(BUILD)/signoff/kannur_csb/report.json
+
+ci-latency-bad:
+	@if scripts/check_latency.tcl tests/cases/latency_bad/report.json; then \
+	    echo "check_latency accepted the bad case"; exit 1; \
+	fi
+	@echo "check_latency rejected the bad case as expected"

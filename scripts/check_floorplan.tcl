@@ -360,5 +360,22 @@ foreach bterm [$block getBTerms] {
 verdict routing_layers [expr {![llength $problems]}] \
     [expr {[llength $problems] ? "[lrange $problems 0 3]" : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"}]
 
+# ============================================================================
+# Threshold voltage
+# ============================================================================
+
+# SLVT at most 25% of the logic cells; taps, fill and decap are not counted
+set logic 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match DECAP* [$master getName]]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set share [expr {$logic ? 100.0 * $slvt / $logic : 100.0}]
+verdict slvt_share [expr {$logic && $share <= 25.0}] \
+    [format "%d of %d logic cells SLVT (%.1f%%), limit 25%%" $slvt $logic $share]
+
 puts "check_floorplan: $failures rules failed"
 exit [expr {$failures ? 1 : 0}]

@@ -6,10 +6,12 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 268920 134460 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 4960 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 120420 N DO 4960 BY 1 STEP 54 0 ;
-COMPONENTS 3 ;
+COMPONENTS 5 ;
     - u_store.g_bank\[0\].g_column\[0\].u_ram.u_macro fakeregfile_128x64 + FIXED ( 200000 90000 ) N ;
     - u_fill_in_keepout BUFx2_ASAP7_75t_L + PLACED ( 230000 120420 ) N ;
     - u_flop SDFHx1_ASAP7_75t_L + PLACED ( 50000 1080 ) FS ;
+    - u_fast_inverter INVx1_ASAP7_75t_SL + PLACED ( 60000 1080 ) FS ;
+    - u_fast_buffer BUFx2_ASAP7_75t_SL + PLACED ( 70000 1080 ) FS ;
 END COMPONENTS
 PINS 4 ;
     - in_valid + NET in_valid + DIRECTION INPUT + USE SIGNAL
