@@ -1124,7 +1124,13 @@ package csb_model_pkg;
       alternatives[c].delete();
       for (int i = 1; i < next_accumulators.size() && i < 16; i++)
         alternatives[c].push_back(next_accumulators[i]);
+
+      // Byte position for the turns that follow if the rate loop takes over
+      position[c]       = int'(accumulator[c][31:27]);
       position_known[c] = 1'b1;
+      foreach (alternatives[c][i])
+        if (alternatives[c][i][31:27] != accumulator[c][31:27])
+          position_known[c] = 1'b0;
       commit(c, t0, best_restart, l, best_m, best_take, best_word, best_data, best_corrected,
              best_uncorrectable, best_underrun, 1'b1);
     endfunction

@@ -351,6 +351,7 @@ module kannur_csb_tb;
       seen.out_data   = out_data;
       model.check_cycle(core_cycle, seen);
       model.tick(core_cycle);
+      loop_follow();
 
       if (window_open) begin
         window_turns += tx_valid;
@@ -865,9 +866,32 @@ module kannur_csb_tb;
       end
     end
 
+    // Client IDs in a shuffled order over 0 to 39
+    begin
+      int ident[CLIENTS];
+      int sizes[CLIENTS];
+      for (int c = 0; c < CLIENTS; c++) begin
+        ident[c] = c;
+        sizes[c] = segments[c];
+        segments[c] = 0;
+      end
+      for (int c = CLIENTS - 1; c > 0; c--) begin
+        int other;
+        int keep;
+        other        = pick(0, c);
+        keep         = ident[c];
+        ident[c]     = ident[other];
+        ident[other] = keep;
+      end
+      for (int c = 0; c < CLIENTS; c++)
+        segments[ident[c]] = sizes[c];
+      for (int s = 0; s < SLOTS; s++)
+        owner[s] = ident[owner[s]];
+    end
+
     set_gains(256, 4096, 16384, 1024, 128);
     first_segment = 0;
-    for (int c = 0; c < clients; c++) begin
+    for (int c = 0; c < CLIENTS; c++) begin
       real skew;
       if (segments[c] == 0)
         continue;
@@ -881,7 +905,9 @@ module kannur_csb_tb;
       set_slot(s, owner[s], 1'b1);
 
     reg_sync();
-    for (int c = 0; c < clients; c++) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (segments[c] == 0)
+        continue;
       traffic.rate[c]  = LINE_BYTES_PER_TURN * real'(segments[c]) / real'(SLOTS);
       traffic.burst[c] = 64 * segments[c];
       gmp_period[c]    = 4000;
@@ -957,6 +983,11 @@ module kannur_csb_tb;
     slot_owner[2]  = 10;
     slot_owner[26] = 10;
 
+    // Clients 30 to 39
+    foreach (slot_owner[s])
+      if (slot_owner[s] >= 0)
+        slot_owner[s] += 29;
+
     foreach (slot_count[c])
       slot_count[c] = 0;
     foreach (slot_owner[s])
@@ -964,7 +995,7 @@ module kannur_csb_tb;
         slot_count[slot_owner[s]]++;
 
     first_segment = 0;
-    for (int c = 1; c <= 10; c++) begin
+    for (int c = 30; c < CLIENTS; c++) begin
       steps[c] = 32'(pick(32'h1000_0000, 32'hF800_0000)) | 32'h0000_0001;
       program_client(c, first_segment, slot_count[c], steps[c], next_random());
       first_segment += slot_count[c];
@@ -974,14 +1005,14 @@ module kannur_csb_tb;
       if (slot_owner[s] >= 0)
         set_slot(s, slot_owner[s], 1'b1);
     reg_sync();
-    for (int c = 1; c <= 10; c++) begin
+    for (int c = 30; c < CLIENTS; c++) begin
       traffic.rate[c]  = matched_rate(steps[c], slot_count[c]);
       traffic.burst[c] = 96;
     end
     wait_core(3000);
 
     // Offsets rewritten under traffic
-    for (int c = 1; c <= 10; c++)
+    for (int c = 30; c < CLIENTS; c++)
       reg_write(ADDR_OFFSET + 10'(c), next_random());
     wait_core(2000);
     check_events();
@@ -1011,23 +1042,23 @@ module kannur_csb_tb;
 
   task automatic test_restart();
     // A client on two consecutive slots among others
-    program_client(7, 0, 2, GOLDEN_STEP, 32'h1234_5678);
+    program_client(27, 0, 2, GOLDEN_STEP, 32'h1234_5678);
     program_client(8, 2, 1, 32'h6000_0001, 32'h8000_0000);
-    program_client(9, 3, 2, 32'hB000_0003, 32'hFF00_0000);
+    program_client(39, 3, 2, 32'hB000_0003, 32'hFF00_0000);
     wait_core(40);
-    set_slot(10, 7, 1'b1);
-    set_slot(11, 7, 1'b1);
+    set_slot(10, 27, 1'b1);
+    set_slot(11, 27, 1'b1);
     set_slot(12, 8, 1'b1);
-    set_slot(30, 9, 1'b1);
-    set_slot(9, 9, 1'b1);
+    set_slot(30, 39, 1'b1);
+    set_slot(9, 39, 1'b1);
     reg_sync();
-    traffic.rate[7]  = matched_rate(GOLDEN_STEP, 2);
-    traffic.rate[8]  = matched_rate(32'h6000_0001, 1);
-    traffic.rate[9]  = matched_rate(32'hB000_0003, 2);
-    traffic.burst[7] = 96;
-    traffic.burst[9] = 64;
+    traffic.rate[27]  = matched_rate(GOLDEN_STEP, 2);
+    traffic.rate[8]   = matched_rate(32'h6000_0001, 1);
+    traffic.rate[39]  = matched_rate(32'hB000_0003, 2);
+    traffic.burst[27] = 96;
+    traffic.burst[39] = 64;
     wait_core(400);
-    restart_sweep(7, 2 * SLOTS);
+    restart_sweep(27, 2 * SLOTS);
 
     // Writes of a client ID of 40 or more restart nothing
     reg_write(ADDR_RESTART, 32'd40);
@@ -1036,15 +1067,15 @@ module kannur_csb_tb;
 
     // A client of all 40 slots, after a core reset
     core_reset_pulse(12);
-    program_client(3, 0, 40, GOLDEN_STEP, 32'h0F0F_0F0F);
+    program_client(33, 0, 40, GOLDEN_STEP, 32'h0F0F_0F0F);
     wait_core(40);
     for (int s = 0; s < SLOTS; s++)
-      set_slot(s, 3, 1'b1);
+      set_slot(s, 33, 1'b1);
     reg_sync();
-    traffic.rate[3]  = matched_rate(GOLDEN_STEP, SLOTS);
-    traffic.burst[3] = 256;
+    traffic.rate[33]  = matched_rate(GOLDEN_STEP, SLOTS);
+    traffic.burst[33] = 256;
     wait_core(200);
-    restart_sweep(3, SLOTS);
+    restart_sweep(33, SLOTS);
     wait_core(100);
   endtask
 
@@ -1054,30 +1085,30 @@ module kannur_csb_tb;
   task automatic test_underrun();
     logic [31:0] high_step;
     high_step = 32'hF400_0007;
-    program_client(5, 0, 3, high_step, 32'h0400_0000);
-    program_client(6, 3, 2, 32'h7000_0000, 32'h2222_2222);
+    program_client(35, 0, 3, high_step, 32'h0400_0000);
+    program_client(26, 3, 2, 32'h7000_0000, 32'h2222_2222);
     wait_core(40);
-    set_slot(5, 5, 1'b1);
-    set_slot(6, 5, 1'b1);
-    set_slot(20, 5, 1'b1);
-    set_slot(21, 6, 1'b1);
-    set_slot(33, 6, 1'b1);
+    set_slot(5, 35, 1'b1);
+    set_slot(6, 35, 1'b1);
+    set_slot(20, 35, 1'b1);
+    set_slot(21, 26, 1'b1);
+    set_slot(33, 26, 1'b1);
     reg_sync();
-    traffic.rate[5]  = matched_rate(high_step, 3);
-    traffic.rate[6]  = matched_rate(32'h7000_0000, 2);
-    traffic.burst[5] = 128;
-    traffic.burst[6] = 64;
+    traffic.rate[35]  = matched_rate(high_step, 3);
+    traffic.rate[26]  = matched_rate(32'h7000_0000, 2);
+    traffic.burst[35] = 128;
+    traffic.burst[26] = 64;
     wait_core(1500);
     clear_events();
     wait_core(50);
 
     // Stop mid-word and starve for about 100 turns
-    traffic.limit[5] = traffic.sent[5] + 17 + longint'(32 - traffic.sent[5] % 32);
+    traffic.limit[35] = traffic.sent[35] + 17 + longint'(32 - traffic.sent[35] % 32);
     wait_core(100 * 40 / 3);
-    check(model.underruns[5] > 50, $sformatf("only %0d underruns while starved", model.underruns[5]));
-    traffic.limit[5] = -1;
-    traffic.credit[5] = 0.0;
-    traffic.burst[5] = 64;
+    check(model.underruns[35] > 50, $sformatf("only %0d underruns while starved", model.underruns[35]));
+    traffic.limit[35]  = -1;
+    traffic.credit[35] = 0.0;
+    traffic.burst[35]  = 64;
     wait_core(2500);
     expect_count(EVENT_CORRECTED, 0);
     expect_count(EVENT_UNCORRECTABLE, 0);
@@ -1136,12 +1167,12 @@ module kannur_csb_tb;
     set_gains(256, 4096, 16384, 1024, 128);
     for (int s = 0; s < SLOTS; s++)
       slot_list.push_back(s);
-    big_client(11, SLOTS, slot_list);
-    traffic.stop(11);
+    big_client(31, SLOTS, slot_list);
+    traffic.stop(31);
     core_reset_pulse(10);
     slot_list = '{3, 11, 19, 27, 35};
     set_gains(256, 4096, 16384, 1024, 128);
-    big_client(12, 5, slot_list);
+    big_client(38, 5, slot_list);
   endtask
 
   // ==========================================================================
@@ -1194,23 +1225,30 @@ module kannur_csb_tb;
   // ==========================================================================
   // Rate loop steps that the bench computes
   // ==========================================================================
-  // The fill term is constant while a client has no ingress and KI_F is 0,
-  // and the GMP term changes only at a GMP transfer, so each step is known
-  // once two refreshes have passed. Every change is placed so that the
-  // client's next T1 comes after them.
+  // Without ingress and with KI_F at 0 the fill changes only at the
+  // client's own turns, and the GMP term changes only at a GMP transfer, so
+  // each step is known once two refreshes have passed. Every change is
+  // placed so that the client's next T1 comes after them.
   localparam int LOOP_REFRESH = 10;
 
   logic [31:0] loop_nominal[CLIENTS];
   longint      loop_ig[CLIENTS];
-  longint      loop_fill_term;
+  longint      loop_fp;
+  longint      loop_target;
   longint      loop_gp;
   longint      loop_gi;
   longint      loop_mark[CLIENTS];
   logic [31:0] loop_step_now[CLIENTS];
+  bit          loop_follow_on[CLIENTS];
+  int          loop_turns_seen[CLIENTS];
+
+  function automatic longint loop_fill(int c);
+    return longint'(model.packer_count[c]) + 64'd32 * longint'(model.fifo[c].size()) + longint'(model.left[c]);
+  endfunction
 
   function automatic logic [31:0] loop_sum(int c, longint eg, longint ig);
     longint sum;
-    sum = longint'(loop_nominal[c]) + ((loop_gp * eg) <<< 8) + ig + loop_fill_term;
+    sum = longint'(loop_nominal[c]) + ((loop_gp * eg) <<< 8) + ig + ((loop_fp * (loop_fill(c) - loop_target)) <<< 8);
     if (sum < 0)
       return 32'h0;
     if (sum > 64'hFFFF_FFFF)
@@ -1228,28 +1266,47 @@ module kannur_csb_tb;
     return step;
   endfunction
 
+  // Called once the model has taken the turns of the cycle. A turn changes
+  // the fill at the end of its T2, and the step follows within two refreshes.
+  function automatic void loop_follow();
+    int t2;
+    t2 = core_cycle - LATENCY + 2;
+    for (int c = 0; c < CLIENTS; c++)
+      if (model.turns[c] != loop_turns_seen[c]) begin
+        loop_turns_seen[c] = model.turns[c];
+        if (loop_follow_on[c] && loop_fp != 0)
+          void'(loop_settle(c, loop_sum(c, 0, loop_ig[c]), t2, t2));
+      end
+  endfunction
+
   // Each slot is written just after its own T0, so that the client's step
-  // settles before its next turn. The order steps 25 slots at a time.
-  task automatic loop_calendar(bit enable);
+  // settles before its next turn. The order steps 27 slots at a time, a
+  // stride prime to 40 so that every slot is written once.
+  task automatic loop_slot(int slot, bit enable);
     logic [31:0] unused;
     int          t_req;
     int          t_ack;
-    int          slot;
     int          c;
-    for (int i = 0; i < SLOTS; i++) begin
-      slot = (25 * i) % SLOTS;
-      c    = loop_owner[slot];
-      wait_slot(slot);
-      reg_access(1'b1, ADDR_CAL + 10'(slot), {23'd0, enable, 2'd0, 6'(c)}, unused, t_req, t_ack, 1'b1, 400);
-      // SC counts from the enable, and the client's next turn is a slot period away
-      loop_mark[c] = model.bytes_out[c];
-      void'(loop_settle(c, enable ? loop_sum(c, 0, 0) : loop_nominal[c], t_req, t_ack));
-    end
+    c = loop_owner[slot];
+    wait_slot(slot);
+    loop_follow_on[c] = enable;
+    reg_access(1'b1, ADDR_CAL + 10'(slot), {23'd0, enable, 2'd0, 6'(c)}, unused, t_req, t_ack, 1'b1, 400);
+    // SC counts from the enable, and the client's next turn is a slot period away
+    loop_mark[c] = model.bytes_out[c];
+    void'(loop_settle(c, enable ? loop_sum(c, 0, 0) : loop_nominal[c], t_req, t_ack));
+  endtask
+
+  task automatic loop_calendar(bit enable);
+    for (int i = 0; i < SLOTS; i++)
+      loop_slot((27 * i) % SLOTS, enable);
   endtask
 
   // One GMP transfer for every client, each 12 cycles after its own turn.
-  // A count below zero is not possible, so EG is at least -SC.
-  task automatic loop_round(longint delta_low, longint delta_high);
+  // A count below zero is not possible, so EG is at least -SC. With twice
+  // set, every other client gets a second transfer in the next cycle, which
+  // finds SC cleared by the first. A refresh may fall between the two, so
+  // KI_G must be 0 then.
+  task automatic loop_round(longint delta_low, longint delta_high, bit twice = 1'b0);
     longint      sent;
     longint      count;
     longint      delta;
@@ -1263,10 +1320,19 @@ module kannur_csb_tb;
     reg_sync();
     for (int n = 0; n < SLOTS; n++) begin
       @(negedge clk_core);
+      if (twice && n % 2 == 1)
+        continue;
       slot  = model.slot_of(core_cycle - 11);
       c     = loop_owner[slot];
       g     = core_cycle + 1;
       sent  = model.bytes_out[c] - loop_mark[c];
+      if (twice) begin
+        gmp_fixed_cycle.push_back(g);
+        gmp_fixed_client.push_back(c);
+        gmp_fixed_count.push_back(pick(0, 20'hF_FFFF));
+        g++;
+        sent = 0;
+      end
       delta = longint'(pick(int'(delta_low), int'(delta_high)));
       count = sent + delta;
       if (count < 0)
@@ -1295,12 +1361,93 @@ module kannur_csb_tb;
       model.given_step[c].begin_write(second_step, g);
       model.given_step[c].end_write(g + 4 * LOOP_REFRESH + 8);
       loop_step_now[c] = second_step;
+      if (c == model.trace_client)
+        $display("trace cycle %0d: client %0d GMP at %0d count %0d sent %0d, steps %08h then %08h", core_cycle, c,
+                 g, count, sent, first_step, second_step);
     end
     wait_core(3 * SLOTS);
+    loop_collapse();
+  endtask
+
+  // RESTART written just after the client's turn, so that its next turn
+  // surely samples the flag. A write that may land either side of a turn
+  // is ambiguous when both outcomes give the same outputs.
+  task automatic loop_restart(int c);
+    int slot;
+    slot = 0;
+    while (loop_owner[slot] != c)
+      slot++;
+    wait_slot(slot);
+    reg_write(ADDR_RESTART, 32'(c));
+  endtask
+
+  // The turn after a GMP transfer may see the step before or after the IG
+  // update, and a small update leaves two accumulators that the phase codes
+  // do not tell apart for many turns. A client with several of them gets a
+  // restart, after which one remains.
+  task automatic loop_collapse();
+    int chosen[$];
+    int waited;
+    bit busy;
+    for (int c = 0; c < CLIENTS; c++)
+      if (model.alternatives[c].size() >= 3 && model.restart_state[c] == RESTART_CLEAR) begin
+        loop_restart(c);
+        chosen.push_back(c);
+      end
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      busy = 1'b0;
+      foreach (chosen[i])
+        busy |= model.restart_state[chosen[i]] != RESTART_CLEAR;
+    end while (busy && waited < 200);
+    check(!busy, "restarts of the rate-loop clients were not taken");
+  endtask
+
+  // Offsets and steps whose low 24 bits add up to exactly 2^24. The second
+  // turn after a context reset has A = S, so its code shows a carry into
+  // bit 24 that every set low bit of the offset and of the step takes part in.
+  logic [31:0] loop_offset[CLIENTS];
+
+  function automatic logic [31:0] carry_offset(logic [31:0] step);
+    logic [31:0] offset;
+    offset       = next_random();
+    offset[23:0] = 24'd0 - step[23:0];
+    offset[24]   = step[24];
+    return offset;
+  endfunction
+
+  function automatic logic [31:0] carry_step(logic [23:0] offset_low);
+    logic [31:0] step;
+    step       = 32'(pick(8'h10, 8'hBF)) << 24;
+    step[23:0] = 24'd0 - offset_low;
+    return step;
+  endfunction
+
+  task automatic loop_disable();
+    for (int c = 0; c < CLIENTS; c++)
+      traffic.stop(c);
+    loop_calendar(1'b0);
+  endtask
+
+  // Ingress below each client's nominal rate, so that a store seldom fills.
+  // The overflow decision of a nearly full store depends on edges that the
+  // ports do not show, and the model keeps such words open until a turn.
+  task automatic loop_enable();
+    for (int c = 0; c < CLIENTS; c++) begin
+      traffic.rate[c]  = 0.8 * matched_rate(loop_nominal[c], 1);
+      traffic.burst[c] = 32;
+    end
+    loop_calendar(1'b1);
   endtask
 
   task automatic loop_steps();
-    int order[SLOTS];
+    int          order[SLOTS];
+    logic [15:0] gain[2];
+    // No ingress from the first part, so that the fill changes only at turns
+    for (int c = 0; c < CLIENTS; c++)
+      traffic.stop(c);
     core_reset_pulse(10);
     wait_core(10);
     for (int s = 0; s < SLOTS; s++)
@@ -1313,46 +1460,86 @@ module kannur_csb_tb;
       order[s]     = order[other];
       order[other] = keep;
     end
+
+    loop_gp     = 0;
+    loop_gi     = 0;
+    loop_fp     = 0;
+    loop_target = 0;
     for (int s = 0; s < SLOTS; s++) begin
       int c;
       c = order[s];
-      loop_owner[s]    = c;
-      loop_nominal[c]  = 32'(pick(32'h1000_0000, 32'hC000_0000));
-      loop_ig[c]       = 0;
-      loop_mark[c]     = 0;
-      loop_step_now[c] = loop_nominal[c];
-      program_client(c, s, 1, loop_nominal[c], next_random());
+      loop_owner[s]      = c;
+      loop_nominal[c]    = 32'(pick(32'h1000_0000, 32'hC000_0000));
+      loop_ig[c]         = 0;
+      loop_mark[c]       = 0;
+      loop_step_now[c]   = loop_nominal[c];
+      loop_follow_on[c]  = 1'b0;
+      loop_turns_seen[c] = 0;
+      post_write(ADDR_STORE_MAP + 10'(c), {18'd0, 6'd1, 2'd0, 6'(s)});
+      post_write(ADDR_NOMINAL + 10'(c), loop_nominal[c]);
     end
     wait_core(2 * SLOTS);
     model.given_steps = 1'b1;
     for (int c = 0; c < CLIENTS; c++)
       model.given_step[c].base = loop_nominal[c];
 
-    // Fill term alone: no ingress, so the fill error is -FILL_TARGET
-    loop_gp = 0;
-    loop_gi = 0;
-    loop_fill_term = -((64'd5000 * 64'd48) <<< 8);
-    set_gains(0, 0, 5000, 0, 48);
-    wait_core(2 * SLOTS);
-    loop_calendar(1'b1);
-    wait_core(10 * SLOTS);
+    // Fill term alone, with words held from ingress before the enable. The
+    // slots drain them, so the fill falls turn by turn. The second KP_F is
+    // the complement of the first, so that every gain bit is used.
+    gain[0] = 16'(next_random());
+    gain[1] = ~gain[0];
+    for (int part = 0; part < 2; part++) begin
+      for (int c = 0; c < CLIENTS; c++)
+        traffic.burst[c] = pick(70, 250);
+      wait_bursts();
+      loop_fp     = longint'(gain[part]);
+      loop_target = 150;
+      if (part == 0)
+        for (int c = 0; c < CLIENTS; c++) begin
+          loop_offset[c] = carry_offset(loop_sum(c, 0, 0));
+          post_write(ADDR_OFFSET + 10'(c), loop_offset[c]);
+        end
+      set_gains(0, 0, int'(loop_fp), 0, int'(loop_target));
+      wait_core(2 * SLOTS);
+      loop_calendar(1'b1);
+      wait_core(10 * SLOTS);
+      loop_calendar(1'b0);
+    end
 
     // GMP term with ingress and no fill term, after all slots were off
-    loop_calendar(1'b0);
     loop_gp = 300;
     loop_gi = 2000;
-    loop_fill_term = 0;
+    loop_fp = 0;
     set_gains(300, 2000, 0, 0, 0);
     wait_core(2 * SLOTS);
-    for (int c = 0; c < CLIENTS; c++) begin
-      traffic.rate[c]  = 0.25;
-      traffic.burst[c] = 32;
-    end
-    loop_calendar(1'b1);
+    loop_enable();
     wait_core(2 * SLOTS);
     loop_round(-3000, 3000);
     loop_round(-3000, 3000);
     loop_round(0, 0);
+
+    // Two GMP transfers of a client in consecutive cycles
+    reg_write(ADDR_GAIN_GI, 32'd0);
+    loop_gi = 0;
+    loop_round(-3000, 3000, 1'b1);
+    loop_round(0, 0);
+
+    // Gains of random bits and then of their complements. KP_G works on
+    // errors small enough to keep the step in range, and KI_G works alone.
+    // EG is zero at each gain write, so the steps do not move with it.
+    gain[0] = 16'(next_random());
+    gain[1] = ~gain[0];
+    for (int part = 0; part < 4; part++) begin
+      loop_gp = (part < 2) ? longint'(gain[part]) : 0;
+      loop_gi = (part < 2) ? 0 : longint'(gain[part - 2]);
+      reg_write(ADDR_GAIN_GP, 32'(loop_gp));
+      reg_write(ADDR_GAIN_GI, 32'(loop_gi));
+      if (part < 2)
+        loop_round(-40, 40);
+      else
+        loop_round(-3000, 3000);
+      loop_round(0, 0);
+    end
 
     // Without KI_G the step saturates at both ends
     reg_write(ADDR_GAIN_GI, 32'd0);
@@ -1362,21 +1549,112 @@ module kannur_csb_tb;
     wait_core(SLOTS);
     loop_round(-400, 50000);
     loop_round(0, 0);
+    loop_round(-3000, 3000);
+
+    // A client whose slot goes off while the others run keeps EG and IG at
+    // zero through a GMP transfer, and its step returns to N
+    for (int i = 0; i < 4; i++) begin
+      int slot;
+      slot = pick(0, SLOTS - 1);
+      loop_slot(slot, 1'b0);
+      gmp_fixed_cycle.push_back(core_cycle + 2);
+      gmp_fixed_client.push_back(loop_owner[slot]);
+      gmp_fixed_count.push_back(12345);
+      wait_core(3 * LOOP_REFRESH);
+      loop_ig[loop_owner[slot]] = 0;
+      loop_slot(slot, 1'b1);
+    end
 
     // With no enabled slot the integrators, EG and SC return to zero and a
-    // GMP transfer has no effect
-    for (int c = 0; c < CLIENTS; c++)
-      traffic.stop(c);
-    loop_calendar(1'b0);
+    // GMP transfer has no effect. EG is not zero when the slots go off, and
+    // the round after the enable shows that SC counts from it.
+    loop_disable();
     for (int c = 0; c < CLIENTS; c += 7) begin
       gmp_fixed_cycle.push_back(core_cycle + 2 + c);
       gmp_fixed_client.push_back(c);
       gmp_fixed_count.push_back(12345);
     end
+    loop_gp = 300;
+    loop_gi = 2000;
+    set_gains(300, 2000, 0, 0, 0);
     wait_core(2 * SLOTS);
     for (int c = 0; c < CLIENTS; c++)
       loop_ig[c] = 0;
-    loop_calendar(1'b1);
+    loop_enable();
+    wait_core(2 * SLOTS);
+    loop_round(-3000, 3000);
+
+    loop_flush();
+
+    // A restart of every client
+    for (int c = 0; c < CLIENTS; c++) begin
+      int restarts_before;
+      restarts_before = model.restarts[c];
+      loop_restart(c);
+      wait_core(SLOTS + 4);
+      check(model.restarts[c] == restarts_before + 1, $sformatf("restart of client %0d was not seen once", c));
+    end
+    loop_round(-3000, 3000);
+  endtask
+
+  task automatic wait_bursts();
+    bit busy;
+    do begin
+      @(negedge clk_core);
+      busy = 1'b0;
+      for (int c = 0; c < CLIENTS; c++)
+        busy |= traffic.burst[c] > 0;
+    end while (busy);
+    wait_core(DECIDE_AFTER);
+  endtask
+
+  // Flush of each client in turn while the others run, with two words and a
+  // partial word held, then a new stream on a new step and offset. The low
+  // offset bits are the complement of the first ones, so that each bit is
+  // seen set once.
+  task automatic loop_flush();
+    logic [31:0] unused;
+    logic [23:0] offset_low;
+    logic [31:0] step;
+    int          t_req;
+    int          t_ack;
+    int          slot;
+    int          c;
+    for (c = 0; c < CLIENTS; c++) begin
+      traffic.stop(c);
+      traffic.rate[c] = 0.8 * matched_rate(loop_nominal[c], 1);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      slot = (27 * i) % SLOTS;
+      c    = loop_owner[slot];
+      loop_slot(slot, 1'b0);
+      traffic.stop(c);
+      traffic.burst[c] = 80;
+      while (traffic.burst[c] > 0)
+        @(negedge clk_core);
+      wait_core(DECIDE_AFTER);
+      check(model.fifo[c].size() + model.packer_count[c] > 0, $sformatf("client %0d holds nothing before its flush", c));
+      reg_write(ADDR_FLUSH, 32'(c));
+      traffic.restart_stream(c);
+      loop_ig[c] = 0;
+
+      // A GMP transfer while the client has no slot has no effect
+      gmp_fixed_cycle.push_back(core_cycle + 2);
+      gmp_fixed_client.push_back(c);
+      gmp_fixed_count.push_back(12345);
+
+      offset_low      = ~loop_offset[c][23:0];
+      step            = carry_step(offset_low);
+      loop_nominal[c] = step;
+      loop_offset[c]  = {7'(next_random()), step[24], offset_low};
+      reg_access(1'b1, ADDR_NOMINAL + 10'(c), step, unused, t_req, t_ack, 1'b1, 400);
+      void'(loop_settle(c, step, t_req, t_ack));
+      reg_write(ADDR_OFFSET + 10'(c), loop_offset[c]);
+      wait_core(2 * LOOP_REFRESH);
+      traffic.rate[c]  = 0.8 * matched_rate(step, 1);
+      traffic.burst[c] = 32;
+      loop_slot(slot, 1'b1);
+    end
     wait_core(10 * SLOTS);
   endtask
 
@@ -1405,7 +1683,7 @@ module kannur_csb_tb;
   task automatic test_ecc();
     int c;
     logic [31:0] data;
-    c = 12;
+    c = 32;
     program_client(c, 7, 1, 32'h8000_0000, 32'h0);
     program_client(13, 8, 2, 32'h5000_0000, 32'h1111_1111);
     wait_core(40);
@@ -1459,18 +1737,18 @@ module kannur_csb_tb;
     int          high;
     logic [31:0] data;
     int          outcome[$];
-    c = 14;
+    c = 34;
     program_client(c, 5, 1, 32'h0, 32'h0);
     program_client(15, 0, 0, 32'h4000_0000, 32'h0);
-    program_client(16, 6, 3, 32'h6000_0005, 32'h3000_0000);
+    program_client(36, 6, 3, 32'h6000_0005, 32'h3000_0000);
     wait_core(40);
     set_slot(14, c, 1'b1);
-    set_slot(1, 16, 1'b1);
-    set_slot(2, 16, 1'b1);
-    set_slot(25, 16, 1'b1);
+    set_slot(1, 36, 1'b1);
+    set_slot(2, 36, 1'b1);
+    set_slot(25, 36, 1'b1);
     reg_sync();
-    traffic.rate[16]  = matched_rate(32'h6000_0005, 3);
-    traffic.burst[16] = 64;
+    traffic.rate[36]  = matched_rate(32'h6000_0005, 3);
+    traffic.burst[36] = 64;
 
     // Eight words and 20 bytes, then one word too many
     traffic.burst[c] = 8 * 32 + 20;
@@ -1567,7 +1845,7 @@ module kannur_csb_tb;
           is_count(10'(address))) begin
         reg_read(10'(address), data);
         if (expect_zero)
-          check(data == 0, $sformatf("register 0x%03h reads %08h after the core reset", address, data));
+          check(data == 0, $sformatf("register 0x%03h reads %08h after a reset", address, data));
       end
   endtask
 
@@ -1749,6 +2027,10 @@ module kannur_csb_tb;
     int          addresses[$];
     int          mapped[$];
 
+    // First accesses after power-up: every register holds its reset value, so
+    // no request was left pending from the state before the resets
+    read_all_config(1'b1);
+
     // Every configuration register with random data, read back in random order
     for (int address = 0; address < 10'h120; address++)
       if (config_mask(10'(address)) != 0)
@@ -1812,26 +2094,26 @@ module kannur_csb_tb;
   task automatic registers_traffic();
     logic [31:0] data;
     program_client(20, 0, 3, 32'h9000_0001, 32'h4000_0000);
-    program_client(21, 3, 2, 32'h6600_0000, 32'h0);
+    program_client(37, 3, 2, 32'h6600_0000, 32'h0);
     program_client(22, 5, 2, 32'hC000_0000, 32'h2000_0000);
     program_client(23, 7, 0, 32'h1000_0000, 32'h0);       // no store segment
-    program_client(24, 7, 1, 32'h4000_0000, 32'h0);       // no ingress, underruns
+    program_client(28, 7, 1, 32'h4000_0000, 32'h0);       // no ingress, underruns
     wait_core(40);
     set_slot(0, 20, 1'b1);
     set_slot(13, 20, 1'b1);
     set_slot(26, 20, 1'b1);
-    set_slot(5, 21, 1'b1);
-    set_slot(6, 21, 1'b1);
+    set_slot(5, 37, 1'b1);
+    set_slot(6, 37, 1'b1);
     set_slot(20, 22, 1'b1);
     set_slot(21, 22, 1'b1);
-    set_slot(33, 24, 1'b1);
+    set_slot(33, 28, 1'b1);
     reg_sync();
     traffic.rate[20] = matched_rate(32'h9000_0001, 3);
-    traffic.rate[21] = matched_rate(32'h6600_0000, 2);
+    traffic.rate[37] = matched_rate(32'h6600_0000, 2);
     traffic.rate[22] = matched_rate(32'hC000_0000, 2);
     traffic.rate[23] = 0.5;
     traffic.burst[20] = 64;
-    traffic.burst[21] = 64;
+    traffic.burst[37] = 64;
     traffic.burst[22] = 64;
     wait_core(600);
 
@@ -1845,37 +2127,37 @@ module kannur_csb_tb;
     traffic.stop(23);
 
     // Calendar change mid-frame: a slot moves, one is dropped, one is added
-    set_slot(13, 21, 1'b1);
+    set_slot(13, 37, 1'b1);
     set_slot(26, 20, 1'b0);
     set_slot(27, 22, 1'b1);
-    set_slot(33, 24, 1'b0);
+    set_slot(33, 28, 1'b0);
     reg_sync();
     traffic.rate[20] = matched_rate(32'h9000_0001, 1);
-    traffic.rate[21] = matched_rate(32'h6600_0000, 3);
+    traffic.rate[37] = matched_rate(32'h6600_0000, 3);
     traffic.rate[22] = matched_rate(32'hC000_0000, 3);
     wait_core(1500);
 
-    // Flush of client 21, new store map, re-enable with a new stream
-    traffic.stop(21);
-    set_slot(5, 21, 1'b0);
-    set_slot(6, 21, 1'b0);
-    set_slot(13, 21, 1'b0);
-    reg_write(ADDR_FLUSH, 32'd21);
-    reg_write(ADDR_STORE_MAP + 10'd21, {18'd0, 6'd3, 2'd0, 6'd9});
-    reg_write(ADDR_NOMINAL + 10'd21, 32'h5555_5555);
-    traffic.restart_stream(21);
+    // Flush of client 37, new store map, re-enable with a new stream
+    traffic.stop(37);
+    set_slot(5, 37, 1'b0);
+    set_slot(6, 37, 1'b0);
+    set_slot(13, 37, 1'b0);
+    reg_write(ADDR_FLUSH, 32'd37);
+    reg_write(ADDR_STORE_MAP + 10'd37, {18'd0, 6'd3, 2'd0, 6'd9});
+    reg_write(ADDR_NOMINAL + 10'd37, 32'h5555_5555);
+    traffic.restart_stream(37);
     wait_core(40);
-    set_slot(5, 21, 1'b1);
-    set_slot(13, 21, 1'b1);
-    set_slot(14, 21, 1'b1);
+    set_slot(5, 37, 1'b1);
+    set_slot(13, 37, 1'b1);
+    set_slot(14, 37, 1'b1);
     reg_sync();
-    traffic.rate[21] = matched_rate(32'h5555_5555, 3);
-    traffic.burst[21] = 64;
+    traffic.rate[37] = matched_rate(32'h5555_5555, 3);
+    traffic.burst[37] = 64;
     // Flush of client IDs 40 and above does nothing
     reg_write(ADDR_FLUSH, 32'd40);
     reg_write(ADDR_FLUSH, 32'd63);
     wait_core(2000);
-    check(model.first_turn_cycle[21] != NEVER, "flushed client sent nothing after re-enable");
+    check(model.first_turn_cycle[37] != NEVER, "flushed client sent nothing after re-enable");
     check_events();
   endtask
 
@@ -1892,11 +2174,11 @@ module kannur_csb_tb;
     logic [31:0] step;
     step = nominal_step(LINE_BYTES_PER_TURN);
     set_gains(256, 4096, 40000, 4096, 400);
-    program_client(9, 0, 2, step, 32'h0);
+    program_client(29, 0, 2, step, 32'h0);
     program_client(10, 2, 4, step, 32'h3000_0000);
     wait_core(40);
-    set_slot(5, 9, 1'b1);
-    set_slot(25, 9, 1'b1);
+    set_slot(5, 29, 1'b1);
+    set_slot(25, 29, 1'b1);
     for (int s = 10; s < 14; s++)
       set_slot(s, 10, 1'b1);
     reg_sync();
@@ -1907,16 +2189,27 @@ module kannur_csb_tb;
     // About 1 ms of enabled slots with an empty store
     wait_core(20000);
     clear_events();
-    traffic.rate[9] = LINE_BYTES_PER_TURN * 2.0 / real'(SLOTS);
-    gmp_period[9]   = 3000;
-    gmp_next[9]     = core_cycle + 3000;
-    gmp_mark[9]     = traffic.sent[9];
+    traffic.rate[29] = LINE_BYTES_PER_TURN * 2.0 / real'(SLOTS);
+    gmp_period[29]   = 3000;
+    gmp_next[29]     = core_cycle + 3000;
+    gmp_mark[29]     = traffic.sent[29];
     wait_core(6000);
     reg_read(ADDR_STATUS, data);
     check(data[0] == 1'b0, $sformatf("overflow after the idle time, STATUS %08h", data));
     expect_count(EVENT_OVERFLOW, 0);
-    check(model.bytes_out[9] > 2000, $sformatf("client 9 sent only %0d bytes", model.bytes_out[9]));
+    check(model.bytes_out[29] > 2000, $sformatf("client 29 sent only %0d bytes", model.bytes_out[29]));
     check_events();
+
+    // Integrators at their limits: KI_F at its maximum against the largest
+    // fill target drives IF to -2^31 in three refreshes, and a GMP count at
+    // its maximum drives IG to 2^31 - 1 in one
+    set_gains(0, 65535, 0, 65535, 16383);
+    wait_core(200);
+    gmp_period[29] = 0;
+    gmp_fixed_cycle.push_back(core_cycle + 2);
+    gmp_fixed_client.push_back(29);
+    gmp_fixed_count.push_back(20'hF_FFFF);
+    wait_core(400);
   endtask
 
   // ==========================================================================
