@@ -208,7 +208,7 @@ module csb_ingress_packer
 
     for (int group = 0; group < GROUPS; group++)
       for (int lane = 0; lane < GROUP_LANES; lane++)
-        join_rotated[group][lane] = split_data[group][3'(lane - int'(join_start[group][2:0]))];
+        join_rotated[group][lane] = split_data[group][3'(unsigned'(lane - int'(join_start[group][2:0])))];
 
     for (int group = 0; group <= GROUPS; group++)
       for (int lane = 0; lane < LANES; lane++)
