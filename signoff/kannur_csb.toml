@@ -6,13 +6,19 @@ include = "signoff/kannur_csb.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout can be pointed at an earlier stage while working, for example
+# -D layout=3_place
+[vars]
+results = "build/flow/results/asap7/kannur_csb/full"
+layout  = "6_final"
+
 # ----------------------------------------------------------------------------
 # Build results
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/asap7/kannur_csb/full/1_2_yosys.v"
-odb   = "build/flow/results/asap7/kannur_csb/full/6_final.odb"
-gds   = "build/flow/results/asap7/kannur_csb/full/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$layout.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -48,3 +54,27 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request", "u_regport.done"]
+reason = "request and done levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "reset pins, asserted asynchronously into the two-flop reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.pin_we", "u_regport.pin_addr", "u_regport.pin_wdata"]
+reason = "command held stable by the four-phase handshake; the core captures it when the synchronized request first rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.read_hold"]
+reason = "read data held from the core's serve edge until the next request; clk_reg takes it when the synchronized done rises"
