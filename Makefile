@@ -233,3 +233,34 @@ ci-latency-bad:
 	    echo "check_latency accepted the bad case"; exit 1; \
 	fi
 	@echo "check_latency rejected the bad case as expected"
+
+# One ORFS step on the current results, without stamps, to continue a run by
+# hand (make step-do-cts)
+step-%:
+	$(ORFS) $*
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+.PHONY: scan-shift
+
+SCAN_DB       ?= $(FULL)/6_final.odb
+SCAN_CUT_LINK ?= 7
+SCAN_CUT_LOG   = $(BUILD)/scan-cut.log
+
+# Every chain of the layout must shift its pattern, and a copy of the netlist
+# with one link cut must fail on exactly that chain. The two cases run side
+# by side with two Verilator jobs each.
+scan-shift:
+	@mkdir -p $(BUILD)
+	@SCAN_JOBS=2 scripts/scan_shift.sh --cut-link $(SCAN_CUT_LINK) $(SCAN_DB) > $(SCAN_CUT_LOG) 2>&1 & cut=$$!; \
+	SCAN_JOBS=2 scripts/scan_shift.sh $(SCAN_DB); good=$$?; \
+	wait $$cut; cut_status=$$?; \
+	echo "Negative case, link cut in chain $(SCAN_CUT_LINK):"; \
+	grep -Ev '^chain +[0-9]+: [0-9]+ flops' $(SCAN_CUT_LOG); \
+	[ $$good -eq 0 ] || exit 1; \
+	if [ $$cut_status -eq 0 ]; then echo "scan_shift accepted a netlist with a cut link"; exit 1; fi; \
+	grep -Eq '^chain +$(SCAN_CUT_LINK)  .* FAIL ' $(SCAN_CUT_LOG) && grep -q '^SCAN FAIL  1 of 16 chains failed' $(SCAN_CUT_LOG) \
+	    || { echo "scan_shift failed the cut netlist for another reason"; exit 1; }; \
+	echo "scan_shift rejected the netlist with a cut link as expected"

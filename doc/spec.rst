@@ -32,8 +32,8 @@ Turns                                one per ``clk_core`` cycle, 0 to 32 bytes
 Slot-to-egress latency               8 cycles, fixed
 Elastic store                        8 words of 256 bits per slot, SEC-DED
 Macros                               15 fakeregfile_128x64, 5 fakeregfile_64x64
-Loop-filter lanes (``LOOP_LANES``)   4 (2 to 8 accepted)
-Step refresh interval                ceil(40 / ``LOOP_LANES``) cycles
+Loop-filter lanes (``LOOP_LANES``)   2 (2 to 8 accepted)
+Step refresh interval                ceil(40 / ``LOOP_LANES``), 20 cycles
 Scan                                 full scan, 16 chains, shift at 100 MHz
 ===================================  =============================================
 
@@ -325,8 +325,8 @@ a forward, and the macro's own read-during-write result is never used.
 
 Lane l of ``LOOP_LANES`` serves clients l, l + ``LOOP_LANES`` and so on, one
 client a cycle in rising order, so each client's step is refreshed every
-R = ceil(40 / ``LOOP_LANES``) cycles (10 at 4 lanes). A lane idles in the cycles
-that name a client of 40 or more. A lane's read-modify-write of a client's state
+R = ceil(40 / ``LOOP_LANES``) cycles (20 at the 2 lanes built). A lane idles in
+the cycles that name a client of 40 or more. A lane's read-modify-write of a client's state
 completes within floor(40 / ``LOOP_LANES``) cycles.
 
 The state of each client and its formats are given in the following table.

@@ -5,7 +5,7 @@
 module csb_rate_loop
   import csb_pkg::*;
 #(
-  parameter int LOOP_LANES = 4
+  parameter int LOOP_LANES = 2
 ) (
   input  logic                              clk,
   input  logic                              rst,

@@ -5,7 +5,7 @@
 module kannur_csb
   import csb_pkg::*;
 #(
-  parameter int LOOP_LANES = 4
+  parameter int LOOP_LANES = 2
 ) (
   input  logic                      clk_core,
   input  logic                      clk_reg,
