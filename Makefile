@@ -174,7 +174,8 @@ place-report:
 place-image: export QT_QPA_PLATFORM = offscreen
 place-image:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=place_image \
-	    CHECK_DB=$(RESULTS)/3_place.odb IMAGE=$(REPORTS)/3_place.png
+	    CHECK_DB=$(RESULTS)/3_place.odb IMAGE=$(REPORTS)/3_place_full.png
+	magick $(REPORTS)/3_place_full.png -resize 800x -colors 8 $(REPORTS)/3_place.png
 
 # Cell counts by unit, from a hierarchical synthesis in a scratch variant.
 synth-units:

@@ -13,6 +13,6 @@ gui::show {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 800 $::env(IMAGE)
+    save_image -width 1600 $::env(IMAGE)
 } false
 puts "Image: $::env(IMAGE)"

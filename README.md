@@ -11,9 +11,10 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Placed layout of kannur_csb](doc/images/kannur_csb_place.png)
 
-The picture is the placed layout of run r04 (324 x 162 um): the elastic store's
-15 macros in the middle, the context and leftover macros along the south, and the
-keep-out at the north-east corner.
+The picture is the placed layout of run r06 (324 x 162 um, made by
+`make place-image`): the elastic store's 15 macros in the middle, the context and
+leftover macros along the south, and the empty keep-out at the north-east
+corner.
 
 ## Status
 
