@@ -1184,10 +1184,13 @@ module kannur_csb_tb;
     steps = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h07FF_FFFF, 32'h0800_0000, 32'hF800_0000,
               32'hFFFF_FFFF, 32'h8000_0001, 32'h0000_0001};
     slots = '{2, 1, 1, 1, 1, 4, 1, 1};
+    // The offsets of clients 2 and 4 put the phase of their second turn one
+    // below a carry into bit 24, so that any step bit set in error raises its
+    // code.
     program_client(1, 0, 2, steps[0], 32'h0100_0000);
-    program_client(2, 2, 1, steps[1], 32'h0300_0000);
+    program_client(2, 2, 1, steps[1], 32'h02FF_FFFF);
     program_client(3, 3, 1, steps[2], 32'hFF00_0000);
-    program_client(4, 4, 1, steps[3], 32'h0);
+    program_client(4, 4, 1, steps[3], 32'h00FF_FFFF);
     program_client(5, 5, 1, steps[4], 32'h7F00_0000);
     program_client(6, 6, 4, steps[5], 32'h0280_0000);
     program_client(7, 10, 1, steps[6], 32'h8100_0000);
@@ -1227,9 +1230,11 @@ module kannur_csb_tb;
   // ==========================================================================
   // Without ingress and with KI_F at 0 the fill changes only at the
   // client's own turns, and the GMP term changes only at a GMP transfer, so
-  // each step is known once two refreshes have passed. Every change is
-  // placed so that the client's next T1 comes after them.
-  localparam int LOOP_REFRESH = 10;
+  // each step is known once two refreshes have passed. The refresh interval
+  // is taken at 2 lanes, the longest that the specification allows, so the
+  // windows hold for every lane count. At 2 lanes they reach past the
+  // client's next T1, and that turn may see either step.
+  localparam int LOOP_REFRESH = 20;
 
   logic [31:0] loop_nominal[CLIENTS];
   longint      loop_ig[CLIENTS];
@@ -1302,11 +1307,14 @@ module kannur_csb_tb;
   endtask
 
   // One GMP transfer for every client, each 12 cycles after its own turn.
-  // A count below zero is not possible, so EG is at least -SC. With twice
-  // set, every other client gets a second transfer in the next cycle, which
-  // finds SC cleared by the first. A refresh may fall between the two, so
-  // KI_G must be 0 then.
-  task automatic loop_round(longint delta_low, longint delta_high, bit twice = 1'b0);
+  // A count below zero is not possible, so EG is at least -SC. With a gap,
+  // some clients get a first transfer of a random count and a second one
+  // gap cycles later, which finds SC cleared by the first. The clients
+  // taken are those whose slot plus phase is a multiple of the stride, the
+  // least even number above gap, so that the transfers never overlap. A
+  // refresh may fall between the two, so KI_G must be 0 then, and the step
+  // of the first count is one that the next turn may see.
+  task automatic loop_round(longint delta_low, longint delta_high, int gap = 0, int phase = 0);
     longint      sent;
     longint      count;
     longint      delta;
@@ -1317,21 +1325,26 @@ module kannur_csb_tb;
     int          slot;
     int          c;
     int          g;
+    int          stride;
+    stride = 2 * ((gap + 2) / 2);
     reg_sync();
     for (int n = 0; n < SLOTS; n++) begin
       @(negedge clk_core);
-      if (twice && n % 2 == 1)
+      slot = model.slot_of(core_cycle - 11);
+      if (gap > 0 && (slot + phase) % stride != 0)
         continue;
-      slot  = model.slot_of(core_cycle - 11);
       c     = loop_owner[slot];
       g     = core_cycle + 1;
       sent  = model.bytes_out[c] - loop_mark[c];
-      if (twice) begin
+      if (gap > 0) begin
+        count = pick(0, 20'hF_FFFF);
         gmp_fixed_cycle.push_back(g);
         gmp_fixed_client.push_back(c);
-        gmp_fixed_count.push_back(pick(0, 20'hF_FFFF));
-        g++;
-        sent = 0;
+        gmp_fixed_count.push_back(int'(count));
+        model.given_step[c].begin_write(loop_sum(c, count - sent, loop_ig[c]), g);
+        model.given_step[c].end_write(g + gap + 2 * LOOP_REFRESH + 8);
+        g    += gap;
+        sent  = 0;
       end
       delta = longint'(pick(int'(delta_low), int'(delta_high)));
       count = sent + delta;
@@ -1485,10 +1498,23 @@ module kannur_csb_tb;
 
     // Fill term alone, with words held from ingress before the enable. The
     // slots drain them, so the fill falls turn by turn. The second KP_F is
-    // the complement of the first, so that every gain bit is used.
-    gain[0] = 16'(next_random());
-    gain[1] = ~gain[0];
+    // the complement of the first, so that every gain bit is used. Both keep
+    // bit 15 set, so that the step a turn may or may not have seen differs
+    // enough to show in the next phase code.
+    gain[0] = 16'(next_random()) | 16'h8000;
+    gain[1] = ~gain[0] | 16'h8000;
     for (int part = 0; part < 2; part++) begin
+      // Second store layout, after a flush of every client. Bits 0 to 4 of a
+      // base below 32 are inverted, and bits 0 to 2 of one above, so each
+      // client reads from two segments that differ in those bits.
+      if (part == 1) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          post_write(ADDR_FLUSH, 32'(loop_owner[s]));
+          post_write(ADDR_STORE_MAP + 10'(loop_owner[s]), {18'd0, 6'd1, 2'd0, 6'((s < 32) ? s ^ 31 : s ^ 7)});
+          traffic.restart_stream(loop_owner[s]);
+        end
+        reg_sync();
+      end
       for (int c = 0; c < CLIENTS; c++)
         traffic.burst[c] = pick(70, 250);
       wait_bursts();
@@ -1521,7 +1547,16 @@ module kannur_csb_tb;
     // Two GMP transfers of a client in consecutive cycles
     reg_write(ADDR_GAIN_GI, 32'd0);
     loop_gi = 0;
-    loop_round(-3000, 3000, 1'b1);
+    loop_round(-3000, 3000, 1);
+    loop_round(0, 0);
+
+    // The second transfer two cycles after the first, for every client. SC
+    // is a few turns' bytes by then, and KP_G is raised so that a second EG
+    // that still counted them would move the step by whole phase codes.
+    reg_write(ADDR_GAIN_GP, 32'd4096);
+    loop_gp = 4096;
+    for (int phase = 0; phase < 4; phase++)
+      loop_round(-40, 40, 2, phase);
     loop_round(0, 0);
 
     // Gains of random bits and then of their complements. KP_G works on
@@ -1733,6 +1768,7 @@ module kannur_csb_tb;
     int          t0;
     int          t_in;
     int          drops;
+    int          available;
     int          low;
     int          high;
     logic [31:0] data;
@@ -1775,6 +1811,30 @@ module kannur_csb_tb;
     wait_core(40);
     set_slot(14, c, 1'b1);
     wait_core(800);
+
+    // Availability: the fewest cycles from a word's last byte to a T2 that
+    // takes it, with the store empty. The packer completes the partial word
+    // first, and each probe starts after a turn that found nothing.
+    traffic.schedule(core_cycle + 1, c, 12);
+    wait_core(200);
+    available = 0;
+    for (int e = 1; e <= AVAILABLE_MAX && available == 0; e++) begin
+      int takes_before;
+      do
+        wait_slot(14);
+      while (model.left[c] != 0 || model.fifo[c].size() != 0 || model.packer_count[c] != 0);
+      takes_before = model.takes[c];
+      t0 = core_cycle + SLOTS;
+      traffic.schedule(t0 + 2 - e, c, 32);
+      while (core_cycle < t0 + LATENCY + 1)
+        @(negedge clk_core);
+      if (model.takes[c] > takes_before)
+        available = e;
+      wait_core(2 * SLOTS);
+    end
+    $display("words available to a T2 %0d cycles after their last byte", available);
+    check(available > 0, "no word available within the specification's 8 cycles");
+
     traffic.burst[c] = 12 + 7 * 32;
     wait_core(100);
 
@@ -1805,12 +1865,18 @@ module kannur_csb_tb;
       if (drops > 0)
         reg_write(ADDR_OVERFLOWS, 32'h0);
     end
-    // Dropped close before the turn, kept after it, and never the other way
+    // A word's full test falls in the cycle before the first T2 that could
+    // take it, at t_in + available - 1. The place taken at T2 stays full up
+    // to the read at the end of T3, so a word tested at T3 or earlier is
+    // dropped and a later one is kept.
     $display("full-store sweep, drops for d = -12 to 12: %p", outcome);
     foreach (outcome[i])
-      if (i > 0 && outcome[i] > outcome[i - 1])
-        model.fail($sformatf("word dropped at d = %0d after one kept at d = %0d", i - 12, i - 13));
-    check(outcome[0] == 1 && outcome[outcome.size() - 1] == 0, "full-store sweep did not cover both outcomes");
+      if (outcome[i] != int'(i - 12 <= 4 - available)) begin
+        if (outcome[i] != 0)
+          model.fail($sformatf("word %0d cycles after the turn's T0 dropped after the place was read", i - 12));
+        else
+          model.fail($sformatf("word %0d cycles after the turn's T0 kept before the place was read", i - 12));
+      end
     wait_core(1200);
     check_events();
   endtask
