@@ -265,3 +265,26 @@ scan-shift:
 	grep -Eq '^chain +$(SCAN_CUT_LINK)  .* FAIL ' $(SCAN_CUT_LOG) && grep -q '^SCAN FAIL  1 of 16 chains failed' $(SCAN_CUT_LOG) \
 	    || { echo "scan_shift failed the cut netlist for another reason"; exit 1; }; \
 	echo "scan_shift rejected the netlist with a cut link as expected"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole block from a clean checkout to GDS, the sign-off command, and the
+# project's own checks of what the command does not measure. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff check-final
+
+check-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	    CHECK_DB=$(RESULTS)/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
+
+signoff: gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-latency || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory ci-fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"

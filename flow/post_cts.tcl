@@ -18,7 +18,7 @@ proc register_leaves {block port} {
         set queue [lassign $queue net]
         set registers 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
+            if {[$iterm getIoType] ne "INPUT"} continue
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
@@ -48,7 +48,7 @@ if {![llength $leaves]} {
 foreach entry $::csb_macro_clock_pins {
     lassign $entry inst_name pin net_name
     set inst [$block findInst $inst_name]
-    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    lassign [$inst getLocation] x y
     set best ""
     set best_distance inf
     foreach leaf $leaves {

@@ -1,0 +1,178 @@
+// ============================================================================
+// kannur_csb_scan_tb.sv  Scan shift testbench of the kannur_csb netlist
+// ============================================================================
+
+`timescale 1ns/10ps
+
+module kannur_csb_scan_tb;
+
+  localparam int CHAINS      = 16;
+  localparam int CORE_CHAINS = 15;
+  localparam int PATTERN     = 2000;
+  localparam int MAX_LENGTH  = 8192;
+  localparam int MAX_CYCLES  = PATTERN + MAX_LENGTH;
+
+  // Shift clocks, both at 100 MHz, with clk_reg offset from clk_core
+  logic clk_core = 1'b0;
+  logic clk_reg  = 1'b0;
+
+  always #5 clk_core = ~clk_core;
+
+  initial begin
+    #2;
+    forever #5 clk_reg = ~clk_reg;
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  kannur_csb dut (
+    .clk_core   (clk_core),
+    .clk_reg    (clk_reg),
+    .rst_core_n (1'b0),
+    .rst_reg_n  (1'b0),
+    .scan_en    (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .in_valid   (1'b0),
+    .in_client  (6'd0),
+    .in_data    (256'd0),
+    .in_mask    (32'd0),
+    .gmp_valid  (1'b0),
+    .gmp_client (6'd0),
+    .gmp_count  (20'd0),
+    .out_valid  (),
+    .out_client (),
+    .out_data   (),
+    .out_mask   (),
+    .tx_valid   (),
+    .tx_client  (),
+    .tx_phase   (),
+    .reg_req    (1'b0),
+    .reg_we     (1'b0),
+    .reg_addr   (10'd0),
+    .reg_wdata  (32'd0),
+    .reg_ack    (),
+    .reg_rdata  ()
+  );
+
+  // ==========================================================================
+  // Chain lengths and patterns
+  // ==========================================================================
+
+  int length [CHAINS];
+  bit pattern [CHAINS][MAX_CYCLES];
+  bit seen [CHAINS][MAX_CYCLES];
+  int core_cycles;
+  int reg_cycles;
+  bit lengths_ok = 1'b1;
+
+  initial begin
+    int seed = 32'h5ca9_0001;
+    int value;
+    core_cycles = 0;
+    reg_cycles  = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), value) || value < 1 || value > MAX_LENGTH) begin
+        $display("chain %2d  no usable length given", chain);
+        lengths_ok = 1'b0;
+        value = 1;
+      end
+      length[chain] = value;
+      if (chain < CORE_CHAINS)
+        core_cycles = (PATTERN + value > core_cycles) ? PATTERN + value : core_cycles;
+      else
+        reg_cycles = PATTERN + value;
+      for (int bit_index = 0; bit_index < MAX_CYCLES; bit_index++)
+        pattern[chain][bit_index] = 1'($random(seed));
+    end
+  end
+
+  // ==========================================================================
+  // Shift
+  // ==========================================================================
+
+  // Bit t enters before rising edge t+1, and seen[t+1] holds scan_out after
+  // that edge. The output is sampled on the falling edge, before the next
+  // bit is driven.
+  bit core_done = 1'b0;
+  bit reg_done  = 1'b0;
+
+  initial begin
+    #1;
+    for (int cycle = 0; cycle < core_cycles; cycle++) begin
+      for (int chain = 0; chain < CORE_CHAINS; chain++)
+        scan_in[chain] = pattern[chain][cycle];
+      @(posedge clk_core);
+      @(negedge clk_core);
+      for (int chain = 0; chain < CORE_CHAINS; chain++)
+        seen[chain][cycle + 1] = scan_out[chain];
+    end
+    core_done = 1'b1;
+  end
+
+  initial begin
+    #1;
+    for (int cycle = 0; cycle < reg_cycles; cycle++) begin
+      for (int chain = CORE_CHAINS; chain < CHAINS; chain++)
+        scan_in[chain] = pattern[chain][cycle];
+      @(posedge clk_reg);
+      @(negedge clk_reg);
+      for (int chain = CORE_CHAINS; chain < CHAINS; chain++)
+        seen[chain][cycle + 1] = scan_out[chain];
+    end
+    reg_done = 1'b1;
+  end
+
+  // ==========================================================================
+  // Check
+  // ==========================================================================
+
+  function automatic int mismatches(int chain, int delay, bit invert);
+    int count = 0;
+    for (int bit_index = 0; bit_index < PATTERN; bit_index++)
+      if (seen[chain][delay + bit_index] != (pattern[chain][bit_index] ^ invert))
+        count++;
+    return count;
+  endfunction
+
+  // Delay and polarity at which the whole pattern does come out, if any
+  function automatic string found_at(int chain, int cycles);
+    for (int delay = 1; delay + PATTERN <= cycles + 1; delay++)
+      for (int invert = 0; invert < 2; invert++)
+        if (mismatches(chain, delay, 1'(invert)) == 0)
+          return $sformatf("pattern found after %0d cycles, %s", delay, invert ? "inverted" : "true");
+    return "pattern not found at any delay";
+  endfunction
+
+  initial begin
+    int failures = 0;
+    wait (core_done && reg_done);
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      automatic bit    invert   = 1'(length[chain] % 2);
+      automatic int    cycles   = chain < CORE_CHAINS ? core_cycles : reg_cycles;
+      automatic int    wrong    = mismatches(chain, length[chain], invert);
+      automatic string heading  = $sformatf("chain %2d  %s  length %4d  %s", chain,
+                                            chain < CORE_CHAINS ? "clk_core" : "clk_reg ", length[chain],
+                                            invert ? "inverted" : "true    ");
+      if (wrong == 0 && lengths_ok)
+        $display("%s  PASS", heading);
+      else begin
+        $display("%s  FAIL  %0d of %0d bits wrong, %s", heading, wrong, PATTERN, found_at(chain, cycles));
+        failures++;
+      end
+    end
+
+    if (failures == 0 && lengths_ok)
+      $display("SCAN PASS");
+    else
+      $display("SCAN FAIL  %0d of %0d chains failed", failures, CHAINS);
+    $finish;
+  end
+
+endmodule
