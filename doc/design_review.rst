@@ -42,12 +42,14 @@ DR-7   A core reset changes read data in flight or        serious   The core hal
        serves an acknowledged write twice                           register reset and serves only out of core reset
 DR-8   The leftover word is read on the edge on which     serious   Forwarding of each per-client state over its own      ``slots``; RTL assertions
        an earlier turn of the client writes it                      window, the leftover word at distances 1 to 3
-DR-9   Lane counts that do not divide 40 were undefined   minor     Refresh every ceil(40 / lanes) cycles, update within  synthesis and simulation at 3
-                                                                    floor(40 / lanes) cycles                              and 6 lanes (not run yet)
+DR-9   Lane counts that do not divide 40 were undefined   minor     Refresh every ceil(40 / lanes) cycles, update within  lint at 2, 3, 5 and 8 lanes,
+                                                                    floor(40 / lanes) cycles                              bench at 8 lanes (synthesis at 3
+                                                                                                                          and 6 lanes not run)
 DR-10  Reset on data flops costs about 3.5 points of      minor     Only control state is reset                           four-state simulation
        utilization
 DR-11  A scan chain that mixes the two clocks shifts      minor     Each chain holds flops of one clock                   scan shift simulation and the
-       across clocks without a lockup latch                                                                               floorplan check (not run yet)
+       across clocks without a lockup latch                                                                               floorplan check, on the placed
+                                                                                                                          layout of run r06
 =====  =================================================  ========  ====================================================  ==================================
 
 3. Second review

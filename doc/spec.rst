@@ -54,9 +54,9 @@ East   egress          ``out_valid``, ``out_client[5:0]``,         295   clk_cor
                        ``out_data[255:0]``, ``out_mask[31:0]``
 South  phase code      ``tx_valid``, ``tx_client[5:0]``,           14    clk_core, output 520 ps
                        ``tx_phase[6:0]``
-North  register port   ``reg_req``, ``reg_we``, ``reg_addr[9:0]``,  77    clk_reg, 1.8 ns each way
-                       ``reg_wdata[31:0]``, ``reg_ack``,
-                       ``reg_rdata[31:0]``
+North  register port   ``reg_req``, ``reg_we``,                     77    clk_reg, 1.8 ns each way
+                       ``reg_addr[9:0]``, ``reg_wdata[31:0]``,
+                       ``reg_ack``, ``reg_rdata[31:0]``
 North  clocks, resets  ``clk_core``, ``clk_reg``, ``rst_core_n``,  4     asynchronous resets
                        ``rst_reg_n``
 North  scan            ``scan_en``, ``scan_in[15:0]``,             33    shift mode only
@@ -386,29 +386,29 @@ cycles and 5 ``clk_core`` cycles when the core is running.
 Addresses are 10-bit word addresses. Unmapped addresses read zero and ignore
 writes. Unused bits read zero. The registers are listed in the following table.
 
-===============  ==============  ======  ==================================================
-Address          Name            Access  Fields
-===============  ==============  ======  ==================================================
-0x000 to 0x027   ``CAL[s]``      RW      [8] enable, [5:0] client
-0x040 to 0x067   ``OFFSET[c]``   RW      [31:0] phase offset O
-0x080 to 0x0A7   ``STORE_MAP[c]`` RW     [5:0] base segment, [13:8] segment count
-0x0C0 to 0x0E7   ``NOMINAL[c]``  RW      [31:0] nominal step N
-0x100            ``RESTART``     W       [5:0] client; sets its restart flag
-0x101            ``FLUSH``       W       [5:0] client; flushes it (Section 5.3)
-0x104            ``GAIN_GP``     RW      [15:0] KP_G
-0x105            ``GAIN_GI``     RW      [15:0] KI_G
-0x106            ``GAIN_FP``     RW      [15:0] KP_F
-0x107            ``GAIN_FI``     RW      [15:0] KI_F
-0x108            ``FILL_TARGET`` RW      [13:0] bytes
-0x110            ``STATUS``      R/W1C   [0] overflow, [1] underrun, [2] ECC corrected,
-                                         [3] ECC uncorrectable
-0x111            ``OVERFLOWS``   R/W     [15:0] overflow count
-0x112            ``UNDERRUNS``   R/W     [15:0] underrun count
-0x113            ``CORRECTED``   R/W     [15:0] corrected word count
-0x114            ``UNCORRECTED`` R/W     [15:0] uncorrectable word count
-0x118            ``ECC_TEST``    RW      [8:0] first bit, [24:16] second bit,
-                                         [30] second bit enable, [31] armed
-===============  ==============  ======  ==================================================
+===============  ================  ======  ==================================================
+Address          Name              Access  Fields
+===============  ================  ======  ==================================================
+0x000 to 0x027   ``CAL[s]``        RW      [8] enable, [5:0] client
+0x040 to 0x067   ``OFFSET[c]``     RW      [31:0] phase offset O
+0x080 to 0x0A7   ``STORE_MAP[c]``  RW      [5:0] base segment, [13:8] segment count
+0x0C0 to 0x0E7   ``NOMINAL[c]``    RW      [31:0] nominal step N
+0x100            ``RESTART``       W       [5:0] client; sets its restart flag
+0x101            ``FLUSH``         W       [5:0] client; flushes it (Section 5.3)
+0x104            ``GAIN_GP``       RW      [15:0] KP_G
+0x105            ``GAIN_GI``       RW      [15:0] KI_G
+0x106            ``GAIN_FP``       RW      [15:0] KP_F
+0x107            ``GAIN_FI``       RW      [15:0] KI_F
+0x108            ``FILL_TARGET``   RW      [13:0] bytes
+0x110            ``STATUS``        R/W1C   [0] overflow, [1] underrun, [2] ECC corrected,
+                                           [3] ECC uncorrectable
+0x111            ``OVERFLOWS``     R/W     [15:0] overflow count
+0x112            ``UNDERRUNS``     R/W     [15:0] underrun count
+0x113            ``CORRECTED``     R/W     [15:0] corrected word count
+0x114            ``UNCORRECTED``   R/W     [15:0] uncorrectable word count
+0x118            ``ECC_TEST``      RW      [8:0] first bit, [24:16] second bit,
+                                           [30] second bit enable, [31] armed
+===============  ================  ======  ==================================================
 
 ``RESTART`` and ``FLUSH`` read zero, and a client ID of 40 or more does nothing.
 The counts saturate at 0xFFFF, and any write clears a count. An event in the same
