@@ -3,48 +3,52 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Leaf nets of the ungated clk_core tree: nets reached from the port through
-# tree buffers alone that drive register clock pins
-proc register_leaves {block port} {
-    set leaves {}
-    set queue [list [[$block findBTerm $port] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set registers 0
+# A leaf net belongs to the ungated register tree when buffers alone lead
+# from its driver back to the clock port
+proc ungated_port {net} {
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] && [string match clkbuf* [$inst getName]]} {
-                lappend queue [[$inst findITerm Y] getNet]
-            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-                incr registers
-            }
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
         }
-        if {$registers} { lappend leaves $net }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    return $leaves
+    return ""
 }
 
-proc driver_location {net} {
+# Register clock nets of the clk_core tree, each with a place: its driving
+# buffer, or a register on it where the port drives it directly
+set leaves {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[ungated_port $net] ne "clk_core"} continue
+    set place [$inst getLocation]
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
+        if {[$iterm getIoType] eq "OUTPUT"} { set place [[$iterm getInst] getLocation] }
     }
-    error "post_cts: [$net getName] has no driver"
+    lappend leaves [list $net {*}$place]
+}
+if {![llength $leaves]} {
+    write_db $::env(RESULTS_DIR)/4_1_cts_error.odb
+    error "post_cts: no register clock net of the ungated clk_core tree found"
 }
 
-set leaves [register_leaves $block clk_core]
-if {![llength $leaves]} {
-    error "post_cts: no leaf net of the clk_core tree found"
-}
 foreach entry $::csb_macro_clock_pins {
     lassign $entry inst_name pin net_name
     set inst [$block findInst $inst_name]
@@ -52,10 +56,10 @@ foreach entry $::csb_macro_clock_pins {
     set best ""
     set best_distance inf
     foreach leaf $leaves {
-        lassign [driver_location $leaf] lx ly
+        lassign $leaf net lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $net
             set best_distance $distance
         }
     }

@@ -78,3 +78,91 @@ reason = "command held stable by the four-phase handshake; the core captures it 
 scheme = "qualified"
 from   = ["u_regport.read_hold"]
 reason = "read data held from the core's serve edge until the next request; clk_reg takes it when the synchronized done rises"
+
+# ----------------------------------------------------------------------------
+# Ports that the locked limits leave out
+# ----------------------------------------------------------------------------
+# Scan ports in mission mode, on the clock of their chain, at 40% of its period
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 1.6]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 1.6]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3764]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.3764]
+load_ff   = 5
+
+# Clocks, resets and scan enable: driver only, since the resets are bounded by
+# set_max_delay and scan enable is held by case analysis
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Shift mode keeps the mission budgets on the functional ports and gives the
+# scan ports 40% of the 10 ns shift period
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.38]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "gmp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.38]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.47]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.52]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
