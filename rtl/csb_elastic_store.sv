@@ -25,7 +25,7 @@ module csb_elastic_store
   input  logic [CLIENT_BITS-1:0]               flush_client,
 
   input  logic                                 take_valid,
-  input  logic [CLIENT_BITS-1:0]               take_client,
+  input  logic [CLIENTS-1:0]                   take_hot,
   input  logic                                 read_valid,
   input  logic [CLIENT_BITS-1:0]               read_client,
   output logic [CLIENTS-1:0]                   word_ready,
@@ -52,16 +52,14 @@ module csb_elastic_store
   // Client selects
   // ==========================================================================
 
-  // Both clients come straight from registers. Their one-hot decodes drive
-  // AND-OR selects, which run in parallel with the late take decision.
+  // The writing client is decoded here, and the turn client arrives one-hot
+  // from a register. Both drive AND-OR selects, which run in parallel with
+  // the late take decision.
   logic [CLIENTS-1:0] write_hot;
-  logic [CLIENTS-1:0] take_hot;
 
   always_comb
-    for (int client = 0; client < CLIENTS; client++) begin
+    for (int client = 0; client < CLIENTS; client++)
       write_hot[client] = word_client == CLIENT_BITS'(client);
-      take_hot[client]  = take_client == CLIENT_BITS'(client);
-    end
 
   // Capacity tests of every client, ahead of the select
   logic [CLIENTS-1:0] at_capacity;
@@ -136,7 +134,8 @@ module csb_elastic_store
     full               = read_pending ? |(write_hot & below_capacity) : |(write_hot & at_capacity);
     write_accept       = word_valid && !full;
     write_address      = {write_base_select, 3'b000} + write_pointer_select;
-    write_pointer_next = (write_pointer_select + 9'd1 == {write_count_select, 3'b000})
+    write_pointer_next = (write_pointer_select[2:0] == 3'b111
+                          && write_pointer_select[8:3] == write_count_select - 6'd1)
                          ? '0 : write_pointer_select + 9'd1;
   end
 
@@ -200,7 +199,8 @@ module csb_elastic_store
   logic [8:0] read_pointer_next;
   logic [8:0] read_address_t3;
 
-  assign read_pointer_next = (read_pointer_select + 9'd1 == {read_count_select, 3'b000})
+  assign read_pointer_next = (read_pointer_select[2:0] == 3'b111
+                              && read_pointer_select[8:3] == read_count_select - 6'd1)
                              ? '0 : read_pointer_select + 9'd1;
 
   always_ff @(posedge clk)
@@ -210,17 +210,54 @@ module csb_elastic_store
   // Client pointers and counts
   // ==========================================================================
 
-  // Next values are formed once for the writing and the taking client. A
-  // write and a take of one client in one cycle leave its count alone.
-  logic [8:0] words_up;
-  logic [8:0] words_down;
+  // The write acceptance and the take come late in the cycle, so they only
+  // choose among next values formed in advance for the writing and the taking
+  // client. The clock gates open on the early client decodes alone, and a
+  // gate that opens without a write or take reloads the old value.
+  logic       same_client;
+  logic [8:0] write_place_next;
+  logic [8:0] read_place_next;
+  logic [8:0] write_words_next;
+  logic       write_ready_next;
+  logic [8:0] take_words_next;
+  logic       take_ready_next;
 
-  assign words_up   = write_words_select + 9'd1;
-  assign words_down = take_words_select - 9'd1;
+  assign same_client = word_valid && |(write_hot & take_hot);
+
+  assign write_place_next = write_accept ? write_pointer_next : write_pointer_select;
+  assign read_place_next  = take_valid ? read_pointer_next : read_pointer_select;
+
+  // Write side, for a client that is not taking
+  logic [8:0] words_up;
+  logic       write_ready_held;
+
+  assign words_up         = write_words_select + 9'd1;
+  assign write_ready_held = write_words_select != 9'd0;
+  assign write_words_next = write_accept ? words_up : write_words_select;
+  assign write_ready_next = write_accept || write_ready_held;
+
+  // Take side, with a write of the same client folded in
+  logic [8:0] take_words_up;
+  logic [8:0] take_words_down;
+  logic       take_ready_held;
+  logic       take_ready_down;
+  logic       same_accept;
+
+  assign take_words_up   = take_words_select + 9'd1;
+  assign take_words_down = take_words_select - 9'd1;
+  assign take_ready_held = take_words_select != 9'd0;
+  assign take_ready_down = take_words_select != 9'd1;
+  assign same_accept     = same_client && write_accept;
+
+  always_comb
+    case ({take_valid, same_accept})
+      2'b10:   begin take_words_next = take_words_down;   take_ready_next = take_ready_down; end
+      2'b01:   begin take_words_next = take_words_up;     take_ready_next = 1'b1;            end
+      default: begin take_words_next = take_words_select; take_ready_next = take_ready_held; end
+    endcase
 
   for (genvar client = 0; client < CLIENTS; client++) begin : g_client
-    logic       write_hit;
-    logic       take_hit;
+    logic       word_offered;
     logic       clear;
     logic       place_write_clock;
     logic       place_read_clock;
@@ -230,33 +267,32 @@ module csb_elastic_store
     logic [8:0] words;
     logic       ready;
 
-    assign write_hit = write_accept && write_hot[client];
-    assign take_hit  = take_valid && take_hot[client];
-    assign clear     = rst || (flush_pulse && flush_client == CLIENT_BITS'(client));
+    assign word_offered = word_valid && write_hot[client];
+    assign clear      = rst || (flush_pulse && flush_client == CLIENT_BITS'(client));
 
     csb_clock_gate u_write_place_gate (
       .clk       (clk),
-      .enable    (clear || write_hit),
+      .enable    (clear || word_offered),
       .scan_en   (scan_en),
       .gated_clk (place_write_clock)
     );
 
     always_ff @(posedge place_write_clock)
-      write_place <= clear ? '0 : write_pointer_next;
+      write_place <= clear ? '0 : write_place_next;
 
     csb_clock_gate u_read_place_gate (
       .clk       (clk),
-      .enable    (clear || take_hit),
+      .enable    (clear || take_hot[client]),
       .scan_en   (scan_en),
       .gated_clk (place_read_clock)
     );
 
     always_ff @(posedge place_read_clock)
-      read_place <= clear ? '0 : read_pointer_next;
+      read_place <= clear ? '0 : read_place_next;
 
     csb_clock_gate u_words_gate (
       .clk       (clk),
-      .enable    (clear || write_hit != take_hit),
+      .enable    (clear || word_offered || take_hot[client]),
       .scan_en   (scan_en),
       .gated_clk (words_clock)
     );
@@ -265,12 +301,12 @@ module csb_elastic_store
       if (clear) begin
         words <= '0;
         ready <= 1'b0;
-      end else if (write_hit) begin
-        words <= words_up;
-        ready <= 1'b1;
+      end else if (take_hot[client]) begin
+        words <= take_words_next;
+        ready <= take_ready_next;
       end else begin
-        words <= words_down;
-        ready <= words_down != 9'd0;
+        words <= write_words_next;
+        ready <= write_ready_next;
       end
     end
 
@@ -360,10 +396,9 @@ module csb_elastic_store
   // T5  Bank merge and correction
   // ==========================================================================
 
-  logic [STORED_BITS-1:0] stored_word;
-  logic [DATA_BITS-1:0]   corrected_word;
-  logic [QUARTERS-1:0]    quarter_corrected;
-  logic [QUARTERS-1:0]    quarter_uncorrectable;
+  logic [STORED_BITS-1:0]   stored_word;
+  logic [DATA_BITS-1:0]     corrected_word;
+  logic [QUARTERS-1:0][7:0] syndrome;
 
   always_comb begin
     stored_word = '0;
@@ -372,14 +407,16 @@ module csb_elastic_store
   end
 
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_quarter
+    /* verilator lint_off UNUSEDSIGNAL */
     hsiao_result_t result;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign result = hsiao_decode(stored_word[64*quarter +: 64],
                                  stored_word[DATA_BITS + 8*quarter +: 8]);
 
     assign corrected_word[64*quarter +: 64] = result.data;
-    assign quarter_corrected[quarter]       = result.corrected;
-    assign quarter_uncorrectable[quarter]   = result.uncorrectable;
+    assign syndrome[quarter] = hsiao_syndrome(stored_word[64*quarter +: 64],
+                                              stored_word[DATA_BITS + 8*quarter +: 8]);
   end
 
   logic read_valid_t5;
@@ -397,21 +434,37 @@ module csb_elastic_store
   always_ff @(posedge read_clock)
     read_data <= corrected_word;
 
-  // Quarter results are registered first and counted a cycle later
-  logic                read_valid_t6;
-  logic [QUARTERS-1:0] quarter_corrected_t6;
-  logic [QUARTERS-1:0] quarter_uncorrectable_t6;
+  // ==========================================================================
+  // T6  Quarter flags
+  // ==========================================================================
+
+  // The syndromes are registered and classified a cycle later, because the
+  // flags sit behind the 64 column matches of the correction. The decode of a
+  // zero data quarter with the syndrome as its check bits gives the flags.
+  logic                     read_valid_t6;
+  logic [QUARTERS-1:0][7:0] syndrome_t6;
+  logic [QUARTERS-1:0]      quarter_corrected_t6;
+  logic [QUARTERS-1:0]      quarter_uncorrectable_t6;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid_t6            <= 1'b0;
-      quarter_corrected_t6     <= '0;
-      quarter_uncorrectable_t6 <= '0;
+      read_valid_t6 <= 1'b0;
+      syndrome_t6   <= '0;
     end else begin
-      read_valid_t6            <= read_valid_t5;
-      quarter_corrected_t6     <= quarter_corrected;
-      quarter_uncorrectable_t6 <= quarter_uncorrectable;
+      read_valid_t6 <= read_valid_t5;
+      syndrome_t6   <= syndrome;
     end
+  end
+
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_flag
+    /* verilator lint_off UNUSEDSIGNAL */
+    hsiao_result_t flags;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign flags = hsiao_decode('0, syndrome_t6[quarter]);
+
+    assign quarter_corrected_t6[quarter]     = flags.corrected;
+    assign quarter_uncorrectable_t6[quarter] = flags.uncorrectable;
   end
 
   always_ff @(posedge clk) begin
@@ -433,8 +486,8 @@ module csb_elastic_store
       assert (!(write_enable_w2 && read_valid && write_address_w2 == read_address_t3))
         else $error("store word %0d read and written on one edge", read_address_t3);
     if (!rst && take_valid)
-      assert (word_ready[take_client] && turn_count[take_client] != 9'd0)
-        else $error("store take of client %0d with no word", take_client);
+      assert ($onehot(take_hot) && |(take_hot & word_ready) && take_words_select != 9'd0)
+        else $error("store take with no word, clients %h", take_hot);
     if (!rst && word_valid)
       assert (word_client < CLIENT_BITS'(CLIENTS))
         else $error("store write for client %0d", word_client);

@@ -20,7 +20,7 @@ module csb_phase_bank
 
   input  logic [CLIENTS-1:0]                word_ready,
   output logic                              take_valid,
-  output logic [CLIENT_BITS-1:0]            take_client,
+  output logic [CLIENTS-1:0]                take_hot,
   output logic                              read_valid,
   output logic [CLIENT_BITS-1:0]            read_client,
 
@@ -152,6 +152,14 @@ module csb_phase_bank
     end
   end
 
+  // Own copy of the one-hot client for the store selects, zero without a turn
+  always_ff @(posedge clk) begin
+    if (rst)
+      take_hot <= '0;
+    else
+      take_hot <= valid_t1 ? hot_t1 : '0;
+  end
+
   always_ff @(posedge clk) begin
     client_t2      <= client_t1;
     hot_t2         <= hot_t1;
@@ -184,22 +192,37 @@ module csb_phase_bank
 
   assign leftover_used = leftover_t2 | (near_t2 ? leftover_next_t3 : '0);
 
-  // The carry into bit 27 arrives last. The sums are formed for both
-  // accumulator sources in parallel, and every result that depends on the
-  // carry is prepared for both values and chosen at the end.
+  // The carry into bit 27 arrives last. It is formed for both accumulator
+  // sources in parallel, as a balanced tree apart from the sums, and every
+  // result that depends on it is prepared for both values and chosen at the
+  // end.
+  function automatic logic carry_into_27(input logic [26:0] first, input logic [26:0] second);
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+
+    carry_generate  = {first & second, 5'd0};
+    carry_propagate = {first | second, 5'd0};
+    for (int level = 0; level < 5; level++)
+      for (int pair = 0; pair < (16 >> level); pair++) begin
+        carry_generate[pair]  = carry_generate[2*pair+1]
+                                | (carry_propagate[2*pair+1] & carry_generate[2*pair]);
+        carry_propagate[pair] = carry_propagate[2*pair+1] & carry_propagate[2*pair];
+      end
+
+    return carry_generate[0];
+  endfunction
+
   logic [31:0] sum_stored;
   logic [31:0] sum_forward;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [27:0] low_sum_stored;
-  logic [27:0] low_sum_forward;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        carry_stored;
+  logic        carry_forward;
   logic        carry;
 
-  assign sum_stored      = accumulator_t2 + step_t2;
-  assign sum_forward     = accumulator_next_t3 + step_t2;
-  assign low_sum_stored  = {1'b0, accumulator_t2[26:0]} + {1'b0, step_t2[26:0]};
-  assign low_sum_forward = {1'b0, accumulator_next_t3[26:0]} + {1'b0, step_t2[26:0]};
-  assign carry           = near_keep_t2 ? low_sum_forward[27] : low_sum_stored[27];
+  assign sum_stored    = accumulator_t2 + step_t2;
+  assign sum_forward   = accumulator_next_t3 + step_t2;
+  assign carry_stored  = carry_into_27(accumulator_t2[26:0], step_t2[26:0]);
+  assign carry_forward = carry_into_27(accumulator_next_t3[26:0], step_t2[26:0]);
+  assign carry         = near_keep_t2 ? carry_forward : carry_stored;
 
   logic [4:0] step_bytes;
   logic [1:0] more_bytes;
@@ -244,8 +267,7 @@ module csb_phase_bank
   assign sent             = sent_choice[carry];
   assign accumulator_next = near_keep_t2 ? sum_forward : sum_stored;
 
-  assign take_valid  = take;
-  assign take_client = client_t2;
+  assign take_valid = take;
 
   // Phase, rounded in T3
   /* verilator lint_off UNUSEDSIGNAL */
@@ -271,22 +293,6 @@ module csb_phase_bank
       else if (valid_t2 && hot_t2[client])
         context_valid[client] <= 1'b1;
     end
-  end
-
-  // Leftover copy for the fill
-  logic [CLIENTS-1:0][4:0] leftover_copy;
-
-  for (genvar client = 0; client < CLIENTS; client++) begin : g_leftover
-    always_ff @(posedge clk) begin
-      if (rst)
-        leftover_copy[client] <= '0;
-      else if (flush_pulse && flush_client == CLIENT_BITS'(client))
-        leftover_copy[client] <= '0;
-      else if (valid_t2 && hot_t2[client])
-        leftover_copy[client] <= leftover_next;
-    end
-
-    assign leftover_bytes[client] = {1'b0, leftover_copy[client]};
   end
 
   // ==========================================================================
@@ -317,6 +323,33 @@ module csb_phase_bank
     sent_t3             <= sent;
     leftover_used_t3    <= leftover_used;
     phase_t3            <= phase;
+  end
+
+  // The leftover copy for the fill is written from the T3 registers, which
+  // keeps its 40 loads off the T2 loop. In T3 the fill takes the turn's own
+  // result instead, so it sees L_next from the end of T2, in step with the
+  // word count.
+  logic [CLIENTS-1:0]      hot_t3;
+  logic [CLIENTS-1:0][4:0] leftover_copy;
+
+  always_ff @(posedge clk)
+    hot_t3 <= hot_t2;
+
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_leftover
+    logic fresh;
+
+    assign fresh = valid_t3 && hot_t3[client];
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        leftover_copy[client] <= '0;
+      else if (flush_pulse && flush_client == CLIENT_BITS'(client))
+        leftover_copy[client] <= '0;
+      else if (fresh)
+        leftover_copy[client] <= leftover_next_t3;
+    end
+
+    assign leftover_bytes[client] = {1'b0, fresh ? leftover_next_t3 : leftover_copy[client]};
   end
 
   // Phase code, rounded half up and wrapped

@@ -132,6 +132,22 @@ module csb_rate_loop
     return add4(level_2[0], level_2[1], level_2[2], level_2[3]);
   endfunction
 
+  // Kogge-Stone carry tree. Written out, because the adder that synthesis
+  // builds from a plus sign has nearly twice the depth at 48 bits, and the
+  // mapper relaxes it further where it sees slack. Unused high bits of a
+  // narrow sum are removed by synthesis.
+  function automatic row_t prefix_add(input row_t a, input row_t b);
+    row_t carry;
+    row_t propagate;
+    carry     = a & b;
+    propagate = a ^ b;
+    for (int distance = 1; distance < 48; distance *= 2) begin
+      carry     = carry | (propagate & (carry << distance));
+      propagate = propagate & (propagate << distance);
+    end
+    return (a ^ b) ^ (carry << 1);
+  endfunction
+
   // ==========================================================================
   // Event inputs
   // ==========================================================================
@@ -410,11 +426,15 @@ module csb_rate_loop
       if (index * LANES + lane < CLIENTS) begin : g_client
         localparam int CLIENT = index * LANES + lane;
 
+        logic late_used;
+
+        assign late_used           = client_active[CLIENT] && !integral_stale[CLIENT];
         assign early_column[index] = {gmp_error[CLIENT], error_stale[CLIENT], gmp_new[CLIENT],
                                       packer_bytes[CLIENT], store_words[CLIENT], leftover_bytes[CLIENT]};
-        assign late_column[index]  = {client_active[CLIENT], nominal[CLIENT], integral_g[CLIENT],
-                                      integral_f[CLIENT], integral_stale[CLIENT], step_full[CLIENT],
-                                      step_zero[CLIENT]};
+        assign late_column[index]  = {client_active[CLIENT], nominal[CLIENT],
+                                      integral_g[CLIENT] & {32{late_used}},
+                                      integral_f[CLIENT] & {32{late_used}},
+                                      integral_stale[CLIENT], step_full[CLIENT], step_zero[CLIENT]};
       end else begin : g_idle
         assign early_column[index] = '0;
         assign late_column[index]  = '0;
@@ -468,16 +488,18 @@ module csb_rate_loop
         gmp_proportional_2[row] <= 38'(gmp_proportional_1[row]);
         gmp_increment_2[row]    <= 37'(gmp_increment_1[row]);
       end
-      fill_error_2   <= 15'(fill_sum_2[0]) + 15'(fill_sum_2[1]);
+      fill_error_2   <= 15'(prefix_add(fill_sum_2[0], fill_sum_2[1]));
       gmp_new_2      <= gmp_new_1;
       gmp_positive_2 <= !gmp_error_1[20] && gmp_error_1 != '0;
       gmp_negative_2 <= gmp_error_1[20];
     end
 
-    // Stage 3: fill products in carry-save form, whole GMP products
+    // Stage 3: fill products in carry-save form, whole GMP products. The
+    // proportional rows keep 40 bits, which is what survives the shift by 8
+    // in the 48-bit total.
     logic [1:0][47:0]   fill_proportional_2;
     logic [1:0][47:0]   fill_increment_2;
-    logic [1:0][37:0]   fill_proportional_3;
+    logic [1:0][39:0]   fill_proportional_3;
     logic [1:0][30:0]   fill_increment_3;
     logic signed [37:0] gmp_proportional_3;
     logic signed [36:0] gmp_increment_3;
@@ -492,11 +514,11 @@ module csb_rate_loop
 
     always_ff @(posedge clk) begin
       for (int row = 0; row < 2; row++) begin
-        fill_proportional_3[row] <= 38'(fill_proportional_2[row]);
+        fill_proportional_3[row] <= 40'(fill_proportional_2[row]);
         fill_increment_3[row]    <= 31'(fill_increment_2[row]);
       end
-      gmp_proportional_3 <= gmp_proportional_2[0] + gmp_proportional_2[1];
-      gmp_increment_3    <= gmp_increment_2[0] + gmp_increment_2[1];
+      gmp_proportional_3 <= 38'(prefix_add(row_t'(gmp_proportional_2[0]), row_t'(gmp_proportional_2[1])));
+      gmp_increment_3    <= 37'(prefix_add(row_t'(gmp_increment_2[0]), row_t'(gmp_increment_2[1])));
       gmp_new_3          <= gmp_new_2;
       gmp_positive_3     <= gmp_positive_2;
       gmp_negative_3     <= gmp_negative_2;
@@ -504,19 +526,18 @@ module csb_rate_loop
       fill_negative_3    <= fill_error_2[14];
     end
 
-    // Stage 4: whole products, and the client state that they update. The
-    // state of an inactive client is read as zero, and its products are
-    // dropped, so that it gets its nominal step alone and zero integrators.
+    // Stage 4: the six rows of the step reduced to two, and the client state
+    // that they update. The integrators of an inactive or stale client
+    // are read as zero, and the products of an inactive client are dropped,
+    // so that it gets its nominal step alone and zero integrators.
     late_view_t         late_3;
-    logic               late_used_3;
-    logic signed [31:0] integral_g_3;
-    logic signed [31:0] integral_f_3;
-    logic [1:0][47:0]   proportional_sum_3;
+    logic [1:0][47:0]   proportional_3;
+    logic [1:0][47:0]   proportional_used_3;
     logic [1:0][47:0]   base_3;
-    logic signed [37:0] proportional_4;
+    logic [1:0][47:0]   total_sum_3;
+    logic [1:0][47:0]   total_4;
     logic signed [36:0] gmp_increment_4;
     logic signed [30:0] fill_increment_4;
-    logic [1:0][47:0]   base_4;
     logic signed [31:0] integral_g_4;
     logic signed [31:0] integral_f_4;
     logic               gmp_update_4;
@@ -529,21 +550,18 @@ module csb_rate_loop
         late_3 |= late_column[index] & {$bits(late_view_t){late_select[index]}};
     end
 
-    assign late_used_3  = late_3.active && !late_3.integral_stale;
-    assign integral_g_3 = late_used_3 ? late_3.integral_g : '0;
-    assign integral_f_3 = late_used_3 ? late_3.integral_f : '0;
-
-    assign proportional_sum_3 = add3(row_t'(fill_proportional_3[0]), row_t'(fill_proportional_3[1]),
-                                     row_t'(gmp_proportional_3));
-    assign base_3             = add3(48'(late_3.nominal), 48'(integral_g_3), 48'(integral_f_3));
+    assign proportional_3      = add3(row_t'(fill_proportional_3[0]) << 8, row_t'(fill_proportional_3[1]) << 8,
+                                      row_t'(gmp_proportional_3) << 8);
+    assign proportional_used_3 = proportional_3 & {96{late_3.active}};
+    assign base_3              = add3(48'(late_3.nominal), 48'(late_3.integral_g), 48'(late_3.integral_f));
+    assign total_sum_3         = add4(proportional_used_3[0], proportional_used_3[1], base_3[0], base_3[1]);
 
     always_ff @(posedge clk) begin
-      proportional_4   <= late_3.active ? 38'(proportional_sum_3[0]) + 38'(proportional_sum_3[1]) : '0;
+      total_4          <= total_sum_3;
       gmp_increment_4  <= gmp_increment_3;
-      fill_increment_4 <= fill_increment_3[0] + fill_increment_3[1];
-      base_4           <= base_3;
-      integral_g_4     <= integral_g_3;
-      integral_f_4     <= integral_f_3;
+      fill_increment_4 <= 31'(prefix_add(row_t'(fill_increment_3[0]), row_t'(fill_increment_3[1])));
+      integral_g_4     <= late_3.integral_g;
+      integral_f_4     <= late_3.integral_f;
       gmp_update_4     <= late_3.active && gmp_new_3 && !(late_3.step_full && gmp_positive_3) &&
                           !(late_3.step_zero && gmp_negative_3);
       fill_update_4    <= late_3.active && !(late_3.step_full && fill_positive_3) &&
@@ -552,18 +570,15 @@ module csb_rate_loop
     end
 
     // Stage 5: sums before saturation
-    logic [1:0][47:0]   total_sum_4;
     logic signed [47:0] total_5;
     logic signed [38:0] integral_g_5;
     logic signed [38:0] integral_f_5;
     logic               stale_5;
 
-    assign total_sum_4 = add3(base_4[0], base_4[1], 48'(proportional_4) << 8);
-
     always_ff @(posedge clk) begin
-      total_5      <= total_sum_4[0] + total_sum_4[1];
-      integral_g_5 <= 39'(integral_g_4) + (gmp_update_4 ? 39'(gmp_increment_4) : 39'sd0);
-      integral_f_5 <= 39'(integral_f_4) + (fill_update_4 ? 39'(fill_increment_4) : 39'sd0);
+      total_5      <= prefix_add(total_4[0], total_4[1]);
+      integral_g_5 <= 39'(prefix_add(48'(integral_g_4), gmp_update_4 ? 48'(gmp_increment_4) : '0));
+      integral_f_5 <= 39'(prefix_add(48'(integral_f_4), fill_update_4 ? 48'(fill_increment_4) : '0));
       stale_5      <= stale_4;
     end
 

@@ -190,7 +190,7 @@ module kannur_csb
   );
 
   logic                          take_valid;
-  logic [CLIENT_BITS-1:0]        take_client;
+  logic [CLIENTS-1:0]            take_hot;
   logic                          read_valid;
   logic [CLIENT_BITS-1:0]        read_client;
   logic [CLIENTS-1:0]            word_ready;
@@ -214,7 +214,7 @@ module kannur_csb
     .flush_pulse             (flush_pulse),
     .flush_client            (flush_client),
     .take_valid              (take_valid),
-    .take_client             (take_client),
+    .take_hot                (take_hot),
     .read_valid              (read_valid),
     .read_client             (read_client),
     .word_ready              (word_ready),
@@ -261,7 +261,7 @@ module kannur_csb
     .flush_client   (flush_client),
     .word_ready     (word_ready),
     .take_valid     (take_valid),
-    .take_client    (take_client),
+    .take_hot       (take_hot),
     .read_valid     (read_valid),
     .read_client    (read_client),
     .sent_valid     (sent_valid),

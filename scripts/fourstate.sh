@@ -43,9 +43,31 @@ fi
 mkdir -p "$work"
 cd "$root" || exit 1
 
+# Yosys reads the RTL as synthesis does and writes it out as plain Verilog,
+# which Icarus simulates with four states. Icarus itself does not take every
+# SystemVerilog construct of the RTL.
+cell_lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+{
+  echo "read_liberty -lib $cell_lib"
+  echo "read_verilog -lib sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v"
+  echo "read_slang --keep-hierarchy --compat=vcs --ignore-assertions --top kannur_csb ${rtl[*]}"
+  echo "hierarchy -top kannur_csb"
+  echo "proc"
+  echo "bwmuxmap"
+  echo "bmuxmap"
+  echo "demuxmap"
+  echo "opt_clean"
+  echo "write_verilog -noattr $work/kannur_csb_rtl.v"
+} > "$work/read_rtl.ys"
+if ! TMPDIR=/tmp yosys -q -s "$work/read_rtl.ys" > "$work/yosys.log" 2>&1; then
+  cat "$work/yosys.log" >&2
+  echo "fourstate: yosys could not read the RTL" >&2
+  exit 1
+fi
+
 # Build
 if ! iverilog -g2012 -o "$work/fourstate.vvp" -s kannur_csb_fourstate_tb "${defines[@]}" \
-       "$cell_model" sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v "${rtl[@]}" \
+       "$cell_model" sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v "$work/kannur_csb_rtl.v" \
        tests/fourstate/kannur_csb_fourstate_tb.sv > "$work/build.log" 2>&1; then
   cat "$work/build.log" >&2
   echo "fourstate: build failed" >&2
