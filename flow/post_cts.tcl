@@ -77,6 +77,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CSB_SDC_FILE)
 estimate_parasitics -placement
 
+# The tree before repair, kept for diagnosis
+write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+report_clock_skew
+report_checks -path_delay min -group_path_count 3 -fields {slew}
+report_checks -path_delay max -group_path_count 3 -fields {slew}
+
 repair_timing_helper
 
 detailed_placement
