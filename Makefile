@@ -30,7 +30,7 @@ FULL      = $(WORK)/results/asap7/kannur_csb/full
 # add to it. DFFHQx4 has no scan twin, which leaves the mapper DFFHQN cells.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK) FLOW_VARIANT=$(OUTLINE) OUTLINE=$(OUTLINE) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \

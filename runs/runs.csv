@@ -6,3 +6,4 @@ r04,2026-12-20,a4ae327,324.00x162.00,2,detailed place,129151,19484,-352,-701286,
 r05,2026-12-20,8127f2d+,324.00x162.00,2,global place,107745,18174,-70,-1427,,,,pipelined RTL; func WNS with placement parasitics; flow SDC timed scan_en at speed (placer saw -1340 ps); stopped after global placement
 r06,2026-12-20,8a7aa03,324.00x162.00,2,detailed place,107711,18139,-101,-7965,,,,ABC mapped at 941 ps; 318 failing endpoints (rate loop proportional sum, T2 leftover bytes, ECC flags, store clock gates)
 r06-cts,2026-12-20,8a7aa03,324.00x162.00,2,clock tree,,,-74,,-149,,,setup repair stopped at -74 ps (store clock gates); hold repair found 20589 endpoints and -265 ps at store macro inputs and was stopped at iteration 17920 with +6.5% area
+r07,2026-12-20,07a66f1,324.00x162.00,2,detailed place,106976,18101,-8.6,-249,,,,second timing round; 49 failing endpoints all in the store's write place; 50.5% utilization at the floorplan; SLVT 9.8%

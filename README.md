@@ -11,44 +11,71 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Placed layout of kannur_csb](doc/images/kannur_csb_place.png)
 
-The picture is the placed layout of run r06 (324 x 162 um, made by
+The picture is the placed layout of run r07 (324 x 162 um, made by
 `make place-image`): the elastic store's 15 macros in the middle, the context and
 leftover macros along the south, and the empty keep-out at the north-east
 corner.
 
 ## Status
 
-Figures are from the runs named, on the commit given in the run table
-(runs/runs.csv). Nothing is signed off yet.
+The block is not signed off: no whole `signoff run` has been made yet, and the
+RTL is not frozen. The figures below come from the runs named, whose commits
+are in the run table (runs/runs.csv); the bench, mutant and coverage figures
+are from the RTL of commit 07a66f1 unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs | 12 runs, BENCH PASS | see "Open" | signoff bench |
+| Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 32 s of simulation | `signoff run --only design,bench` |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only mutants` (build/signoff-mut2) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.25% of branches (RTL of commit 0490195) | `--only coverage` |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
-| Egress bytes per 1000 cycles | at least 23,530 | 23,558 | bench, workload |
+| Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
 | Slot-to-egress latency | at most 9 cycles | 8 | bench |
-| Cells | about 50,000 planned, at most 150,000 | 114,194 (flat synthesis, 2 lanes) | r04 |
-| Utilization at the floorplan | 51% of the core less the keep-out | 52.4% | r04 |
-| Setup slack at SS, placed | at least about -47 ps | -352 ps | r04 |
+| Cells | about 50,000 planned, at most 150,000 | 98,100 (flat synthesis, 2 lanes) | r07 synthesis |
+| Utilization at the floorplan | 51% of the core less the keep-out | 50.5% | r07, floorplan check |
+| Setup slack at SS, placed | no worse than about -47 ps | -8.6 ps, TNS -249 ps, 49 endpoints | r07, detailed placement |
+| SLVT share | at most 25% of cells | 9.8% of logic cells | r07, floorplan check |
+| Crossings | every crossing with a listed scheme | passed | `--only crossings`, layout of r05 |
+| Constraints before routing | `signoff run --early` | passed (SIGNOFF PARTIAL) | layout of r06 |
+| Scan shift | every chain shifts | 16 chains pass, bad case rejected | `make scan-shift`, layout of r06 |
+| Four-state reset | no unknown control output | passed, bad case rejected | `make ci-fourstate` |
 
 Closed:
-- Specification, interface and review table (doc/).
-- Full-size RTL, with `LOOP_LANES` set to 2 from the first cell count
-  (doc/floorplan.rst).
-- Flow through detailed placement on the project's floorplan, with scan swap
-  and stitching, and the floorplan and constraint checks passing on it.
+- Specification, interface and review table (doc/), with every case of both
+  reviews answered there.
+- Full-size RTL with `LOOP_LANES` set to 2 from the first cell count
+  (doc/floorplan.rst), pipelined for 941 ps in two rounds (runs r04 to r07).
+- Self-checking bench and reference model, mutants and coverage as above.
+- Flow through detailed placement on the project's floorplan, with scan swap and
+  stitching, and the constraint, floorplan, SLVT and latency checks, each with a
+  bad case that it rejects.
 
 Open:
-- Placed timing: the RTL is being pipelined for 941 ps.
-- Clock tree, routing, GDS and a whole sign-off run.
-- The outline is derived again at RTL freeze.
+- Clock tree, routing and GDS. The clock tree of run r06 (an earlier netlist)
+  was built with the macro clock pins on the register tree; its setup repair
+  stopped at -74 ps and its hold repair faced -151 ps at the leftover macros'
+  inputs. No run has been routed.
+- A whole `make signoff` run, the outline derived at RTL freeze, RTL freeze
+  itself, and the reduced outline.
+- Cell count: more than twice the plan (doc/floorplan.rst says where).
+- Mutant survivors that better tests could still catch: the full test of one
+  client's store at one word below capacity with a read pending (store,
+  below_capacity), one base-segment bit of one client's read select, and one
+  syndrome column of the SEC-DED decode. Two survivors cannot be caught by legal
+  stimulus (a same-edge read and write of one leftover address, which is always
+  forwarded, and a reset held for fewer than 4 of its 8 cycles).
+- Two branches are not covered: the saturation of the sent count and of the GMP
+  error, which need over 30,000 cycles without a GMP transfer.
+- The register port after scan shift (review case DR-16) has its rule in the
+  specification but no test yet: it needs a run on the scan-stitched netlist.
+- Power and IR drop are not measured.
 
 ## Tools
 
 The project needs these, installed where the machine has them: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts (`FLOW_HOME`,
-default /opt/orfs/flow) with OpenROAD and Yosys, Verilator, Icarus Verilog and
-KLayout. Only the ASAP7 kit is used.
+default /opt/orfs/flow) with OpenROAD and Yosys, Verilator, Icarus Verilog,
+KLayout, and ImageMagick for the layout picture. Only the ASAP7 kit is used.
 
 ## Use
 
@@ -57,9 +84,10 @@ The test command, which CI runs:
     make -j 3 ci
 
 It runs `signoff run signoff/kannur_csb.toml --only lock,design,bench,mutants`,
-the four-state reset simulation with its negative case, synthesis and global
-placement with the constraint, supply and floorplan checks (and the floorplan
-check's bad case), and `signoff run --early` on the placed database.
+the four-state reset simulation with its negative case, the latency check's bad
+case, synthesis and global placement with the constraint, supply and floorplan
+checks (and the floorplan check's bad case), and `signoff run --early` on the
+placed database.
 
 Other targets:
 
@@ -67,12 +95,14 @@ Other targets:
 |---|---|
 | `make place` | synthesis to detailed placement in build/flow |
 | `make cts`, `make route`, `make final`, `make gds` | later stages |
+| `make signoff` | GDS, the whole sign-off run and the project's own checks |
 | `make endpoints` | failing endpoints by unit at the slow corner |
+| `make scan-shift` | scan shift simulation of a layout, with its bad case |
 | `make place-image` | picture of the placed layout |
 | `make synth-units` | cell counts by unit |
 
-Each stage is redone only when the content of its inputs changes. `build/` may
-be a link to a scratch folder.
+Each stage is redone only when the content of its inputs changes, and reads
+config.mk only up to its own section. `build/` may be a link to a scratch folder.
 
 ## Files
 
@@ -82,9 +112,9 @@ be a link to a scratch folder.
 | sim/ | models of the two register-file macros |
 | model/ | reference model used by the bench |
 | tb/ | self-checking top-level testbench |
-| tests/ | four-state simulation, bad case of the floorplan check |
+| tests/ | four-state and scan shift benches, bad cases of the checks |
 | flow/ | ORFS configuration, constraints and hooks |
-| scripts/ | floorplan check and four-state simulation script |
+| scripts/ | floorplan, latency, four-state and scan shift scripts |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, review table, floorplan data |
 | runs/ | run table and run records |
