@@ -52,8 +52,24 @@ The path starts at the packer's registered word client, which the store decodes
 to 40 clients before the pointer select, the wrap test and the write decision.
 A registered one-hot word select from the packer would take the decode off it.
 
-4. Not run
-==========
+4. Clock tree
+=============
 
-The clock tree, routing and the constraint check in each mode were not run on
-this layout. The floorplan check passed.
+The clock tree of this layout was built once for diagnosis, with the macro clock
+pins on leaf nets of the ungated register tree. Before repair the tree's setup
+skew is 242 ps on clk_core (518 ps at a store bank register against 304 ps at a
+bank clock gate), and the worst hold path ends at a leftover macro, whose clock
+arrives 151 ps after that of the register launching its data:
+
+.. code-block:: text
+
+   245.04  clock network delay (propagated)   u_store.read_data[126]/CLK
+   303.53  data arrival time                  u_funnel.g_part[1].u_leftover_ram.u_macro/wdata_in[62]
+   396.32  clock network delay (propagated)   u_funnel.g_part[1].u_leftover_ram.u_macro/wclk
+    50.00  library hold time
+  -150.79  slack (VIOLATED)
+
+The tree, not the data path, is the cause: its branches behind the clock
+gates and the leaves that carry the macros are balanced only coarsely against
+the rest. Routing and the constraint check in each mode were not run on this
+layout. The floorplan check passed.

@@ -7,3 +7,4 @@ r05,2026-12-20,8127f2d+,324.00x162.00,2,global place,107745,18174,-70,-1427,,,,p
 r06,2026-12-20,8a7aa03,324.00x162.00,2,detailed place,107711,18139,-101,-7965,,,,ABC mapped at 941 ps; 318 failing endpoints (rate loop proportional sum, T2 leftover bytes, ECC flags, store clock gates)
 r06-cts,2026-12-20,8a7aa03,324.00x162.00,2,clock tree,,,-74,,-149,,,setup repair stopped at -74 ps (store clock gates); hold repair found 20589 endpoints and -265 ps at store macro inputs and was stopped at iteration 17920 with +6.5% area
 r07,2026-12-20,07a66f1,324.00x162.00,2,detailed place,106976,18101,-8.6,-249,,,,second timing round; 49 failing endpoints all in the store's write place; 50.5% utilization at the floorplan; SLVT 9.8%
+r07-cts,2026-12-20,07a66f1,324.00x162.00,2,clock tree (unrepaired),,,,,-151,,,diagnosis only: clk_core setup skew 242 ps before repair; worst hold at a leftover macro whose clock arrives 151 ps after its launching register

@@ -51,10 +51,12 @@ Closed:
   bad case that it rejects.
 
 Open:
-- Clock tree, routing and GDS. The clock tree of run r06 (an earlier netlist)
-  was built with the macro clock pins on the register tree; its setup repair
-  stopped at -74 ps and its hold repair faced -151 ps at the leftover macros'
-  inputs. No run has been routed.
+- Clock tree, routing and GDS. The clock trees of runs r06 and r07 were built
+  with the macro clock pins on the register tree. Before repair, clk_core has
+  242 ps of setup skew in r07, and the worst hold path ends at a leftover macro
+  whose clock arrives 151 ps after its launching register; hold repair did not
+  converge in r06 and was stopped in both. The tree's balance is the next work.
+  No run has been routed.
 - A whole `make signoff` run, the outline derived at RTL freeze, RTL freeze
   itself, and the reduced outline.
 - Cell count: more than twice the plan (doc/floorplan.rst says where).
@@ -83,7 +85,9 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It runs `signoff run signoff/kannur_csb.toml --only lock,design,bench,mutants`,
+It took 25 minutes on this machine from a clean clone, beside another flow run,
+against the aim of about 20. It runs
+`signoff run signoff/kannur_csb.toml --only lock,design,bench,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
 checks (and the floorplan check's bad case), and `signoff run --early` on the
