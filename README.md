@@ -27,7 +27,7 @@ are from the RTL of commit 07a66f1 unless the row says otherwise.
 |---|---|---|---|
 | Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 32 s of simulation | `signoff run --only design,bench` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only mutants` (build/signoff-mut2) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.25% of branches (RTL of commit 0490195) | `--only coverage` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | `--only coverage` |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
 | Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
 | Slot-to-egress latency | at most 9 cycles | 8 | bench |
