@@ -148,6 +148,12 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
 
+# Outlines from the area of the floorplan, with scan flops in
+.PHONY: derive-outline
+derive-outline:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/derive_outline.tcl RUN_LOG_NAME_STEM=derive_outline \
+	    CHECK_DB=$(RESULTS)/2_floorplan.odb
+
 # The bad case must be rejected, and for each reason it was made for.
 check-floorplan-bad:
 	@mkdir -p $(WORK)/floorplan_bad
@@ -192,7 +198,7 @@ FORCE:
 .PHONY: ci ci-signoff ci-fourstate ci-early ci-latency-bad check-latency
 
 SIGNOFF_CONFIG = signoff/kannur_csb.toml
-CI_CHECKS      = lock,design,bench,mutants
+CI_CHECKS      = lock,design,bench,coverage,mutants
 
 ci: ci-signoff ci-fourstate ci-early ci-latency-bad
 

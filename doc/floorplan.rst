@@ -40,9 +40,20 @@ adds, about 11,000 of which the floorplan stage removes again.
 2. Outline
 ==========
 
-The trial outline is 324.00 by 162.00 um, set from the flat synthesis at 2
-lanes. The core is 321.84 by 159.84 um inside a margin of 1.08 um, and the
-keep-out takes 5,066 um2 of it, so 46,377 um2 remain. At the floorplan stage of
-run r04, with scan flops in, cells take 18,895 um2 and macros 5,384 um2, which
-is 52.4% of that area. The outline is derived again at RTL freeze from the
-frozen netlist.
+The trial outline was 324.00 by 162.00 um, set from the flat synthesis at 2
+lanes. At RTL freeze the outline was derived again with ``make derive-outline``
+(script ``scripts/derive_outline.tcl``) from the floorplan of run r07, the
+frozen netlist with scan flops in:
+
+==============================  ===============
+Cells at the floorplan          18,057 um2
+Macros (20)                     5,384 um2
+Full outline                    322.92 x 161.46 um, 299 row pairs
+Core less keep-out              46,048 um2
+Utilization at the floorplan    50.90%
+Reduced outline strip           8.64 um, 6.0% of the free area
+Utilization, reduced outline    54.16%
+==============================  ===============
+
+The keep-out is the north-east 0.4 W by 0.25 H, rounded outward to the site and
+row-pair grid, and the margin is 1.08 um on each side, as in ``flow/outline.tcl``.

@@ -449,6 +449,13 @@ in. Its height is a whole number of row pairs (0.54 um). It is fixed at RTL
 freeze from the synthesized area. The keep-out is the north-east rectangle of
 0.4 W by 0.25 H, blocked for cells, pins and routing on every layer.
 
+The outline fixed at RTL freeze is 322.92 by 161.46 um (299 row pairs), with a
+core margin of 1.08 um. It was derived with ``make derive-outline`` from the
+floorplan of the frozen netlist in run r07, which with scan flops in holds
+18,057 um2 of cells and 5,384 um2 of macros. The core less the keep-out is then
+46,048 um2, and utilization 50.90%, the nearest to 51% that whole row pairs give
+(the next heights give 50.58% and 51.23%).
+
 The elastic store is a block of 5 columns by 3 banks in the middle third, mirrored
 so that its pins face east toward the egress logic. The packer takes the west
 third. The rate loop lies in the south of the west and middle thirds. The funnel
@@ -484,3 +491,8 @@ coordinate frame, with its lower edge at the strip's height. The frozen netlist 
 placed, clocked and routed again, and only repair buffers may change. West, north
 and east pins keep their coordinates, the keep-out stays in place, and south pins
 move with the edge in their order.
+
+The strip fixed at RTL freeze is 8.64 um, one unit. It removes 320.76 x 8.64 =
+2,771 um2, 6.0% of the core less the keep-out, which raises utilization at the
+floorplan to 54.2%; two units would remove 12.0%. Derived with ``make
+derive-outline`` from the same floorplan as the full outline.

@@ -48,12 +48,15 @@ export VERILOG_TOP_PARAMS     = LOOP_LANES 2
 # Floorplan
 # ============================================================================
 
-# Outline of the full block. The reduced outline keeps this frame and raises
-# the lower edge by the strip, which must stay a multiple of 8.64 um so that
-# rows and the M2 to M9 tracks keep their grid.
+# Outline of the full block, from 'make derive-outline' on the floorplan of
+# the frozen netlist with scan flops in: the 2:1 rectangle of whole row pairs
+# whose core less keep-out the cells and macros fill to 51%. The reduced
+# outline keeps this frame and raises the lower edge by the strip, which must
+# stay a multiple of 8.64 um so that rows and the M2 to M9 tracks keep their
+# grid; one unit removes about 6% of the free area, the nearest to 7%.
 export OUTLINE      ?= full
-export BLOCK_WIDTH   = 324.00
-export BLOCK_HEIGHT  = 162.00
+export BLOCK_WIDTH   = 322.92
+export BLOCK_HEIGHT  = 161.46
 export BLOCK_MARGIN  = 1.08
 export STRIP_HEIGHT  = 8.64
 
@@ -95,6 +98,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CSB_FLOW_DIR)/post_cts.tcl
 export CSB_SDC_FILE           = $(CSB_FLOW_DIR)/kannur_csb.sdc
 export HOLD_SLACK_MARGIN      = 10
+
+# The stage reports time every path from the ports, and scan enable, free in
+# the flow's constraints, reaches the clock gates: at 100,000 cells each
+# stage's report took about seven minutes. signoff reports the final figures.
+export SKIP_REPORT_METRICS    = 1
 
 # ============================================================================
 # Routing

@@ -49,23 +49,74 @@ if {![llength $leaves]} {
     error "post_cts: no register clock net of the ungated clk_core tree found"
 }
 
+# Each macro gets a clock buffer of its own beside its clock pins, a sibling
+# of the register leaf buffer nearest to them: it is driven by that buffer's
+# input net. Joined to a leaf net directly, the pins hung on a wire across the
+# leaf's whole spread, which clocked them up to 150 ps after the registers.
+set leaf_drivers {}
+foreach leaf $leaves {
+    lassign $leaf net lx ly
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { lappend leaf_drivers [list [$iterm getInst] $lx $ly] }
+    }
+}
+if {![llength $leaf_drivers]} {
+    error "post_cts: no buffered register leaf of the clk_core tree found"
+}
+set macro_pins [dict create]
 foreach entry $::csb_macro_clock_pins {
     lassign $entry inst_name pin net_name
+    dict lappend macro_pins $inst_name $pin
+}
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+# Outside the macro halo of the floorplan (2.16 um), which has no rows
+set offset 3.24
+set dbu  [$block getDbUnitsPerMicron]
+set index 0
+foreach inst_name [dict keys $macro_pins] {
     set inst [$block findInst $inst_name]
-    lassign [$inst getLocation] x y
+    set xs {}
+    set ys {}
+    foreach pin [dict get $macro_pins $inst_name] {
+        set box [[$inst findITerm $pin] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set px [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set py [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    # Beside the pin edge, outside the halo
+    set mbox [$inst getBBox]
+    if {$px < ([$mbox xMin] + [$mbox xMax]) / 2} {
+        set bx [expr {[$mbox xMin] - int($offset * $dbu) - [$buffer_master getWidth]}]
+    } else {
+        set bx [expr {[$mbox xMax] + int($offset * $dbu)}]
+    }
     set best ""
     set best_distance inf
-    foreach leaf $leaves {
-        lassign $leaf net lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    foreach entry $leaf_drivers {
+        lassign $entry driver lx ly
+        set distance [expr {abs($lx - $bx) + abs($ly - $py)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    [$inst findITerm $pin] connect $best
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master csb_macro_clkbuf_$index]
+    set net    [odb::dbNet_create $block csb_macro_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin [dict get $macro_pins $inst_name] {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    incr index
 }
-puts "Clock tree: [llength $::csb_macro_clock_pins] macro clock pins on [llength $leaves] register leaf nets"
+global_connect
+detailed_placement
+puts "Clock tree: [llength $::csb_macro_clock_pins] macro clock pins on $index macro buffers beside [llength $leaf_drivers] register leaf buffers"
 
 # ============================================================================
 # Constraints and repair
@@ -82,6 +133,11 @@ write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 report_clock_skew
 report_checks -path_delay min -group_path_count 3 -fields {slew}
 report_checks -path_delay max -group_path_count 3 -fields {slew}
+
+# The hold delay cells, which the platform's list of cells not to use bars
+# with its other *xp* cells, take a hold miss with one cell where buffers
+# need several.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 repair_timing_helper
 

@@ -18,8 +18,13 @@ corner.
 
 ## Status
 
-The block is not signed off: no whole `signoff run` has been made yet, and the
-RTL is not frozen. The figures below come from the runs named, whose commits
+The block is not signed off: no whole `signoff run` has been made yet.
+
+**RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
+design.json are unchanged since). From here an RTL change needs a reason from a
+report, a review or a failing test. The outline derived from the frozen
+netlist is 322.92 x 161.46 um, with a reduced-outline strip of 8.64 um
+(doc/spec.rst, sections 10 and 12; doc/floorplan.rst). The figures below come from the runs named, whose commits
 are in the run table (runs/runs.csv); the bench, mutant and coverage figures
 are from the RTL of commit 07a66f1 unless the row says otherwise.
 
@@ -57,8 +62,7 @@ Open:
   whose clock arrives 151 ps after its launching register; hold repair did not
   converge in r06 and was stopped in both. The tree's balance is the next work.
   No run has been routed.
-- A whole `make signoff` run, the outline derived at RTL freeze, RTL freeze
-  itself, and the reduced outline.
+- A whole `make signoff` run, and the reduced outline.
 - Cell count: more than twice the plan (doc/floorplan.rst says where).
 - Mutant survivors that better tests could still catch: the full test of one
   client's store at one word below capacity with a read pending (store,
