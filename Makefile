@@ -51,7 +51,7 @@ SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc $(WORK)/settings-synth.mk
 FLOORPLAN_INPUTS = $(FLOW_FILES) $(WORK)/settings-floorplan.mk flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-place.mk
-CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk
 FINAL_INPUTS     = $(FLOW_FILES) $(WORK)/settings-final.mk
 

@@ -4,6 +4,8 @@
 
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
@@ -49,9 +51,8 @@ if {![llength $leaves]} {
     error "post_cts: no register clock net of the ungated clk_core tree found"
 }
 
-# Each macro gets a clock buffer of its own beside its clock pins, a sibling
-# of the register leaf buffer nearest to them: it is driven by that buffer's
-# input net. Joined to a leaf net directly, the pins hung on a wire across the
+# Each macro gets a clock buffer of its own beside its clock pins, driven
+# from the tree above the register leaf buffer nearest to them. Joined to a leaf net directly, the pins hung on a wire across the
 # leaf's whole spread, which clocked them up to 150 ps after the registers.
 set leaf_drivers {}
 foreach leaf $leaves {
@@ -101,7 +102,19 @@ foreach inst_name [dict keys $macro_pins] {
             set best_distance $distance
         }
     }
+    # Three levels above the leaf's input net, each about 35 ps at the slow
+    # corner, so that the macro is clocked before the registers that feed
+    # it: its inputs need 50 ps of hold, while its clock-to-output of 218 ps
+    # leaves the registers that it feeds ample hold and setup.
     set parent [[$best findITerm A] getNet]
+    for {set level 0} {$level < 3} {incr level} {
+        set driver ""
+        foreach iterm [$parent getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $buffer_master csb_macro_clkbuf_$index]
     set net    [odb::dbNet_create $block csb_macro_clk_$index]
     $net setSigType CLOCK
