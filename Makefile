@@ -52,7 +52,7 @@ FLOORPLAN_INPUTS = $(FLOW_FILES) $(WORK)/settings-floorplan.mk flow/outline.tcl 
 GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-place.mk
 CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl
-ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk flow/fastroute.tcl
+ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk flow/pre_global_route.tcl
 FINAL_INPUTS     = $(FLOW_FILES) $(WORK)/settings-final.mk
 
 section_end_synth     = Floorplan

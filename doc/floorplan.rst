@@ -57,3 +57,38 @@ Utilization, reduced outline    54.16%
 
 The keep-out is the north-east 0.4 W by 0.25 H, rounded outward to the site and
 row-pair grid, and the margin is 1.08 um on each side, as in ``flow/outline.tcl``.
+
+3. Clock tree and scan order
+============================
+
+The tree builder gets the register clock pins only (``flow/pre_cts.tcl``). The
+20 macros' clock pins leave the net before the tree and return after it
+(``flow/post_cts.tcl``): each macro gets a BUFx12 of its own beside its pin
+edge, driven from the register tree three buffer levels above the input of the
+leaf buffer nearest to it. The macros need 50 ps of hold on their inputs and
+have 218 ps from clock to output, so they are clocked ahead of the registers
+around them. Hung on a leaf net directly (runs r06 and r07), a macro sat at the
+end of a wire across the leaf's whole spread and was clocked up to 151 ps after
+the registers that fed it (fast corner, r07 before repair).
+
+The chains are stitched by location after global placement
+(``flow/scan_stitch.tcl``) and reordered after the tree
+(``flow/scan_reorder.tcl``): each chain keeps its flops, its ports and its last
+flop, and its other flops are ordered by the clock tree, each branch whole and
+nearest first, so that consecutive flops share the tree as far down as they can.
+A link whose two clock paths part near the root carries the 5% derate on about
+500 ps of tree. On the tree of r07 at the fast corner, before repair:
+
+======================================  ==========  =========
+SI links                                stitched    reordered
+======================================  ==========  =========
+Links across leaf nets                  24,200      5,902
+Hold misses at SI                       8,109       113
+Within the 10 ps hold margin            18,266      672
+Worst hold slack at SI                  -39.7 ps    -22.3 ps
+======================================  ==========  =========
+
+The reordered chains of that database passed the scan shift simulation
+(``scripts/scan_shift.sh``, all 16 chains). With both changes, hold repair at the
+tree found 1,821 endpoints and inserted 825 hold buffers in run r08, against
+20,779 endpoints in r07, whose repair was stopped after 1,500 passes.

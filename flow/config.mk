@@ -111,7 +111,7 @@ export SKIP_REPORT_METRICS    = 1
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
-export FASTROUTE_TCL         = $(CSB_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(CSB_FLOW_DIR)/pre_global_route.tcl
 
 # ============================================================================
 # Finishing

@@ -1,6 +1,9 @@
 # ============================================================================
-# fastroute.tcl  Global routing layers and capacities
+# pre_global_route.tcl  Global routing capacities
 # ============================================================================
+
+# The platform's settings are read at the floorplan and kept in the database;
+# these replace them before global routing.
 
 # The platform reserves a quarter of every layer's tracks. M2 and M3 keep
 # that reserve, since they take the cells' pins. M4 to M7 carry few pins and
@@ -9,6 +12,3 @@
 # the platform's reserve the corner stayed over capacity after 30 passes.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
-
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
