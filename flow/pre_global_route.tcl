@@ -12,3 +12,10 @@
 # the platform's reserve the corner stayed over capacity after 30 passes.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Hold is repaired at the tree and again on the routed database. Here, with
+# global-route parasitics, each hold buffer re-routed the nets around it
+# before the next: in the first run, 169 endpoints within 4 ps of meeting hold
+# had not finished ten passes after 17 minutes. Setup repair is kept; hold
+# repair sees only misses beyond 30 ps, of which there were none.
+set ::env(HOLD_SLACK_MARGIN) -30

@@ -137,7 +137,7 @@ fi
 
 timeout 600 "$work/obj/scan_sim" "${plusargs[@]}" > "$work/run.log" 2>&1
 status=$?
-grep -E '^(chain|SCAN)' "$work/run.log"
+grep -E '^(chain|after shift|SCAN)' "$work/run.log"
 echo "scan_shift: $((SECONDS - started)) s"
 if [ "$status" -ne 0 ]; then
   tail -n 20 "$work/run.log" >&2

@@ -30,12 +30,23 @@ module kannur_csb_scan_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
+  // Both resets are held through the shift and for at least 8 clk_reg cycles
+  // after it (specification, section 3.4)
+  logic        rst_n     = 1'b0;
+  logic        scan_en   = 1'b1;
+  logic        reg_req   = 1'b0;
+  logic        reg_we    = 1'b0;
+  logic [9:0]  reg_addr  = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+
   kannur_csb dut (
     .clk_core   (clk_core),
     .clk_reg    (clk_reg),
-    .rst_core_n (1'b0),
-    .rst_reg_n  (1'b0),
-    .scan_en    (1'b1),
+    .rst_core_n (rst_n),
+    .rst_reg_n  (rst_n),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
     .in_valid   (1'b0),
@@ -52,12 +63,12 @@ module kannur_csb_scan_tb;
     .tx_valid   (),
     .tx_client  (),
     .tx_phase   (),
-    .reg_req    (1'b0),
-    .reg_we     (1'b0),
-    .reg_addr   (10'd0),
-    .reg_wdata  (32'd0),
-    .reg_ack    (),
-    .reg_rdata  ()
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
   );
 
   // ==========================================================================
@@ -149,9 +160,88 @@ module kannur_csb_scan_tb;
     return "pattern not found at any delay";
   endfunction
 
+  // ==========================================================================
+  // Register port after the shift
+  // ==========================================================================
+
+  // The shift leaves a random request in the register port. After both
+  // resets, no access may be served unasked, and the first access must be
+  // served once with the right data.
+  int  after_failures = 0;
+  bit  after_done     = 1'b0;
+  bit  checking_ack   = 1'b0;
+  int  unasked_acks   = 0;
+
+  always @(posedge clk_reg)
+    if (checking_ack && reg_ack && !reg_req)
+      unasked_acks++;
+
+  task automatic access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                        output logic [31:0] read, output bit ok);
+    int waited = 0;
+    @(negedge clk_reg);
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    while (!reg_ack && waited < 200) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    ok   = reg_ack;
+    read = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 200) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    ok = ok && !reg_ack;
+  endtask
+
+  task automatic expect_read(input logic [9:0] address, input logic [31:0] value, input string what);
+    logic [31:0] read;
+    bit ok;
+    access(1'b0, address, '0, read, ok);
+    if (!ok) begin
+      $display("after shift: read of %s not acknowledged", what);
+      after_failures++;
+    end else if (read !== value) begin
+      $display("after shift: %s read 0x%08x, expected 0x%08x", what, read, value);
+      after_failures++;
+    end
+  endtask
+
+  initial begin
+    logic [31:0] read;
+    bit ok;
+    wait (core_done && reg_done);
+    @(negedge clk_reg);
+    scan_en = 1'b0;
+    repeat (8) @(negedge clk_reg);
+    rst_n = 1'b1;
+    checking_ack = 1'b1;
+    repeat (40) @(negedge clk_reg);
+    access(1'b1, 10'h045, 32'hdead_beef, read, ok);
+    if (!ok) begin
+      $display("after shift: write of OFFSET[5] not acknowledged");
+      after_failures++;
+    end
+    checking_ack = 1'b0;
+    expect_read(10'h045, 32'hdead_beef, "OFFSET[5]");
+    expect_read(10'h046, 32'h0000_0000, "OFFSET[6] (cleared by the core reset)");
+    if (unasked_acks != 0) begin
+      $display("after shift: reg_ack high without a request in %0d clk_reg cycles", unasked_acks);
+      after_failures++;
+    end
+    $display("after shift: resets for 8 clk_reg cycles, first write and reads %s",
+             after_failures == 0 ? "PASS" : "FAIL");
+    after_done = 1'b1;
+  end
+
   initial begin
     int failures = 0;
-    wait (core_done && reg_done);
+    wait (core_done && reg_done && after_done);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic bit    invert   = 1'(length[chain] % 2);
@@ -168,8 +258,10 @@ module kannur_csb_scan_tb;
       end
     end
 
-    if (failures == 0 && lengths_ok)
+    if (failures == 0 && lengths_ok && after_failures == 0)
       $display("SCAN PASS");
+    else if (failures == 0 && lengths_ok)
+      $display("SCAN FAIL  register port after the shift");
     else
       $display("SCAN FAIL  %0d of %0d chains failed", failures, CHAINS);
     $finish;

@@ -1,0 +1,55 @@
+.. ===========================================================================
+.. r08_first_full_pass.rst  First run from a clean checkout to GDS
+.. ===========================================================================
+
+========================================
+Run r08: First Full Pass to GDS
+========================================
+
+1. Run
+======
+
+Run r08 is ``make signoff`` (``NUM_CORES=8``) in a clean clone of the
+repository with an empty build folder, on the frozen RTL (the RTL of commit
+07a66f1) and the derived outline of 322.92 by 161.46 um. It started on commit
+86e80be. The clock tree hook and the global routing settings were changed while
+it ran, each time before the stage that reads them: the clone was brought to the
+new commit and ``make signoff`` started again, and the content stamps kept every
+stage whose inputs had not changed. Synthesis, floorplan and placement are
+therefore those of 86e80be, the clock tree that of ee585cc, and global routing
+onward that of ff3153e; flow files of the earlier stages are equal in all three.
+
+2. Clock tree
+=============
+
+The tree hook reordered the scan chains by the clock tree (links across leaf
+nets 24,141 to 5,813) and gave each macro a clock buffer of its own (doc/
+floorplan.rst, section 3). The flow's constraints, read again once the tree was
+built, gave these figures at the slow and fast corners together, with
+placement parasitics:
+
+==========================================  ===================
+Setup before repair                         -156.9 ps, 957 endpoints
+Hold before repair (10 ps margin)           -113.4 ps, 1,821 endpoints
+Setup after repair                          +0.71 ps
+Hold after repair                           +7.12 ps
+Hold buffers inserted                       825
+clk_core setup skew (report_clock_skew)     307.7 ps, between a clock gate's
+                                            clock pin (282 ps) and a register
+                                            (561 ps), slow corner
+==========================================  ===================
+
+The worst setup paths before repair ended at clock gate enables: the core reset
+flop drives every gate enable through a buffer tree of seven levels, while a
+gate's clock pin arrives about 200 ps before the registers.
+
+3. Global routing
+=================
+
+With the platform's reserve of a quarter of every layer, global routing left
+the south-west corner of the keep-out over capacity after 30 passes (first
+attempt, stopped). The routes between the north pins and the region east of
+the corner meet there. With the reserve of M4 to M7 lowered to a tenth
+(``flow/pre_global_route.tcl``), global routing ended with no overflow after 10
+passes: 1,313,907 um of wire, 26.9% of the capacity used (M2 41.8%, M3 47.9%,
+M4 28.7%, M5 21.0%, M6 15.0%, M7 1.9%).
