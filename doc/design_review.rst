@@ -74,6 +74,6 @@ DR-15  A reset asserted asynchronously reaches            serious   Two plain fl
        synchronous reset logic between edges and can                both edges are synchronous, and a reset lasts at
        corrupt a configuration write in flight                      least 8 cycles
 DR-16  After scan shift the register port holds a         serious   Both resets are asserted together after shift, for    scan shift simulation with a
-       random pending request, which the core serves                at least 8 ``clk_reg`` cycles                         first register access (not
-       after the core reset                                                                                               built yet)
+       random pending request, which the core serves                at least 8 ``clk_reg`` cycles                         first register access
+       after the core reset                                                                                               (``make scan-shift``)
 =====  =================================================  ========  ====================================================  ==================================

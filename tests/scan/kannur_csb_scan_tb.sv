@@ -164,9 +164,9 @@ module kannur_csb_scan_tb;
   // Register port after the shift
   // ==========================================================================
 
-  // The shift leaves a random request in the register port. After both
-  // resets, no access may be served unasked, and the first access must be
-  // served once with the right data.
+  // The shift leaves a random request in the register port. In the 40
+  // clk_reg cycles after both resets, before the first request, reg_ack must
+  // stay low; the first accesses must then be served with the right data.
   int  after_failures = 0;
   bit  after_done     = 1'b0;
   bit  checking_ack   = 1'b0;
@@ -222,16 +222,16 @@ module kannur_csb_scan_tb;
     rst_n = 1'b1;
     checking_ack = 1'b1;
     repeat (40) @(negedge clk_reg);
+    checking_ack = 1'b0;
     access(1'b1, 10'h045, 32'hdead_beef, read, ok);
     if (!ok) begin
       $display("after shift: write of OFFSET[5] not acknowledged");
       after_failures++;
     end
-    checking_ack = 1'b0;
     expect_read(10'h045, 32'hdead_beef, "OFFSET[5]");
     expect_read(10'h046, 32'h0000_0000, "OFFSET[6] (cleared by the core reset)");
     if (unasked_acks != 0) begin
-      $display("after shift: reg_ack high without a request in %0d clk_reg cycles", unasked_acks);
+      $display("after shift: reg_ack high without a request in %0d of 40 clk_reg cycles", unasked_acks);
       after_failures++;
     end
     $display("after shift: resets for 8 clk_reg cycles, first write and reads %s",

@@ -72,8 +72,11 @@ Open:
   forwarded, and a reset held for fewer than 4 of its 8 cycles).
 - Two branches are not covered: the saturation of the sent count and of the GMP
   error, which need over 30,000 cycles without a GMP transfer.
-- The register port after scan shift (review case DR-16) has its rule in the
-  specification but no test yet: it needs a run on the scan-stitched netlist.
+- The register port after scan shift (review case DR-16) is tested by the scan
+  shift simulation: after the shift, both resets for 8 clk_reg cycles, no
+  reg_ack for 40 cycles, then a write and two reads. It passed on the clock-tree
+  database of r07 (reordered chains). It has no bad case yet: a release without
+  the 8 reset cycles leaves a stale request only for some shifted patterns.
 - Power and IR drop are not measured.
 
 ## Tools
@@ -89,9 +92,9 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 25 minutes on this machine from a clean clone, beside another flow run,
-against the aim of about 20. It runs
-`signoff run signoff/kannur_csb.toml --only lock,design,bench,mutants`,
+It took 19 minutes 48 seconds from a clean clone of commit ee585cc, with an
+empty HOME and `NUM_CORES=4`, beside a flow run. It runs
+`signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
 checks (and the floorplan check's bad case), and `signoff run --early` on the
@@ -108,6 +111,7 @@ Other targets:
 | `make scan-shift` | scan shift simulation of a layout, with its bad case |
 | `make place-image` | picture of the placed layout |
 | `make synth-units` | cell counts by unit |
+| `make derive-outline` | full and reduced outlines from the floorplan's area |
 
 Each stage is redone only when the content of its inputs changes, and reads
 config.mk only up to its own section. `build/` may be a link to a scratch folder.
