@@ -131,7 +131,7 @@ gds: final $(WORK)/settings-final.mk
 # Checks
 # ============================================================================
 
-.PHONY: ci-flow check-flow check-floorplan check-floorplan-bad place-report place-image synth-units
+.PHONY: ci-flow check-flow check-floorplan check-floorplan-bad place-report place-image final-image synth-units
 
 BAD_CASE = tests/cases/floorplan_bad
 
@@ -182,6 +182,13 @@ place-image:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=place_image \
 	    CHECK_DB=$(RESULTS)/3_place.odb IMAGE=$(REPORTS)/3_place_full.png
 	magick $(REPORTS)/3_place_full.png -resize 800x -colors 8 $(REPORTS)/3_place.png
+
+# Picture of the routed layout: cells, macros and the signal layers M2 to M7
+final-image: export QT_QPA_PLATFORM = offscreen
+final-image:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=final_image \
+	    CHECK_DB=$(RESULTS)/6_final.odb IMAGE=$(REPORTS)/6_final_full.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7"
+	magick $(REPORTS)/6_final_full.png -resize 800x -colors 32 $(REPORTS)/6_final.png
 
 # Cell counts by unit, from a hierarchical synthesis in a scratch variant.
 synth-units:

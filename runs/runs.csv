@@ -8,3 +8,6 @@ r06,2026-12-20,8a7aa03,324.00x162.00,2,detailed place,107711,18139,-101,-7965,,,
 r06-cts,2026-12-20,8a7aa03,324.00x162.00,2,clock tree,,,-74,,-149,,,setup repair stopped at -74 ps (store clock gates); hold repair found 20589 endpoints and -265 ps at store macro inputs and was stopped at iteration 17920 with +6.5% area
 r07,2026-12-20,07a66f1,324.00x162.00,2,detailed place,106976,18101,-8.6,-249,,,,second timing round; 49 failing endpoints all in the store's write place; 50.5% utilization at the floorplan; SLVT 9.8%
 r07-cts,2026-12-20,07a66f1,324.00x162.00,2,clock tree (unrepaired),,,,,-151,,,diagnosis only: clk_core setup skew 242 ps before repair; worst hold at a leftover macro whose clock arrives 151 ps after its launching register
+r07c,2026-12-21,ee585cc,324.00x162.00,2,clock tree,,,0.04,,9.98,,,diagnosis on r07's placement: chains reordered by the clock tree (SI hold misses 8109 -> 113 before repair) and macro clock buffers; hold repair 1595 endpoints and 1883 buffers; scan shift and the DR-16 test passed on its database
+r08-cts,2026-12-21,ee585cc,322.92x161.46,2,clock tree,107935,,0.71,0,7.12,,,clean clone; synthesis to placement of 86e80be; setup -156.9 ps and 957 endpoints before repair; hold 1821 endpoints repaired with 825 buffers; slow and fast corners with placement parasitics
+r08-grt,2026-12-21,e9e9de9,322.92x161.46,2,global route,,,0.058,0,,0,,M4 to M7 reserve 0.10; no overflow after 10 passes; 26.9% of capacity; setup -21.6 ps before repair (context macro write data); hold repair left to the routed database

@@ -414,7 +414,7 @@ module kannur_csb_tb;
 
   always @(negedge clk_reg) begin
     if (model != null && !finishing) begin
-      if (!reg_ack && reg_rdata != 0)
+      if (!reg_ack && reg_rdata != 0 && !(reg_in_reset && !reg_quiet))
         model.fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
       if (reg_quiet && reg_ack)
         model.fail("reg_ack high while the register port is in reset");
@@ -689,9 +689,13 @@ module kannur_csb_tb;
     reg_in_reset = 1'b1;
     reg_abort    = 1'b1;
     reg_req      = 1'b0;
+    // The reset reaches the port logic through a two-flop synchronizer and
+    // two plain flops, and clears reg_ack and reg_rdata at the fifth edge.
+    // Until then they hold what they held, which after a random start is
+    // anything.
     fork
       begin
-        repeat (3) @(negedge clk_reg);
+        repeat (5) @(negedge clk_reg);
         if (reg_in_reset)
           reg_quiet = 1'b1;
       end
