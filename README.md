@@ -18,51 +18,64 @@ corner.
 
 ## Status
 
-The block is not signed off: no whole `signoff run` has been made yet.
+The block is not signed off. Run r08, the first `make signoff` from a clean
+clone with an empty build folder (runs/r08_first_full_pass.rst), has passed
+the clock tree and global routing and is in detailed routing; no whole
+`signoff run` has finished yet, so signoff/pending and runs/signoff.csv do not
+exist yet.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
 report, a review or a failing test. The outline derived from the frozen
 netlist is 322.92 x 161.46 um, with a reduced-outline strip of 8.64 um
-(doc/spec.rst, sections 10 and 12; doc/floorplan.rst). The figures below come from the runs named, whose commits
-are in the run table (runs/runs.csv); the bench, mutant and coverage figures
-are from the RTL of commit 07a66f1 unless the row says otherwise.
+(doc/spec.rst, sections 10 and 12; doc/floorplan.rst, section 2).
+
+The figures below come from the runs named, whose commits are in the run table
+(runs/runs.csv). Bench, gatesim, mutant and coverage figures are on the frozen
+RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 32 s of simulation | `signoff run --only design,bench` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only mutants` (build/signoff-mut2) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | `--only coverage` |
+| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | `--only gatesim`, synthesis netlist and clock-tree layout of r08, commit 764ca8f |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only mutants`, CI of commit ee585cc |
+| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | `--only coverage`, CI of commit ee585cc |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
 | Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
 | Slot-to-egress latency | at most 9 cycles | 8 | bench |
-| Cells | about 50,000 planned, at most 150,000 | 98,100 (flat synthesis, 2 lanes) | r07 synthesis |
-| Utilization at the floorplan | 51% of the core less the keep-out | 50.5% | r07, floorplan check |
-| Setup slack at SS, placed | no worse than about -47 ps | -8.6 ps, TNS -249 ps, 49 endpoints | r07, detailed placement |
-| SLVT share | at most 25% of cells | 9.8% of logic cells | r07, floorplan check |
-| Crossings | every crossing with a listed scheme | passed | `--only crossings`, layout of r05 |
-| Constraints before routing | `signoff run --early` | passed (SIGNOFF PARTIAL) | layout of r06 |
-| Scan shift | every chain shifts | 16 chains pass, bad case rejected | `make scan-shift`, layout of r06 |
+| Cells | about 50,000 planned, at most 150,000 | 98,080 (flat synthesis, 2 lanes) | r08, `--only size` |
+| Utilization at the floorplan | 51% of the core less the keep-out | 50.90% (derivation) | r07 floorplan, `make derive-outline` |
+| Setup and hold after the clock tree | met at SS and FF | +0.71 ps setup, +7.12 ps hold (10 ps margin asked) | r08, flow's own report with placement parasitics |
+| Global routing | no overflow | none, 26.9% of capacity | r08 |
+| Setup at global routing | met | +0.06 ps after repair (-21.6 ps before) | r08, global-route parasitics |
+| Equivalence, structure, crossings, size | signoff | passed | r08 clock-tree layout, `--only gatesim,equiv,structure,crossings,size` |
+| Constraints before routing | `signoff run --early` | passed (SIGNOFF PARTIAL) | CI of commit ee585cc |
+| Scan shift | every chain shifts | 16 chains pass, bad case rejected | `make scan-shift`, r07 clock-tree layout with reordered chains |
+| Register port after shift (DR-16) | no stale access after both resets | passed | scan shift bench, same layout |
 | Four-state reset | no unknown control output | passed, bad case rejected | `make ci-fourstate` |
 
 Closed:
 - Specification, interface and review table (doc/), with every case of both
-  reviews answered there.
+  reviews answered there, DR-16 now with its test.
 - Full-size RTL with `LOOP_LANES` set to 2 from the first cell count
-  (doc/floorplan.rst), pipelined for 941 ps in two rounds (runs r04 to r07).
-- Self-checking bench and reference model, mutants and coverage as above.
-- Flow through detailed placement on the project's floorplan, with scan swap and
-  stitching, and the constraint, floorplan, SLVT and latency checks, each with a
-  bad case that it rejects.
+  (doc/floorplan.rst), pipelined for 941 ps in two rounds (runs r04 to r07),
+  and frozen.
+- Self-checking bench and reference model, gate-level simulation, mutants and
+  coverage as above; coverage is in CI.
+- Outline derived from the frozen netlist's floorplan, full and reduced.
+- Flow through the clock tree and global routing: scan swap, stitching and
+  reordering by the clock tree, macro clock buffers, SDC read again on the
+  built tree, repair at both corners with hold margin, global routing without
+  overflow (doc/floorplan.rst, section 3; runs/r08_first_full_pass.rst).
 
 Open:
-- Clock tree, routing and GDS. The clock trees of runs r06 and r07 were built
-  with the macro clock pins on the register tree. Before repair, clk_core has
-  242 ps of setup skew in r07, and the worst hold path ends at a leftover macro
-  whose clock arrives 151 ps after its launching register; hold repair did not
-  converge in r06 and was stopped in both. The tree's balance is the next work.
-  No run has been routed.
-- A whole `make signoff` run, and the reduced outline.
+- Detailed routing, GDS and the whole `make signoff` of run r08, its pending
+  rows, runs/signoff.csv and its record.
+- Hold at global routing is not repaired (its repair with global-route
+  parasitics did not finish ten passes in 17 minutes); the routed database needs
+  an ECO stage, which is not written yet.
+- Power and IR drop are not measured yet; they come with the whole run.
+- The reduced outline: no run yet.
 - Cell count: more than twice the plan (doc/floorplan.rst says where).
 - Mutant survivors that better tests could still catch: the full test of one
   client's store at one word below capacity with a read pending (store,
@@ -72,12 +85,11 @@ Open:
   forwarded, and a reset held for fewer than 4 of its 8 cycles).
 - Two branches are not covered: the saturation of the sent count and of the GMP
   error, which need over 30,000 cycles without a GMP transfer.
-- The register port after scan shift (review case DR-16) is tested by the scan
-  shift simulation: after the shift, both resets for 8 clk_reg cycles, no
-  reg_ack for 40 cycles, then a write and two reads. It passed on the clock-tree
-  database of r07 (reordered chains). It has no bad case yet: a release without
-  the 8 reset cycles leaves a stale request only for some shifted patterns.
-- Power and IR drop are not measured.
+- The DR-16 test has no bad case: a release without the 8 reset cycles leaves a
+  stale request only for some shifted patterns.
+- The bench's register-port checks start at the fifth clk_reg edge of a register
+  reset (they started at the third), which gatesim from random starts needed;
+  the reset's effect in the third and fourth cycle is no longer checked.
 
 ## Tools
 
