@@ -38,8 +38,8 @@ RTL.
 |---|---|---|---|
 | Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 32 s of simulation | `signoff run --only design,bench` |
 | Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | `--only gatesim`, synthesis netlist and clock-tree layout of r08, commit 764ca8f |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only mutants`, CI of commit ee585cc |
-| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | `--only coverage`, CI of commit ee585cc |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only coverage,mutants` on commit 764ca8f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | same run |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
 | Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
 | Slot-to-egress latency | at most 9 cycles | 8 | bench |
