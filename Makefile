@@ -229,6 +229,20 @@ ci-early:
 	$(MAKE) --no-print-directory ci-flow BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_BUILD)/flow/results/asap7/kannur_csb/full/3_3_place_gp.odb
 
+# Timing ECO on the routed database, in a variant of its own: the repaired
+# and rerouted database, then the flow's fill, final report and GDS. signoff
+# reads it with -D results=<the variant's results folder>.
+ECO_VARIANT = $(OUTLINE)_eco
+ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
+
+.PHONY: eco
+eco:
+	@mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Failing endpoints by unit and the worst paths of a stage's database
 ENDPOINTS_DB    ?= $(RESULTS)/3_3_place_gp.odb
 ENDPOINTS_PATHS ?= 20
