@@ -53,3 +53,39 @@ the corner meet there. With the reserve of M4 to M7 lowered to a tenth
 (``flow/pre_global_route.tcl``), global routing ended with no overflow after 10
 passes: 1,313,907 um of wire, 26.9% of the capacity used (M2 41.8%, M3 47.9%,
 M4 28.7%, M5 21.0%, M6 15.0%, M7 1.9%).
+
+4. Detailed routing
+===================
+
+Detailed routing started at 03:21 with 8 threads. Its first pass (of up to 64)
+reported, by share of its work list:
+
+=========  ==========  ===========  ============
+Share      Elapsed     Violations   Memory
+=========  ==========  ===========  ============
+10%        7 min       0            18.0 GB
+30%        19 min      15,028       31.8 GB
+50%        40 min      15,028       34.7 GB
+60%        59 min      28,595       35.3 GB
+70%        79 min      28,595       36.8 GB
+=========  ==========  ===========  ============
+
+At that pace the first pass ends after more than two hours, and the router
+needs nearly all of the machine's 47 GB, so nothing else of size can run beside
+it. A placement at a lower target density (0.52 in place of 0.60), meant to
+spread the cells over the empty parts of the core that the picture of r07
+shows, was started beside it and stopped before its global routing, to leave
+the memory to the router. The run had not reached the GDS or the whole sign-off
+run when this record was written.
+
+5. Checks run on the clock-tree layout
+======================================
+
+``signoff run --only gatesim,equiv,structure,crossings,size`` with
+``-D layout=4_cts`` passed size (98,080 cells), structure, equivalence (with
+scan_en at 0) and crossings. gatesim failed every bench run from random start 3
+at core cycle 7: the bench judged reg_rdata while the register reset was still
+on its way through the synchronizer. With the bench amended (commit 764ca8f)
+gatesim passed 24 of 24 on the synthesis netlist and the clock-tree layout.
+The constraint checks (sdc, constrained, exceptions) need a routed layout and
+did not run.

@@ -19,10 +19,11 @@ corner.
 ## Status
 
 The block is not signed off. Run r08, the first `make signoff` from a clean
-clone with an empty build folder (runs/r08_first_full_pass.rst), has passed
-the clock tree and global routing and is in detailed routing; no whole
-`signoff run` has finished yet, so signoff/pending and runs/signoff.csv do not
-exist yet.
+clone with an empty build folder (runs/r08_first_full_pass.rst), passed the
+clock tree and global routing and was in the first pass of detailed routing
+when this page was written (70% of it after 79 minutes, 28,595 violations open,
+36.8 GB of memory). No whole `signoff run` has finished yet, so signoff/pending
+and runs/signoff.csv do not exist yet.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -70,10 +71,13 @@ Closed:
 
 Open:
 - Detailed routing, GDS and the whole `make signoff` of run r08, its pending
-  rows, runs/signoff.csv and its record.
+  rows, runs/signoff.csv and its record. Detailed routing is slow and takes
+  nearly all of the memory; a placement at a lower target density, to spread
+  the cells into the empty parts of the core, is the next trial (r09, started
+  and stopped unjudged).
 - Hold at global routing is not repaired (its repair with global-route
-  parasitics did not finish ten passes in 17 minutes); the routed database needs
-  an ECO stage, which is not written yet.
+  parasitics did not finish ten passes in 17 minutes). The ECO stage for the
+  routed database (`make eco`, flow/eco.tcl) is written but has not run yet.
 - Power and IR drop are not measured yet; they come with the whole run.
 - The reduced outline: no run yet.
 - Cell count: more than twice the plan (doc/floorplan.rst says where).
