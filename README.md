@@ -114,7 +114,10 @@ empty HOME and `NUM_CORES=4`, beside a flow run. It runs
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
 checks (and the floorplan check's bad case), and `signoff run --early` on the
-placed database.
+placed database. Later commits changed the bench's register-reset check (run
+again with `--only design,bench,gatesim` and `--only coverage,mutants`, both
+passed) and added flow hooks and targets that CI does not run; CI itself has
+not run again since ee585cc.
 
 Other targets:
 
