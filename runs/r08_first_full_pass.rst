@@ -68,11 +68,28 @@ Share      Elapsed     Violations   Memory
 50%        40 min      15,028       34.7 GB
 60%        59 min      28,595       35.3 GB
 70%        79 min      28,595       36.8 GB
+80%        about 98    39,631       40 GB
+100%       149 min     47,933       42.8 GB
 =========  ==========  ===========  ============
 
-At that pace the first pass ends after more than two hours, and the router
-needs nearly all of the machine's 47 GB, so nothing else of size can run beside
-it. A placement at a lower target density (0.52 in place of 0.60), meant to
+The first pass ended after 2 h 29 min with 65,715 violations (peak memory
+44.5 GB of the machine's 47 GB), 1,091,112 um of wire and 1,501,870 vias. Most
+are on the pin layers, where the placement is densest:
+
+=================  ======  ======  ======  ======  ======  ======
+Violation          M2      M3      M4      M5      M6      M7
+=================  ======  ======  ======  ======  ======  ======
+End-of-line keep   12,570  3,584   3,038   549     90      42
+Recheck            9,260   6,515   1,654   257     33      2
+Short              5,974   2,920   1,364   485     87      12
+Metal spacing      1,527   5,198   1,628   792     147     34
+End of line        2,516   1,104   582     96      22      14
+=================  ======  ======  ======  ======  ======  ======
+
+Cut spacing added 1,094 on V3, 696 on V4, 70 on V5 and 38 on V6; M1 had 1,065
+spacing and 61 recheck violations. M7 carried 12,381 um of wire, about 1% of
+the total. The second pass had started when this record was written; the run
+cannot finish within the session. A placement at a lower target density (0.52 in place of 0.60), meant to
 spread the cells over the empty parts of the core that the picture of r07
 shows, was started beside it and stopped before its global routing, to leave
 the memory to the router. The run had not reached the GDS or the whole sign-off

@@ -11,5 +11,5 @@ r07-cts,2026-12-20,07a66f1,324.00x162.00,2,clock tree (unrepaired),,,,,-151,,,di
 r07c,2026-12-21,ee585cc,324.00x162.00,2,clock tree,,,0.04,,9.98,,,diagnosis on r07's placement: chains reordered by the clock tree (SI hold misses 8109 -> 113 before repair) and macro clock buffers; hold repair 1595 endpoints and 1883 buffers; scan shift and the DR-16 test passed on its database
 r08-cts,2026-12-21,ee585cc,322.92x161.46,2,clock tree,107935,,0.71,0,7.12,,,clean clone; synthesis to placement of 86e80be; setup -156.9 ps and 957 endpoints before repair; hold 1821 endpoints repaired with 825 buffers; slow and fast corners with placement parasitics
 r08-grt,2026-12-21,e9e9de9,322.92x161.46,2,global route,,,0.058,0,,0,,M4 to M7 reserve 0.10; no overflow after 10 passes; 26.9% of capacity; setup -21.6 ps before repair (context macro write data); hold repair left to the routed database
-r08-drt,2026-12-21,e9e9de9,322.92x161.46,2,detailed route (first pass),,,,,,0,28595,70% of the first pass after 79 min with 36.8 GB; not finished when recorded
+r08-drt,2026-12-21,e9e9de9,322.92x161.46,2,detailed route (first pass),,,,,,0,65715,first pass 2 h 29 min; peak 44.5 GB; most violations on M2 and M3; second pass started and left unfinished
 r09,2026-12-21,6ca97d9+,322.92x161.46,2,detailed place,,,,,,,,PLACE_DENSITY 0.52 on r08's floorplan; stopped at detailed placement to leave memory to r08's router

@@ -20,9 +20,9 @@ corner.
 
 The block is not signed off. Run r08, the first `make signoff` from a clean
 clone with an empty build folder (runs/r08_first_full_pass.rst), passed the
-clock tree and global routing and was in the first pass of detailed routing
-when this page was written (70% of it after 79 minutes, 28,595 violations open,
-36.8 GB of memory). No whole `signoff run` has finished yet, so signoff/pending
+clock tree and global routing. Its detailed routing ended the first pass after
+2 h 29 min with 65,715 violations, most on M2 and M3, at a peak of 44.5 GB of
+the machine's 47 GB, and was in its second pass when this page was written. No whole `signoff run` has finished yet, so signoff/pending
 and runs/signoff.csv do not exist yet.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
@@ -71,10 +71,11 @@ Closed:
 
 Open:
 - Detailed routing, GDS and the whole `make signoff` of run r08, its pending
-  rows, runs/signoff.csv and its record. Detailed routing is slow and takes
-  nearly all of the memory; a placement at a lower target density, to spread
-  the cells into the empty parts of the core, is the next trial (r09, started
-  and stopped unjudged).
+  rows, runs/signoff.csv and its record. The first pass of detailed routing
+  left 65,715 violations, mostly on the pin layers M2 and M3, while M7 carried
+  about 1% of the wire. A placement at a lower target density, to spread the
+  cells into the empty parts of the core, is the next trial (r09, started and
+  stopped unjudged).
 - Hold at global routing is not repaired (its repair with global-route
   parasitics did not finish ten passes in 17 minutes). The ECO stage for the
   routed database (`make eco`, flow/eco.tcl) is written but has not run yet.
