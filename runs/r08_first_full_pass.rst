@@ -88,8 +88,8 @@ End of line        2,516   1,104   582     96      22      14
 
 Cut spacing added 1,094 on V3, 696 on V4, 70 on V5 and 38 on V6; M1 had 1,065
 spacing and 61 recheck violations. M7 carried 12,381 um of wire, about 1% of
-the total. The second pass had started when this record was written; the run
-cannot finish within the session. A placement at a lower target density (0.52 in place of 0.60), meant to
+the total. The run could not finish within the session and was stopped in its
+second pass. A placement at a lower target density (0.52 in place of 0.60), meant to
 spread the cells over the empty parts of the core that the picture of r07
 shows, was started beside it and stopped before its global routing, to leave
 the memory to the router. The run had not reached the GDS or the whole sign-off

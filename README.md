@@ -22,7 +22,8 @@ The block is not signed off. Run r08, the first `make signoff` from a clean
 clone with an empty build folder (runs/r08_first_full_pass.rst), passed the
 clock tree and global routing. Its detailed routing ended the first pass after
 2 h 29 min with 65,715 violations, most on M2 and M3, at a peak of 44.5 GB of
-the machine's 47 GB, and was in its second pass when this page was written. No whole `signoff run` has finished yet, so signoff/pending
+the machine's 47 GB; it could not finish within the session and was stopped in
+its second pass. No whole `signoff run` has finished yet, so signoff/pending
 and runs/signoff.csv do not exist yet.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
