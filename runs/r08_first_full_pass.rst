@@ -89,10 +89,25 @@ End of line        2,516   1,104   582     96      22      14
 Cut spacing added 1,094 on V3, 696 on V4, 70 on V5 and 38 on V6; M1 had 1,065
 spacing and 61 recheck violations. M7 carried 12,381 um of wire, about 1% of
 the total. The run could not finish within the session and was stopped in its
-second pass. A placement at a lower target density (0.52 in place of 0.60), meant to
-spread the cells over the empty parts of the core that the picture of r07
-shows, was started beside it and stopped before its global routing, to leave
-the memory to the router. The run had not reached the GDS or the whole sign-off
+second pass. A placement at a lower target density (run r09, 0.52 in place of 0.60), meant
+to spread the cells over the empty parts of the core that the picture of r07
+shows, was made once the router had stopped, on the same synthesis and
+floorplan. Cell area in bins of 5.4 um, and one pass of global routing without
+congestion passes on each placed layout (before the clock tree):
+
+==============================  ==========  ==========
+Placed layout                   r08 (0.60)  r09 (0.52)
+==============================  ==========  ==========
+Bin density, median             0.535       0.474
+Bin density, 99th percentile    0.678       0.630
+Bin density, highest            0.724       0.660
+Global routing overflow         1,208       2,404
+Global routing wire             1,118,363   1,172,899
+==============================  ==========  ==========
+
+The lower density lowers the local pin density, where most routing violations
+were, but lengthens the wire by 4.9% and doubles the first-pass overflow. It
+has not been routed in detail, so it is not judged yet. The run had not reached the GDS or the whole sign-off
 run when this record was written.
 
 5. Checks run on the clock-tree layout

@@ -12,4 +12,4 @@ r07c,2026-12-21,ee585cc,324.00x162.00,2,clock tree,,,0.04,,9.98,,,diagnosis on r
 r08-cts,2026-12-21,ee585cc,322.92x161.46,2,clock tree,107935,,0.71,0,7.12,,,clean clone; synthesis to placement of 86e80be; setup -156.9 ps and 957 endpoints before repair; hold 1821 endpoints repaired with 825 buffers; slow and fast corners with placement parasitics
 r08-grt,2026-12-21,e9e9de9,322.92x161.46,2,global route,,,0.058,0,,0,,M4 to M7 reserve 0.10; no overflow after 10 passes; 26.9% of capacity; setup -21.6 ps before repair (context macro write data); hold repair left to the routed database
 r08-drt,2026-12-21,e9e9de9,322.92x161.46,2,detailed route (first pass),,,,,,0,65715,first pass 2 h 29 min; peak 44.5 GB; most violations on M2 and M3; second pass started and left unfinished
-r09,2026-12-21,6ca97d9+,322.92x161.46,2,detailed place,,,,,,,,PLACE_DENSITY 0.52 on r08's floorplan; stopped at detailed placement to leave memory to r08's router
+r09,2026-12-21,4c8a67e+,322.92x161.46,2,detailed place,,,,,,2404,,PLACE_DENSITY 0.52 on r08's floorplan and synthesis; cell density in 5.4 um bins p50 0.474 p99 0.630 max 0.660 (r08: 0.535 0.678 0.724); one global routing pass on the placed layout: overflow 2404 and 1172899 um (r08: 1208 and 1118363 um); not routed in detail

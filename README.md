@@ -74,9 +74,10 @@ Open:
 - Detailed routing, GDS and the whole `make signoff` of run r08, its pending
   rows, runs/signoff.csv and its record. The first pass of detailed routing
   left 65,715 violations, mostly on the pin layers M2 and M3, while M7 carried
-  about 1% of the wire. A placement at a lower target density, to spread the
-  cells into the empty parts of the core, is the next trial (r09, started and
-  stopped unjudged).
+  about 1% of the wire. A placement at a lower target density (r09, 0.52)
+  lowers the local cell density (99th percentile of 5.4 um bins 0.630 against
+  0.678) but lengthens the wire by 4.9% and doubles the first global-routing
+  pass's overflow; it has not been routed, so it is not judged yet.
 - Hold at global routing is not repaired (its repair with global-route
   parasitics did not finish ten passes in 17 minutes). The ECO stage for the
   routed database (`make eco`, flow/eco.tcl) is written but has not run yet.
