@@ -5,12 +5,20 @@
 # The platform's settings are read at the floorplan and kept in the database;
 # these replace them before global routing.
 
-# The platform reserves a quarter of every layer's tracks. M2 and M3 keep
-# that reserve, since they take the cells' pins. M4 to M7 carry few pins and
-# mostly straight wires, and the corner of the keep-out, where the routes
-# between the north pins and the east region meet, needs their tracks: with
-# the platform's reserve the corner stayed over capacity after 30 passes.
-set_global_routing_layer_adjustment M2-M3 0.25
+# The platform reserves a quarter of every layer's tracks. M4 to M7 carry
+# few pins and mostly straight wires, and the corner of the keep-out, where
+# the routes between the north pins and the east region meet, needs their
+# tracks: with the platform's reserve the corner stayed over capacity after
+# 30 passes, so they keep only a tenth.
+#
+# M2 and M3 take the cells' pins. With the platform's quarter there, run
+# r08's global route filled 42% of M2 and 48% of M3 but only 2% of M7, and
+# the detailed router's first pass took 2 h 29 min and left 65,715
+# violations, most of them end-of-line, short and spacing markers on M2 and
+# M3 between dense cells. A larger reserve on the pin layers moves the longer
+# wires up to M4 to M7, which have room.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.10
 
 # Hold is repaired at the tree and again on the routed database. Here, with
