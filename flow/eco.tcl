@@ -25,6 +25,7 @@ read_sdc $::env(CSB_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
+define_process_corner -ext_model_index 0 X
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(RESULTS_DIR) eco.spef]
