@@ -16,9 +16,14 @@
 # the detailed router's first pass took 2 h 29 min and left 65,715
 # violations, most of them end-of-line, short and spacing markers on M2 and
 # M3 between dense cells. A larger reserve on the pin layers moves the longer
-# wires up to M4 to M7, which have room.
-set_global_routing_layer_adjustment M2 0.60
-set_global_routing_layer_adjustment M3 0.45
+# wires up to M4 to M7, which have room. Run r10 tried two reserves on r08's
+# clock-tree database: 0.60 on M2 and 0.45 on M3 still left one cell of the
+# routing grid 11 tracks over capacity after 27 passes, at the register read
+# multiplexer of the 40 clients' offset registers (stopped there); 0.45 and
+# 0.35 ended with no overflow after 11 passes, with M2's demand 22% and M3's
+# 10% below r08's and M4 to M7 carrying the difference.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.10
 
 # Hold is repaired at the tree and again on the routed database. Here, with
