@@ -89,7 +89,7 @@ $(WORK)/settings-%.mk: FORCE
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan gplace place cts route final gds FORCE
+.PHONY: synth floorplan gplace place cts grt route final gds FORCE
 
 ifeq ($(OUTLINE),full)
 synth: $(WORK)/settings-synth.mk
@@ -118,8 +118,11 @@ place: gplace $(WORK)/settings-place.mk
 cts: place $(WORK)/settings-cts.mk
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/place.stamp,4_cts.odb,do-cts)
 
-route: cts $(WORK)/settings-route.mk
-	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/cts.stamp,5_route.odb,do-route)
+grt: cts $(WORK)/settings-route.mk
+	$(call stage,grt,$(ROUTE_INPUTS),$(RESULTS)/cts.stamp,5_1_grt.odb,do-5_1_grt)
+
+route: grt $(WORK)/settings-route.mk
+	$(call stage,route,$(WORK)/settings-route.mk,$(RESULTS)/grt.stamp,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route $(WORK)/settings-final.mk
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/route.stamp,6_final.odb,do-finish)
@@ -254,7 +257,7 @@ endpoints:
 
 # Latency of the last sign-off run, and the check's bad case
 check-latency:
-	scripts/check_latency.tcl $(BUILD)/signoff/kannur_csb/report.json
+	scripts/check_latency.tcl $(SIGNOFF_OUT)/report.json
 
 ci-latency-bad:
 	@if scripts/check_latency.tcl tests/cases/latency_bad/report.json; then \
@@ -302,16 +305,24 @@ scan-shift:
 # even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff check-final
 
+# The checks read the results of SIGNOFF_VARIANT: the outline's own, or its
+# ECO variant (make signoff SIGNOFF_VARIANT=full_eco). SIGNOFF_ARGS passes
+# options such as --record to the sign-off command.
+SIGNOFF_VARIANT ?= $(OUTLINE)
+SIGNOFF_RESULTS  = $(BUILD)/flow/results/asap7/kannur_csb/$(SIGNOFF_VARIANT)
+SIGNOFF_OUT      = $(BUILD)/signoff/kannur_csb
+SIGNOFF_ARGS    ?=
+
 check-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	    CHECK_DB=$(RESULTS)/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
+	    CHECK_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
 
 signoff: gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-latency || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory ci-fourstate || failed="$$failed fourstate"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
