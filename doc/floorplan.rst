@@ -92,3 +92,30 @@ The reordered chains of that database passed the scan shift simulation
 (``scripts/scan_shift.sh``, all 16 chains). With both changes, hold repair at the
 tree found 1,821 endpoints and inserted 825 hold buffers in run r08, against
 20,779 endpoints in r07, whose repair was stopped after 1,500 passes.
+
+4. Routing capacities
+=====================
+
+Signals route on M2 to M7, clocks on M4 to M7; M8 and M9 carry the power grid.
+Global routing reserves part of each layer's tracks for the detailed router
+(``flow/pre_global_route.tcl``, read before global routing; the platform's
+setting is read only at the floorplan):
+
+=========  ========  ===============================================
+Layers     Reserve   Reason
+=========  ========  ===============================================
+M2         0.45      the cells' pins; end-of-line and short markers
+M3         0.35      were densest there in the first detailed route
+M4 to M7   0.10      few pins; the keep-out's south-west corner needs
+                     their tracks
+=========  ========  ===============================================
+
+With the platform's quarter on every layer, the corner of the keep-out, where
+the routes between the north pins and the east region meet, stayed over
+capacity after 30 passes. With the quarter on M2 and M3 and a tenth above
+(run r08), global routing had no overflow, but M2 and M3 carried 42% and 48% of
+their capacity and M7 2%, and the detailed router's first pass left 65,715
+violations, most of them on M2 and M3. A reserve of 0.60 on M2 and 0.45 on M3
+left the register read multiplexer of the offset registers (one bit of all 40
+clients in 7 by 6 um) over capacity; 0.45 and 0.35 route with no overflow and
+move 22% of M2's demand and 10% of M3's to M4 to M7 (run r10).

@@ -13,3 +13,5 @@ r08-cts,2026-12-21,ee585cc,322.92x161.46,2,clock tree,107935,,0.71,0,7.12,,,clea
 r08-grt,2026-12-21,e9e9de9,322.92x161.46,2,global route,,,0.058,0,,0,,M4 to M7 reserve 0.10; no overflow after 10 passes; 26.9% of capacity; setup -21.6 ps before repair (context macro write data); hold repair left to the routed database
 r08-drt,2026-12-21,e9e9de9,322.92x161.46,2,detailed route (first pass),,,,,,0,65715,first pass 2 h 29 min; peak 44.5 GB; most violations on M2 and M3; second pass started and left unfinished
 r09,2026-12-21,4c8a67e+,322.92x161.46,2,detailed place,,,,,,2404,,PLACE_DENSITY 0.52 on r08's floorplan and synthesis; cell density in 5.4 um bins p50 0.474 p99 0.630 max 0.660 (r08: 0.535 0.678 0.724); one global routing pass on the placed layout: overflow 2404 and 1172899 um (r08: 1208 and 1118363 um); not routed in detail
+r10a-grt,2026-12-21,616336d,322.92x161.46,2,global route,,,,,,11,,r08's clock-tree database; reserve M2 0.60 M3 0.45 M4-M7 0.10; one grid cell at the offset register read multiplexer still 11 tracks over capacity after 27 passes; stopped
+r10-grt,2026-12-21,3ddd3d4,322.92x161.46,2,global route,,,0.156,0,,0,,r08's clock-tree database; reserve M2 0.45 M3 0.35 M4-M7 0.10; no overflow after 11 passes; 1322597 um; demand M2 319038 M3 618424 (r08: 408579 683849); setup -42.64 ps and 594 endpoints before repair (clock gate enable); 6 threads

@@ -111,16 +111,13 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 19 minutes 48 seconds from a clean clone of commit ee585cc, with an
-empty HOME and `NUM_CORES=4`, beside a flow run. It runs
+It took 20 minutes 21 seconds from a clean clone of commit c3bd89f, with an
+empty HOME and `NUM_CORES=4`, beside a detailed-routing run. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
 checks (and the floorplan check's bad case), and `signoff run --early` on the
-placed database. Later commits changed the bench's register-reset check (run
-again with `--only design,bench,gatesim` and `--only coverage,mutants`, both
-passed) and added flow hooks and targets that CI does not run; CI itself has
-not run again since ee585cc.
+placed database.
 
 Other targets:
 
