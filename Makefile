@@ -326,3 +326,17 @@ signoff: gds
 	$(MAKE) --no-print-directory ci-fourstate || failed="$$failed fourstate"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# ============================================================================
+# Routing violations
+# ============================================================================
+
+# Violations of the detailed router's last pass by type, layer and place, and
+# a map of them; an unreadable report stops it, as the bad case shows.
+.PHONY: drc-map
+drc-map:
+	@if scripts/drc_map.py tests/cases/drc_map/unknown_line.rpt > /dev/null 2>&1; then \
+	    echo "drc_map read a report with an unknown line"; exit 1; \
+	fi
+	scripts/drc_map.py $(REPORTS)/5_route_drc.rpt --image $(REPORTS)/5_route_drc.pgm
+	magick $(REPORTS)/5_route_drc.pgm -scale 800x $(REPORTS)/5_route_drc.png

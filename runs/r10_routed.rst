@@ -55,8 +55,8 @@ of runs/r08_first_full_pass.rst).
 3. Detailed routing
 ===================
 
-Detailed routing started at 07:35 with 8 threads. Its first pass, by share of
-its work list, against r08:
+Detailed routing started at 07:35 with 8 threads and up to 64 passes. Its
+first pass, by share of its work list, against r08:
 
 =========  =======================  =======================
 Share      r10                      r08
@@ -69,3 +69,10 @@ Share      r10                      r08
 The columns give elapsed time, violations and memory. The continuous
 integration run of commit c3bd89f ran beside it on 4 cores, from 07:43 to
 08:04.
+At 40% (25 min) it had 11,524 violations. At that pace the first pass alone
+would have ended near 10:00, and the router writes nothing until its last pass,
+so a routed database, a GDS and a whole sign-off run could not have been made
+within the session. The router was stopped and started again at 08:26 with one
+pass (``DETAILED_ROUTE_END_ITERATION=1`` on the command line, not committed):
+the layout then keeps the first pass's violations, and the sign-off run lists
+them.

@@ -15,3 +15,4 @@ r08-drt,2026-12-21,e9e9de9,322.92x161.46,2,detailed route (first pass),,,,,,0,65
 r09,2026-12-21,4c8a67e+,322.92x161.46,2,detailed place,,,,,,2404,,PLACE_DENSITY 0.52 on r08's floorplan and synthesis; cell density in 5.4 um bins p50 0.474 p99 0.630 max 0.660 (r08: 0.535 0.678 0.724); one global routing pass on the placed layout: overflow 2404 and 1172899 um (r08: 1208 and 1118363 um); not routed in detail
 r10a-grt,2026-12-21,616336d,322.92x161.46,2,global route,,,,,,11,,r08's clock-tree database; reserve M2 0.60 M3 0.45 M4-M7 0.10; one grid cell at the offset register read multiplexer still 11 tracks over capacity after 27 passes; stopped
 r10-grt,2026-12-21,3ddd3d4,322.92x161.46,2,global route,,,0.156,0,,0,,r08's clock-tree database; reserve M2 0.45 M3 0.35 M4-M7 0.10; no overflow after 11 passes; 1322597 um; demand M2 319038 M3 618424 (r08: 408579 683849); setup -42.64 ps and 594 endpoints before repair (clock gate enable); 6 threads
+r11-cts,2026-12-21,227d9d5,322.92x152.82,2,clock tree,108364,,0.66,0,9.71,,,reduced outline (strip 8.64 um) on the frozen netlist of r08's synthesis; floorplan 48% (macro-placement report); 1146 setup endpoints before repair; 2107 hold buffers (r08 full: 825); 6 threads beside r10's detailed routing; not routed
