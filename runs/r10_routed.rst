@@ -76,3 +76,28 @@ within the session. The router was stopped and started again at 08:26 with one
 pass (``DETAILED_ROUTE_END_ITERATION=1`` on the command line, not committed):
 the layout then keeps the first pass's violations, and the sign-off run lists
 them.
+
+The one-pass router's progress, with the same columns (its time counts from
+the end of pin access, near 08:41):
+
+=========  =======================  =======================
+Share      r10, one pass            r08
+=========  =======================  =======================
+50%        40 min, 11,524, 35.1 GB  40 min, 15,028, 34.7 GB
+60%        56 min, 21,544, 35.7 GB  59 min, 28,595, 35.3 GB
+70%        75 min, 21,544, 38.1 GB  79 min, 28,595, 36.8 GB
+80%        90 min, 29,966, 42.2 GB  about 98, 39,631, 40 GB
+=========  =======================  =======================
+
+A swap file of 16 GB was added during the pass, since r08 had peaked at
+44.5 GB of the machine's 47 GB.
+
+4. End of the run
+=================
+
+The machine was shut down at about 10:40, at 80% of the first pass, and its
+build folder was lost with it. No routed database, GDS or sign-off report of
+r10 exists. At 80% the pass had 24% fewer violations than r08's at the same
+share, in about the same time, which is the only result of the larger
+reserve on the pin layers in detailed routing. Run r12 repeats the whole flow
+from a clean clone with these settings.
