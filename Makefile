@@ -121,8 +121,10 @@ cts: place $(WORK)/settings-cts.mk
 grt: cts $(WORK)/settings-route.mk
 	$(call stage,grt,$(ROUTE_INPUTS),$(RESULTS)/cts.stamp,5_1_grt.odb,do-5_1_grt)
 
+# A pass limit given on the command line (DETAILED_ROUTE_END_ITERATION=1 for a
+# first look) enters the digest, so a later run without it routes again.
 route: grt $(WORK)/settings-route.mk
-	$(call stage,route,$(WORK)/settings-route.mk,$(RESULTS)/grt.stamp,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,$(WORK)/settings-route.mk,$(RESULTS)/grt.stamp,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,passes=$(DETAILED_ROUTE_END_ITERATION))
 
 final: route $(WORK)/settings-final.mk
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/route.stamp,6_final.odb,do-finish)
