@@ -1020,6 +1020,89 @@ module kannur_csb_tb;
       reg_write(ADDR_OFFSET + 10'(c), next_random());
     wait_core(2000);
     check_events();
+
+    store_bases(slot_owner);
+  endtask
+
+  // ==========================================================================
+  // Store map bases of every client
+  // ==========================================================================
+  // Five layouts of two groups of eight clients: group g takes segments 32 to
+  // 39 in layout g and 31 down to 24 in layout g - 1, so each client reads
+  // from a base with each of the six base bits set. A base bit lost in the
+  // read select moves the read to a segment that holds other words.
+  localparam int BASE_GROUPS = 5;
+
+  function automatic int base_member(int group, int index);
+    return 8 * (group % BASE_GROUPS) + index;
+  endfunction
+
+  task automatic store_bases(int slot_owner[SLOTS]);
+    int upper;
+    int lower;
+
+    // Clients of the first part off and flushed
+    for (int c = 30; c < CLIENTS; c++)
+      traffic.stop(c);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_owner[s] >= 0)
+        set_slot(s, slot_owner[s], 1'b0);
+    reg_sync();
+    for (int c = 30; c < CLIENTS; c++) begin
+      post_write(ADDR_FLUSH, 32'(c));
+      traffic.restart_stream(c);
+    end
+
+    // Every turn takes a word while one is stored
+    for (int c = 0; c < CLIENTS; c++)
+      post_write(ADDR_NOMINAL + 10'(c), 32'hFFFF_FFFF);
+    wait_core(2 * SLOTS);
+
+    for (int layout = 0; layout < BASE_GROUPS; layout++) begin
+      upper = layout;
+      lower = layout + 1;
+
+      // Clients of the last layout off, flushed, and the leaving group
+      // unmapped before the others move, so no two map entries overlap
+      if (layout > 0) begin
+        for (int i = 0; i < 8; i++) begin
+          set_slot(base_member(upper - 1, i), base_member(upper - 1, i), 1'b0);
+          set_slot(base_member(upper, i), base_member(upper, i), 1'b0);
+        end
+        reg_sync();
+        for (int i = 0; i < 8; i++) begin
+          post_write(ADDR_FLUSH, 32'(base_member(upper - 1, i)));
+          post_write(ADDR_FLUSH, 32'(base_member(upper, i)));
+          traffic.restart_stream(base_member(upper - 1, i));
+          traffic.restart_stream(base_member(upper, i));
+        end
+        for (int i = 0; i < 8; i++)
+          post_write(ADDR_STORE_MAP + 10'(base_member(upper - 1, i)), 32'h0);
+      end
+
+      // One segment each, on slots of the same number
+      for (int i = 0; i < 8; i++)
+        post_write(ADDR_STORE_MAP + 10'(base_member(upper, i)), {18'd0, 6'd1, 2'd0, 6'(32 + i)});
+      for (int i = 0; i < 8; i++)
+        post_write(ADDR_STORE_MAP + 10'(base_member(lower, i)), {18'd0, 6'd1, 2'd0, 6'(31 - i)});
+      for (int i = 0; i < 8; i++) begin
+        set_slot(base_member(upper, i), base_member(upper, i), 1'b1);
+        set_slot(base_member(lower, i), base_member(lower, i), 1'b1);
+      end
+      reg_sync();
+
+      // Two words each, sent out in full
+      for (int i = 0; i < 8; i++) begin
+        traffic.burst[base_member(upper, i)] = 2 * 32;
+        traffic.burst[base_member(lower, i)] = 2 * 32;
+      end
+      wait_bursts();
+      for (int i = 0; i < 8; i++) begin
+        wait_drained(base_member(upper, i), 400);
+        wait_drained(base_member(lower, i), 400);
+      end
+    end
+    check_events();
   endtask
 
   // ==========================================================================
@@ -1719,6 +1802,37 @@ module kannur_csb_tb;
     check_events();
   endtask
 
+  // Every column of the check matrix: one error in each quarter of a word,
+  // data bit b of quarters 0 and 1 with the same bit of quarters 2 and 3,
+  // then each check bit of bytes 0 and 1 with the same bit of bytes 2 and 3.
+  // Each word must come out corrected and count as one corrected word.
+  localparam int ECC_PAIRS = 128 + 16;
+
+  task automatic ecc_columns();
+    int c;
+    int first_bit;
+    int second_bit;
+    c = 5;
+    program_client(c, 10, 2, 32'hFFFF_FFFF, 32'h0);
+    wait_core(40);
+    for (int s = 8; s < SLOTS; s += 10)
+      set_slot(s, c, 1'b1);
+    reg_sync();
+
+    // The word follows the acknowledge of each arming, and the next arming
+    // waits until the word is stored, so no arming meets a store write
+    for (int pair = 0; pair < ECC_PAIRS; pair++) begin
+      first_bit  = (pair < 128) ? pair : 256 + (pair - 128);
+      second_bit = (pair < 128) ? first_bit + 128 : first_bit + 16;
+      reg_write(ADDR_ECC_TEST, {1'b1, 1'b1, 5'd0, 9'(second_bit), 7'd0, 9'(first_bit)});
+      traffic.schedule(core_cycle + 1, c, 32);
+      wait_core(AVAILABLE_MAX + 4);
+    end
+    wait_drained(c, 400);
+    wait_core(40);
+    check_events();
+  endtask
+
   task automatic test_ecc();
     int c;
     logic [31:0] data;
@@ -1741,6 +1855,8 @@ module kannur_csb_tb;
     inject(c, 255, 287, 1'b1);                // last data and last check bit
     inject(c, 287, 100, 1'b0);                // second bit named but not enabled
     inject(c, 64, 64 + 63, 1'b1);             // both ends of quarter 1
+
+    ecc_columns();
 
     // Write one to clear, one bit at a time, and count clears
     reg_write(ADDR_STATUS, 32'h4);
@@ -1882,6 +1998,71 @@ module kannur_csb_tb;
           model.fail($sformatf("word %0d cycles after the turn's T0 kept before the place was read", i - 12));
       end
     wait_core(1200);
+    check_events();
+
+    overflow_every_client(available);
+  endtask
+
+  // ==========================================================================
+  // Full test of every client with its read pending
+  // ==========================================================================
+  // Each client gets one segment and a step just under 32 bytes, so that
+  // every turn with a word stored takes one. Eight words follow one turn,
+  // and a ninth has its full test in the T3 of the next turn, when the count
+  // is one below capacity and the taken place is not read yet: it must be
+  // dropped.
+  task automatic overflow_every_client(int available);
+    logic [31:0] data;
+    int          low;
+    int          high;
+    int          drops;
+    int          t0;
+    int          t_in;
+
+    // Clients of the first part off and flushed
+    traffic.stop(36);
+    set_slot(1, 36, 1'b0);
+    set_slot(2, 36, 1'b0);
+    set_slot(25, 36, 1'b0);
+    set_slot(14, 34, 1'b0);
+    reg_sync();
+    post_write(ADDR_FLUSH, 32'd15);
+    post_write(ADDR_FLUSH, 32'd34);
+    post_write(ADDR_FLUSH, 32'd36);
+    traffic.restart_stream(15);
+    traffic.restart_stream(34);
+    traffic.restart_stream(36);
+
+    // Segment c and slot c for client c
+    for (int c = 0; c < CLIENTS; c++) begin
+      post_write(ADDR_STORE_MAP + 10'(c), {18'd0, 6'd1, 2'd0, 6'(c)});
+      post_write(ADDR_NOMINAL + 10'(c), 32'hFFFF_FFFF);
+    end
+    wait_core(2 * SLOTS);
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(s, s, 1'b1);
+    reg_write(ADDR_OVERFLOWS, 32'h0);
+    wait_core(SLOTS);
+
+    drops = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      wait_slot(c);
+      wait_core(LATENCY + 1);
+      for (int i = 0; i < 8; i++)
+        traffic.schedule(core_cycle + 1 + i, c, 32);
+      t0   = core_cycle - LATENCY - 1 + SLOTS;
+      t_in = t0 + 4 - available;
+      traffic.schedule(t_in, c, 32);
+      while (core_cycle < t_in + DECIDE_AFTER + 2)
+        @(negedge clk_core);
+      model.count_range(EVENT_OVERFLOW, low, high);
+      reg_read(ADDR_OVERFLOWS, data);
+      if (model.maybe_words(c) > 0)
+        model.settle_maybe(c, int'(data) > low);
+      check(int'(data) == drops + 1, $sformatf("client %0d kept a word tested in the T3 of a take from a full store", c));
+      drops = int'(data);
+    end
+    wait_core(8 * SLOTS);
     check_events();
   endtask
 
