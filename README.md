@@ -38,9 +38,9 @@ RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 32 s of simulation | `signoff run --only design,bench` |
+| Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 19.8 s of simulation | `signoff run --only design,bench,coverage,mutants` on commit 0303dce |
 | Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | `--only gatesim`, synthesis netlist and clock-tree layout of r08, commit 764ca8f |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | passed; survivors listed below | `--only coverage,mutants` on commit 764ca8f |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20 (each with one proved equivalent and replaced); survivors listed below | `--only design,bench,coverage,mutants` on commit 0303dce |
 | Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | same run |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
 | Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
@@ -84,12 +84,14 @@ Open:
 - Power and IR drop are not measured yet; they come with the whole run.
 - The reduced outline: no run yet.
 - Cell count: more than twice the plan (doc/floorplan.rst says where).
-- Mutant survivors that better tests could still catch: the full test of one
-  client's store at one word below capacity with a read pending (store,
-  below_capacity), one base-segment bit of one client's read select, and one
-  syndrome column of the SEC-DED decode. Two survivors cannot be caught by legal
-  stimulus (a same-edge read and write of one leftover address, which is always
-  forwarded, and a reset held for fewer than 4 of its 8 cycles).
+- Two mutant survivors cannot be caught by legal stimulus: a same-edge read
+  and write of one leftover address, which is always forwarded, and a reset
+  held for fewer than 4 of its 8 cycles. The checks added for the three
+  others have limits: the base-bit check of client 0 relies on a segment
+  that the run never writes, whose contents differ from any written word;
+  the sweep of SEC-DED columns puts one error in each quarter of a word and
+  does not pair double errors with every column. Gate-level simulation has
+  not run on the lengthened ecc, slots and overflow runs yet.
 - Two branches are not covered: the saturation of the sent count and of the GMP
   error, which need over 30,000 cycles without a GMP transfer.
 - The DR-16 test has no bad case: a release without the 8 reset cycles leaves a
