@@ -39,7 +39,7 @@ RTL.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 19.8 s of simulation | `signoff run --only design,bench,coverage,mutants` on commit 0303dce |
-| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | `--only gatesim`, synthesis netlist and clock-tree layout of r08, commit 764ca8f |
+| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 (1233 s on 2 jobs) | `--only gatesim`, synthesis netlist and clock-tree layout of r12, bench of commit 0303dce |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20 (each with one proved equivalent and replaced); survivors listed below | `--only design,bench,coverage,mutants` on commit 0303dce |
 | Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | same run |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
@@ -90,8 +90,7 @@ Open:
   others have limits: the base-bit check of client 0 relies on a segment
   that the run never writes, whose contents differ from any written word;
   the sweep of SEC-DED columns puts one error in each quarter of a word and
-  does not pair double errors with every column. Gate-level simulation has
-  not run on the lengthened ecc, slots and overflow runs yet.
+  does not pair double errors with every column.
 - Two branches are not covered: the saturation of the sent count and of the GMP
   error, which need over 30,000 cycles without a GMP transfer.
 - The DR-16 test has no bad case: a release without the 8 reset cycles leaves a
