@@ -77,8 +77,8 @@ dict for {name net} $touched {
 puts "ECO: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
+# Routing layers come from the floorplan, kept in the database
+detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
