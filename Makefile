@@ -170,6 +170,7 @@ check-floorplan-bad:
 	@for rule in $$(cat $(BAD_CASE)/expected_failures); do \
 	    grep -q "^FAIL $$rule:" $(WORK)/floorplan_bad/check.log || { echo "bad case: $$rule did not fail"; exit 1; }; \
 	done
+	@grep -q '^FAIL keepout_empty:.*out_valid route' $(WORK)/floorplan_bad/check.log || { echo "bad case: the route in the keep-out was not seen"; exit 1; }
 	@grep '^FAIL' $(WORK)/floorplan_bad/check.log
 	@echo "check_floorplan rejected the bad case as expected"
 

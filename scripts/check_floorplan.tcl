@@ -172,16 +172,27 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} { lappend intruders "[$net getName] wire"; break }
         }
     }
+    # The wire's bounding box comes back as an unwrapped std::optional, so
+    # the route's points are read one by one instead
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set box [$wire getBBox]
-        if {$box ne "NULL" && [overlaps $box $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} { lappend intruders "[$net getName] route" }
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        set x [microns $x]
+        set y [microns $y]
+        if {$x > $keepout_x0 && $x < $keepout_x1 && $y > $keepout_y0 && $y < $keepout_y1} {
+            lappend intruders "[$net getName] route"
+            break
+        }
     }
 }
 verdict keepout_empty [expr {![llength $intruders]}] \

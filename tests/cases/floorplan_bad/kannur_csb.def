@@ -25,7 +25,8 @@ PINS 4 ;
 END PINS
 NETS 4 ;
     - in_valid ( PIN in_valid ) ( u_flop D ) ;
-    - out_valid ( PIN out_valid ) ( u_flop QN ) ;
+    - out_valid ( PIN out_valid ) ( u_flop QN )
+      + ROUTED M4 ( 240000 125010 ) ( 260000 * ) ;
     - tx_valid ( PIN tx_valid ) ( u_fill_in_keepout Y ) ;
     - clk_core ( PIN clk_core ) ( u_flop CLK ) ;
 END NETS
