@@ -9,22 +9,29 @@ step. The block is one flat level, `kannur_csb`, in ASAP7 at 1.0625 GHz
 (941 ps), with 20 register-file macros, built from RTL to GDS on
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![Placed layout of kannur_csb](doc/images/kannur_csb_place.png)
+![Routed layout of kannur_csb](doc/images/kannur_csb_route.png)
 
-The picture is the placed layout of run r07 (324 x 162 um, made by
-`make place-image`): the elastic store's 15 macros in the middle, the context and
-leftover macros along the south, and the empty keep-out at the north-east
-corner.
+The picture is the routed layout of run r12 (322.92 x 161.46 um, signal
+layers M2 to M7, made by `make final-image`): the elastic store's 15 macros
+in the middle, the context and leftover macros along the south, and the empty
+keep-out at the north-east corner. The map below gives the detailed router's
+remaining violations in bins of 10.8 um, darker for more (`make drc-map`,
+same run): they gather near the north pins and at the corner of the keep-out.
+
+![Router violations of run r12](doc/images/kannur_csb_route_drc.png)
 
 ## Status
 
-The block is not signed off. Run r08, the first `make signoff` from a clean
-clone with an empty build folder (runs/r08_first_full_pass.rst), passed the
-clock tree and global routing. Its detailed routing ended the first pass after
-2 h 29 min with 65,715 violations, most on M2 and M3, at a peak of 44.5 GB of
-the machine's 47 GB; it could not finish within the session and was stopped in
-its second pass. No whole `signoff run` has finished yet, so signoff/pending
-and runs/signoff.csv do not exist yet.
+The block is not signed off. Run r12 (runs/r12_whole_run.rst) is a whole
+`make signoff` from a clean clone of commit 2cd5ff8 with an empty build
+folder, to GDS and through `signoff run` in both modes, func and shift. Its
+detailed routing was limited to two passes so that the run fits a working
+day (`DETAILED_ROUTE_END_ITERATION=1` on the command line), and left 10,550
+violations. The sign-off run ended SIGNOFF FAIL: 21 checks pass, and
+routing, drc, lvs, slack, electrical and ir fail. Each of its 65 misses
+stands in signoff/pending with its figure, and its figures are in
+runs/signoff.csv. The scan shift simulation and the four-state reset
+simulation pass on its final netlist.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -34,27 +41,34 @@ netlist is 322.92 x 161.46 um, with a reduced-outline strip of 8.64 um
 
 The figures below come from the runs named, whose commits are in the run table
 (runs/runs.csv). Bench, gatesim, mutant and coverage figures are on the frozen
-RTL.
+RTL; the r12 figures are from its clean clone of commit 2cd5ff8.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 19.8 s of simulation | `signoff run --only design,bench,coverage,mutants` on commit 0303dce |
-| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 (1233 s on 2 jobs) | `--only gatesim`, synthesis netlist and clock-tree layout of r12, bench of commit 0303dce |
+| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | r12 sign-off run (synthesis and final netlists); 24 of 24 with the bench of 0303dce on r12's clock-tree layout |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20 (each with one proved equivalent and replaced); survivors listed below | `--only design,bench,coverage,mutants` on commit 0303dce |
 | Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | same run |
 | Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
 | Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
-| Slot-to-egress latency | at most 9 cycles | 8 | bench |
-| Cells | about 50,000 planned, at most 150,000 | 98,080 (flat synthesis, 2 lanes) | r08, `--only size` |
-| Utilization at the floorplan | 51% of the core less the keep-out | 50.90% (derivation) | r07 floorplan, `make derive-outline` |
-| Setup and hold after the clock tree | met at SS and FF | +0.71 ps setup, +7.12 ps hold (10 ps margin asked) | r08, flow's own report with placement parasitics |
-| Global routing | no overflow | none, 26.9% of capacity | r08 |
-| Setup at global routing | met | +0.06 ps after repair (-21.6 ps before) | r08, global-route parasitics |
-| Equivalence, structure, crossings, size | signoff | passed | r08 clock-tree layout, `--only gatesim,equiv,structure,crossings,size` |
-| Constraints before routing | `signoff run --early` | passed (SIGNOFF PARTIAL) | CI of commit ee585cc |
-| Scan shift | every chain shifts | 16 chains pass, bad case rejected | `make scan-shift`, r07 clock-tree layout with reordered chains |
-| Register port after shift (DR-16) | no stale access after both resets | passed | scan shift bench, same layout |
-| Four-state reset | no unknown control output | passed, bad case rejected | `make ci-fourstate` |
+| Slot-to-egress latency | at most 9 cycles | 8 | bench; `make check-latency` on r12 |
+| Cells | about 50,000 planned, at most 150,000 | 90,275 with buffers and ties aside (98,080 from synthesis, 2 lanes) | r12, size |
+| Utilization at the floorplan | 51% of the core less the keep-out | 50.9% | r12, `make check-final` |
+| SLVT share | at most 25% of cells | 10.2% | r12, `make check-final` |
+| Setup and hold after the clock tree | met at SS and FF | +0.71 ps setup, +7.12 ps hold (10 ps margin asked) | r12 (as r08), flow's own report with placement parasitics |
+| Global routing | no overflow | none | r12 (as r10) |
+| Detailed routing | no violation | 10,550 after two passes (53,247 after the first) | r12, limited to two passes |
+| Setup, signed off | met in both modes at SS, TT and FF | -35.1 ps at func SS (127 endpoints) | r12, slack |
+| Hold, signed off | met in both modes at SS, TT and FF | -6.5 ps at FF (3 endpoints, from scan_in[0]) | r12, slack |
+| Slew | at most 0.32 ns | 0.360 ns, 80 pins over at SS | r12, electrical |
+| DRC and LVS | clean | 50,870 markers (47,495 on V8); 446 shorted groups | r12, drc and lvs |
+| Power | measured on the workload | 220.6 mW at TT (177.2 mW in the macros) | r12, power |
+| Static IR drop | at most 3% a rail | VDD 2.45%, VSS 3.09% | r12, ir |
+| Clock tree | signoff | 451 ps latency at SS, 97 ps skew; passed | r12, clocks |
+| Equivalence, structure, crossings, constraints | signoff | passed | r12 |
+| Scan shift | every chain shifts | 16 chains pass on the final netlist, bad case rejected | r12, `make scan-shift` |
+| Register port after shift (DR-16) | no stale access after both resets | passed | same run |
+| Four-state reset | no unknown control output | passed, bad case rejected | r12, `make ci-fourstate` |
 
 Closed:
 - Specification, interface and review table (doc/), with every case of both
@@ -65,25 +79,31 @@ Closed:
 - Self-checking bench and reference model, gate-level simulation, mutants and
   coverage as above; coverage is in CI.
 - Outline derived from the frozen netlist's floorplan, full and reduced.
-- Flow through the clock tree and global routing: scan swap, stitching and
-  reordering by the clock tree, macro clock buffers, SDC read again on the
-  built tree, repair at both corners with hold margin, global routing without
-  overflow (doc/floorplan.rst, section 3; runs/r08_first_full_pass.rst).
+- Flow from a clean checkout to GDS and through the whole sign-off run
+  (r12): scan swap, stitching and reordering by the clock tree, macro clock
+  buffers, SDC read again on the built tree, repair at both corners with
+  hold margin, global routing without overflow, and the same figures in
+  every stage up to global routing as the earlier runs r08 and r10.
 
-Open:
-- Detailed routing, GDS and the whole `make signoff` of run r08, its pending
-  rows, runs/signoff.csv and its record. The first pass of detailed routing
-  left 65,715 violations, mostly on the pin layers M2 and M3, while M7 carried
-  about 1% of the wire. A placement at a lower target density (r09, 0.52)
-  lowers the local cell density (99th percentile of 5.4 um bins 0.630 against
-  0.678) but lengthens the wire by 4.9% and doubles the first global-routing
-  pass's overflow; it has not been routed, so it is not judged yet.
-- Hold at global routing is not repaired (its repair with global-route
-  parasitics did not finish ten passes in 17 minutes). The ECO stage for the
-  routed database (`make eco`, flow/eco.tcl) is written but has not run yet.
-- Power and IR drop are not measured yet; they come with the whole run.
-- The reduced outline: no run yet.
-- Cell count: more than twice the plan (doc/floorplan.rst says where).
+Open (signoff/pending lists each sign-off miss):
+- Detailed routing has not converged: r12 stopped it after two passes, with
+  the violations gathered near the north pins and at the corner of the
+  keep-out (picture above). The routing, drc and lvs misses follow from it.
+  One detailed route of this block takes about 2 h 40 min for two passes on
+  12 threads and up to 48 GB, with swap.
+- Setup misses by 35.1 ps on the store's read data path and hold by 6.5 ps
+  on scan_in[0] after routing. The ECO stage (`make eco`) repaired setup to
+  +0.64 ps on its own extraction but inserted no hold buffer, and its
+  detailed_route starts again over the whole block, so it was stopped
+  (runs/r12_whole_run.rst, section 3).
+- 47,495 V8 spacing and 2,586 V8 width markers from the power grid's vias
+  between M8 and M9 or the stacks from M6 to M9; which array breaks the rule
+  is not traced yet.
+- VSS drop of 3.09%, 0.09 points over its limit; slew over 0.32 ns at 80
+  pins; scan_in[13] without a port buffer.
+- The reduced outline: placed and clock tree built (r11), not routed, and no
+  sign-off configuration yet.
+- Cell count: more than the plan's 50,000 (doc/floorplan.rst says where).
 - Two mutant survivors cannot be caught by legal stimulus: a same-edge read
   and write of one leftover address, which is always forwarded, and a reset
   held for fewer than 4 of its 8 cycles. The checks added for the three
@@ -129,7 +149,9 @@ Other targets:
 | `make signoff` | GDS, the whole sign-off run and the project's own checks |
 | `make endpoints` | failing endpoints by unit at the slow corner |
 | `make scan-shift` | scan shift simulation of a layout, with its bad case |
-| `make place-image` | picture of the placed layout |
+| `make place-image`, `make final-image` | pictures of the placed and routed layout |
+| `make drc-map` | detailed-routing violations by type, layer and place |
+| `make eco` | timing ECO on the routed database, in a variant of its own |
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 
