@@ -28,9 +28,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east-west, so M6 reaches the mesh through stacks up to
-# M9. The default via arrays there break the kit's cut spacing, so the cut
-# pitch is widened.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+# M9. One cut pitch serves every cut of the stack, and V8 (0.040 um cuts,
+# 0.057 um apart) needs at least 0.097, so the stack takes the mesh's 0.114.
+# At 0.078 the sign-off DRC of run r12 found 47,495 V8 spacing markers.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
 # Top mesh

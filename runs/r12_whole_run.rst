@@ -233,3 +233,29 @@ the routes. The V8 markers, the VSS drop 0.09 points over its limit, the
 slew misses and the unbuffered scan_in[13] are open. The figures of this run
 are for the bench of 2cd5ff8: the bench of commit 0303dce catches 29 of 30
 mutants where this run's caught 26.
+
+7. Power grid vias after the run
+================================
+
+The flow's DEF of r12 gives the stacks from M6 to M9 a V8 array of 3 by 21
+cuts of 0.040 um at a pitch of 0.078 um, 0.038 um apart, where the rule
+asks for 0.057 um. flow/pdn.tcl now gives the stacks a pitch of 0.114 um,
+as the mesh between M8 and M9 has. The floorplan alone was built with it in
+a side build (synthesis of r12, 4 threads), streamed to GDS and given to
+``signoff run --only drc`` with the same windows as r12:
+
+==================  =================  ====================
+Rule                r12 (full layout)  Floorplan, new pitch
+==================  =================  ====================
+V8.S.1-2            47,495             388
+V8.W.1              2,586              380
+M7.W.2              275                230
+M8.S.1              18                 14
+==================  =================  ====================
+
+The floorplan holds no signal wire, so the M7.W.2 and M8.S.1 markers come
+from the grid too: the M7 pads of the stacks under the 1.6 um M9 straps are
+1.6 um wide, over the 0.64 um that M7 allows. The remaining V8 markers are
+not traced yet. The floorplan's other markers come from its cells, all
+unplaced at the origin, and are not judged here. The stacks now have fewer
+cuts (2 by 14 on V8), and the drop with them has not been measured.

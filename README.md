@@ -96,9 +96,12 @@ Open (signoff/pending lists each sign-off miss):
   +0.64 ps on its own extraction but inserted no hold buffer, and its
   detailed_route starts again over the whole block, so it was stopped
   (runs/r12_whole_run.rst, section 3).
-- 47,495 V8 spacing and 2,586 V8 width markers from the power grid's vias
-  between M8 and M9 or the stacks from M6 to M9; which array breaks the rule
-  is not traced yet.
+- Power grid vias: the stacks from M6 to M9 had V8 cuts 0.038 um apart
+  (47,495 spacing and 2,586 width markers in r12). flow/pdn.tcl now sets
+  their pitch to 0.114 um, which leaves 388 and 380 on the floorplan alone,
+  and their 1.6 um M7 pads break the 0.64 um width limit of M7 (275 markers
+  in r12). The drop with the sparser stacks is not measured yet
+  (runs/r12_whole_run.rst, section 7).
 - VSS drop of 3.09%, 0.09 points over its limit; slew over 0.32 ns at 80
   pins; scan_in[13] without a port buffer.
 - The reduced outline: placed and clock tree built (r11), not routed, and no
@@ -132,8 +135,10 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 20 minutes 21 seconds from a clean clone of commit c3bd89f, with an
-empty HOME and `NUM_CORES=4`, beside a detailed-routing run. It runs
+It took 12 minutes 15 seconds from a clean clone of commit 090a616, with an
+empty HOME and `NUM_CORES=4`, while a floorplan and a DRC run shared the
+machine; its lock check had nothing to compare there, since no locked copy
+lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
