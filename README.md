@@ -31,7 +31,11 @@ violations. The sign-off run ended SIGNOFF FAIL: 21 checks pass, and
 routing, drc, lvs, slack, electrical and ir fail. Each of its 65 misses
 stands in signoff/pending with its figure, and its figures are in
 runs/signoff.csv. The scan shift simulation and the four-state reset
-simulation pass on its final netlist.
+simulation pass on its final netlist. The project's floorplan check stopped
+in that run, because OpenROAD returns a wire's bounding box as an unwrapped
+optional; mended in commit 090a616, it passed on r12's final database. The
+clean clone was brought to commit 8f0a17f during the sign-off run's later
+checks, which read none of the changed files (record, section 4).
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
