@@ -107,7 +107,8 @@ Open (signoff/pending lists each sign-off miss):
   in r12). The drop with the sparser stacks is not measured yet
   (runs/r12_whole_run.rst, section 7).
 - VSS drop of 3.09%, 0.09 points over its limit; slew over 0.32 ns at 80
-  pins; scan_in[13] without a port buffer.
+  pins; scan_in[13] without a port buffer (ports are buffered before the
+  chains are stitched, and only hold repair buffered the other scan inputs).
 - The reduced outline: placed and clock tree built (r11), not routed, and no
   sign-off configuration yet.
 - Cell count: more than the plan's 50,000 (doc/floorplan.rst says where).
