@@ -140,7 +140,7 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 12 minutes 15 seconds from a clean clone of commit 090a616, with an
+It took 12 minutes 18 seconds from a clean clone of commit d124cb2, with an
 empty HOME and `NUM_CORES=4`, while a floorplan and a DRC run shared the
 machine; its lock check had nothing to compare there, since no locked copy
 lay beside that clone. It runs
