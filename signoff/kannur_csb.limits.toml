@@ -87,3 +87,9 @@ min    = 1000
 [[goal]]
 figure = "bench_egress_bytes_per_kcycle"
 min    = 23530
+
+# Outline fixed at RTL freeze: 322.92 x 161.46 um, about 2:1, from 51% starting
+# utilization of the core less the keep-out. The reduced outline lies inside it.
+[[goal]]
+figure = "die_area_um2"
+max    = 52140
