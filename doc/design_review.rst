@@ -77,3 +77,106 @@ DR-16  After scan shift the register port holds a         serious   Both resets 
        random pending request, which the core serves                at least 8 ``clk_reg`` cycles                         first register access
        after the core reset                                                                                               (``make scan-shift``)
 =====  =================================================  ========  ====================================================  ==================================
+
+4. Third review
+===============
+
+The third review worked cases through the power grid of Section 10 of the
+specification (Floorplan and power) as changed, with M7 straps under the M9 straps
+and the halo kept only beside pin edges, and through the reduced outline of
+Section 12. Its findings are listed in the following table.
+
+=====  =================================================  ========  ====================================================  ==================================
+ID     Failing case                                       Severity  Fix                                                   Covered by
+=====  =================================================  ========  ====================================================  ==================================
+DR-17  A 128x64 macro is placed with its lower edge on a  serious   No change is needed. Rows, and with them the rails    sign-off drc and lvs (run r13)
+       row boundary. The rail of that boundary (0.018               and their vias to the straps, end 1.08 um from every
+       um, centred on it) runs 0.009 um inside the                  macro edge (the row halo of Floorplan Data, section
+       macro's M1 and M2 obstructions, and the via from             2), so no rail lies within 0.084 um of a macro.
+       a core M5 strap that runs to the edge has an M4              Section 10 now states it
+       landing that reaches 0.012 um onto the macro's
+       VSS pin (0 to 0.096 um), a short when the rail is
+       VDD. The macro is 124 rows and 0.12 um high, so
+       with its lower edge 0 to 0.15 um above a boundary
+       one of its edges is always within 0.084 um of a
+       rail. A 64x64 macro (28.00 um) on a boundary
+       leaves the via landing of the rail above it 0.068
+       um from its M4 obstruction, where 0.072 um is
+       required
+DR-18  A core M5 strap that runs to a macro's upper or    serious   No change is needed. On the floorplan of run          sign-off drc and lvs (run r13)
+       lower edge meets the macro's own M5 straps end to            r13 no M5, M6 or M7 grid shape of one supply
+       end there, and Section 10 places the two sets                touches or overlaps one of the other. Spacing is
+       independently. A core VDD strap and a macro VSS              judged by the sign-off drc
+       strap whose centres are less than 0.192 um apart
+       (0.12 um width plus the M5 wide-metal spacing of
+       0.072 um) break spacing, and they short when
+       aligned. Core straps along a macro's back edge
+       meet its outer straps in the same way
+DR-19  The rows in a channel between two store columns    serious   No change is needed. The grid places M5 straps of     sign-off grid and ir (run r13)
+       end at the macros' M1 and M2 obstructions on both            both nets in every channel: each of the 1,864
+       sides, so only core M5 straps inside the channel             channel rows under 4 um on the floorplan of run r13
+       feed them. A strap centre must be at least 2.22              has both under an M5 strap
+       um from the pin edge and 0.06 um from the next
+       macro, which leaves w - 2.28 um of a channel of
+       width w. With each net every 5.4 um, a channel
+       narrower than 7.68 um can miss a net. With four
+       equal channels of 5.4 um or less, at least one
+       channel misses a net for every strap offset and
+       every VDD to VSS spacing, and the T4 registers
+       placed there (Section 6.3) have no supply
+DR-20  Section 10 does not say which layers keep the      minor     Section 10 states that the halo applies to the M5     sign-off ir (run r13)
+       2.16 um halo. If it is read for M6 as well, every            straps only. The M6 straps run whole across the
+       M6 strap over the store stops at each pin edge,              store (60 straps, none cut, on the floorplan of run
+       and a piece spans (w - 2.16) + 8.36 um, 11.60 um             r13)
+       for a 5.4 um channel. That is shorter than the
+       17.28 um M7 pitch, so some pieces, and the macro
+       straps under them, reach no M7 strap of their net
+       and draw the macro's current through the rails
+DR-21  Section 10 gives the M7 straps about 7% of the M7  minor     The figure is corrected to about 8%. The budget       global routing of run r13
+       tracks. A strap of 0.544 um needs 0.072 um to a              still holds (see the checked cases below)
+       signal wire (M7 spacing table, widths above 0.033
+       um), so it blocks every track within 0.36 um of
+       its centre, which is 11 tracks. A pair takes 22
+       of the 270 tracks in 17.28 um, 8.1%
+=====  =================================================  ========  ====================================================  ==================================
+
+The cases that held are listed in the following table, so that the record shows what
+was checked.
+
+======================================  ================================================================================
+Case                                    Result
+======================================  ================================================================================
+M7 strap width                          0.544 um is the largest entry of the M7 width table, so the strap is legal and
+                                        no M7 shape of the grid is wider.
+M6 to M7 via                            The default rule gives 4 by 7 cuts of 0.032 um at a pitch of 0.078 um. The cuts
+                                        are 0.046 um apart (0.034 um required), with 0.011 um of enclosure on M6 and
+                                        0.022 um on M7. The wide power rule for V6 applies only to M7 straps of 0.288 um
+                                        and is not used.
+M7 to M8 via                            7 by 20 cuts, 0.046 um apart, which is exactly the V7 spacing. M7 needs no
+                                        enclosure.
+M8 to M9 via and mesh widths            17 by 16 cuts at a pitch of 0.097 um, 0.057 um apart, which is exactly the V8
+                                        spacing. Straps of 1.6 um are below the 1.805 um width that needs two cuts and
+                                        the 2.0 um M8 maximum. The 1.0 um wide-metal spacing holds as long as the two
+                                        straps of a pair are at least 2.6 um apart, centre to centre.
+Track grid                              17.28 um is 270 M7 tracks and 216 M9 tracks. An M9 strap centred on an M7 track
+                                        keeps every M7 strap on a track, as the M7 on-grid rule requires.
+M7 at the keep-out's south-west corner  Each 17.28 um keeps 248 M7 tracks for signals, 223 after the 0.10 reserve, and
+                                        M7 carried 2% of its capacity in the global route reported in Kannur-CSB
+                                        Floorplan Data, Section 4. The straps of the keep-out's columns end at its south
+                                        edge and cross none of the routes that turn east beneath it.
+North pin spacing                       The 114 north pins have 192.67 um west of the keep-out, 1.69 um (26 M7 tracks)
+                                        each, and about 177 um once the strap positions are removed.
+Keep-out                                The keep-out covers 128.088 by 39.42 um of the core (from x = 193.752 um and
+                                        y = 120.96 um), which matches the core less keep-out of 46,048 um2. The plan
+                                        ends the straps of M5 to M9 at these edges, so none enters it.
+Reduced outline                         8.64 um is 16 row pairs, 135 M7 tracks, 108 M8 and M9 tracks and half the mesh
+                                        pitch. The M5, M7 and M9 straps keep their x positions, so the M9 supply pins
+                                        stay in place, and the keep-out's south edge is 206 row pairs above the new core
+                                        edge.
+Current path from the M9 pins           The path is complete outside the store channels (DR-19). Each M6 strap is fed
+                                        every 17.28 um as with the former via stacks, and the M7 segment to the mesh is
+                                        at most 8.64 um long. The kit's technology LEF gives no resistance, so the drop
+                                        itself is left to the sign-off IR drop. The rail between a pin edge and the
+                                        first strap beyond the halo is a dead end of up to 7.62 um and drops about 8
+                                        times as much as a rail between two straps of its net 5.4 um apart.
+======================================  ================================================================================

@@ -22,7 +22,12 @@ The block is one flat level, ``kannur_csb``, in ASAP7. The core runs on
 ``clk_core`` at 1.0625 GHz (941 ps). The register port runs on ``clk_reg`` at
 250 MHz, asynchronous to the core.
 
-The main figures are given in the following table.
+The main figures are given in the following table. The planned size replaces
+the first estimate of about 50,000 cells. The per-client state is held in flops
+as planned, and the 40-way selects around it (the packer's 40 partial words, the
+rate loop's state and the register file's read multiplexer) cost more than the
+estimate allowed, even at the lowest lane count (Kannur-CSB Floorplan Data,
+section 1).
 
 ===================================  =============================================
 Item                                 Value
@@ -33,6 +38,8 @@ Slot-to-egress latency               8 cycles, fixed
 Elastic store                        8 words of 256 bits per slot, SEC-DED
 Macros                               15 fakeregfile_128x64, 5 fakeregfile_64x64
 Loop-filter lanes (``LOOP_LANES``)   2 (2 to 8 accepted)
+Planned size                         about 98,000 cells from synthesis, 90,000
+                                     without buffers and ties (2 lanes)
 Step refresh interval                ceil(40 / ``LOOP_LANES``), 20 cycles
 Scan                                 full scan, 16 chains, shift at 100 MHz
 ===================================  =============================================
@@ -465,9 +472,30 @@ the register file sits north. No region is planned above 60% at global
 placement.
 
 M1 and M2 carry the rails, M5 and M6 the straps over cells and macros, and M8 and
-M9 the top mesh. M7 carries signals only. Each macro gets its power at its M4 pins
-from M5 straps. The static IR drop is at most 3% on each rail, with 3 mW counted
-for each macro.
+M9 the top mesh, whose M9 straps are the block's supply pins. M6 and M8 both run
+east-west, so M6 reaches the mesh through M7 straps laid under the M9 straps.
+The grid is given in the following table (pitch per pair of VDD and VSS straps).
+
+=====  ==========  ==========  ========  ================================
+Layer  Width (um)  Pitch (um)  Runs      Connects to
+=====  ==========  ==========  ========  ================================
+M1     0.018       row         E-W       M2 (rails)
+M2     0.018       row         E-W       M5
+M5     0.12        5.4         N-S       M6
+M6     0.288       5.4         E-W       M7
+M7     0.544       17.28       N-S       M8, centred under the M9 straps
+M8     1.6         17.28       E-W       M9
+M9     1.6         17.28       N-S       block pins
+=====  ==========  ==========  ========  ================================
+
+A strap of 0.544 um is the widest that M7 allows. With its spacing each M7 strap
+blocks 11 tracks, so a pair takes about 8% of the M7 tracks, and the rest of M7
+carries signals. Each macro gets its power at its M4 pins from M5 straps of its
+own. The core M5 straps keep a halo of 2.16 um beside a macro's pin edges, and
+above and below it they run to the macro's edge, so that the rails of the rows
+next to a macro are fed along its whole width. The rows themselves end 1.08 um
+from every macro edge. The M6 to M9 straps cross the macros. The static IR drop is at most 3% on each rail, with 3 mW counted for each
+macro.
 
 11. Timing budgets
 ==================

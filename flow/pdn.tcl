@@ -13,38 +13,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# Rails on M1 and M2, straps on M5 and M6 over the cells, and block pins on
-# M9. M7 is left to signals and only carries vias.
+# Rails on M1 and M2, straps on M5 and M6 over the cells, M7 straps under the
+# M9 straps, and the mesh on M8 and M9, whose M9 straps are the block pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 17.28 -offset 4.32
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 17.28 -offset 4.32
 
-add_pdn_connect -grid core -layers {M1 M2}
+# M6 and M8 both run east-west, so M6 reaches the mesh through M7 straps of
+# 0.544 um, the widest that M7 allows, centred under the M9 straps. Stacks of
+# 1.6 um pads from M6 to M9 broke the M7 width limit. The cut pitches keep V6
+# and V8 arrays at their spacing rules.
+# One V1 cut every 0.54 um along the rails: a cut at every 0.036 um made 4.4
+# million fixed shapes, which held a third of the detailed router's memory
+# in run r12, while the M1 and M2 rails stay coupled at this pitch
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-
-# M6 and M8 both run east-west, so M6 reaches the mesh through stacks up to
-# M9. One cut pitch serves every cut of the stack, and V8 (0.040 um cuts,
-# 0.057 um apart) needs at least 0.097, so the stack takes the mesh's 0.114.
-# At 0.078 the sign-off DRC of run r12 found 47,495 V8 spacing markers.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
-
-# ============================================================================
-# Top mesh
-# ============================================================================
-
-# M8 is a grid of its own: inside the core grid, pdngen looks for M6 to
-# cross M8 and reports every M6 strap as an unrepaired channel.
-define_pdn_grid -name mesh -voltage_domains CORE
-
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 4.32
-
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
 # Macros
@@ -52,8 +45,12 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The register files have their supply on M4 bars across the whole macro.
 # Their own M5 straps drop a via on every bar and join the core M6 straps.
+# The halo clears the core straps beside the macros' pin edges only. Above and
+# below a macro the core straps run up to its edge, because the rows there
+# start within the halo and their rails would otherwise have no strap over the
+# whole width of the store: run r12's worst drop lay on such a rail.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2.16 2.16 2.16 2.16}
+    -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2.16 0 2.16 0}
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 
