@@ -6,7 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 OUTLINE     ?= full
-NUM_CORES   ?= 8
+# The router's result depends on its thread count, so runs keep this one
+NUM_CORES   ?= 12
 DESIGN_JSON ?= design.json
 BUILD       ?= build
 FLOW_HOME   ?= /opt/orfs/flow
@@ -49,10 +50,10 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_FILES       = flow/layer_rc.tcl flow/kannur_csb.sdc flow/kannur_csb.func.sdc flow/kannur_csb.shift.sdc flow/kannur_csb.flow.sdc
 SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc $(WORK)/settings-synth.mk
 FLOORPLAN_INPUTS = $(FLOW_FILES) $(WORK)/settings-floorplan.mk flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow/scan_stitch.tcl
+GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow/layer_reserve.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-place.mk
 CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl
-ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk flow/pre_global_route.tcl
+ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk flow/layer_reserve.tcl flow/pre_global_route.tcl
 FINAL_INPUTS     = $(FLOW_FILES) $(WORK)/settings-final.mk
 
 section_end_synth     = Floorplan
@@ -133,6 +134,23 @@ gds: final $(WORK)/settings-final.mk
 	$(call stage,gds,$(FINAL_INPUTS),$(RESULTS)/final.stamp,6_final.gds,do-gds)
 
 # ============================================================================
+# Reduced outline
+# ============================================================================
+
+# The reduced floorplan copies its pins from the full outline's floorplan
+# (eco/reduced_footprint.tcl), so the full one is built first and its stamp
+# enters the reduced one's digest.
+ifeq ($(OUTLINE),reduced)
+FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
+
+.PHONY: full-floorplan
+floorplan: full-floorplan
+
+full-floorplan: synth
+	$(MAKE) --no-print-directory floorplan OUTLINE=full
+endif
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -204,6 +222,48 @@ synth-units:
 FORCE:
 
 # ============================================================================
+# Pin comparison
+# ============================================================================
+
+.PHONY: pin-compare pin-compare-bad
+
+# West, north and east pins of the reduced outline equal the full outline's,
+# and south pins are raised by the strip in the same order. Either layout may
+# be an earlier stage or a DEF (PINS_FULL=.../2_floorplan.odb).
+PINS_FULL    ?= $(FULL)/6_final.odb
+PINS_REDUCED ?= $(WORK)/results/asap7/kannur_csb/reduced/6_final.odb
+PINS_BAD      = tests/cases/pins_bad
+PINS_RUN      = $(ORFS) FLOW_VARIANT=pins_bad run RUN_SCRIPT=$(CURDIR)/scripts/compare_pins.tcl
+
+pin-compare:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/compare_pins.tcl RUN_LOG_NAME_STEM=compare_pins \
+	    PINS_FULL=$(abspath $(PINS_FULL)) PINS_REDUCED=$(abspath $(PINS_REDUCED))
+
+# The unchanged copy must pass, so that each bad case is known to fail for
+# the reason listed beside it in expected_failures, whose first words a FAIL
+# line must begin with. The case absent has no file, as a layout that cannot
+# be read must fail as well.
+pin-compare-bad:
+	@mkdir -p $(WORK)/pins_bad
+	@$(PINS_RUN) RUN_LOG_NAME_STEM=reduced PINS_FULL=$(CURDIR)/$(PINS_BAD)/full.def \
+	        PINS_REDUCED=$(CURDIR)/$(PINS_BAD)/reduced.def > $(WORK)/pins_bad/reduced.log 2>&1 \
+	    || { grep '^FAIL' $(WORK)/pins_bad/reduced.log; echo "compare_pins rejected the unchanged copy"; exit 1; }
+	@echo "reduced:"; grep '^PINS PASS' $(WORK)/pins_bad/reduced.log | sed 's/^/    /'
+	@for case in $$(awk '{ print $$1 }' $(PINS_BAD)/expected_failures); do \
+	    reason=$$(awk -v name=$$case '$$1 == name { sub(/^[^ ]+ +/, ""); print }' $(PINS_BAD)/expected_failures); \
+	    log=$(WORK)/pins_bad/$$case.log; \
+	    if $(PINS_RUN) RUN_LOG_NAME_STEM=$$case PINS_FULL=$(CURDIR)/$(PINS_BAD)/full.def \
+	            PINS_REDUCED=$(CURDIR)/$(PINS_BAD)/$$case.def > $$log 2>&1; then \
+	        echo "compare_pins accepted the bad case $$case"; exit 1; \
+	    fi; \
+	    grep -q '^PINS FAIL' $$log || { echo "bad case $$case: no PINS FAIL line"; exit 1; }; \
+	    awk -v reason="$$reason" 'index($$0, reason) == 1 { found = 1 } END { exit !found }' $$log \
+	        || { echo "bad case $$case: no line '$$reason'"; exit 1; }; \
+	    echo "$$case:"; grep '^FAIL' $$log | sed 's/^/    /'; \
+	done
+	@echo "compare_pins rejected every bad case as expected"
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -213,11 +273,12 @@ FORCE:
 SIGNOFF_CONFIG = signoff/kannur_csb.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-fourstate ci-early ci-latency-bad
+ci: ci-signoff ci-fourstate ci-early ci-latency-bad pin-compare-bad
 
 # CI holds the placed layout to its constraints and floorplan rules, not to
-# slack, so its global placement skips the timing-driven passes. It works in
-# a folder of its own, so that its stamps never stand for the real flow.
+# slack or congestion, so its global placement skips the timing-driven and
+# routability-driven passes. It works in a folder of its own, so that its
+# stamps never stand for the real flow.
 CI_BUILD = $(BUILD)/ci
 
 ci-signoff:
@@ -232,7 +293,7 @@ ci-fourstate:
 	@echo "fourstate rejected the run without core reset as expected"
 
 ci-early:
-	$(MAKE) --no-print-directory ci-flow BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0
+	$(MAKE) --no-print-directory ci-flow BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_BUILD)/flow/results/asap7/kannur_csb/full/3_3_place_gp.odb
 
 # Timing ECO on the routed database, in a variant of its own: the repaired
@@ -327,8 +388,49 @@ signoff: gds
 	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory ci-fourstate || failed="$$failed fourstate"; \
+	if [ "$(OUTLINE)" = full ]; then \
+	    $(MAKE) --no-print-directory signoff-reduced || failed="$$failed reduced"; \
+	    $(MAKE) --no-print-directory pin-compare || failed="$$failed pins"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# ============================================================================
+# Sign-off of the reduced outline
+# ============================================================================
+
+# The reduced outline is built from the frozen netlist and goes through the
+# same parts with its own configuration and out folder, its frozen start
+# being the full outline's routed layout in the same build folder. Its variant
+# is named here, since a SIGNOFF_VARIANT given for the full outline reaches
+# this make.
+.PHONY: signoff-reduced
+
+SIGNOFF_REDUCED_CONFIG = signoff/kannur_csb_reduced.toml
+SIGNOFF_REDUCED_OUT    = $(BUILD)/signoff/kannur_csb_reduced
+SIGNOFF_REDUCED_START  = $(BUILD)/flow/results/asap7/kannur_csb/full
+
+signoff-reduced:
+	$(MAKE) --no-print-directory signoff OUTLINE=reduced SIGNOFF_VARIANT=reduced \
+	    SIGNOFF_CONFIG=$(SIGNOFF_REDUCED_CONFIG) SIGNOFF_OUT=$(SIGNOFF_REDUCED_OUT) \
+	    SIGNOFF_ARGS='$(SIGNOFF_ARGS) -D full=$(SIGNOFF_REDUCED_START)'
+
+# ============================================================================
+# Power grid alone
+# ============================================================================
+
+# The floorplan's grid, macros and taps, streamed to GDS and given to the
+# sign-off DRC, so that a grid change is judged before a whole run.
+GRID_VARIANT = $(OUTLINE)_grid
+GRID_RESULTS = $(WORK)/results/asap7/kannur_csb/$(GRID_VARIANT)
+
+.PHONY: grid-drc
+grid-drc: floorplan
+	@mkdir -p $(GRID_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(GRID_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/grid_only.tcl RUN_LOG_NAME_STEM=grid_only \
+	    CHECK_DB=$(RESULTS)/2_floorplan.odb GRID_RESULTS=$(GRID_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(GRID_VARIANT) do-gds
+	signoff run $(SIGNOFF_CONFIG) --only drc -D results=$(GRID_RESULTS) --out $(BUILD)/signoff/grid
 
 # ============================================================================
 # Routing violations
@@ -343,3 +445,48 @@ drc-map:
 	fi
 	scripts/drc_map.py $(REPORTS)/5_route_drc.rpt --image $(REPORTS)/5_route_drc.pgm
 	magick $(REPORTS)/5_route_drc.pgm -scale 800x $(REPORTS)/5_route_drc.png
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The top's views of the outline's routed block, in $(VIEWS). They are written
+# from the results as they stand and never start the flow, so a results
+# folder copied from another build serves as well.
+.PHONY: views check-views
+
+VIEWS         = $(abspath $(BUILD))/views/$(OUTLINE)
+VIEWS_BAD     = $(abspath $(BUILD))/views-bad/$(OUTLINE)
+VIEWS_SESSION = $(ORFS) run VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+
+views:
+	@for file in 6_final.odb 6_final.gds; do \
+	    [ -s $(RESULTS)/$$file ] || { echo "views: $(RESULTS)/$$file is missing; route the $(OUTLINE) outline first"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/kannur_csb.gds
+	$(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views
+	for corner in slow fast; do \
+	    $(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_liberty_$$corner \
+	        VIEWS_CORNER=$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	    $(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	        VIEWS_MODE=$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-views
+
+# The views must agree with the netlist's ports, and a copy whose abstract
+# lacks scan_en must fail on that pin alone.
+check-views:
+	scripts/check_views.py $(VIEWS) --outline $(OUTLINE)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@ln -s $(VIEWS)/* $(VIEWS_BAD)/ && rm $(VIEWS_BAD)/kannur_csb.lef
+	@sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEWS)/kannur_csb.lef > $(VIEWS_BAD)/kannur_csb.lef
+	@if scripts/check_views.py $(VIEWS_BAD) --outline $(OUTLINE) > $(VIEWS_BAD).log 2>&1; then \
+	    echo "check_views accepted an abstract without scan_en"; exit 1; \
+	fi
+	@[ "$$(grep -c '^FAIL' $(VIEWS_BAD).log)" -eq 1 ] && grep -q '^FAIL lef_pins: .*missing scan_en' $(VIEWS_BAD).log \
+	    || { grep '^FAIL' $(VIEWS_BAD).log; echo "check_views failed the bad case for another reason"; exit 1; }
+	@grep '^FAIL' $(VIEWS_BAD).log
+	@echo "check_views rejected the abstract without scan_en as expected"

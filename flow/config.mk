@@ -68,21 +68,36 @@ export FLOORPLAN_UTILIZATION = 51
 
 export FOOTPRINT_TCL       = $(CSB_FLOW_DIR)/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(CSB_FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_HALO          = 2.16
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(CSB_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL             = $(CSB_FLOW_DIR)/pdn.tcl
 
+# The reduced outline copies its pins from the full outline's floorplan
+ifeq ($(OUTLINE),reduced)
+  export FOOTPRINT_TCL      = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_footprint.tcl)
+  export FULL_FLOORPLAN_DB ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/full/2_floorplan.odb
+endif
+
 # ============================================================================
 # Placement
 # ============================================================================
 
-# The keep-out has no routing capacity, so the placer's congestion estimate
-# counts every tile under it as overflowed and routability mode never settles.
-export PLACE_DENSITY          = 0.60
-export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(CSB_FLOW_DIR)/scan_stitch.tcl
+# One site of padding on each side of every cell spreads the pin-dense
+# selects of the register file and calendar: on the same floorplan it took
+# the densest 10.8 um bin from 17.5 to 14.6 pins per um2
+export PLACE_DENSITY                      = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export GPL_ROUTABILITY_DRIVEN             = 1
+export PRE_GLOBAL_PLACE_TCL               = $(CSB_FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL              = $(CSB_FLOW_DIR)/post_global_place.tcl
+
+# Slew is repaired to 80% of its limit, since routed wires added up to 12.5%
+# to the slew that global-route parasitics gave in run r12
+export SLEW_MARGIN                        = 20
 
 # Chains per clock, in the order of the scan ports
 export SCAN_CHAINS    = clk_core 15 clk_reg 1
@@ -97,7 +112,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CSB_FLOW_DIR)/post_cts.tcl
 export CSB_SDC_FILE           = $(CSB_FLOW_DIR)/kannur_csb.sdc
-export HOLD_SLACK_MARGIN      = 10
+# Margins over the shift from estimated to routed parasitics measured in
+# run r12: 35.3 ps of setup on the store's read data, 13.6 ps of hold
+export SETUP_SLACK_MARGIN     = 35
+export HOLD_SLACK_MARGIN      = 20
 
 # The stage reports time every path from the ports, and scan enable, free in
 # the flow's constraints, reaches the clock gates: at 100,000 cells each

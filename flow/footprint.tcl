@@ -36,10 +36,7 @@ odb::dbBlockage_create $block {*}$keepout_box
 
 # Obstructions on every routing and cut layer keep signal routing and the
 # power grid out as well
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ni {ROUTING CUT}} continue
-    odb::dbObstruction_create $block $layer {*}$keepout_box
-}
+outline::block_routing $block
 puts "Keep-out: $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1 blocked"
 
 # ============================================================================

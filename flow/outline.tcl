@@ -15,7 +15,7 @@ namespace eval outline {
     variable site_width   0.054
     variable row_pair     0.54
     variable m4_pitch     0.048
-    variable halo         [lindex $::env(MACRO_PLACE_HALO) 0]
+    variable halo         $::env(MACRO_HALO)
 
     # Full and current frames
     variable core_x0      $margin
@@ -63,6 +63,31 @@ namespace eval outline {
             }
         }
         return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+    }
+
+    # Obstructions over the keep-out on every routing and cut layer
+    proc block_routing {block} {
+        set tech [[$block getDataBase] getTech]
+        set dbu  [$tech getDbUnitsPerMicron]
+        set box  [lmap value [set [namespace current]::keepout] { expr {round($value * $dbu)} }]
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ni {ROUTING CUT}} continue
+            odb::dbObstruction_create $block $layer {*}$box
+        }
+    }
+
+    # Obstructions that lie exactly over the keep-out
+    proc routing_obstructions {block} {
+        set dbu [[[$block getDataBase] getTech] getDbUnitsPerMicron]
+        set box [lmap value [set [namespace current]::keepout] { expr {round($value * $dbu)} }]
+        set found {}
+        foreach obstruction [$block getObstructions] {
+            set bbox [$obstruction getBBox]
+            if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $box} {
+                lappend found $obstruction
+            }
+        }
+        return $found
     }
 
     # Macro groups by query: master name and instance name, with or without

@@ -97,8 +97,21 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 dict for {chain entry} $plan {
     lassign $entry clock members
 
-    # Scan input to the first flop, then each QN to the next SI
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The scan input has no load until now, so the flow's port buffering
+    # passed it by: give it the port buffer that every other input has
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set port_box [$port getBBox]
+    set core_box [$block getCoreArea]
+    set buffer_x [expr {min(max([$port_box xMin], [$core_box xMin]), [$core_box xMax] - [[$input_buffer getMaster] getWidth])}]
+    set buffer_y [expr {min(max([$port_box yMin], [$core_box yMin]), [$core_box yMax] - [[$input_buffer getMaster] getHeight])}]
+    $input_buffer setLocation $buffer_x $buffer_y
+    $input_buffer setPlacementStatus PLACED
+    [$input_buffer findITerm A] connect [$port getNet]
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$input_buffer findITerm Y] connect $net
+
+    # Port buffer to the first flop, then each QN to the next SI
     foreach flop $members {
         [$flop findITerm SI] connect $net
         set output [$flop findITerm QN]
