@@ -1,0 +1,364 @@
+.. ===========================================================================
+.. integration.rst  Kannur-CSB datasheet for chip integration
+.. ===========================================================================
+
+=================================
+Kannur-CSB Integration Datasheet
+=================================
+
+1. Design
+=========
+
+``kannur_csb`` is one client clock synthesizer bank of the OTN demapper, a
+flat ASAP7 block of about 108,000 placed cells and 20 register-file macros
+(15 fakeregfile_128x64, 5 fakeregfile_64x64). It takes client bytes from the
+demapper on the west edge, sends them to the client framers on the east edge
+and phase codes to the transmit synthesizers on the south edge, and is
+configured through a register port on the north edge. Its behaviour is given
+in the Kannur-CSB Specification and the Kannur-CSB Interface Specification.
+
+The block is not signed off. Run r12 is its last routed run, whose detailed
+routing was stopped after two passes and whose sign-off run failed on
+routing, DRC, LVS, slack, electrical rules and IR drop. The views of section
+10 were written from its routed database and serve integration trials, not
+tape-out. Every figure below names the run that made it.
+
+2. Outlines
+===========
+
+The block is delivered in two revisions that share one coordinate frame. The
+reduced outline gives up a strip of 8.64 um along the south edge, and every
+other edge, the keep-out and the west, north and east pins stay where they
+are. The outlines are given in the following table.
+
+==============  ==============================  ==============================
+Item            Full                            Reduced
+==============  ==============================  ==============================
+Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
+Size (um)       322.92 x 161.46                 322.92 x 152.82
+Area (um2)      52,139                          49,349
+Core margin     1.08 um on each side            1.08 um on each side
+Routed          run r12                         not yet (placed and clocked
+                                                in run r11)
+==============  ==============================  ==============================
+
+The revision is selected with the make variable ``OUTLINE``, which is
+``full`` by default (``make views OUTLINE=reduced``). The results of each
+revision lie in a variant of their own, build/flow/results/asap7/kannur_csb/
+followed by the outline's name.
+
+Coordinates in this datasheet are in the frame. The abstract of each
+revision has its origin at the lower-left corner of its die, which for the
+reduced outline is 8.64 um above the frame's origin. Every y coordinate of
+its abstract is therefore 8.64 um less than here, and the abstract names the
+GDS structure with that offset (``FOREIGN kannur_csb 0.000 -8.640``), since
+the GDS keeps the frame's coordinates.
+
+3. Pins
+=======
+
+All signal pins are 0.024 um wide and reach 0.192 um into the block from its
+edge. They sit on the routing tracks, so the spacing between neighbours varies
+by one track pitch (0.048 um on M4 and M5) around its mean. Buses run from bit
+0. West and east pins are ordered from north to south, and north and south
+pins from west to east, as given in the following table.
+
+=====  =====  ====  ===========================  ===========  =================================================
+Edge   Layer  Pins  Span (um)                    Mean pitch   Order
+=====  =====  ====  ===========================  ===========  =================================================
+West   M4     322   y = 158.220 down to 11.868   0.456 um     ``in_valid``, ``in_client``, ``in_data``,
+                                                              ``in_mask``, ``gmp_valid``, ``gmp_client``,
+                                                              ``gmp_count``
+East   M4     295   y = 118.812 down to 11.868   0.364 um     ``out_valid``, ``out_client``, ``out_data``,
+                                                              ``out_mask``
+North  M5     114   x = 2.172 to 191.580         1.676 um     ``reg_req``, ``reg_we``, ``reg_addr``,
+                                                              ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
+                                                              ``clk_reg``, ``rst_reg_n``, ``clk_core``,
+                                                              ``rst_core_n``, ``scan_en``, ``scan_in``,
+                                                              ``scan_out``
+South  M5     14    x = 198.300 to 210.780       0.960 um     ``tx_valid``, ``tx_client``, ``tx_phase``
+=====  =====  ====  ===========================  ===========  =================================================
+
+South pins lie on the die's lower edge, at y = 0 in the full outline and at
+y = 8.64 in the reduced one, with the same x coordinates. The lowest west and
+east pins are at the same height in both outlines. The clock, reset and scan
+enable pins are given in the following table (pin centres, run r12).
+
+================  ==============
+Pin               x on the north
+                  edge (um)
+================  ==============
+``clk_reg``       131.244
+``rst_reg_n``     132.924
+``clk_core``      134.604
+``rst_core_n``    136.284
+``scan_en``       137.964
+================  ==============
+
+4. Clocks and resets
+====================
+
+The two clocks are asynchronous to each other, and every crossing inside the
+block is a two-flop synchronizer or data held under a synchronized handshake.
+The top must declare them asynchronous. The clocks of each mode are given in
+the following table.
+
+=======  ==============================  =====================  ===============
+Mode     ``clk_core``                    ``clk_reg``            ``scan_en``
+=======  ==============================  =====================  ===============
+func     941 ps (1.0625 GHz)             4.0 ns (250 MHz)       0
+shift    10 ns                           10 ns                  1
+=======  ==============================  =====================  ===============
+
+The block's own constraints add 28 ps of setup and 8 ps of hold uncertainty to
+both clocks. ``scan_en`` switches only while the clocks are stopped or
+shifting at 100 MHz.
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, and the path from the pin
+to that synchronizer is bounded to 941 ps with no hold requirement. A reset
+pulse lasts at least 8 cycles of its domain's clock. The core leaves reset on
+the third rising ``clk_core`` edge after the first edge that samples
+``rst_core_n`` high.
+
+After scan shift every register is undefined. Both resets are then asserted
+together for at least 8 ``clk_reg`` cycles before traffic or register access
+starts, and may be released in either order.
+
+The clock insertion delays, from the clock pin to the registers, are given in
+the following table. The first two rows come from the timing models of
+section 10, written from run r12's routed database, without derate, for a
+rising edge. The last row is the sign-off figure of run r12.
+
+==========================  =====================  =====================
+Figure                      SS                     FF
+==========================  =====================  =====================
+``clk_core``                294.5 to 440.8 ps      184.9 to 279.0 ps
+``clk_reg``                 57.4 to 65.2 ps        35.3 to 41.3 ps
+``clk_core``, sign-off      451 ps, skew 97 ps     not recorded
+==========================  =====================  =====================
+
+5. Port budgets
+===============
+
+Every input is registered at its pin and every output is driven from a
+register. Each budget counts from the mean clock arrival at the block's
+registers, and the constraints give the delay against the clock pin of the
+register nearest that mean. The inputs are driven by a ``BUFx2_ASAP7_75t_R``
+and every output drives 5 fF. The budgets of the func mode are given in the
+following table, each from 0 (min) to the value shown (max).
+
+====================================================  =====  =========  ==============
+Ports                                                 Edge   Clock      Budget
+====================================================  =====  =========  ==============
+``in_*``, ``gmp_*``                                   west   clk_core   input 380 ps
+``out_*``                                             east   clk_core   output 470 ps
+``tx_*``                                              south  clk_core   output 520 ps
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  north  clk_reg    input 1.8 ns
+``reg_ack``, ``reg_rdata``                            north  clk_reg    output 1.8 ns
+``scan_in[14:0]``, ``scan_out[14:0]``                 north  clk_core   376.4 ps each
+``scan_in[15]``, ``scan_out[15]``                     north  clk_reg    1.6 ns each
+====================================================  =====  =========  ==============
+
+The scan ports carry 40% of their clock's period. In shift mode the
+functional ports keep the budgets above against the 10 ns clocks, and the scan
+ports get 4.0 ns each way. The resets and ``scan_en`` have no budget.
+
+The timing models give what the block asks at its pins, against the clock at
+its clock pin. Their worst figures by interface are given in the following
+table (run r12, without derate or uncertainty, clock-to-output at 5 fF). A
+positive hold figure means that the data must stay that long after the clock
+edge at the block's pin, because of the block's clock insertion delay.
+
+=====================================  ======================  ======================
+Ports                                  SS                      FF
+=====================================  ======================  ======================
+``in_*``, setup and hold               -34.5 ps, 267.2 ps      -91.0 ps, 181.1 ps
+``gmp_*``, setup and hold              -146.4 ps, 334.4 ps     -123.5 ps, 206.1 ps
+``out_*``, clock to output             509.6 to 567.8 ps       294.5 to 325.3 ps
+``tx_*``, clock to output              549.1 to 555.3 ps       331.0 to 333.9 ps
+``reg_*`` inputs, setup and hold       94.3 ps, 19.5 ps        52.9 ps, 19.1 ps
+``reg_*`` outputs, clock to output     197.6 to 252.8 ps       105.6 to 131.5 ps
+``scan_in[14:0]``, setup and hold      -64.3 ps, 366.0 ps      -96.3 ps, 216.9 ps
+``scan_out[14:0]``, clock to output    515.7 to 608.9 ps       308.4 to 415.7 ps
+=====================================  ======================  ======================
+
+6. Keep-out
+===========
+
+The keep-out is the north-east rectangle from (193.752, 120.960) to
+(322.920, 161.460) um, in both outlines. The block has no cell, pin, wire or
+power strap inside it, and its database holds a placement blockage and an
+obstruction on every routing and cut layer there (run r12, floorplan).
+
+7. Power
+========
+
+The block is joined to the top's supply at its M9 straps, which are its
+``VDD`` and ``VSS`` pins. Each strap is 1.6 um wide and runs north to south.
+They come in pairs, ``VSS`` then ``VDD`` 1.6 um apart, repeating every
+17.28 um. The straps are given in the following table (run r12).
+
+=====  ======  ================================  =================================
+Net    Straps  Left edges (um)                   Extent in y (um)
+=====  ======  ================================  =================================
+VSS    19      4.60 + 17.28 k, k = 0 to 18       1.071 to 160.389 for k = 0 to 10,
+                                                 1.071 to 119.960 for k = 11 to 18
+VDD    19      7.80 + 17.28 k, k = 0 to 18       as VSS
+=====  ======  ================================  =================================
+
+The straps east of x = 193.752 end 1 um below the keep-out. Both ends stop
+1.071 um inside the die, so a top strap reaches into the outline to meet them.
+The reduced outline's grid is built the same way on its smaller core, and its
+straps are not yet seen in a routed database.
+
+Inside the block, M1 and M2 carry the rails, M5 and M6 the straps over cells
+and macros, and M8 and M9 the mesh. The grid between M6 and M9 is being
+changed to run M7 straps under the M9 straps. The M9 pins do not change with
+it.
+
+The static IR drop of run r12 is VDD 2.45% and VSS 3.09% against the 3%
+limit, to be updated once the new grid has been measured. It counts 3 mW for
+each register file. The power of run r12 is 220.6 mW at TT on the bench's
+workload, 177.2 mW of it in the register files, and is an estimate, since the
+register files have a typical view only.
+
+8. Layers
+=========
+
+The layers are used as given in the following table.
+
+========  ===================================================================
+Layers    Use
+========  ===================================================================
+M1        cell pins and rails
+M2 to M7  signal routing (clocks on M4 to M7), M2 rails, M5 and M6 straps
+M4, M5    signal pins (west and east on M4, north and south on M5)
+M8, M9    power mesh, the M9 straps being the supply pins
+========  ===================================================================
+
+The register files block M1 to M4 over their area. The abstract obstructs
+every layer from M1 to M9, and the pad layer, over the whole outline,
+keep-out included, so the top routes no signal across the block.
+
+9. Latency
+==========
+
+The latencies seen at the ports are given in the following table.
+
+==============================  ===============================  =====================================
+Figure                          Value                            Source
+==============================  ===============================  =====================================
+Slot to egress                  8 ``clk_core`` cycles, fixed     Kannur-CSB Specification, section
+                                                                 6.3, and 8 measured in run r12
+Register access                 about 3 ``clk_reg`` and 5        Kannur-CSB Specification, section
+                                ``clk_core`` cycles              8.1, not measured
+Core reset release              third ``clk_core`` edge after    Kannur-CSB Specification, section
+                                the first that samples           3.1
+                                ``rst_core_n`` high
+==============================  ===============================  =====================================
+
+10. Views
+=========
+
+The views are built with ``make views`` from the outline's routed results,
+6_final.odb and 6_final.gds, and never start the flow. ``BUILD`` names the
+build folder and ``OUTLINE`` the revision. The views are written to
+build/views/ followed by the outline's name. The abstract, netlist and
+parasitics come from one OpenROAD session, and each model and each mode's
+constraints from a session of its own. A model is written with one corner's
+libraries loaded, since with both loaded the fast model can take the slow
+corner's clock-to-output. The views of run r12's database (full outline) are
+given in the following table.
+
+=====================  ===========  ============================================
+File                   Size         Content
+=====================  ===========  ============================================
+kannur_csb.gds         189,106,154  layout, as streamed by the flow
+kannur_csb.lef         116,989      abstract (``write_abstract_lef
+                                    -bloat_occupied_layers``)
+kannur_csb_ss.lib      616,883      timing model at SS, 0.63 V, 100 C
+kannur_csb_ff.lib      615,462      timing model at FF, 0.77 V, 0 C
+kannur_csb.v           15,833,892   gate netlist
+kannur_csb_ss.spef     241,920,719  parasitics for SS
+kannur_csb_ff.spef     241,920,719  parasitics for FF
+kannur_csb.func.sdc    336,479      func mode constraints
+kannur_csb.shift.sdc   315,360      shift mode constraints
+=====================  ===========  ============================================
+
+The sizes are in bytes. The netlist leaves out taps, fillers and decaps,
+which have no timing view and no signal pin, so it matches the models and the
+parasitics. Its supply pins are not written.
+
+The kit gives one set of extraction rules, so both SPEF files come from one
+extraction with them and differ only in their header.
+
+The models are written in the func mode from its constraints without the
+driving cell, since a model counts the driving cell into every arc from the
+port, the clock ports' included, and the top adds its own driver. They carry
+no derate and no uncertainty. With the block's 5% derate, the setup and hold
+arcs of ``in_valid`` at SS come out 30 ps more demanding in a path report on
+the same database. The models have no arc for ``scan_en``, which the func mode
+holds at 0.
+
+The SDC files hold each mode's constraints, with the register nearest the
+mean clock arrival found on the routed database with both corners loaded, as
+in the flow. They name that register's clock pin and need no other file.
+
+``make check-views``, which ``make views`` runs, reads the views back. The
+netlist's 745 port bits must appear as pins of the abstract, on M4 or M5 at
+the outline, and of both models, with an arc for every port but ``scan_en``.
+The abstract must have the outline's size, M9 straps for ``VDD`` and ``VSS``
+and obstructions on M1 to M7. Each SPEF must list every port and its net, and
+each SDC must set the mode's clocks and case and bound every data port. A
+copy whose abstract lacks ``scan_en`` must fail on that pin alone.
+
+Read together in OpenSTA, outside ``make check-views``, the netlist, the SS
+parasitics and the func constraints of run r12 give a worst setup slack of
+-35.13 ps (total -909.29 ps), and with the FF libraries and parasitics a
+worst hold slack of -6.55 ps, the figures of run r12's sign-off. Of the
+drivers, 3,055 have no parasitics: 2,924 dummy clock loads with no output net
+and 131 register-file outputs whose nets have no load.
+
+11. Not checked
+===============
+
+The items that the views and this datasheet do not cover are given in the
+following table, each with its reason.
+
+=========================================  =====================================================
+Item                                       Reason
+=========================================  =====================================================
+Views of the reduced outline               No routed database of it exists. The move of its
+                                           abstract's origin was tried only on run r12's
+                                           database with the die moved in memory.
+DRC and LVS of the views                   Run r12 left 10,550 routing violations, 50,870 DRC
+                                           markers and 446 shorted groups, so its GDS, netlist
+                                           and parasitics are not clean, and shorted nets are
+                                           extracted as drawn.
+Internal timing                            Setup fails in the func mode at SS and hold at FF
+                                           (section 10). The register files have a typical
+                                           view only, timed with a 10% derate at SS and FF, so
+                                           every internal figure through them is an estimate.
+Port arcs and the register files           The models use the typical view of the register
+                                           files at both corners. No port arc passes a
+                                           register file, since every port is registered.
+Corner parasitics                          The kit has no SS or FF extraction rules, so the
+                                           SS and FF parasitics are the same.
+Top power hookup                           No top grid has been joined to the M9 pins yet. The
+                                           abstract obstructs M9 over the whole outline, pins
+                                           included, so a top router must be allowed onto the
+                                           pins.
+Antennas at the pins                       The abstract carries no antenna figures, so a top
+                                           check does not see the block's input gates.
+Register-file layout                       The GDS references fakeregfile_128x64 and
+                                           fakeregfile_64x64 (20 instances) without defining
+                                           them, since the kit has no layout for them.
+Netlist for LVS                            The netlist leaves out taps, fillers and decaps and
+                                           has no supply pins. No LVS netlist is delivered.
+Shift mode model                           The models are of the func mode. The shift mode is
+                                           delivered as constraints only.
+Reference register at one corner           The SDC files choose it with both corners loaded.
+                                           A session with one corner may choose another
+                                           register, which was not compared.
+=========================================  =====================================================

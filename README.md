@@ -164,6 +164,7 @@ Other targets:
 | `make eco` | timing ECO on the routed database, in a variant of its own |
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
+| `make views` | the top's views of the routed block in build/views/, with `make check-views` |
 
 Each stage is redone only when the content of its inputs changes, and reads
 config.mk only up to its own section. `build/` may be a link to a scratch folder.
