@@ -119,3 +119,87 @@ violations, most of them on M2 and M3. A reserve of 0.60 on M2 and 0.45 on M3
 left the register read multiplexer of the offset registers (one bit of all 40
 clients in 7 by 6 um) over capacity; 0.45 and 0.35 route with no overflow and
 move 22% of M2's demand and 10% of M3's to M4 to M7 (run r10).
+
+5. Placement density
+====================
+
+The detailed router's violations gather where pins are dense, not where cell
+area is. In the routed layout of run r12 the worst tenth of the 10.8 um bins
+held 57.6% of the violations, with 14.2 signal pins per um2 against 9.2 in the
+other occupied bins. The three worst bins at the north edge (x = 162.0 to
+183.6 um, y = 140.4 um) held no flop at all and only 34% to 47% of cell area,
+but 16 to 21 pins per um2: they hold the calendar decode of ``client_active``
+(AO32, AND3, OR4 and OR5 cells between ``cal_client`` and ``client_active``).
+The next bins hold the register file's read multiplexers and the offset
+registers (``u_regs``, y = 86 to 129 um). The correlation of a bin's
+violations with its pin density was 0.37, with its cell area 0.29.
+
+Placement is routability-driven, with the pin-layer reserve of section 4 read
+by the placer (``flow/pre_global_place.tcl``). The keep-out's routing
+obstructions are lifted during global placement and restored after it
+(``flow/post_global_place.tcl``): with them the tiles under the keep-out have
+no capacity, while the nets between the north pins and the east region span
+them, so the placer's congestion estimate could not fall to its target. Every
+cell gets one site of padding on each side. On the synthesis of r12 and the
+floorplan with the grid of section 10, the placements compare as follows
+(global placement, bins of 10.8 um, run r13a):
+
+=================================  ==========  ==================  ==================
+Global placement                   r12         routability         routability and
+                                                                   padding (kept)
+=================================  ==========  ==================  ==================
+Pins per um2, 99th percentile      17.28       16.64               13.67
+Pins per um2, densest bin          20.49       17.50               14.55
+Bins over 14 pins per um2          32          32                  2
+Cell area, densest bin             0.63        0.64                0.58
+Half-perimeter wire                745,987 um  756,395 um          803,744 um
+=================================  ==========  ==================  ==================
+
+Routability mode alone inflated the cells by 2.1% and left the densest bins
+as they were. Padding spreads the whole netlist at about 58% including the
+pads, for 7.7% more wire.
+
+6. Repair margins
+=================
+
+Each repair ahead of detailed routing works on estimated parasitics, so it
+keeps a margin for the shift that routing brings, as measured in run r12:
+
+=========  ===========================  ============================  ==========
+Check      Estimate in r12              Sign-off of r12               Margin
+=========  ===========================  ============================  ==========
+Setup      +0.16 ps at global route     -35.1 ps, store read data     35 ps
+Hold       +7.1 ps at the tree          -6.5 ps, ``scan_in[0]``       20 ps
+Slew       0.32 ns at global route      0.360 ns at ``_121277_/A2``   20%
+=========  ===========================  ============================  ==========
+
+The setup margin applies at the tree and at global route, and the hold margin
+of 20 ps at the tree, where 13.6 ps was lost. At global route hold is repaired
+to 5 ps only, because each hold buffer is routed again with its neighbours
+before the next. The slew of ``_121277_/A2`` came from net ``net18744``, a
+placement buffer (BUFx10) driving 48 sinks over 177 um of routed wire, 12.5%
+over the limit that global-route parasitics had met.
+
+7. Detailed routing memory
+==========================
+
+The detailed router's memory grows through its first pass and stays there. In
+run r12 it reached 18.7 GB at 10% of the first pass and 44.4 GB at its end, on
+12 threads. A second thread count and a second allocator barely changed it,
+whereas removing the rails' V1 cuts did (first pass on r12's global-route
+database, memory at 10% and 20% of the pass):
+
+==========================================  ========  ========  =============
+Router run                                  10%       20%       30%
+==========================================  ========  ========  =============
+r12, 12 threads                             18.7 GB   27.8 GB   32.6 GB
+4 threads                                   16.0 GB   not run   not run
+11 threads, jemalloc                        16.4 GB   25.3 GB   not run
+11 threads, rail V1 cuts removed            11.5 GB   17.3 GB   19.9 GB
+==========================================  ========  ========  =============
+
+The rails' V1 connection had a cut every 0.036 um, 4.4 million fixed shapes,
+which every worker of the router loads. Without them the first pass also ran
+twice as fast (30% in 3 min 49 s against 7 min 49 s) and had the same
+violations at 30% (11,520 against 11,524). The grid now places one V1 cut
+every 0.54 um on the rails (Kannur-CSB Specification, section 10).

@@ -479,7 +479,7 @@ The grid is given in the following table (pitch per pair of VDD and VSS straps).
 =====  ==========  ==========  ========  ================================
 Layer  Width (um)  Pitch (um)  Runs      Connects to
 =====  ==========  ==========  ========  ================================
-M1     0.018       row         E-W       M2 (rails)
+M1     0.018       row         E-W       M2, one V1 cut every 0.54 um
 M2     0.018       row         E-W       M5
 M5     0.12        5.4         N-S       M6
 M6     0.288       5.4         E-W       M7
