@@ -43,8 +43,8 @@ DR-7   A core reset changes read data in flight or        serious   The core hal
 DR-8   The leftover word is read on the edge on which     serious   Forwarding of each per-client state over its own      ``slots``; RTL assertions
        an earlier turn of the client writes it                      window, the leftover word at distances 1 to 3
 DR-9   Lane counts that do not divide 40 were undefined   minor     Refresh every ceil(40 / lanes) cycles, update within  lint at 2, 3, 5 and 8 lanes,
-                                                                    floor(40 / lanes) cycles                              bench at 8 lanes (synthesis at 3
-                                                                                                                          and 6 lanes not run)
+                                                                    floor(40 / lanes) cycles                              bench at 8 lanes, synthesis at 3
+                                                                                                                          and 6 lanes (run r13b)
 DR-10  Reset on data flops costs about 3.5 points of      minor     Only control state is reset                           four-state simulation
        utilization
 DR-11  A scan chain that mixes the two clocks shifts      minor     Each chain holds flops of one clock                   scan shift simulation and the

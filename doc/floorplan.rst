@@ -37,6 +37,18 @@ planned. The excess over the plan comes from the 40-way selects around that
 state, the register file's read multiplexer, and the buffers that the mapper
 adds, about 11,000 of which the floorplan stage removes again.
 
+The flow's own flat synthesis (slow corner, the settings of run r13) gives the
+following counts for lane counts that do not divide 40 as well, from the RTL
+of commit 07a66f1 with only ``LOOP_LANES`` changed (run r13b):
+
+===========  ===========  ===========  ====================
+Lanes        Cells        Cell area    Refresh interval
+===========  ===========  ===========  ====================
+2 (built)    98,100       21,007 um2   20 cycles
+3            105,693      22,035 um2   14 cycles
+6            131,533      25,447 um2   7 cycles
+===========  ===========  ===========  ====================
+
 2. Outline
 ==========
 

@@ -17,3 +17,5 @@ r10a-grt,2026-12-21,616336d,322.92x161.46,2,global route,,,,,,11,,r08's clock-tr
 r10-grt,2026-12-21,3ddd3d4,322.92x161.46,2,global route,,,0.156,0,,0,,r08's clock-tree database; reserve M2 0.45 M3 0.35 M4-M7 0.10; no overflow after 11 passes; 1322597 um; demand M2 319038 M3 618424 (r08: 408579 683849); setup -42.64 ps and 594 endpoints before repair (clock gate enable); 6 threads
 r11-cts,2026-12-21,227d9d5,322.92x152.82,2,clock tree,108364,,0.66,0,9.71,,,reduced outline (strip 8.64 um) on the frozen netlist of r08's synthesis; floorplan 48% (macro-placement report); 1146 setup endpoints before repair; 2107 hold buffers (r08 full: 825); 6 threads beside r10's detailed routing; not routed
 r12,2026-12-21,2cd5ff8,322.92x161.46,2,sign-off (routed two passes),108039,19346,-35.1,-909.3,-6.5,0,10550,whole make signoff from a clean clone; 12 threads; DETAILED_ROUTE_END_ITERATION=1 (passes 0 and 1: 53247 then 10550 violations); SIGNOFF FAIL: routing drc lvs slack electrical ir (65 rows in signoff/pending); power 220.6 mW; VSS drop 3.09%; scan shift and four-state pass; ECO stage stopped (restarts detailed routing)
+r13b-l3,2026-12-21,3e084eb,322.92x161.46,3,synth,105693,22035,,,,,,flat synthesis with LOOP_LANES 3 on the frozen RTL (command-line override of VERILOG_TOP_PARAMS); synthesis only
+r13b-l6,2026-12-21,3e084eb,322.92x161.46,6,synth,131533,25447,,,,,,flat synthesis with LOOP_LANES 6 on the frozen RTL (command-line override of VERILOG_TOP_PARAMS); synthesis only
