@@ -152,7 +152,11 @@ report_checks -path_delay max -group_path_count 3 -fields {slew}
 # need several.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-repair_timing_helper
+# The setup margin cannot be reached at every endpoint: in a first attempt
+# the repair reached +0.2 ps of slack after 154 passes and then made no
+# progress in 700 more, so its passes are bounded.
+repair_timing_helper -setup -max_iterations 1000
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

@@ -7,9 +7,9 @@
 
 source $::env(CSB_FLOW_DIR)/layer_reserve.tcl
 
-# Hold was repaired at the tree with a margin of 20 ps. Here only what the
-# global-route parasitics take below 5 ps is repaired: each hold buffer is
-# routed again with the nets around it before the next, so a repair of every
-# endpoint near zero took over 17 minutes and had not finished. The setup
-# margin of the tree stays.
+# The tree's repair holds the margins of 35 ps of setup and 20 ps of hold.
+# Here each moved cell is routed again with the nets around it before the
+# next, so a repair of every endpoint near zero took over 17 minutes and had
+# not finished: setup is repaired to zero and hold to 5 ps.
+set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 5
