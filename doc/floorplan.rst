@@ -185,9 +185,11 @@ Hold       +7.1 ps at the tree          -6.5 ps, ``scan_in[0]``       20 ps
 Slew       0.32 ns at global route      0.360 ns at ``_121277_/A2``   20%
 =========  ===========================  ============================  ==========
 
-The setup margin applies at the tree and at global route, and the hold margin
-of 20 ps at the tree, where 13.6 ps was lost. At global route hold is repaired
-to 5 ps only, because each hold buffer is routed again with its neighbours
+Both margins apply at the tree, with placement parasitics, where r12 had
++0.71 ps of setup and +7.1 ps of hold, so its shifts to sign-off were 35.8 ps
+and 13.6 ps. The setup margin cannot be reached at every endpoint, so that
+repair is bounded to 1,000 passes. At global route setup is repaired to zero
+and hold to 5 ps, because each moved cell is routed again with its neighbours
 before the next. The slew of ``_121277_/A2`` came from net ``net18744``, a
 placement buffer (BUFx10) driving 48 sinks over 177 um of routed wire, 12.5%
 over the limit that global-route parasitics had met.
