@@ -152,11 +152,17 @@ report_checks -path_delay max -group_path_count 3 -fields {slew}
 # need several.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# The setup margin cannot be reached at every endpoint: in a first attempt
-# the repair reached +0.2 ps of slack after 154 passes and then made no
-# progress in 700 more, so its passes are bounded.
-repair_timing_helper -setup -max_iterations 1000
-repair_timing_helper -hold
+# The setup margin cannot be reached at every endpoint: the repair reached
+# +0.2 ps of slack after 154 passes and then made no progress in 850 more,
+# so its passes are bounded.
+repair_timing_helper -setup -max_iterations 300
+
+# Hold repair may use the setup slack down to zero. With the setup margin
+# it could not buffer a scan input whose link had less than 35 ps of setup
+# in the flow's constraints, and went on inserting buffers elsewhere
+# without reducing the total.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
+    -repair_tns 100 -max_iterations 5000 -verbose
 
 detailed_placement
 check_placement -verbose
