@@ -213,9 +213,9 @@ The reduced outline's grid is built the same way on its smaller core, and its
 straps are not yet seen in a routed database.
 
 Inside the block, M1 and M2 carry the rails, M5 and M6 the straps over cells
-and macros, and M8 and M9 the mesh. The grid between M6 and M9 is being
-changed to run M7 straps under the M9 straps. The M9 pins do not change with
-it.
+and macros, M7 straps of 0.544 um lie under the M9 straps, and M8 and M9 form
+the mesh (Kannur-CSB Specification, section 10). The M9 pins are the same as
+in run r12.
 
 The static IR drop of run r12 is VDD 2.45% and VSS 3.09% against the 3%
 limit, to be updated once the new grid has been measured. It counts 3 mW for

@@ -37,14 +37,20 @@ optional; mended in commit 090a616, it passed on r12's final database. The
 clean clone was brought to commit 8f0a17f during the sign-off run's later
 checks, which read none of the changed files (record, section 4).
 
-Run r13, a whole `make signoff` from a clean clone of commit f9117d6 with
-no pass limit, is under way with the fixes that r12's misses led to
-(runs/r13a_routability.rst): a power grid with M7 straps under the M9 straps
-and sparse rail vias, which also cut the router's memory by about 38% in a
-probe; routability-driven placement with one site of padding, which took the
-densest bin from 20.5 to 14.6 pins per um2; repair margins from r12's
-measured shifts; and port buffers on the scan inputs. Until it lands, the
-figures below are r12's.
+Run r13 (runs/r13_whole_run.rst) is a whole `make signoff` with the fixes
+that r12's misses led to (runs/r13a_routability.rst): a power grid with M7
+straps under the M9 straps, core straps that feed the rails beside the
+macros, and one rail via every 0.54 um in place of one every 0.036 um, which
+took the router's memory from 46.7 GB to 32.8 GB and its first pass from
+65 to 42 minutes; routability-driven placement with the keep-out's
+obstructions lifted and one site of padding, which took the densest bin from
+20.5 to 14.6 pins per um2; repair margins from r12's measured shifts; and
+port buffers on the scan inputs. Its clock-tree repair was stopped twice and
+bounded (record, section 2), so its stages from the clock tree on ran from
+commit 205d156 in the same build folder. Global routing has no overflow.
+Detailed routing left 47,973 violations after its first pass (r12: 53,247)
+and is running without a pass limit. Until r13 reaches sign-off, the figures
+below are r12's.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -99,27 +105,32 @@ Closed:
   every stage up to global routing as the earlier runs r08 and r10.
 
 Open (signoff/pending lists each sign-off miss):
-- Detailed routing has not converged: r12 stopped it after two passes, with
-  the violations gathered near the north pins and at the corner of the
-  keep-out (picture above). The routing, drc and lvs misses follow from it.
-  One detailed route of this block takes about 2 h 40 min for two passes on
-  12 threads and up to 48 GB, with swap.
-- Setup misses by 35.1 ps on the store's read data path and hold by 6.5 ps
-  on scan_in[0] after routing. The ECO stage (`make eco`) repaired setup to
-  +0.64 ps on its own extraction but inserted no hold buffer, and its
-  detailed_route starts again over the whole block, so it was stopped
-  (runs/r12_whole_run.rst, section 3).
-- Power grid vias: the stacks from M6 to M9 had V8 cuts 0.038 um apart
-  (47,495 spacing and 2,586 width markers in r12). flow/pdn.tcl now sets
-  their pitch to 0.114 um, which leaves 388 and 380 on the floorplan alone,
-  and their 1.6 um M7 pads break the 0.64 um width limit of M7 (275 markers
-  in r12). The drop with the sparser stacks is not measured yet
-  (runs/r12_whole_run.rst, section 7).
-- VSS drop of 3.09%, 0.09 points over its limit; slew over 0.32 ns at 80
-  pins; scan_in[13] without a port buffer (ports are buffered before the
-  chains are stitched, and only hold repair buffered the other scan inputs).
-- The reduced outline: placed and clock tree built (r11), not routed, and no
-  sign-off configuration yet.
+- Detailed routing has not converged yet. r12 stopped it after two passes
+  (10,550 violations, gathered where pins are densest: the calendar decode
+  and the register file at the north edge). In r13 its first pass took
+  42 minutes and 32.8 GB on 12 threads and left 47,973; it runs on. The
+  routing, drc and lvs misses follow from it.
+- Setup after routing: r12 missed by 35.1 ps on the store's read data. r13
+  held a 35 ps margin at the tree with placement parasitics, but global
+  routing's parasitics showed -83.2 ps on the same path before repair, which
+  repaired it to +0.09 ps with no margin. The margin belongs at global
+  routing, with a bound on its passes. The ECO stage (`make eco`) has not
+  been run to its end, so whether its detailed route reroutes only the
+  touched nets is not shown.
+- Hold after routing: r12 missed by 6.5 ps from scan_in[0], which had no port
+  buffer; every scan input now has one. r13 repairs hold at the tree (10 ps)
+  and at global routing (5 ps); not yet judged after routing.
+- Power grid: the new grid is clean in two draws of DRC windows on the
+  floorplan alone (runs/r13a_routability.rst, section 4); the cause of r12's
+  VSS drop of 3.09% (a rail above the store without straps) is removed. Both
+  are judged with the routed layout of r13. Slew is repaired with a 20%
+  margin, also judged in r13.
+- The register block was not restructured: r12's worst bins hold the
+  calendar decode of `client_active`, with the register file's read select
+  third (runs/r13a_routability.rst, section 2), and the RTL stays frozen.
+- The reduced outline: its ECO script, configuration and pin comparison are
+  in place, but it has not been placed, routed or signed off with the
+  current flow.
 - Two mutant survivors cannot be caught by legal stimulus: a same-edge read
   and write of one leftover address, which is always forwarded, and a reset
   held for fewer than 4 of its 8 cycles. The checks added for the three
@@ -134,6 +145,45 @@ Open (signoff/pending lists each sign-off miss):
 - The bench's register-port checks start at the fifth clk_reg edge of a register
   reset (they started at the third), which gatesim from random starts needed;
   the reset's effect in the third and fourth cycle is no longer checked.
+
+## Reduced outline
+
+The reduced outline gives up a strip of 8.64 um along the south edge
+(322.92 x 152.82 um, 54.1% at the floorplan). It is an ECO on the frozen
+netlist: `OUTLINE=reduced` runs the same flow with the footprint of
+eco/reduced_footprint.tcl, which copies every west, north and east pin from
+the full outline's floorplan and raises every south pin by the strip, and
+signoff/kannur_csb_reduced.toml signs it off with the same limits, a
+`[frozen]` table (logic, ports and pin order against the full outline's final
+layout) and its own die-area goal. `make signoff` goes on to the reduced
+outline and the pin comparison once the full outline's parts have run.
+
+The pin comparison (`make pin-compare`, scripts/compare_pins.tcl) checks
+name, layer, place and size of every west, north and east pin and the order
+and shift of the south pins. On the two floorplans it gives
+`PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
+raised by 8.640 um in order`, and it rejects each of its bad cases in
+tests/cases/pins_bad (runs/pin_compare_excerpt.txt). The reduced outline has
+not been placed, routed or signed off with the current flow, so its
+equivalence, its `[frozen]` check and its sign-off are open.
+
+## Hand-off views
+
+`make views` (with `OUTLINE=full` or `reduced`) writes the top's views of a
+routed revision into build/views/: the GDS, a LEF abstract, Liberty models at
+SS and FF (each written in a session with one corner loaded, from
+flow/kannur_csb.views.sdc, which has no driving cell), the netlist, SPEF for
+each corner (the kit has one set of extraction rules, so both come from one
+extraction) and the SDC of each mode; `make check-views` reads them back and
+rejects a bad abstract. They were built and checked on r12's routed database,
+which has routing violations, so they serve integration trials only.
+doc/integration.rst is the top-level owner's datasheet.
+
+## Release
+
+Release 1.0 is not made. `signoff run --release` admits no open item, and
+every miss of the list below has had one attempt at its cause at most (runs
+r12 and r13); the release follows once each has been closed or has had three.
 
 ## Tools
 
