@@ -120,3 +120,35 @@ end-of-line keep-out and short markers):
    Recheck             40   9331      0   5695      0   1345      0    299      0     35      0      0
    Short                0   3108    186   1411     57   1273     93    573     12    133      4     11
    eolKeepOut           0   8832      0   1560      0   1875      0    341      0     75      0      0
+
+5. Setup margin at global routing
+=================================
+
+Global routing with the setup margin of 35 ps and the repair bounded to 300
+passes (flow/pre_global_route.tcl as changed after r13) was run on r13's
+clock-tree database in a build folder of its own, with 3 threads beside r13's
+detailed routing. It was not routed in detail.
+
+=================================  ==================  ==================
+Global routing on r13's tree       r13 (margin 0)      margin 35 ps,
+                                                       bounded
+=================================  ==================  ==================
+Endpoints under the margin         609                 1,358
+Setup after repair                 +0.090 ps           +18.2 ps (24
+                                                       endpoints under
+                                                       35 ps)
+Hold after repair (5 ps margin)    +5.06 ps, 128       +5.06 ps, 129
+                                   buffers             buffers
+Timing repair                      502 s               1,215 s
+=================================  ==================  ==================
+
+.. code-block:: none
+
+   [INFO RSZ-0094] Found 1358 endpoints with setup violations.
+       final |  0 | 854 | 133 | 1 | 36 | +0.1% |  18.244 | 0.0 | 0.0 | 24 | u_loop.g_client\[18\].u_sent_gate.u_icg/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Took 1215 seconds: repair_timing -setup_margin 35 -hold_margin 5 -repair_tns 100 -max_iterations 300 -verbose
+
+With r12's shift of 35 ps from global-route to routed parasitics, +18.2 ps
+would leave about -17 ps after routing, against -35 ps with no margin. The
+next run carries the margin at global routing.
