@@ -188,13 +188,15 @@ Slew       0.32 ns at global route      0.360 ns at ``_121277_/A2``   20%
 Both margins apply at the tree, with placement parasitics, where r12 had
 +0.71 ps of setup and +7.1 ps of hold, so its shifts to sign-off were 35.8 ps
 and 13.6 ps. The setup margin cannot be reached at every endpoint, so that
-repair is bounded to 300 passes. The hold shift of 13.6 ps was that of the
+repair is bounded to 300 passes, at the tree and at global route alike. The hold shift of 13.6 ps was that of the
 one path from ``scan_in[0]``, which had no port buffer. A hold margin of
 20 ps found 15,796 endpoints at the tree of run r13 and had inserted over
 7,000 buffers without reducing the total when it was stopped, so hold keeps
-r12's 10 ps, and hold repair may use the setup slack down to zero. At global route setup is repaired to zero
-and hold to 5 ps, because each moved cell is routed again with its neighbours
-before the next. The slew of ``_121277_/A2`` came from net ``net18744``, a
+r12's 10 ps, and hold repair may use the setup slack down to zero. Global-route parasitics showed -83 ps on
+the store's read data after the tree of run r13 had held 35 ps with
+placement parasitics, so the setup margin applies at global route too. Hold
+is repaired there to 5 ps only, because each moved cell is routed again with
+its neighbours before the next. The slew of ``_121277_/A2`` came from net ``net18744``, a
 placement buffer (BUFx10) driving 48 sinks over 177 um of routed wire, 12.5%
 over the limit that global-route parasitics had met.
 
