@@ -98,6 +98,13 @@ Closed:
 - Self-checking bench and reference model, gate-level simulation, mutants and
   coverage as above; coverage is in CI.
 - Outline derived from the frozen netlist's floorplan, full and reduced.
+- Power grid without the old stacks' width and via-spacing faults: clean on
+  the floorplan alone in two draws of DRC windows, reviewed (DR-17 to DR-21),
+  with sparse rail vias that cut the router's memory below 40 GB (32.8 GB in
+  r13's first pass).
+- Synthesis at 3 and 6 lanes for DR-9 (105,693 and 131,533 cells).
+- Pin comparison of the two outlines with its bad cases, the reduced
+  outline's ECO footprint and sign-off configuration, and the hand-off views.
 - Flow from a clean checkout to GDS and through the whole sign-off run
   (r12): scan swap, stitching and reordering by the clock tree, macro clock
   buffers, SDC read again on the built tree, repair at both corners with
@@ -198,15 +205,15 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 12 minutes 18 seconds from a clean clone of commit d124cb2, with an
-empty HOME and `NUM_CORES=4`, while a floorplan and a DRC run shared the
-machine; its lock check had nothing to compare there, since no locked copy
-lay beside that clone. It runs
+It took 11 minutes 36 seconds from a clean clone of commit fa89d68, with an
+empty HOME and `NUM_CORES=3`, while run r13's detailed routing held 12 cores;
+its lock check had nothing to compare there, since no locked copy lay beside
+that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
-checks (and the floorplan check's bad case), and `signoff run --early` on the
-placed database.
+checks (and the floorplan check's bad case), the pin comparison's bad cases,
+and `signoff run --early` on the placed database.
 
 Other targets:
 
@@ -223,6 +230,9 @@ Other targets:
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 | `make views` | the top's views of the routed block in build/views/, with `make check-views` |
+| `make grid-drc` | the floorplan's grid, macros and taps alone through the sign-off DRC |
+| `make pin-compare`, `make pin-compare-bad` | pins of the two outlines compared, and the comparison's bad cases |
+| `make signoff-reduced` | the reduced outline's flow, sign-off run and own checks |
 
 Each stage is redone only when the content of its inputs changes, and reads
 config.mk only up to its own section. `build/` may be a link to a scratch folder.
