@@ -103,7 +103,8 @@ passes are given in the following table, with r12's for comparison.
 Pass       r13: time, violations, peak     r12: time, violations, peak
 =========  ==============================  ==============================
 0          41 min 44 s, 47,973, 32.8 GB    65 min 11 s, 53,247, 46.7 GB
-1          running                         85 min 41 s, 10,550, 47.8 GB
+1          63 min 28 s, 7,725, 38.9 GB      85 min 41 s, 10,550, 47.8 GB
+2          running                         not run
 =========  ==============================  ==============================
 
 Within the first pass, r13 had 10,844 violations at 30% (r12: 11,524) and
@@ -120,6 +121,18 @@ end-of-line keep-out and short markers):
    Recheck             40   9331      0   5695      0   1345      0    299      0     35      0      0
    Short                0   3108    186   1411     57   1273     93    573     12    133      4     11
    eolKeepOut           0   8832      0   1560      0   1875      0    341      0     75      0      0
+
+After the second pass (pass 1) M3 spacing and M2 end-of-line keep-out lead:
+
+.. code-block:: none
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Metal Spacing      391    130      0   1327      0    358      0    102      0     14      0
+   Recheck             30    754      0    430      0     42      0      2      0      0      0
+   Short                0    230     11    245      3    185      1     19      0      4      0
+   eolKeepOut           0   1257      0    400      0    640      0    111      0     12      0
+
+The peak of 38.9 GB in pass 1 is within the 40 GB budget, with no swap file.
 
 5. Setup margin at global routing
 =================================
