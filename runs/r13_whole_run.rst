@@ -165,3 +165,12 @@ Timing repair                      502 s               1,215 s
 With r12's shift of 35 ps from global-route to routed parasitics, +18.2 ps
 would leave about -17 ps after routing, against -35 ps with no margin. The
 next run carries the margin at global routing.
+
+6. Placement picture
+====================
+
+The placed layout of r13 (``make place-image``) shows the cells spread evenly
+over the core, where r12's picture showed dense clusters and empty areas in
+the south-west, the north-west and under the keep-out.
+
+.. image:: ../doc/images/kannur_csb_r13_place.png
