@@ -172,9 +172,12 @@ name, layer, place and size of every west, north and east pin and the order
 and shift of the south pins. On the two floorplans it gives
 `PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
 raised by 8.640 um in order`, and it rejects each of its bad cases in
-tests/cases/pins_bad (runs/pin_compare_excerpt.txt). The reduced outline has
-not been placed, routed or signed off with the current flow, so its
-equivalence, its `[frozen]` check and its sign-off are open.
+tests/cases/pins_bad (runs/pin_compare_excerpt.txt). With the flow of run
+r13 the reduced outline was placed once (run r13c in runs/runs.csv): every
+floorplan rule passes (utilization 54.1% against 54.3%), its densest bin has
+16.6 pins per um2, and the padded cells need a density of 0.61, over the
+0.60 that the placer is given. It has not had its clock tree, routing or
+sign-off, so its equivalence, its `[frozen]` check and its sign-off are open.
 
 ## Hand-off views
 
