@@ -87,8 +87,10 @@ endif
 
 # One site of padding on each side of every cell spreads the pin-dense
 # selects of the register file and calendar: on the same floorplan it took
-# the densest 10.8 um bin from 17.5 to 14.6 pins per um2
-export PLACE_DENSITY                      = 0.60
+# the densest 10.8 um bin from 17.5 to 14.6 pins per um2. The reduced
+# outline's padded cells need a density of 0.61 (run r13c), so its target is
+# raised.
+export PLACE_DENSITY                      = $(if $(filter reduced,$(OUTLINE)),0.65,0.60)
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN             = 1

@@ -176,7 +176,8 @@ tests/cases/pins_bad (runs/pin_compare_excerpt.txt). With the flow of run
 r13 the reduced outline was placed once (run r13c in runs/runs.csv): every
 floorplan rule passes (utilization 54.1% against 54.3%), its densest bin has
 16.6 pins per um2, and the padded cells need a density of 0.61, over the
-0.60 that the placer is given. It has not had its clock tree, routing or
+0.60 that the placer was given; the reduced outline's target is now 0.65,
+not yet placed with it. It has not had its clock tree, routing or
 sign-off, so its equivalence, its `[frozen]` check and its sign-off are open.
 
 ## Hand-off views
