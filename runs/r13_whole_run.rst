@@ -104,7 +104,8 @@ Pass       r13: time, violations, peak     r12: time, violations, peak
 =========  ==============================  ==============================
 0          41 min 44 s, 47,973, 32.8 GB    65 min 11 s, 53,247, 46.7 GB
 1          63 min 28 s, 7,725, 38.9 GB      85 min 41 s, 10,550, 47.8 GB
-2          running                         not run
+2          44 min 45 s, 5,826, 38.9 GB      not run
+3          running                         not run
 =========  ==============================  ==============================
 
 Within the first pass, r13 had 10,844 violations at 30% (r12: 11,524) and

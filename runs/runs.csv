@@ -19,6 +19,6 @@ r11-cts,2026-12-21,227d9d5,322.92x152.82,2,clock tree,108364,,0.66,0,9.71,,,redu
 r12,2026-12-21,2cd5ff8,322.92x161.46,2,sign-off (routed two passes),108039,19346,-35.1,-909.3,-6.5,0,10550,whole make signoff from a clean clone; 12 threads; DETAILED_ROUTE_END_ITERATION=1 (passes 0 and 1: 53247 then 10550 violations); SIGNOFF FAIL: routing drc lvs slack electrical ir (65 rows in signoff/pending); power 220.6 mW; VSS drop 3.09%; scan shift and four-state pass; ECO stage stopped (restarts detailed routing)
 r13b-l3,2026-12-21,3e084eb,322.92x161.46,3,synth,105693,22035,,,,,,flat synthesis with LOOP_LANES 3 on the frozen RTL (command-line override of VERILOG_TOP_PARAMS); synthesis only
 r13b-l6,2026-12-21,3e084eb,322.92x161.46,6,synth,131533,25447,,,,,,flat synthesis with LOOP_LANES 6 on the frozen RTL (command-line override of VERILOG_TOP_PARAMS); synthesis only
-r13,2026-12-21,205d156,322.92x161.46,2,detailed route (pass 1 done; running),109516,,0.090,0,5.06,0,7725,make signoff in a clone beside the locked copy; synthesis to placement from 8467e81 and clock tree onward from 205d156 in the same build folder after two stops in the tree's repair; 12 threads; no pass limit; setup +29.8 ps and hold -0.79 ps after the tree (placement parasitics); global route no overflow 1414740 um; setup -83.2 ps over 609 endpoints before repair and +0.09 ps after; detailed route pass 0 41m44s 47973 viol 32.8 GB; pass 1 63m28s 7725 viol 38.9 GB
+r13,2026-12-21,205d156,322.92x161.46,2,detailed route (pass 2 done; running),109516,,0.090,0,5.06,0,5826,make signoff in a clone beside the locked copy; synthesis to placement from 8467e81 and clock tree onward from 205d156 in the same build folder after two stops in the tree's repair; 12 threads; no pass limit; setup +29.8 ps and hold -0.79 ps after the tree (placement parasitics); global route no overflow 1414740 um; setup -83.2 ps over 609 endpoints before repair and +0.09 ps after; detailed route pass 0 41m44s 47973 viol 32.8 GB; pass 1 63m28s 7725 viol 38.9 GB; pass 2 44m45s 5826 viol
 r13-grt35,2026-12-21,b0cdd10,322.92x161.46,2,global route,109591,,18.244,0,5.06,0,,global routing on r13's clock-tree database with a 35 ps setup margin bounded to 300 passes; 1358 endpoints under the margin; +18.2 ps with global-route parasitics (24 under 35 ps); 129 hold buffers; repair 1215 s; 3 threads; not routed
 r13c-reduced,2026-12-21,9ec7692,322.92x152.82,2,detailed place,,,,,,,,reduced outline placed with the flow of r13 from r13's synthesis and full floorplan (3 threads); check-floorplan passes every rule (utilization 54.1% against 54.3% +-1.5); padded minimum feasible density 0.61 over PLACE_DENSITY 0.60; routability final weighted congestion 1.146; pins per um2 in 10.8 um bins p99 14.15 max 16.56 (full outline r13: 13.86 and 14.63); not taken further

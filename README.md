@@ -50,8 +50,8 @@ bounded (record, section 2), so its stages from the clock tree on ran from
 commit 205d156 in the same build folder. Global routing has no overflow.
 Detailed routing left 47,973 violations after its first pass (42 min,
 32.8 GB; r12: 53,247, 65 min, 46.7 GB) and 7,725 after its second (63 min,
-38.9 GB; r12: 10,550, 86 min, 47.8 GB with swap), and is running without a
-pass limit. Until r13 reaches sign-off, the figures
+38.9 GB; r12: 10,550, 86 min, 47.8 GB with swap) and 5,826 after its third
+(45 min), and is running without a pass limit. Until r13 reaches sign-off, the figures
 below are r12's.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
@@ -117,8 +117,8 @@ Open (signoff/pending lists each sign-off miss):
 - Detailed routing has not converged yet. r12 stopped it after two passes
   (10,550 violations, gathered where pins are densest: the calendar decode
   and the register file at the north edge). In r13 its first two passes
-  took 42 and 63 minutes, peaked at 38.9 GB on 12 threads and left 7,725;
-  it runs on. The routing, drc and lvs misses follow from it.
+  took 42 and 63 minutes, peaked at 38.9 GB on 12 threads and left 7,725,
+  and the third left 5,826 in 45 minutes; it runs on. The routing, drc and lvs misses follow from it.
 - Setup after routing: r12 missed by 35.1 ps on the store's read data. r13
   held a 35 ps margin at the tree with placement parasitics, but global
   routing's parasitics showed -83.2 ps on the same path before repair, which
