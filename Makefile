@@ -207,11 +207,12 @@ place-image:
 	    CHECK_DB=$(RESULTS)/3_place.odb IMAGE=$(REPORTS)/3_place_full.png
 	magick $(REPORTS)/3_place_full.png -resize 800x -colors 8 $(REPORTS)/3_place.png
 
-# Picture of the routed layout: cells, macros and the signal layers M2 to M7
+# Picture of the routed layout: cells, macros and the signal layers M2 to M7,
+# of the signed-off variant by default
 final-image: export QT_QPA_PLATFORM = offscreen
 final-image:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=final_image \
-	    CHECK_DB=$(RESULTS)/6_final.odb IMAGE=$(REPORTS)/6_final_full.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7"
+	    CHECK_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb IMAGE=$(REPORTS)/6_final_full.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7"
 	magick $(REPORTS)/6_final_full.png -resize 800x -colors 32 $(REPORTS)/6_final.png
 
 # Cell counts by unit, from a hierarchical synthesis in a scratch variant.
@@ -230,8 +231,8 @@ FORCE:
 # West, north and east pins of the reduced outline equal the full outline's,
 # and south pins are raised by the strip in the same order. Either layout may
 # be an earlier stage or a DEF (PINS_FULL=.../2_floorplan.odb).
-PINS_FULL    ?= $(FULL)/6_final.odb
-PINS_REDUCED ?= $(WORK)/results/asap7/kannur_csb/reduced/6_final.odb
+PINS_FULL    ?= $(WORK)/results/asap7/kannur_csb/full_eco/6_final.odb
+PINS_REDUCED ?= $(WORK)/results/asap7/kannur_csb/reduced_eco/6_final.odb
 PINS_BAD      = tests/cases/pins_bad
 PINS_RUN      = $(ORFS) FLOW_VARIANT=pins_bad run RUN_SCRIPT=$(CURDIR)/scripts/compare_pins.tcl
 
@@ -296,19 +297,36 @@ ci-early:
 	$(MAKE) --no-print-directory ci-flow BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_BUILD)/flow/results/asap7/kannur_csb/full/3_3_place_gp.odb
 
-# Timing ECO on the routed database, in a variant of its own: the repaired
-# and rerouted database, then the flow's fill, final report and GDS. signoff
-# reads it with -D results=<the variant's results folder>.
+# Timing and slew ECO on the routed database, in a variant of its own: the
+# repaired and rerouted database, then the flow's fill, final report and GDS.
+# It is the last stage of the flow, and sign-off reads its results. Like the
+# other stages it is redone when its inputs' contents change. 'make
+# eco-repair' runs only the repair on the routed database as it stands, to
+# judge it before routing, and keeps nothing.
 ECO_VARIANT = $(OUTLINE)_eco
 ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
+ECO_INPUTS  = flow/eco.tcl $(FINAL_INPUTS)
+ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+              ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
 
-.PHONY: eco
-eco:
+.PHONY: eco eco-repair
+eco: route $(WORK)/settings-final.mk
+	@mkdir -p $(ECO_RESULTS)
+	@new=$$($(call digest,$(ECO_INPUTS),$(RESULTS)/route.stamp,)) || exit 1; \
+	if [ -f $(RESULTS)/eco.stamp ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(RESULTS)/eco.stamp)" = "$$new" ]; then \
+	    echo "eco ($(OUTLINE)): inputs unchanged, $(ECO_VARIANT)/6_final.gds kept"; \
+	else \
+	    rm -f $(RESULTS)/eco.stamp && \
+	    cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
+	    $(ECO_RUN) && \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	    echo "$$new" > $(RESULTS)/eco.stamp; \
+	fi
+
+eco-repair:
 	@mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ECO_RUN) ECO_REPAIR_ONLY=1
 
 # Failing endpoints by unit and the worst paths of a stage's database
 ENDPOINTS_DB    ?= $(RESULTS)/3_3_place_gp.odb
@@ -369,10 +387,11 @@ scan-shift:
 # even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff check-final
 
-# The checks read the results of SIGNOFF_VARIANT: the outline's own, or its
-# ECO variant (make signoff SIGNOFF_VARIANT=full_eco). SIGNOFF_ARGS passes
-# options such as --record to the sign-off command.
-SIGNOFF_VARIANT ?= $(OUTLINE)
+# The checks read the results of SIGNOFF_VARIANT: by default the outline's
+# ECO variant, the flow's last stage (SIGNOFF_VARIANT=full reads the routed
+# block before it). SIGNOFF_ARGS passes options such as --record to the
+# sign-off command.
+SIGNOFF_VARIANT ?= $(OUTLINE)_eco
 SIGNOFF_RESULTS  = $(BUILD)/flow/results/asap7/kannur_csb/$(SIGNOFF_VARIANT)
 SIGNOFF_OUT      = $(BUILD)/signoff/kannur_csb
 SIGNOFF_ARGS    ?=
@@ -381,7 +400,7 @@ check-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 	    CHECK_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
 
-signoff: gds
+signoff: eco
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-latency || failed="$$failed latency"; \
@@ -408,10 +427,10 @@ signoff: gds
 
 SIGNOFF_REDUCED_CONFIG = signoff/kannur_csb_reduced.toml
 SIGNOFF_REDUCED_OUT    = $(BUILD)/signoff/kannur_csb_reduced
-SIGNOFF_REDUCED_START  = $(BUILD)/flow/results/asap7/kannur_csb/full
+SIGNOFF_REDUCED_START  = $(BUILD)/flow/results/asap7/kannur_csb/full_eco
 
 signoff-reduced:
-	$(MAKE) --no-print-directory signoff OUTLINE=reduced SIGNOFF_VARIANT=reduced \
+	$(MAKE) --no-print-directory signoff OUTLINE=reduced SIGNOFF_VARIANT=reduced_eco \
 	    SIGNOFF_CONFIG=$(SIGNOFF_REDUCED_CONFIG) SIGNOFF_OUT=$(SIGNOFF_REDUCED_OUT) \
 	    SIGNOFF_ARGS='$(SIGNOFF_ARGS) -D full=$(SIGNOFF_REDUCED_START)'
 
@@ -450,21 +469,23 @@ drc-map:
 # Hand-off views
 # ============================================================================
 
-# The top's views of the outline's routed block, in $(VIEWS). They are written
-# from the results as they stand and never start the flow, so a results
-# folder copied from another build serves as well.
+# The top's views of the outline's routed block, in $(VIEWS), from the
+# results of its last stage, the ECO (VIEWS_RESULTS). They are written from
+# the results as they stand and never start the flow, so a results folder
+# copied from another build serves as well.
 .PHONY: views check-views
 
 VIEWS         = $(abspath $(BUILD))/views/$(OUTLINE)
 VIEWS_BAD     = $(abspath $(BUILD))/views-bad/$(OUTLINE)
-VIEWS_SESSION = $(ORFS) run VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_SESSION = $(ORFS) run VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
 
 views:
 	@for file in 6_final.odb 6_final.gds; do \
-	    [ -s $(RESULTS)/$$file ] || { echo "views: $(RESULTS)/$$file is missing; route the $(OUTLINE) outline first"; exit 1; }; \
+	    [ -s $(VIEWS_RESULTS)/$$file ] || { echo "views: $(VIEWS_RESULTS)/$$file is missing; route the $(OUTLINE) outline first"; exit 1; }; \
 	done
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/kannur_csb.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/kannur_csb.gds
 	$(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views
 	for corner in slow fast; do \
 	    $(VIEWS_SESSION) RUN_SCRIPT=$(CURDIR)/flow/views_liberty.tcl RUN_LOG_NAME_STEM=views_liberty_$$corner \

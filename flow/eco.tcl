@@ -1,18 +1,28 @@
 # ============================================================================
-# eco.tcl  Timing ECO on the routed database
+# eco.tcl  Timing and slew ECO on the routed database
 # ============================================================================
 
 # Run through the flow's 'run' target (make eco). ECO_DB is the routed
 # database (5_route.odb), ECO_OUT the database written for the ECO variant,
 # whose final report and GDS the flow then makes as usual. Timing uses the
 # flow's constraints on the built tree and parasitics extracted from the
-# routing with the platform's rules, at the slow and fast corners. Cells that
-# the repair adds, resizes or moves have the wires of their nets removed;
-# global routing is redone for those nets only, then detailed routing and
-# fill.
+# routing with the platform's rules, at the slow and fast corners; with
+# ECO_SPEF_DIR set, the sign-off run's SS.spef and FF.spef from that folder
+# are read instead for the repair. Slew is repaired first, then hold with
+# setup free to fall to zero, then setup, then slew again. Cells that the
+# repair does not touch are locked while the detailed placer legalizes the
+# new and resized ones, so that only those move. The nets of every new,
+# resized or moved cell lose their wires; global routing is redone for those
+# nets only, then detailed routing and fill. A pin that the router finds
+# without access (DRT-1231) has its net's wires removed too, and routing is
+# run again, once.
+# With ECO_REPAIR_ONLY = 1 the stage ends after the repair and placement and
+# writes nothing, to judge a repair before routing it.
 
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# Percent of Liberty's slew and capacitance limits kept free
+set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -32,11 +42,20 @@ proc extract {} {
     write_spef $spef
     read_spef $spef
 }
-extract
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach {corner file} {slow SS.spef fast FF.spef} {
+        set spef [file join $::env(ECO_SPEF_DIR) $file]
+        if {![file exists $spef]} { error "ECO: $spef not found" }
+        read_spef -corner $corner $spef
+    }
+} else {
+    extract
+}
 puts "ECO: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # ============================================================================
 # Repair
@@ -52,9 +71,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -max_iterations 300 -verbose
+# Setup repair's swaps to faster cells raise input capacitance, which left
+# three pins of one register's net 6 ps over the slew limit on r12's database
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+
+# Unchanged cells are locked while the detailed placer legalizes the rest
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Nets of every cell that is new, resized or moved lose their wires
 set touched [dict create]
@@ -75,10 +109,51 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+    puts "ECO: repair only, nothing routed or written"
+    exit 0
+}
 
 global_route -end_incremental
-# Routing layers come from the floorplan, kept in the database
-detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
+# Routing layers come from the floorplan, kept in the database. Wire length
+# and vias before and after show how much of the block was routed again.
+proc wire_figures {block} {
+    set length 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr nets
+        set length [expr {$length + [$wire getLength]}]
+    }
+    return [list $nets [expr {$length / 1000.0}]]
+}
+lassign [wire_figures $block] nets length
+puts [format "ECO: before detailed routing, %d nets with wires, %.1f um" $nets $length]
+set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    # A pin without access point, on a net that the repair did not touch:
+    # that net's wires go too, and the router runs once more
+    set again 0
+    foreach {- inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+) \(} $message] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr again
+    }
+    if {$again == 0} { error "ECO: detailed_route failed: $message" }
+    puts "ECO: detailed_route stopped ($message); wires of $again more nets removed, routing again"
+    detailed_route -output_drc $drc_report -verbose 1
+}
+lassign [wire_figures $block] nets length
+puts [format "ECO: after detailed routing, %d nets with wires, %.1f um" $nets $length]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

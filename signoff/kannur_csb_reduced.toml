@@ -10,7 +10,7 @@ patience = 4
 # -D layout=3_place. The full outline's results give the frozen start.
 [vars]
 results = "build/flow/results/asap7/kannur_csb/reduced"
-full    = "build/flow/results/asap7/kannur_csb/full"
+full    = "build/flow/results/asap7/kannur_csb/full_eco"
 layout  = "6_final"
 
 # ----------------------------------------------------------------------------
