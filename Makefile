@@ -308,20 +308,24 @@ ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
 ECO_INPUTS  = flow/eco.tcl $(FINAL_INPUTS)
 ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
               ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
+ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
+              cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
+              $(ECO_RUN) && \
+              $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: eco eco-repair
+.PHONY: eco eco-now eco-repair
 eco: route $(WORK)/settings-final.mk
-	@mkdir -p $(ECO_RESULTS)
 	@new=$$($(call digest,$(ECO_INPUTS),$(RESULTS)/route.stamp,)) || exit 1; \
 	if [ -f $(RESULTS)/eco.stamp ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(RESULTS)/eco.stamp)" = "$$new" ]; then \
 	    echo "eco ($(OUTLINE)): inputs unchanged, $(ECO_VARIANT)/6_final.gds kept"; \
 	else \
-	    rm -f $(RESULTS)/eco.stamp && \
-	    cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
-	    $(ECO_RUN) && \
-	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	    echo "$$new" > $(RESULTS)/eco.stamp; \
+	    rm -f $(RESULTS)/eco.stamp && $(ECO_STEPS) && echo "$$new" > $(RESULTS)/eco.stamp; \
 	fi
+
+# The same on the routed database as it stands, without stamps, to continue
+# a run by hand
+eco-now:
+	$(ECO_STEPS)
 
 eco-repair:
 	@mkdir -p $(ECO_RESULTS)

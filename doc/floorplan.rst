@@ -223,3 +223,38 @@ which every worker of the router loads. Without them the first pass also ran
 twice as fast (30% in 3 min 49 s against 7 min 49 s) and had the same
 violations at 30% (11,520 against 11,524). The grid now places one V1 cut
 every 0.54 um on the rails (Kannur-CSB Specification, section 10).
+
+8. The ECO stage
+================
+
+The flow's last stage (``make eco``, flow/eco.tcl) repairs what routed
+parasitics show, on the routed database, in a results variant of its own
+that sign-off reads. It extracts parasitics with the platform's rules, which
+gave r12's worst setup slack exactly as sign-off did (-35.13 ps against
+-35.1 ps). It repairs slew and capacitance with a 10% margin, hold to 5 ps
+with setup free to fall to zero, setup to 5 ps in at most 300 passes, and
+slew again, since the setup repair's swaps to faster cells raise input
+capacitance. Cells that the repair does not touch are locked while the
+detailed placer legalizes the new and resized ones, so that only these move;
+the nets of every new, resized or moved cell lose their wires and are routed
+again. The stage prints the wire figures before and after detailed routing,
+to show how much of the block was routed again. A pin left without access
+(DRT-1231, seen on other blocks on untouched nets) has its net's wires
+removed and the router runs once more.
+
+The repair alone (``make eco-repair``, which routes and keeps nothing) on
+r12's routed database, 3 threads:
+
+=====================  ===================  ==============================
+Figure                 Before               After repair (not routed)
+=====================  ===================  ==============================
+Setup, SS              -35.13 ps            +5.38 ps
+Hold, FF               -15.53 ps            +5.18 ps
+Slew nets found        27                   2 left (3 pins, 326 ps)
+Cells changed          none                 75 (35 slew and 15 hold
+                                            buffers, 25 resized)
+Nets to route again    none                 167
+=====================  ===================  ==============================
+
+The second slew repair found the two nets left after setup repair and
+changed nothing on them; why it could not is not traced yet.

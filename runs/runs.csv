@@ -22,3 +22,4 @@ r13b-l6,2026-12-21,3e084eb,322.92x161.46,6,synth,131533,25447,,,,,,flat synthesi
 r13,2026-12-21,205d156,322.92x161.46,2,detailed route (pass 2 done; running),109516,,0.090,0,5.06,0,5826,make signoff in a clone beside the locked copy; synthesis to placement from 8467e81 and clock tree onward from 205d156 in the same build folder after two stops in the tree's repair; 12 threads; no pass limit; setup +29.8 ps and hold -0.79 ps after the tree (placement parasitics); global route no overflow 1414740 um; setup -83.2 ps over 609 endpoints before repair and +0.09 ps after; detailed route pass 0 41m44s 47973 viol 32.8 GB; pass 1 63m28s 7725 viol 38.9 GB; pass 2 44m45s 5826 viol
 r13-grt35,2026-12-21,b0cdd10,322.92x161.46,2,global route,109591,,18.244,0,5.06,0,,global routing on r13's clock-tree database with a 35 ps setup margin bounded to 300 passes; 1358 endpoints under the margin; +18.2 ps with global-route parasitics (24 under 35 ps); 129 hold buffers; repair 1215 s; 3 threads; not routed
 r13c-reduced,2026-12-21,9ec7692,322.92x152.82,2,detailed place,,,,,,,,reduced outline placed with the flow of r13 from r13's synthesis and full floorplan (3 threads); check-floorplan passes every rule (utilization 54.1% against 54.3% +-1.5); padded minimum feasible density 0.61 over PLACE_DENSITY 0.60; routability final weighted congestion 1.146; pins per um2 in 10.8 um bins p99 14.15 max 16.56 (full outline r13: 13.86 and 14.63); not taken further
+r14c-reduced,2026-12-21,45d3606,322.92x152.82,2,global route,,,24.202,0,5.03,0,,reduced outline from r13c's floorplan in its build folder: global placement again at density 0.65 (9 min), clock tree (setup +1.14 ps and hold -3.20 ps with placement parasitics; 18 min), global routing no overflow 1397152 um 33.3% with setup repair to +24.2 ps (119 endpoints under the 35 ps margin) and hold +5.03 ps (89 buffers; 43 min); 2 threads beside r14's detailed routing; not routed
