@@ -118,22 +118,21 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 }
 
 global_route -end_incremental
-# Routing layers come from the floorplan, kept in the database. Wire length
-# and vias before and after show how much of the block was routed again.
-proc wire_figures {block} {
-    set length 0
-    set nets 0
+# Routing layers come from the floorplan, kept in the database. The count of
+# nets that have wires before and after, with the router's own wire and via
+# totals against those of the route stage, shows how much of the block was
+# routed again.
+proc wired_nets {block} {
+    set wired 0
+    set bare 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        incr nets
-        set length [expr {$length + [$wire getLength]}]
+        if {[$net getWire] eq "NULL"} { incr bare } else { incr wired }
     }
-    return [list $nets [expr {$length / 1000.0}]]
+    return [list $wired $bare]
 }
-lassign [wire_figures $block] nets length
-puts [format "ECO: before detailed routing, %d nets with wires, %.1f um" $nets $length]
+lassign [wired_nets $block] wired bare
+puts "ECO: before detailed routing, $wired nets with wires, $bare without"
 set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
 if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     # A pin without access point, on a net that the repair did not touch:
@@ -152,8 +151,8 @@ if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     puts "ECO: detailed_route stopped ($message); wires of $again more nets removed, routing again"
     detailed_route -output_drc $drc_report -verbose 1
 }
-lassign [wire_figures $block] nets length
-puts [format "ECO: after detailed routing, %d nets with wires, %.1f um" $nets $length]
+lassign [wired_nets $block] wired bare
+puts "ECO: after detailed routing, $wired nets with wires, $bare without"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
