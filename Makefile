@@ -305,12 +305,14 @@ ci-early:
 # judge it before routing, and keeps nothing.
 ECO_VARIANT = $(OUTLINE)_eco
 ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
-ECO_INPUTS  = flow/eco.tcl $(FINAL_INPUTS)
+ECO_INPUTS  = flow/eco.tcl flow/eco_route.tcl $(FINAL_INPUTS)
 ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-              ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
+              ECO_DB=$(RESULTS)/5_route.odb ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb
+ECO_ROUTE   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+              ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
               cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
-              $(ECO_RUN) && \
+              $(ECO_RUN) && $(ECO_ROUTE) && \
               $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: eco eco-now eco-repair

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Run through the flow's 'run' target (make eco). ECO_DB is the routed
-# database (5_route.odb), ECO_OUT the database written for the ECO variant,
-# whose final report and GDS the flow then makes as usual. Timing uses the
+# database (5_route.odb); the repaired one goes to ECO_REPAIRED in the ECO
+# variant, whose routing, final report and GDS follow. Timing uses the
 # flow's constraints on the built tree and parasitics extracted from the
 # routing with the platform's rules, at the slow and fast corners; with
 # ECO_SPEF_DIR set, the sign-off run's SS.spef and FF.spef from that folder
@@ -13,9 +13,10 @@
 # repair does not touch are locked while the detailed placer legalizes the
 # new and resized ones, so that only those move. The nets of every new,
 # resized or moved cell lose their wires; global routing is redone for those
-# nets only, then detailed routing and fill. A pin that the router finds
-# without access (DRT-1231) has its net's wires removed too, and routing is
-# run again, once.
+# nets only, and the database is written to ECO_REPAIRED. Detailed routing
+# and fill follow in flow/eco_route.tcl, in a session of its own: with the
+# timer and both corners' parasitics loaded beside it, the router reached
+# 46.9 GB on the routed block of run r14.
 # With ECO_REPAIR_ONLY = 1 the stage ends after the repair and placement and
 # writes nothing, to judge a repair before routing it.
 
@@ -118,50 +119,5 @@ if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
 }
 
 global_route -end_incremental
-# Routing layers come from the floorplan, kept in the database. The count of
-# nets that have wires before and after, with the router's own wire and via
-# totals against those of the route stage, shows how much of the block was
-# routed again.
-proc wired_nets {block} {
-    set wired 0
-    set bare 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] eq "NULL"} { incr bare } else { incr wired }
-    }
-    return [list $wired $bare]
-}
-lassign [wired_nets $block] wired bare
-puts "ECO: before detailed routing, $wired nets with wires, $bare without"
-set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
-if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    # A pin without access point, on a net that the repair did not touch:
-    # that net's wires go too, and the router runs once more
-    set again 0
-    foreach {- inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+) \(} $message] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr again
-    }
-    if {$again == 0} { error "ECO: detailed_route failed: $message" }
-    puts "ECO: detailed_route stopped ($message); wires of $again more nets removed, routing again"
-    detailed_route -output_drc $drc_report -verbose 1
-}
-lassign [wired_nets $block] wired bare
-puts "ECO: after detailed routing, $wired nets with wires, $bare without"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract
-puts "ECO: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+write_db $::env(ECO_REPAIRED)
+puts "ECO: repaired database written, routed in a session of its own (eco_route.tcl)"
