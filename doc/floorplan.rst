@@ -237,10 +237,15 @@ slew again, since the setup repair's swaps to faster cells raise input
 capacitance. Cells that the repair does not touch are locked while the
 detailed placer legalizes the new and resized ones, so that only these move;
 the nets of every new, resized or moved cell lose their wires and are routed
-again. The stage prints the wire figures before and after detailed routing,
-to show how much of the block was routed again. A pin left without access
-(DRT-1231, seen on other blocks on untouched nets) has its net's wires
-removed and the router runs once more.
+again. The repair and the incremental global routing run in one session
+(flow/eco.tcl), which writes the repaired database; detailed routing, fill
+and the timing with new parasitics run in a second one (flow/eco_route.tcl),
+because in one session the timer with both corners' parasitics and the
+router together reached 46.9 GB on r14's routed block. The second session
+counts the nets with and without wires before and after routing, to show
+how much of the block was routed again, and writes the router's report after
+every pass. A pin left without access (DRT-1231, seen on other blocks on
+untouched nets) has its net's wires removed and the router runs once more.
 
 The repair alone (``make eco-repair``, which routes and keeps nothing) on
 r12's routed database, 3 threads:

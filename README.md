@@ -11,48 +11,40 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Routed layout of kannur_csb](doc/images/kannur_csb_route.png)
 
-The picture is the routed layout of run r12 (322.92 x 161.46 um, signal
-layers M2 to M7, made by `make final-image`): the elastic store's 15 macros
-in the middle, the context and leftover macros along the south, and the empty
-keep-out at the north-east corner. The map below gives the detailed router's
-remaining violations in bins of 10.8 um, darker for more (`make drc-map`,
-same run): they gather near the north pins and at the corner of the keep-out.
-
-![Router violations of run r12](doc/images/kannur_csb_route_drc.png)
+The picture is the routed layout of run r14 (322.92 x 161.46 um, signal
+layers M2 to M7, made by `make final-image SIGNOFF_VARIANT=full`): the
+elastic store's 15 macros in the middle, the context and leftover macros
+along the south, and the empty keep-out at the north-east corner. Its
+detailed route has no violation.
 
 ## Status
 
-The block is not signed off. Run r12 (runs/r12_whole_run.rst) is a whole
-`make signoff` from a clean clone of commit 2cd5ff8 with an empty build
-folder, to GDS and through `signoff run` in both modes, func and shift. Its
-detailed routing was limited to two passes so that the run fits a working
-day (`DETAILED_ROUTE_END_ITERATION=1` on the command line), and left 10,550
-violations. The sign-off run ended SIGNOFF FAIL: 21 checks pass, and
-routing, drc, lvs, slack, electrical and ir fail. Each of its 65 misses
-stands in signoff/pending with its figure, and its figures are in
-runs/signoff.csv. The scan shift simulation and the four-state reset
-simulation pass on its final netlist. The project's floorplan check stopped
-in that run, because OpenROAD returns a wire's bounding box as an unwrapped
-optional; mended in commit 090a616, it passed on r12's final database. The
-clean clone was brought to commit 8f0a17f during the sign-off run's later
-checks, which read none of the changed files (record, section 4).
+The block is not signed off. Run r14 (runs/r14_route.rst) routed the flow of
+run r13 to convergence and through `signoff run` in both modes, func and
+shift: detailed routing ended with no violation after nine passes in
+3 h 39 min, with a peak of 37.8 GB on 12 threads, within the budget of four
+hours and 40 GB. The sign-off run ended SIGNOFF FAIL with 22 checks passed;
+routing, drc and lvs are now clean, hold is met at every corner, and four
+items miss, each in signoff/pending with its figure:
 
-Run r13 (runs/r13_whole_run.rst) is a whole `make signoff` with the fixes
-that r12's misses led to (runs/r13a_routability.rst): a power grid with M7
-straps under the M9 straps, core straps that feed the rails beside the
-macros, and one rail via every 0.54 um in place of one every 0.036 um, which
-took the router's memory from 46.7 GB to 32.8 GB and its first pass from
-65 to 42 minutes; routability-driven placement with the keep-out's
-obstructions lifted and one site of padding, which took the densest bin from
-20.5 to 14.6 pins per um2; repair margins from r12's measured shifts; and
-port buffers on the scan inputs. Its clock-tree repair was stopped twice and
-bounded (record, section 2), so its stages from the clock tree on ran from
-commit 205d156 in the same build folder. Global routing has no overflow.
-Detailed routing left 47,973 violations after its first pass (42 min,
-32.8 GB; r12: 53,247, 65 min, 46.7 GB) and 7,725 after its second (63 min,
-38.9 GB; r12: 10,550, 86 min, 47.8 GB with swap) and 5,826 after its third
-(45 min), and is running without a pass limit. Until r13 reaches sign-off, the figures
-below are r12's.
+- setup at func SS: -3.4 ps over 14 endpoints (r12: -35.1 ps over 127);
+- slew at FF, in both modes: 37 pins over 0.32 ns, worst 332 ps, all on one
+  placement buffer's net of 108 sinks (r12: 80 pins at SS, worst 360 ps);
+- static drop on VDD: 3.07% against 3%, at the register-file macros' supply
+  pins (VSS 2.81%; r12: VDD 2.45%, VSS 3.09%).
+
+r14 is not a whole run from an empty build folder: its stages up to the
+clock tree are r13's (commits 8467e81 and 205d156), its global routing is
+the side run r13-grt35 (commit b0cdd10), and detailed routing to GDS ran
+through the Makefile's one-step targets from commit 5d76887 (record,
+section 1). The flow's last stage, the ECO (`make eco`), repaired the four
+misses' timing in its own view (setup +7.2 ps, hold +5.0 ps, 15 cells
+changed, 33 nets to route again), but its detailed routing has not reached
+its end: the router walked the whole block and reported 2,125,585
+violations at 30% of its first pass, at 46.9 GB, and was stopped (record,
+section 4). A whole `make signoff` that includes the ECO and the reduced
+outline has not been run; at r14's times it would take longer than a
+working session (section 6 of the record).
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -62,34 +54,34 @@ netlist is 322.92 x 161.46 um, with a reduced-outline strip of 8.64 um
 
 The figures below come from the runs named, whose commits are in the run table
 (runs/runs.csv). Bench, gatesim, mutant and coverage figures are on the frozen
-RTL; the r12 figures are from its clean clone of commit 2cd5ff8.
+RTL. The r14 figures are from its sign-off run on the routed block before the
+ECO (record, section 3), in a clone at commit 0885f46.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs, BENCH PASS, under 40 s | 12 runs pass, 19.8 s of simulation | `signoff run --only design,bench,coverage,mutants` on commit 0303dce |
-| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | r12 sign-off run (synthesis and final netlists); 24 of 24 with the bench of 0303dce on r12's clock-tree layout |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20 (each with one proved equivalent and replaced); survivors listed below | `--only design,bench,coverage,mutants` on commit 0303dce |
-| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | same run |
-| Turns per 1000 cycles | at least 1000 | 1000 | bench, workload |
-| Egress bytes per 1000 cycles | at least 23,530 | 23,559 | bench, workload |
-| Slot-to-egress latency | at most 9 cycles | 8 | bench; `make check-latency` on r12 |
-| Cells | about 98,000 planned from synthesis at 2 lanes (the first estimate, 50,000, left out the 40-way selects around the per-client state), at most 150,000 | 90,275 with buffers and ties aside (98,080 from synthesis, 2 lanes) | r12, size |
-| Utilization at the floorplan | 51% of the core less the keep-out | 50.9% | r12, `make check-final` |
-| SLVT share | at most 25% of cells | 10.2% | r12, `make check-final` |
-| Setup and hold after the clock tree | met at SS and FF | +0.71 ps setup, +7.12 ps hold (10 ps margin asked) | r12 (as r08), flow's own report with placement parasitics |
-| Global routing | no overflow | none | r12 (as r10) |
-| Detailed routing | no violation | 10,550 after two passes (53,247 after the first) | r12, limited to two passes |
-| Setup, signed off | met in both modes at SS, TT and FF | -35.1 ps at func SS (127 endpoints) | r12, slack |
-| Hold, signed off | met in both modes at SS, TT and FF | -6.5 ps at FF (3 endpoints, from scan_in[0]) | r12, slack |
-| Slew | at most 0.32 ns | 0.360 ns, 80 pins over at SS | r12, electrical |
-| DRC and LVS | clean | 50,870 markers (47,495 on V8); 446 shorted groups | r12, drc and lvs |
-| Power | measured on the workload | 220.6 mW at TT (177.2 mW in the macros) | r12, power |
-| Static IR drop | at most 3% a rail | VDD 2.45%, VSS 3.09% | r12, ir |
-| Clock tree | signoff | 451 ps latency at SS, 97 ps skew; passed | r12, clocks |
-| Equivalence, structure, crossings, constraints | signoff | passed | r12 |
-| Scan shift | every chain shifts | 16 chains pass on the final netlist, bad case rejected | r12, `make scan-shift` |
-| Register port after shift (DR-16) | no stale access after both resets | passed | same run |
-| Four-state reset | no unknown control output | passed, bad case rejected | r12, `make ci-fourstate` |
+| Bench | 12 runs, BENCH PASS, under 40 s | 16 of 16 items pass, 11.0 s of RTL simulation | r14 sign-off run (bench, rtl) |
+| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | r14 sign-off run (synthesis and final netlists) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20; survivors listed below | r14 sign-off run |
+| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | r14 sign-off run |
+| Turns per 1000 cycles | at least 1000 | 1000 | r14, bench |
+| Egress bytes per 1000 cycles | at least 23,530 | 23,559 | r14, bench |
+| Slot-to-egress latency | at most 9 cycles | 8 | r14, bench; `make check-latency` passes |
+| Cells | about 98,000 planned from synthesis at 2 lanes (the first estimate, 50,000, left out the 40-way selects around the per-client state), at most 150,000 | 90,275 with buffers and ties aside (98,080 from synthesis, 2 lanes; 109,591 placed) | r14, size |
+| Die area | at most 52,140 um2 (goal) | 52,138.7 um2 | r14, goals |
+| Utilization at the floorplan | 51% of the core less the keep-out | 50.9% | r14, `make check-final` |
+| Global routing | no overflow | none, 1,414,740 um | r13-grt35 |
+| Detailed routing | no violation, within about 4 hours and 40 GB | 0 after nine passes, 3 h 39 min, peak 37.8 GB on 12 threads | r14 |
+| Routing, DRC and LVS | clean | clean (62,638 markers in the 17 rules that stock blocks break too are not judged; DRC on 113 of 561 windows) | r14, routing, drc, lvs |
+| Setup, signed off | met in both modes at SS, TT and FF | -3.4 ps at func SS (14 endpoints); met elsewhere | r14, slack |
+| Hold, signed off | met in both modes at SS, TT and FF | +1.2 ps at FF, met | r14, slack |
+| Slew | at most 0.32 ns | 0.332 ns, 37 pins over at FF (all on net20754) | r14, electrical |
+| Port buffers | every digital port | passed | r14, electrical |
+| Power | measured on the workload | 221.6 mW at TT (177.2 mW in the macros) | r14, power |
+| Static IR drop | at most 3% a rail | VDD 3.07%, VSS 2.81% | r14, ir |
+| Clock tree | signoff | 500 ps latency at SS, 98 ps skew; passed | r14, clocks |
+| Equivalence, structure, crossings, constraints | signoff | passed | r14 |
+| Scan shift | every chain shifts | 16 of 16 chains on the final netlist, bad case rejected | r14, `make scan-shift` |
+| Four-state reset | no unknown control output | passed, bad case rejected | r14, `make ci-fourstate` |
 
 Closed:
 - Specification, interface and review table (doc/), with every case of both
@@ -102,44 +94,47 @@ Closed:
 - Outline derived from the frozen netlist's floorplan, full and reduced.
 - Power grid without the old stacks' width and via-spacing faults: clean on
   the floorplan alone in two draws of DRC windows, reviewed (DR-17 to DR-21),
-  with sparse rail vias that cut the router's memory below 40 GB (32.8 GB in
-  r13's first pass).
+  and clean in r14's routed block, with sparse rail vias that keep the
+  router's memory under 40 GB.
 - Synthesis at 3 and 6 lanes for DR-9 (105,693 and 131,533 cells).
 - Pin comparison of the two outlines with its bad cases, the reduced
   outline's ECO footprint and sign-off configuration, and the hand-off views.
+- Routability: routability-driven placement with the keep-out's obstructions
+  lifted, one site of padding and the pin-layer reserve
+  (runs/r13a_routability.rst); detailed routing converges to no violation
+  in 3 h 39 min at 37.8 GB on 12 threads (r14), and the routing, drc and
+  lvs checks are clean.
+- Hold after routing is met at every corner (+1.2 ps at FF, r14), with hold
+  repaired at the tree (10 ps) and at global routing (5 ps), and every scan
+  input buffered.
 - Flow from a clean checkout to GDS and through the whole sign-off run
-  (r12): scan swap, stitching and reordering by the clock tree, macro clock
-  buffers, SDC read again on the built tree, repair at both corners with
-  hold margin, global routing without overflow, and the same figures in
-  every stage up to global routing as the earlier runs r08 and r10.
+  (r12), with stage stamps by content.
 
 Open (signoff/pending lists each sign-off miss):
-- Detailed routing has not converged yet. r12 stopped it after two passes
-  (10,550 violations, gathered where pins are densest: the calendar decode
-  and the register file at the north edge). In r13 its first two passes
-  took 42 and 63 minutes, peaked at 38.9 GB on 12 threads and left 7,725,
-  and the third left 5,826 in 45 minutes; it runs on. The routing, drc and lvs misses follow from it.
-- Setup after routing: r12 missed by 35.1 ps on the store's read data. r13
-  held a 35 ps margin at the tree with placement parasitics, but global
-  routing's parasitics showed -83.2 ps on the same path before repair, which
-  repaired it to +0.09 ps with no margin. The margin belongs at global
-  routing, with a bound on its passes. The ECO stage (`make eco`) has not
-  been run to its end, so whether its detailed route reroutes only the
-  touched nets is not shown.
-- Hold after routing: r12 missed by 6.5 ps from scan_in[0], which had no port
-  buffer; every scan input now has one. r13 repairs hold at the tree (10 ps)
-  and at global routing (5 ps); not yet judged after routing.
-- Power grid: the new grid is clean in two draws of DRC windows on the
-  floorplan alone (runs/r13a_routability.rst, section 4); the cause of r12's
-  VSS drop of 3.09% (a rail above the store without straps) is removed. Both
-  are judged with the routed layout of r13. Slew is repaired with a 20%
-  margin, also judged in r13.
+- Setup at func SS: -3.4 ps over 14 endpoints, from the packer's word
+  registers to the store's word registers (r14). Global routing repaired
+  with the 35 ps margin to +18.2 ps; routing took 21.6 ps more. The ECO
+  repairs it to +7.2 ps in its own view.
+- Slew at FF: 37 pins on net20754, a placement buffer (BUFx10) with 108
+  sinks, 332 ps against 0.32 ns; the same pins meet at SS (296 ps).
+- VDD drop 3.07% at the register-file macros' supply pins (r14). The core
+  grid no longer sets the worst node (VSS went from 3.09% to 2.81%); the
+  macros' feed through the macro grid's M5 straps is the next cause to fix,
+  with a grid change that needs a run from the floorplan.
+- The ECO stage's detailed routing walks the whole block and reported over
+  two million violations at 30% of its first pass, at 46.9 GB (r14,
+  record section 4); it has not reached its end, so the ECO cannot yet
+  stand as the flow's last stage, and `make signoff` (whose default variant
+  is now the ECO's) has no ECO result to read.
+- A whole `make signoff` from an empty build folder with the current flow has
+  not been run. r14 took its stages up to global routing from r13's build
+  folder.
 - The register block was not restructured: r12's worst bins hold the
   calendar decode of `client_active`, with the register file's read select
   third (runs/r13a_routability.rst, section 2), and the RTL stays frozen.
-- The reduced outline: its ECO script, configuration and pin comparison are
-  in place, but it has not been placed, routed or signed off with the
-  current flow.
+- The reduced outline has been placed, given its clock tree and globally
+  routed (run r14c: no overflow, setup +24.2 ps, hold +5.0 ps with
+  global-route parasitics), but not detail-routed or signed off.
 - Two mutant survivors cannot be caught by legal stimulus: a same-edge read
   and write of one leftover address, which is always forwarded, and a reset
   held for fewer than 4 of its 8 cycles. The checks added for the three
@@ -172,31 +167,36 @@ name, layer, place and size of every west, north and east pin and the order
 and shift of the south pins. On the two floorplans it gives
 `PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
 raised by 8.640 um in order`, and it rejects each of its bad cases in
-tests/cases/pins_bad (runs/pin_compare_excerpt.txt). With the flow of run
-r13 the reduced outline was placed once (run r13c in runs/runs.csv): every
-floorplan rule passes (utilization 54.1% against 54.3%), its densest bin has
-16.6 pins per um2, and the padded cells need a density of 0.61, over the
-0.60 that the placer was given; the reduced outline's target is now 0.65,
-not yet placed with it. It has not had its clock tree, routing or
-sign-off, so its equivalence, its `[frozen]` check and its sign-off are open.
+tests/cases/pins_bad (runs/pin_compare_excerpt.txt). With the current flow
+the reduced outline was placed at density 0.65, given its clock tree and
+globally routed (run r14c in runs/runs.csv, from commit 45d3606, beside r14's
+detailed routing on 2 threads): global routing has no overflow (1,397,152
+um, 33.3% of capacity), setup is +24.2 ps with 119 endpoints under the 35 ps
+margin, and hold +5.03 ps, with global-route parasitics. It has not been
+detail-routed or signed off, so its equivalence, its `[frozen]` check, its
+pin comparison on routed layouts and its sign-off are open.
 
 ## Hand-off views
 
 `make views` (with `OUTLINE=full` or `reduced`) writes the top's views of a
-routed revision into build/views/: the GDS, a LEF abstract, Liberty models at
+routed revision into build/views/ from its ECO variant (`VIEWS_RESULTS`
+names another results folder): the GDS, a LEF abstract, Liberty models at
 SS and FF (each written in a session with one corner loaded, from
 flow/kannur_csb.views.sdc, which has no driving cell), the netlist, SPEF for
 each corner (the kit has one set of extraction rules, so both come from one
 extraction) and the SDC of each mode; `make check-views` reads them back and
 rejects a bad abstract. They were built and checked on r12's routed database,
-which has routing violations, so they serve integration trials only.
+which had routing violations, so they served integration trials only; they
+have not been built from r14's routed block.
 doc/integration.rst is the top-level owner's datasheet.
 
 ## Release
 
-Release 1.0 is not made. `signoff run --release` admits no open item, and
-every miss of the list below has had one attempt at its cause at most (runs
-r12 and r13); the release follows once each has been closed or has had three.
+Release 1.0 is not made. `signoff run --release` admits no open item. Of the
+four misses of run r14, the setup and slew misses have had one attempt at
+their cause since r12's figures (the margins at global routing and the ECO,
+whose routing has not ended), and the VDD drop one (the grid of r13); the
+release follows once each has been closed or has had three.
 
 ## Tools
 
@@ -211,10 +211,10 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 11 minutes 36 seconds from a clean clone of commit fa89d68, with an
-empty HOME and `NUM_CORES=3`, while run r13's detailed routing held 12 cores;
-its lock check had nothing to compare there, since no locked copy lay beside
-that clone. It runs
+It took 17 minutes 15 seconds from a clean clone of commit 45d3606, with an
+empty HOME and `NUM_CORES=3` at the lowest priority, while run r14's
+detailed routing held 12 cores; its lock check had nothing to compare there,
+since no locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
@@ -227,12 +227,13 @@ Other targets:
 |---|---|
 | `make place` | synthesis to detailed placement in build/flow |
 | `make cts`, `make route`, `make final`, `make gds` | later stages |
-| `make signoff` | GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | the flow through its ECO, the whole sign-off run and the project's own checks, then the reduced outline and the pin comparison |
 | `make endpoints` | failing endpoints by unit at the slow corner |
 | `make scan-shift` | scan shift simulation of a layout, with its bad case |
 | `make place-image`, `make final-image` | pictures of the placed and routed layout |
 | `make drc-map` | detailed-routing violations by type, layer and place |
-| `make eco` | timing ECO on the routed database, in a variant of its own |
+| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, in a variant of its own that sign-off reads |
+| `make eco-now`, `make eco-repair` | the ECO on the results as they stand, without stamps; its repair alone, routing and keeping nothing |
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 | `make views` | the top's views of the routed block in build/views/, with `make check-views` |
