@@ -150,15 +150,26 @@ nets kept theirs.
   57 s, 27.2 GB), 0 at 20% (5 min 45 s, 38.6 GB), then 2,125,585 at 30%,
   with the process at 46.9 GB of the machine's 47. It was stopped there.
 
-So the router does not keep to the 33 touched nets: its first pass walks the
-whole block, as in r12's ECO, and here it reported over two million
-violations a third of the way through. Their cause is not traced. The ECO
-session holds the timer with both corners' parasitics beside the router,
-which is why it needs more memory than the route stage (37.8 GB). The next
-step is to write the repaired database and route it in a session of its own,
-with the router's violation report of that pass, before the ECO can stand as
-the flow's last stage. No ECO database was written; the sign-off figures
-above are those of the routed block before it.
+- A fourth attempt, from commit 52d384c, split the stage: the repair
+  session wrote the repaired database, and a second session routed it
+  without the timer. The repair gave the same figures. The router again
+  walked the whole block: 0 violations at 10% (2 min 19 s, 23.2 GB) and 20%
+  (4 min 36 s, 34.7 GB), then the same 2,125,585 at 30% (7 min 14 s,
+  41.4 GB). It was stopped there, before its first report.
+
+A probe then ran the router alone on the routed block as the route stage
+left it (5_route.odb, no ECO change, 12 threads): 0 violations at 10% and
+20%, and 1,576 at 30% (7 min 32 s, 34.7 GB), where it was stopped. So the
+router walks the whole block on any routed database, as in r12's ECO, and
+already finds some violations on one that it routed clean itself; but the
+two million come from what the ECO changes. Those changes are few: fill
+removed, 15 cells placed, 33 nets without wires, and global routing run
+incrementally in a fresh session, which may rewrite the guides of nets that
+it did not touch. Which of them causes it is not traced. The separate
+session cut the memory at 30% of the pass from 46.9 to 41.4 GB, which is
+still too close to the machine's 47 GB. No ECO database was written; the
+sign-off figures above are those of the routed block before it, and the
+ECO cannot stand as the flow's last stage until its routing ends clean.
 
 5. Project checks
 =================
@@ -181,3 +192,16 @@ Check                             Result
 ``make ci-fourstate``             FOURSTATE PASS; the run without core reset is
                                   rejected
 ================================  ==============================================
+
+6. What this run does not show
+==============================
+
+- It is not a whole ``make signoff`` from an empty build folder: the stages
+  up to global routing come from r13 and r13-grt35, at their commits.
+- ``make signoff`` now reads the ECO variant and goes on to the reduced
+  outline, and neither has a routed result: a whole run with both outlines
+  would need two detailed routes of about 3 h 40 min each at 37.8 GB, which
+  cannot run side by side on this machine and do not fit one session after
+  the other.
+- The grid's DRC was judged on the default draw of windows only.
+- The views were not built from this routed block.

@@ -41,8 +41,8 @@ section 1). The flow's last stage, the ECO (`make eco`), repaired the four
 misses' timing in its own view (setup +7.2 ps, hold +5.0 ps, 15 cells
 changed, 33 nets to route again), but its detailed routing has not reached
 its end: the router walked the whole block and reported 2,125,585
-violations at 30% of its first pass, at 46.9 GB, and was stopped (record,
-section 4). A whole `make signoff` that includes the ECO and the reduced
+violations at 30% of its first pass, in one session with the timer and in
+one of its own, and was stopped (record, section 4). A whole `make signoff` that includes the ECO and the reduced
 outline has not been run; at r14's times it would take longer than a
 working session (section 6 of the record).
 
@@ -121,11 +121,13 @@ Open (signoff/pending lists each sign-off miss):
   grid no longer sets the worst node (VSS went from 3.09% to 2.81%); the
   macros' feed through the macro grid's M5 straps is the next cause to fix,
   with a grid change that needs a run from the floorplan.
-- The ECO stage's detailed routing walks the whole block and reported over
-  two million violations at 30% of its first pass, at 46.9 GB (r14,
-  record section 4); it has not reached its end, so the ECO cannot yet
-  stand as the flow's last stage, and `make signoff` (whose default variant
-  is now the ECO's) has no ECO result to read.
+- The ECO stage's detailed routing walks the whole block and reported
+  2,125,585 violations at 30% of its first pass, both in one session with
+  the timer (46.9 GB) and in a session of its own (41.4 GB); the router
+  alone on the unchanged routed block found 1,576 at that point (r14,
+  record section 4). The cause among the ECO's few changes is not traced,
+  so the ECO cannot yet stand as the flow's last stage, and `make signoff`
+  (whose default variant is now the ECO's) has no ECO result to read.
 - A whole `make signoff` from an empty build folder with the current flow has
   not been run. r14 took its stages up to global routing from r13's build
   folder.
