@@ -164,8 +164,11 @@ router walks the whole block on any routed database, as in r12's ECO, and
 already finds some violations on one that it routed clean itself; but the
 two million come from what the ECO changes. Those changes are few: fill
 removed, 15 cells placed, 33 nets without wires, and global routing run
-incrementally in a fresh session, which may rewrite the guides of nets that
-it did not touch. Which of them causes it is not traced. The separate
+incrementally. A second probe removed the fill and opened and closed the
+incremental global routing with no change before routing: 1,216 violations
+at 30% (6 min 43 s, 32.9 GB), and no jump. So the jump comes with the
+repair itself: the new and resized cells, their legalization, or the 33
+nets routed anew. Which of them causes it is not traced. The separate
 session cut the memory at 30% of the pass from 46.9 to 41.4 GB, which is
 still too close to the machine's 47 GB. No ECO database was written; the
 sign-off figures above are those of the routed block before it, and the

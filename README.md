@@ -125,7 +125,9 @@ Open (signoff/pending lists each sign-off miss):
   2,125,585 violations at 30% of its first pass, both in one session with
   the timer (46.9 GB) and in a session of its own (41.4 GB); the router
   alone on the unchanged routed block found 1,576 at that point (r14,
-  record section 4). The cause among the ECO's few changes is not traced,
+  record section 4), and 1,216 with the fill removed and an empty
+  incremental global route. The cause lies in the repair's own changes (15
+  new or resized cells and 33 nets routed anew) and is not traced,
   so the ECO cannot yet stand as the flow's last stage, and `make signoff`
   (whose default variant is now the ECO's) has no ECO result to read.
 - A whole `make signoff` from an empty build folder with the current flow has
