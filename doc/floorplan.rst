@@ -263,3 +263,10 @@ Nets to route again    none                 167
 
 The second slew repair found the two nets left after setup repair and
 changed nothing on them; why it could not is not traced yet.
+
+On run r14's routed block the repair took setup from -3.37 to +7.18 ps and
+hold from -6.32 to +5.01 ps in the stage's view, changing 15 cells and
+leaving 33 nets to route. Its detailed routing, in one session and in two,
+walked the whole block and reported 2,125,585 violations at 30% of the first
+pass, where the router on the unchanged block reports about 1,200 to 1,600,
+so the stage has not yet written a database (run r14's record, section 4).

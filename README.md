@@ -215,10 +215,11 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 17 minutes 15 seconds from a clean clone of commit 45d3606, with an
-empty HOME and `NUM_CORES=3` at the lowest priority, while run r14's
-detailed routing held 12 cores; its lock check had nothing to compare there,
-since no locked copy lay beside that clone. It runs
+It took 7 minutes 30 seconds from a clean clone of commit f6d5433, with an
+empty HOME and `NUM_CORES=3`, beside a 12-thread router probe (17 minutes
+15 seconds on commit 45d3606 at the lowest priority beside r14's routing);
+its lock check had nothing to compare there, since no locked copy lay beside
+that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
@@ -237,7 +238,7 @@ Other targets:
 | `make place-image`, `make final-image` | pictures of the placed and routed layout |
 | `make drc-map` | detailed-routing violations by type, layer and place |
 | `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, in a variant of its own that sign-off reads |
-| `make eco-now`, `make eco-repair` | the ECO on the results as they stand, without stamps; its repair alone, routing and keeping nothing |
+| `make eco-now`, `make eco-repair` | the ECO on the results as they stand, without stamps; its repair alone, which routes and keeps nothing |
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 | `make views` | the top's views of the routed block in build/views/, with `make check-views` |
