@@ -34,7 +34,14 @@ set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
 set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
     set again 0
-    foreach {- inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+) \(} $message] {
+    # The router words it either way; the instance name holds no slash. If
+    # the error that reaches Tcl carries only the message's number (the
+    # router's probe on r14 printed the pin in its log and raised
+    # "DRT-1231"), no pin is found and the stage stops with the error.
+    set pins [concat \
+        [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $message] \
+        [regexp -all -inline {No access point for (\S+)/(\S+) \(} $message]]
+    foreach {- inst_name pin_name} $pins {
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} continue
         set iterm [$inst findITerm $pin_name]

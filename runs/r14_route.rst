@@ -168,7 +168,16 @@ incrementally. A second probe removed the fill and opened and closed the
 incremental global routing with no change before routing: 1,216 violations
 at 30% (6 min 43 s, 32.9 GB), and no jump. So the jump comes with the
 repair itself: the new and resized cells, their legalization, or the 33
-nets routed anew. Which of them causes it is not traced. The separate
+nets routed anew. Which of them causes it is not traced. That second
+probe went on through the first pass: 1,859 violations at 60%, 2,612 at
+80%, and at 90% (20 min 34 s, 37.1 GB) the router stopped with DRT-1231, a
+scan-enable pin of a packer register without access point
+(``u_packer.g_client[18].stored[194]``, pin SE), on a net that nothing had
+touched: the case that the ECO's retry is for. Tcl received only
+"DRT-1231", with the pin named in the log alone, so the retry in
+flow/eco_route.tcl, which reads the pin from the error, would not have
+found it; it now also reads the router's other wording, and still stops
+with the error when the pin is not named. The separate
 session cut the memory at 30% of the pass from 46.9 to 41.4 GB, which is
 still too close to the machine's 47 GB. No ECO database was written; the
 sign-off figures above are those of the routed block before it, and the
