@@ -126,7 +126,9 @@ Open (signoff/pending lists each sign-off miss):
   the timer (46.9 GB) and in a session of its own (41.4 GB); the router
   alone on the unchanged routed block found 1,576 at that point (r14,
   record section 4), and 1,216 with the fill removed and an empty
-  incremental global route. The cause lies in the repair's own changes (15
+  incremental global route; that probe then stopped at 90% of the pass on
+  DRT-1231, an untouched scan-enable pin without access point, whose name
+  reached only the log, so the ECO's retry cannot yet catch it. The cause lies in the repair's own changes (15
   new or resized cells and 33 nets routed anew) and is not traced,
   so the ECO cannot yet stand as the flow's last stage, and `make signoff`
   (whose default variant is now the ECO's) has no ECO result to read.
