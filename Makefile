@@ -302,17 +302,22 @@ ci-early:
 # It is the last stage of the flow, and sign-off reads its results. Like the
 # other stages it is redone when its inputs' contents change. 'make
 # eco-repair' runs only the repair on the routed database as it stands, to
-# judge it before routing, and keeps nothing.
+# judge it before routing, and keeps nothing. The repair reads the routing's
+# parasitics from a SPEF that flow/eco_extract.tcl writes in a session of its
+# own, or with ECO_SPEF_DIR set, from a sign-off run's SS.spef and FF.spef.
 ECO_VARIANT = $(OUTLINE)_eco
 ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
-ECO_INPUTS  = flow/eco.tcl flow/eco_route.tcl $(FINAL_INPUTS)
+ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(FINAL_INPUTS)
+ECO_SPEF    = $(ECO_RESULTS)/5_route.spef
+ECO_EXTRACT = $(if $(ECO_SPEF_DIR),true,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+              RUN_LOG_NAME_STEM=eco_extract ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF))
 ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-              ECO_DB=$(RESULTS)/5_route.odb ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb
+              ECO_DB=$(RESULTS)/5_route.odb ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_SPEF=$(ECO_SPEF)
 ECO_ROUTE   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
               ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
               cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
-              $(ECO_RUN) && $(ECO_ROUTE) && \
+              $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && \
               $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: eco eco-now eco-repair
@@ -332,7 +337,7 @@ eco-now:
 eco-repair:
 	@mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
-	$(ECO_RUN) ECO_REPAIR_ONLY=1
+	$(ECO_EXTRACT) && $(ECO_RUN) ECO_REPAIR_ONLY=1
 
 # Failing endpoints by unit and the worst paths of a stage's database
 ENDPOINTS_DB    ?= $(RESULTS)/3_3_place_gp.odb

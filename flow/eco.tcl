@@ -5,10 +5,14 @@
 # Run through the flow's 'run' target (make eco). ECO_DB is the routed
 # database (5_route.odb); the repaired one goes to ECO_REPAIRED in the ECO
 # variant, whose routing, final report and GDS follow. Timing uses the
-# flow's constraints on the built tree and parasitics extracted from the
-# routing with the platform's rules, at the slow and fast corners; with
-# ECO_SPEF_DIR set, the sign-off run's SS.spef and FF.spef from that folder
-# are read instead for the repair. Slew is repaired first, then hold with
+# flow's constraints on the built tree and parasitics of the routing, read
+# from SPEF at the slow and fast corners: ECO_SPEF, which flow/eco_extract.tcl
+# writes in a session of its own, or with ECO_SPEF_DIR set, the sign-off
+# run's SS.spef and FF.spef from that folder. Parasitics are never extracted
+# in this session: on the routed block of run r14, a database written after
+# extraction in the same session made the router's first pass report
+# 2,125,585 violations at 30%, where the same block unextracted gives 1,216
+# (record of run r14, section 7). Slew is repaired first, then hold with
 # setup free to fall to zero, then setup, then slew again. Cells that the
 # repair does not touch are locked while the detailed placer legalizes the
 # new and resized ones, so that only those move. The nets of every new,
@@ -36,21 +40,16 @@ read_sdc $::env(CSB_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) eco.spef]
-    write_spef $spef
-    read_spef $spef
-}
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach {corner file} {slow SS.spef fast FF.spef} {
         set spef [file join $::env(ECO_SPEF_DIR) $file]
         if {![file exists $spef]} { error "ECO: $spef not found" }
         read_spef -corner $corner $spef
     }
+} elseif {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
+    read_spef $::env(ECO_SPEF)
 } else {
-    extract
+    error "ECO: no parasitics: set ECO_SPEF (flow/eco_extract.tcl writes it) or ECO_SPEF_DIR"
 }
 puts "ECO: before repair"
 report_worst_slack -max

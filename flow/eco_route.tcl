@@ -9,8 +9,9 @@
 # of the route stage, shows how much of the block was routed again. A pin
 # that the router finds without access (DRT-1231, seen on other blocks on
 # nets that the repair did not touch) has its net's wires removed too, and
-# routing is run again, once. Then fill, the supply connections and the
-# timing with parasitics extracted from the new routing; ECO_OUT is written.
+# routing is run again, once. Then fill and the supply connections; ECO_OUT
+# and its SDC are written, and the timing with parasitics extracted from the
+# new routing is reported.
 
 read_db $::env(ECO_REPAIRED)
 set block [ord::get_db_block]
@@ -32,40 +33,50 @@ puts "ECO: before detailed routing, $wired nets with wires, $bare without"
 # violations.
 set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
 set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
+# The router's log goes to a variable as well as to the log, since the error
+# that reaches Tcl carries only the message's number (DRT-1231 on r14's
+# probe); the pin is read from the log's text.
+if {[catch {tee -variable route_log detailed_route {*}$route_args} message]} {
     set again 0
-    # The router words it either way; the instance name holds no slash. If
-    # the error that reaches Tcl carries only the message's number (the
-    # router's probe on r14 printed the pin in its log and raised
-    # "DRT-1231"), no pin is found and the stage stops with the error.
+    if {![info exists route_log]} { set route_log "" }
+    # The router words it either way; the instance name holds no slash. The
+    # log escapes the brackets of the name, which the database holds plain.
+    set text "$message\n$route_log"
     set pins [concat \
-        [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $message] \
-        [regexp -all -inline {No access point for (\S+)/(\S+) \(} $message]]
+        [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] \
+        [regexp -all -inline {No access point for (\S+)/(\S+) \(} $text]]
     foreach {- inst_name pin_name} $pins {
         set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { puts "ECO: instance $inst_name not found"; continue }
         set iterm [$inst findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set wire [[$iterm getNet] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "ECO: wires of [[$iterm getNet] getName] removed, for [$inst getName]/$pin_name"
         incr again
     }
     if {$again == 0} { error "ECO: detailed_route failed: $message" }
     puts "ECO: detailed_route stopped ($message); wires of $again more nets removed, routing again"
     detailed_route {*}$route_args
 }
+unset -nocomplain route_log
 lassign [wired_nets $block] wired bare
 puts "ECO: after detailed routing, $wired nets with wires, $bare without"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+write_db $::env(ECO_OUT)
+# The database is written before extraction, which changes its wires (see
+# flow/eco_extract.tcl); the timing below is a report only.
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 set ::clock_tree_built 1
 read_sdc $::env(CSB_SDC_FILE)
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
 source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -77,6 +88,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-
-write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
