@@ -36,7 +36,8 @@ set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 # The router's log goes to a variable as well as to the log, since the error
 # that reaches Tcl carries only the message's number (DRT-1231 on r14's
 # probe); the pin is read from the log's text.
-if {[catch {tee -variable route_log detailed_route {*}$route_args} message]} {
+proc eco_detailed_route {} { detailed_route {*}$::route_args }
+if {[catch {tee -variable route_log eco_detailed_route} message]} {
     set again 0
     if {![info exists route_log]} { set route_log "" }
     # The router words it either way; the instance name holds no slash. The
