@@ -61,9 +61,22 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair
 # ============================================================================
 
+# Each cell's master and place, and the net on each of its pins: setup
+# repair swaps commutative input pins, which changes neither (one swap in
+# r14's ECO)
+proc pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
 set placed [dict create]
+set wired [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set wired [$inst getName] [pin_nets $inst]
 }
 
 remove_fillers
@@ -104,11 +117,29 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# A cell whose pin changed net, both nets, old and new; a removed cell, the
+# nets that it had
+set swapped 0
+dict for {name before} $wired {
+    set inst [$block findInst $name]
+    set now [expr {$inst eq "NULL" ? [lrepeat [llength $before] ""] : [pin_nets $inst]}]
+    if {$before eq $now} continue
+    foreach old $before new $now {
+        if {$old eq $new} continue
+        incr swapped
+        foreach net_name [list $old $new] {
+            if {$net_name eq ""} continue
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched $net_name $net
+        }
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
+puts "ECO: $changed cells new, resized or moved, $swapped pins changed net or were removed; [dict size $touched] nets rerouted"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
