@@ -462,6 +462,18 @@ grid-drc: floorplan
 	$(ORFS) FLOW_VARIANT=$(GRID_VARIANT) do-gds
 	signoff run $(SIGNOFF_CONFIG) --only drc -D results=$(GRID_RESULTS) --out $(BUILD)/signoff/grid
 
+# The flow's own drop estimate, to compare grids on one placement: IR_DB
+# (the routed block by default) with its own grid, or with IR_GRID, a variant
+# of flow/pdn.tcl, built anew on it. Not a sign-off result.
+IR_DB  ?= $(RESULTS)/6_final.odb
+IR_SDC ?= $(RESULTS)/6_final.sdc
+IR_OUT ?= $(WORK)/reports/asap7/kannur_csb/$(OUTLINE)/ir_estimate$(if $(IR_GRID),_$(notdir $(basename $(IR_GRID))))
+.PHONY: ir-estimate
+ir-estimate:
+	@mkdir -p $(dir $(IR_OUT))
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	    IR_DB=$(IR_DB) IR_SDC=$(IR_SDC) IR_GRID=$(if $(IR_GRID),$(abspath $(IR_GRID))) IR_OUT=$(IR_OUT)
+
 # ============================================================================
 # Routing violations
 # ============================================================================

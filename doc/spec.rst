@@ -473,8 +473,8 @@ placement.
 
 M1 and M2 carry the rails, M5 and M6 the straps over cells and macros, and M8 and
 M9 the top mesh, whose M9 straps are the block's supply pins. M6 and M8 both run
-east-west, so M6 reaches the mesh through M7 straps laid under the M9 straps.
-The grid is given in the following table (pitch per pair of VDD and VSS straps).
+east-west, so M6 reaches the mesh through M7 straps, every other pair of them
+under the M9 straps. The grid is given in the following table (pitch per pair of VDD and VSS straps).
 
 =====  ==========  ==========  ========  ================================
 Layer  Width (um)  Pitch (um)  Runs      Connects to
@@ -483,19 +483,29 @@ M1     0.018       row         E-W       M2, one V1 cut every 0.54 um
 M2     0.018       row         E-W       M5
 M5     0.12        5.4         N-S       M6
 M6     0.288       5.4         E-W       M7
-M7     0.544       17.28       N-S       M8, centred under the M9 straps
+M7     0.544       8.64        N-S       M8; every other pair under M9
 M8     1.6         17.28       E-W       M9
 M9     1.6         17.28       N-S       block pins
 =====  ==========  ==========  ========  ================================
 
 A strap of 0.544 um is the widest that M7 allows. With its spacing each M7 strap
-blocks 11 tracks, so a pair takes about 8% of the M7 tracks, and the rest of M7
-carries signals. Each macro gets its power at its M4 pins from M5 straps of its
+blocks 11 tracks, so the pairs at 8.64 um take about 16% of the M7 tracks, and
+the rest of M7 carries signals; global routing of run r14 used 2.9% of M7's
+capacity. The M7 pitch was 17.28 um up to run r14. There the macros' own drop
+set the worst VDD figure (3.07% at sign-off, at a funnel macro's supply): most
+of the macros' current crosses M6 sideways to the nearest M7 strap, up to 8.6 um
+away on a strap of 0.288 um. On r14's placed cells, a grid analysis at default
+activity gave 1.98% VDD and 1.84% VSS with M7 at 17.28 um, and 1.29% and 1.06%
+with M7 at 8.64 um; halving the M6 pitch instead gave 1.38% and 1.34%, and
+halving the macros' M5 pitch 1.81% and 1.72%. These are relative figures of the
+flow's own estimate (``flow/ir_estimate.tcl``), not sign-off results. Each macro gets its power at its M4 pins from M5 straps of its
 own. The core M5 straps keep a halo of 2.16 um beside a macro's pin edges, and
 above and below it they run to the macro's edge, so that the rails of the rows
 next to a macro are fed along its whole width. The rows themselves end 1.08 um
-from every macro edge. The M6 to M9 straps cross the macros. The static IR drop is at most 3% on each rail, with 3 mW counted for each
-macro.
+from every macro edge. The M6 to M9 straps cross the macros. The static IR drop is at most 3% on each
+rail. The plan counted 3 mW for each macro; sign-off's power analysis of run r14
+counts 8.9 mW for each, 177 mW of the block's 222 mW, and the grid is sized for
+that.
 
 11. Timing budgets
 ==================

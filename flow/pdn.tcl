@@ -13,22 +13,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# Rails on M1 and M2, straps on M5 and M6 over the cells, M7 straps under the
-# M9 straps, and the mesh on M8 and M9, whose M9 straps are the block pins
+# Rails on M1 and M2, straps on M5 and M6 over the cells, M7 straps at half
+# the M9 pitch, and the mesh on M8 and M9, whose M9 straps are the block pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 8.64  -offset 4.32
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 17.28 -offset 4.32
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 17.28 -offset 4.32
 
 # M6 and M8 both run east-west, so M6 reaches the mesh through M7 straps of
-# 0.544 um, the widest that M7 allows, centred under the M9 straps. Stacks of
-# 1.6 um pads from M6 to M9 broke the M7 width limit. The cut pitches keep V6
-# and V8 arrays at their spacing rules.
+# 0.544 um, the widest that M7 allows, every other pair under the M9 straps.
+# Stacks of 1.6 um pads from M6 to M9 broke the M7 width limit. The cut pitches
+# keep V6 and V8 arrays at their spacing rules. M7 at 8.64 um rather than
+# 17.28: the macros draw 80% of the power, and with M7 at 17.28 their current
+# crossed up to 8.6 um of 0.288 um M6 to reach it, which made run r14's worst
+# VDD drop (3.07%, at a macro's supply); flow/ir_estimate.tcl on r14's cells
+# gives 1.98% there and 1.29% with this pitch (see the specification, Floorplan
+# and power).
 # One V1 cut every 0.54 um along the rails: a cut at every 0.036 um made 4.4
 # million fixed shapes, which held a third of the detailed router's memory
 # in run r12, while the M1 and M2 rails stay coupled at this pitch
