@@ -229,15 +229,20 @@ every 0.54 um on the rails (Kannur-CSB Specification, section 10).
 
 The flow's last stage (``make eco``, flow/eco.tcl) repairs what routed
 parasitics show, on the routed database, in a results variant of its own
-that sign-off reads. It extracts parasitics with the platform's rules, which
-gave r12's worst setup slack exactly as sign-off did (-35.13 ps against
--35.1 ps). It repairs slew and capacitance with a 10% margin, hold to 5 ps
+that sign-off reads. It reads the routing's parasitics from SPEF: extracted
+with the platform's rules in a session of its own (flow/eco_extract.tcl),
+which gave r12's worst setup slack exactly as sign-off did (-35.13 ps
+against -35.1 ps), or a sign-off run's SS and FF files. No session that
+writes a database extracts: on r14's routed block, a database written after
+extraction in the same session made the router report two million
+violations at 30% of its first pass (run r14's record, section 7). It repairs slew and capacitance with a 10% margin, hold to 5 ps
 with setup free to fall to zero, setup to 5 ps in at most 300 passes, and
 slew again, since the setup repair's swaps to faster cells raise input
 capacitance. Cells that the repair does not touch are locked while the
 detailed placer legalizes the new and resized ones, so that only these move;
 the nets of every new, resized or moved cell lose their wires and are routed
-again. The repair and the incremental global routing run in one session
+again, as do both nets of a pin that changed net on a cell that did not move
+(the setup repair swaps commutative pins) and the nets of a removed cell. The repair and the incremental global routing run in one session
 (flow/eco.tcl), which writes the repaired database; detailed routing, fill
 and the timing with new parasitics run in a second one (flow/eco_route.tcl),
 because in one session the timer with both corners' parasitics and the
@@ -245,7 +250,9 @@ router together reached 46.9 GB on r14's routed block. The second session
 counts the nets with and without wires before and after routing, to show
 how much of the block was routed again, and writes the router's report after
 every pass. A pin left without access (DRT-1231, seen on other blocks on
-untouched nets) has its net's wires removed and the router runs once more.
+untouched nets) has its net's wires removed and the router runs once more;
+the pin is read from the router's log, which the stage captures, since the
+error that reaches Tcl carries only the message number.
 
 The repair alone (``make eco-repair``, which routes and keeps nothing) on
 r12's routed database, 3 threads:
@@ -268,5 +275,12 @@ On run r14's routed block the repair took setup from -3.37 to +7.18 ps and
 hold from -6.32 to +5.01 ps in the stage's view, changing 15 cells and
 leaving 33 nets to route. Its detailed routing, in one session and in two,
 walked the whole block and reported 2,125,585 violations at 30% of the first
-pass, where the router on the unchanged block reports about 1,200 to 1,600,
-so the stage has not yet written a database (run r14's record, section 4).
+pass, where the router on the unchanged block reports about 1,200 to 1,600
+(run r14's record, section 4). The cause was the extraction in the writing
+session (section 7 of that record). With parasitics from sign-off's SPEF,
+the routing of the same repair reached 2,735 violations at 80% of its first
+pass, stopped on DRT-1231 at an untouched scan-enable pin, removed that
+net's wires and ran again: 5,938 violations after the second first pass
+(29 min, 36.3 GB). It was then killed for memory by another run's router
+started beside it, so the stage's convergence on a routed block is still
+not shown and it has written no database yet.

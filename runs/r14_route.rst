@@ -217,3 +217,84 @@ Check                             Result
   the other.
 - The grid's DRC was judged on the default draw of windows only.
 - The views were not built from this routed block.
+- The ECO's routing has not run to its end (section 7), so setup and the
+  FF slew stay open on this block.
+
+7. The ECO's router jump traced
+===============================
+
+A third probe (12 threads) read the routed block, extracted its parasitics
+in the session as flow/eco.tcl then did, removed the fill, opened and closed
+the incremental global routing with no change, and ran the router. It
+reproduced the ECO's figures: 0 violations at 20% of the first pass (5 min
+53 s, 35.4 GB, where the second probe had 28.2 GB), then 2,127,017 at 30%
+(8 min 41 s, 41.9 GB), with the router's "marker bloat 4x width but could
+not find two grids" warnings, which the ECO's log also holds (147) and the
+second probe's does not. So the jump is not the repair's doing: a database
+written after extraction in the same session carries wires that the router
+no longer reads as it routed them. The cause of the change inside the
+extraction was not looked into.
+
+Fix (commits 40cc4ad, 41150b5 and fecde1f): the ECO reads its parasitics from SPEF,
+written in a session of its own (flow/eco_extract.tcl, which writes no
+database) or taken from a sign-off run (ECO_SPEF_DIR), and flow/eco_route.tcl
+writes the routed database before the extraction of its report. The router
+runs under tee, so that a DRT-1231 pin is read from its log. The repair's
+list of changed cells now also takes a pin that changed net without its cell
+moving (the setup repair's pin swap) and the nets of a removed cell.
+
+Run 6 of the ECO on r14 (repair from sign-off's SS and FF SPEF, 12 threads):
+
+- Repair (commit 40cc4ad; 3 min 51 s with a routing start that failed on
+  a script fault, 5.3 GB): the same as before, setup -3.37 to +7.18 ps and
+  hold -6.32 to +5.05 ps in its own view, 3 slew buffers in 3 nets
+  (net20754, net20799, net20807, about 75 sinks each moved to the new
+  nets), 13 hold buffers, 1 cell resized to a faster threshold, 1 pin swap;
+  17 cells new, resized or moved, 37 nets without wires; 108,170 nets kept
+  their wires and 170 had none. A comparison of the routed and repaired
+  databases found 238 pins on another net, on 34 nets, none of which kept
+  wires; the repair alone with fecde1f's list counts the same 238 pins and
+  39 nets.
+- Routing: no jump. 1,277 violations at 30% of the first pass (7 min 28 s,
+  32.0 GB), 1,973 at 60%, 2,735 at 80% (21 min 59 s, 35.4 GB). Then
+  DRT-1231 at a scan-enable pin that nothing had touched,
+  ``u_packer.g_client[19].stored[194]`` pin SE (the second probe had
+  the same pin of client 18). The retry read it from the log, removed the
+  wires of its net (net24293) and ran the router again: a second first
+  pass of 29 min 18 s ended with 5,938 violations (peak 36.3 GB).
+- The first optimization pass had just begun when the kernel killed the
+  router for memory: the whole run r15 had been started beside it and
+  reached its own detailed routing at that moment, which its stage times
+  (46 minutes to detailed routing) had made foreseeable. No ECO database
+  was written. Whether the ECO's routing converges is therefore still not
+  shown.
+
+8. Grid estimate
+================
+
+With the VDD drop at the macros' supply (section 3), the macros' share of
+the power was read from sign-off's power list: 8.86 mW for each of the 20,
+177 mW of the block's 222 mW. ``make ir-estimate`` (flow/ir_estimate.tcl,
+new) built grids anew on r14's routed cells and ran the grid analysis with
+the timer's power at the typical corner and default activity (140 mW). It
+gives lower figures than sign-off, with the same worst nodes in the same
+order, so it compares grids only:
+
+===========================================  ========  ========
+Grid on r14's cells (2 threads, 1 min each)  VDD       VSS
+===========================================  ========  ========
+As routed (M7 at 17.28 um)                   1.98%     1.84%
+Built anew from flow/pdn.tcl of r14          1.98%     1.84%
+Macros' M5 straps at 1.08 um, not 2.16       1.81%     1.72%
+M6 straps at 2.7 um, not 5.4                 1.38%     1.34%
+M7 straps at 8.64 um, not 17.28              1.29%     1.06%
+===========================================  ========  ========
+
+An M5 strap of 0.24 um is not a width that the platform allows (PDN-0114).
+The M7 pitch was taken (commit f55e564): most of a macro's current crosses
+M6 sideways to the nearest M7 strap, up to 8.6 um away on 0.288 um, and M7
+carried 2.9% of its capacity in signals at global routing, where M6 carried
+17.8%. Scaled by sign-off's 3.07%, the estimate puts VDD near 2.0%; that is
+an estimate, not a sign-off figure. The new grid's floorplan GDS passed
+``signoff run --only drc`` on the default window draw and on seed 1 (113 of
+561 windows each; ``make grid-drc`` in a clone of f55e564).
