@@ -17,12 +17,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the M9 pitch, and the mesh on M8 and M9, whose M9 straps are the block pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
+# Offsets count from the core's lower edge, which the reduced outline raises
+# by its strip; the east-west straps are moved back so that they keep their
+# places, as the north-south ones do
+set block [ord::get_db_block]
+set strip [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) - 1.08}]
+set m6_offset [format %.3f [expr {fmod(0.513 - $strip + 54.0, 5.4)}]]
+set m8_offset [format %.3f [expr {fmod(4.32 - $strip + 172.8, 17.28)}]]
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 8.64  -offset 4.32
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 17.28 -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 17.28 -offset 4.32
 
 # M6 and M8 both run east-west, so M6 reaches the mesh through M7 straps of
