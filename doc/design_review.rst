@@ -180,3 +180,53 @@ Current path from the M9 pins           The path is complete outside the store c
                                         first strap beyond the halo is a dead end of up to 7.62 um and drops about 8
                                         times as much as a rail between two straps of its net 5.4 um apart.
 ======================================  ================================================================================
+
+5. Fourth review
+================
+
+The fourth review worked cases through the M7 pitch of 8.64 um in Section 10 of
+the specification (Floorplan and power), reading only the requirements, the
+plan and that section with the grid's script. Its findings are listed in the
+following table.
+
+=====  =================================================  ========  ====================================================  ==================================
+ID     Failing case                                       Severity  Fix                                                   Covered by
+=====  =================================================  ========  ====================================================  ==================================
+DR-22  The plan allows M7 straps only under the M9        serious   Section 10 states the deviation and its reason: the   grid drc on the floorplan (make
+       straps, where the stack from M6 to the mesh                  macros draw about 80% of the power and their          grid-drc, default draw and seed
+       needs them. The new grid puts 18 of its 37                   current crossed up to 8.6 um of 0.288 um M6. M7       1, commit f55e564); sign-off ir
+       pairs between the M9 straps, so M7 carries                   keeps 84% of its tracks for signals, and global       of run r15 (not run yet)
+       power where the plan gives it to signals                     routing used 2.9% of it (run r14)
+DR-23  The requirement counts 3 mW for each macro. At     serious   Section 10 states how sign-off counts a macro: its    sign-off power and ir (run r14:
+       that figure the block draws about 105 mW and r14             Liberty power at the workload plus the 3 mW of the    8.86 mW a macro, 221.6 mW);
+       might meet 3% as it was. Sign-off counts 8.86 mW             limits, 8.86 mW in r14. The grid is sized for that    sign-off ir of run r15 (not run
+       for each macro, and the macros' Liberty view is              figure, the stricter reading, and the figure is an    yet)
+       typical-only                                                 estimate from a typical-only view
+DR-24  At the core's west edge the first M7 strap of      minor     No change is needed. The edge columns hold packer     sign-off ir of run r15 (not run
+       VSS lies 7.52 um in, and the last VDD strap ends             cells and no macro, and the distance is the one the   yet)
+       4.86 um short of the east core edge, so the                  grid had before; Section 10 states the shorter
+       shorter M6 path holds only inside                            path for the interior only
+DR-25  pdngen counts offsets from the core's lower        minor     The M6 and M8 offsets are computed from the core's    grid drc of the reduced
+       edge, which the reduced outline raises by 8.64               lower edge, so that every strap keeps its place       outline's floorplan (make
+       um. M6 then moves by 3.24 um and M8 by half its                                                                    grid-drc OUTLINE=reduced)
+       pitch, and an M8 VSS strap from 120.92 to
+       122.52 um crosses the keep-out's south edge at
+       120.96 um and is cut east of it
+=====  =================================================  ========  ====================================================  ==================================
+
+The cases that held are listed in the following table.
+
+======================================  ================================================================================
+Case                                    Result
+======================================  ================================================================================
+Track grid                              8.64 um is 135 M7 tracks of 0.064 um, and the 3.2 um from a VDD to a VSS strap
+                                        is 50, so every new strap keeps the track phase of the old ones and blocks the
+                                        same 11 tracks.
+Signal budget                           The straps take 22 of every 135 M7 tracks (16.3%).
+Vias                                    The new pairs cross M6 and M8 as the old ones do, with the same V6 arrays at
+                                        0.078 um pitch and V7 areas of 0.544 by 1.6 um. There is no M6 to M9 connect,
+                                        so no wide stack passes through M7.
+Keep-out                                The straps of the keep-out's columns stop at its south edge. The last
+                                        full-height pair ends 3.2 um west of its west edge.
+Pins                                    The M9 pitch and offset are unchanged, so the supply pins keep their places.
+======================================  ================================================================================

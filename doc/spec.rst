@@ -492,9 +492,9 @@ A strap of 0.544 um is the widest that M7 allows. With its spacing each M7 strap
 blocks 11 tracks, so the pairs at 8.64 um take about 16% of the M7 tracks, and
 the rest of M7 carries signals; global routing of run r14 used 2.9% of M7's
 capacity. The M7 pitch was 17.28 um up to run r14. There the macros' own drop
-set the worst VDD figure (3.07% at sign-off, at a funnel macro's supply): most
-of the macros' current crosses M6 sideways to the nearest M7 strap, up to 8.6 um
-away on a strap of 0.288 um. On r14's placed cells, a grid analysis at default
+set the worst VDD figure (3.07% at sign-off, at a funnel macro's supply), since
+most of the macros' current crosses M6 sideways to the nearest M7 strap, up to
+8.6 um away on a strap of 0.288 um. On r14's placed cells, a grid analysis at default
 activity gave 1.98% VDD and 1.84% VSS with M7 at 17.28 um, and 1.29% and 1.06%
 with M7 at 8.64 um; halving the M6 pitch instead gave 1.38% and 1.34%, and
 halving the macros' M5 pitch 1.81% and 1.72%. These are relative figures of the
@@ -503,9 +503,18 @@ own. The core M5 straps keep a halo of 2.16 um beside a macro's pin edges, and
 above and below it they run to the macro's edge, so that the rails of the rows
 next to a macro are fed along its whole width. The rows themselves end 1.08 um
 from every macro edge. The M6 to M9 straps cross the macros. The static IR drop is at most 3% on each
-rail. The plan counted 3 mW for each macro; sign-off's power analysis of run r14
-counts 8.9 mW for each, 177 mW of the block's 222 mW, and the grid is sized for
-that.
+rail, counting 3 mW for each macro. Sign-off adds these 3 mW to each macro's
+Liberty power at the workload, which gives 8.86 mW a macro and 177 mW of the
+block's 222 mW in run r14. The grid is sized for that figure, the stricter
+reading, which is an estimate because the macros' Liberty view is typical
+only.
+
+M7 straps between the M9 straps are a departure from a grid whose M7 carries
+straps only where the stack from M6 to the mesh needs them. They are kept
+because the macros' current must otherwise cross up to 8.6 um of M6 to the
+nearest M7 strap, and M7 keeps 84% of its tracks for signals. The shorter M6
+path holds inside the core. At the west edge the first VSS strap lies 7.52 um
+in, as before, over packer cells and no macro.
 
 11. Timing budgets
 ==================
@@ -528,7 +537,8 @@ that utilization rises from 51% to about 55%. The reduced die keeps the original
 coordinate frame, with its lower edge at the strip's height. The frozen netlist is
 placed, clocked and routed again, and only repair buffers may change. West, north
 and east pins keep their coordinates, the keep-out stays in place, and south pins
-move with the edge in their order.
+move with the edge in their order. Every supply strap keeps its place, so the
+grid of the reduced die is the original's without the strip.
 
 The strip fixed at RTL freeze is 8.64 um, one unit. It removes 320.76 x 8.64 =
 2,771 um2, 6.0% of the core less the keep-out, which raises utilization at the
