@@ -207,11 +207,11 @@ DR-24  At the core's west edge the first M7 strap of      minor     No change is
        4.86 um short of the east core edge, so the                  grid had before; Section 10 states the shorter
        shorter M6 path holds only inside                            path for the interior only
 DR-25  pdngen counts offsets from the core's lower        minor     The M6 and M8 offsets are computed from the core's    grid drc of the reduced
-       edge, which the reduced outline raises by 8.64               lower edge, so that every strap keeps its place       outline's floorplan (make
-       um. M6 then moves by 3.24 um and M8 by half its                                                                    grid-drc OUTLINE=reduced)
-       pitch, and an M8 VSS strap from 120.92 to
-       122.52 um crosses the keep-out's south edge at
-       120.96 um and is cut east of it
+       edge, which the reduced outline raises by 8.64               lower edge, so that every strap keeps its place.      outline's floorplan (make
+       um. M6 then moves by 3.24 um and M8 by half its              On the two floorplans of commit 1e555a9 all 146       grid-drc OUTLINE=reduced,
+       pitch, and an M8 VSS strap from 120.92 to                    M6 to M8 straps above the strip are identical, and    passed on 106 of 528 windows)
+       122.52 um crosses the keep-out's south edge at               the reduced grid adds one M6 pair at its new core
+       120.96 um and is cut east of it                              edge (10.43 to 11.10 um)
 =====  =================================================  ========  ====================================================  ==================================
 
 The cases that held are listed in the following table.
