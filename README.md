@@ -37,14 +37,31 @@ r14 is not a whole run from an empty build folder: its stages up to the
 clock tree are r13's (commits 8467e81 and 205d156), its global routing is
 the side run r13-grt35 (commit b0cdd10), and detailed routing to GDS ran
 through the Makefile's one-step targets from commit 5d76887 (record,
-section 1). The flow's last stage, the ECO (`make eco`), repaired the four
-misses' timing in its own view (setup +7.2 ps, hold +5.0 ps, 15 cells
-changed, 33 nets to route again), but its detailed routing has not reached
-its end: the router walked the whole block and reported 2,125,585
-violations at 30% of its first pass, in one session with the timer and in
-one of its own, and was stopped (record, section 4). A whole `make signoff` that includes the ECO and the reduced
-outline has not been run; at r14's times it would take longer than a
-working session (section 6 of the record).
+section 1).
+
+The flow's last stage, the ECO (`make eco`), repairs the timing misses in
+its own view (setup +7.2 ps, hold +5.0 ps on r14, 17 cells changed). Its
+detailed routing had walked the whole block into two million violations;
+the cause was the parasitic extraction in the session that wrote the
+database, and the ECO now reads SPEF from a session of its own or from
+sign-off (r14 record, section 7). On r14 its routing then ran normally
+(2,735 violations at 80% of the first pass, a DRT-1231 pin caught and
+retried, 5,938 after a second first pass), but it was killed for memory
+when the router of run r15 started beside it, so the ECO has still not
+written a routed database.
+
+The VDD drop is addressed by M7 straps at 8.64 um instead of 17.28 um:
+the macros draw 80% of the power, and their current crossed up to 8.6 um
+of M6 to reach M7. The flow's own grid estimate (`make ir-estimate`) on
+r14's cells gives VDD 1.98% with the old grid and 1.29% with the new one,
+which scales to about 2.0% at sign-off; that is an estimate. The new grid
+is clean in the sign-off DRC on both floorplans.
+
+Run r15 is the first whole `make signoff` from a clean clone with an empty
+build folder (commit f55e564, 12 threads, the new grid). It reached
+detailed routing in 46 minutes with no overflow at global routing and setup
+repaired to +34.2 ps against the 35 ps margin (hold +5.0 ps); its record is
+runs/r15_whole_run.rst.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -117,24 +134,16 @@ Open (signoff/pending lists each sign-off miss):
   repairs it to +7.2 ps in its own view.
 - Slew at FF: 37 pins on net20754, a placement buffer (BUFx10) with 108
   sinks, 332 ps against 0.32 ns; the same pins meet at SS (296 ps).
-- VDD drop 3.07% at the register-file macros' supply pins (r14). The core
-  grid no longer sets the worst node (VSS went from 3.09% to 2.81%); the
-  macros' feed through the macro grid's M5 straps is the next cause to fix,
-  with a grid change that needs a run from the floorplan.
-- The ECO stage's detailed routing walks the whole block and reported
-  2,125,585 violations at 30% of its first pass, both in one session with
-  the timer (46.9 GB) and in a session of its own (41.4 GB); the router
-  alone on the unchanged routed block found 1,576 at that point (r14,
-  record section 4), and 1,216 with the fill removed and an empty
-  incremental global route; that probe then stopped at 90% of the pass on
-  DRT-1231, an untouched scan-enable pin without access point, whose name
-  reached only the log, so the ECO's retry cannot yet catch it. The cause lies in the repair's own changes (15
-  new or resized cells and 33 nets routed anew) and is not traced,
-  so the ECO cannot yet stand as the flow's last stage, and `make signoff`
-  (whose default variant is now the ECO's) has no ECO result to read.
-- A whole `make signoff` from an empty build folder with the current flow has
-  not been run. r14 took its stages up to global routing from r13's build
-  folder.
+- VDD drop 3.07% at the register-file macros' supply pins (r14). The grid
+  now has M7 straps at 8.64 um (estimate about 2.0%, see Status); it is
+  not yet measured by sign-off on a routed block (run r15).
+- The ECO has not yet routed a repaired block to its end (r14 record,
+  section 7), so setup and the FF slew miss, which it repairs in its own
+  view, stay open.
+- A whole `make signoff` from an empty build folder has not ended: r15 is
+  the first with the current flow. Both outlines in one run need two
+  detailed routes of about 3 h 40 min at 38 GB, which cannot run side by
+  side here and do not fit one working session one after the other.
 - The register block was not restructured: r12's worst bins hold the
   calendar decode of `client_active`, with the register file's read select
   third (runs/r13a_routability.rst, section 2), and the RTL stays frozen.
@@ -217,10 +226,10 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 7 minutes 30 seconds from a clean clone of commit f6d5433, with an
-empty HOME and `NUM_CORES=3`, beside a 12-thread router probe (17 minutes
-15 seconds on commit 45d3606 at the lowest priority beside r14's routing);
-its lock check had nothing to compare there, since no locked copy lay beside
+It took 15 minutes 27 seconds from a clean clone of commit f55e564, with
+an empty HOME and `NUM_CORES=3` at the lowest priority, beside run r15's
+12-thread detailed routing (7 minutes 30 seconds on f6d5433 beside a router
+probe); its lock check had nothing to compare there, since no locked copy lay beside
 that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
@@ -245,6 +254,7 @@ Other targets:
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 | `make views` | the top's views of the routed block in build/views/, with `make check-views` |
 | `make grid-drc` | the floorplan's grid, macros and taps alone through the sign-off DRC |
+| `make ir-estimate` | the flow's own drop estimate of a layout's grid, or of a variant grid built on it (`IR_GRID`), to compare grids; not a sign-off figure |
 | `make pin-compare`, `make pin-compare-bad` | pins of the two outlines compared, and the comparison's bad cases |
 | `make signoff-reduced` | the reduced outline's flow, sign-off run and own checks |
 
