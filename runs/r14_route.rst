@@ -216,7 +216,10 @@ Check                             Result
   cannot run side by side on this machine and do not fit one session after
   the other.
 - The grid's DRC was judged on the default draw of windows only.
-- The views were not built from this routed block.
+- The views were built from this routed block before its ECO (``make views``
+  with its full results, commit 5c87f5b, 9 min 29 s on 2 threads beside
+  r15's routing) and pass ``make check-views``, whose bad copy without
+  scan_en is rejected; they are not the views of a signed-off block.
 - The ECO's routing has not run to its end (section 7), so setup and the
   FF slew stay open on this block.
 

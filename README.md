@@ -200,9 +200,13 @@ SS and FF (each written in a session with one corner loaded, from
 flow/kannur_csb.views.sdc, which has no driving cell), the netlist, SPEF for
 each corner (the kit has one set of extraction rules, so both come from one
 extraction) and the SDC of each mode; `make check-views` reads them back and
-rejects a bad abstract. They were built and checked on r12's routed database,
-which had routing violations, so they served integration trials only; they
-have not been built from r14's routed block.
+rejects a bad abstract. They were built and checked on r14's routed block
+before its ECO (`make views VIEWS_RESULTS=` its full results, commit 5c87f5b,
+2 threads, 9 min 29 s): every check passes (745 ports in the netlist, the
+abstract, both Liberty models, both SPEF files and both SDC files, the GDS
+read to its end), and the copy without scan_en is rejected on that pin
+alone. Since r14 is not signed off, these views serve integration trials
+only.
 doc/integration.rst is the top-level owner's datasheet.
 
 ## Release
