@@ -7,11 +7,11 @@
 # routes them without the timer loaded. The count of nets that have wires
 # before and after, with the router's own wire and via totals against those
 # of the route stage, shows how much of the block was routed again. A pin
-# that the router finds without access (DRT-1231, seen on other blocks on
-# nets that the repair did not touch) has its net's wires removed too, and
-# routing is run again, once. Then fill and the supply connections; ECO_OUT
-# and its SDC are written, and the timing with parasitics extracted from the
-# new routing is reported.
+# that the router finds without access (DRT-1231, on r14 at a scan-enable
+# pin that the repair did not touch) has its net's wires removed too, and
+# routing is run again, up to three runs in all. Then fill and the supply
+# connections; ECO_OUT and its SDC are written, and the timing with
+# parasitics extracted from the new routing is reported.
 
 read_db $::env(ECO_REPAIRED)
 set block [ord::get_db_block]
@@ -37,9 +37,13 @@ set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 # that reaches Tcl carries only the message's number (DRT-1231 on r14's
 # probe); the pin is read from the log's text.
 proc eco_detailed_route {} { detailed_route {*}$::route_args }
-if {[catch {tee -variable route_log eco_detailed_route} message]} {
+
+# Up to three runs: each DRT-1231 pin has its net's wires removed first
+for {set run 1} {1} {incr run} {
+    set route_log ""
+    if {![catch {tee -variable route_log eco_detailed_route} message]} break
+    if {$run == 3} { error "ECO: detailed_route failed in its third run: $message" }
     set again 0
-    if {![info exists route_log]} { set route_log "" }
     # The router words it either way; the instance name holds no slash. The
     # log escapes the brackets of the name, which the database holds plain.
     set text "$message\n$route_log"
@@ -59,7 +63,6 @@ if {[catch {tee -variable route_log eco_detailed_route} message]} {
     }
     if {$again == 0} { error "ECO: detailed_route failed: $message" }
     puts "ECO: detailed_route stopped ($message); wires of $again more nets removed, routing again"
-    detailed_route {*}$route_args
 }
 unset -nocomplain route_log
 lassign [wired_nets $block] wired bare
