@@ -26,3 +26,4 @@ r14c-reduced,2026-12-21,45d3606,322.92x152.82,2,global route,,,24.202,0,5.03,0,,
 r14,2026-12-22,5d76887,322.92x161.46,2,signoff,109591,19517,-3.366,-20.52,1.216,0,0,detailed routing of r13-grt35's global-route database to GDS by the Makefile's one-step targets in a clone of 5d76887 (12 threads; no pass limit): 9 passes 3h39m peak 37.8 GB (pass 0 44m55s 48653 viol; 1 70m14s 7879; 2 49m43s 5798; 3 25m12s 268; 4 7m15s 30; 5 6m42s 7; 6 1m27s 6; 7 1m25s 6; 8 11m55s 0); 1172268 um 1422261 vias; signoff run on the block before its ECO in the clone at 0885f46: SIGNOFF FAIL 22 passed; misses setup func SS -3.4 ps (14 endpoints) slew FF 37 pins on net20754 (332 ps) VDD drop 3.07% (VSS 2.81%); routing drc lvs clean; hold +1.2 ps
 r14-eco,2026-12-22,0885f46,322.92x161.46,2,eco,,,7.18,0,5.01,,,ECO on r14's routed block (12 threads): repair in its own view setup -3.37 to +7.18 ps and hold -6.32 to +5.01 ps with 1 slew buffer 13 hold buffers 1 resize 1 pin swap; 15 cells placed 33 nets unrouted; first attempt stopped on a script fault; second killed for memory beside the sign-off run; third's detailed routing walked the whole block: 0 viol at 20% (38.6 GB) then 2125585 at 30% with the process at 46.9 GB; stopped; fourth (52d384c) routed in a session of its own: same 2125585 at 30% at 41.4 GB; stopped; the router alone on the unchanged 5_route.odb found 1576 at 30% (34.7 GB; stopped) and 1216 with fill removed and an empty incremental global route; no database written
 r14-eco6,2026-12-22,40cc4ad,322.92x161.46,2,eco,,,7.18,0,5.05,,,ECO on r14's routed block with parasitics from sign-off's SS and FF SPEF (12 threads): repair as before (3 slew buffers 13 hold buffers 1 resize 1 pin swap; 17 cells; 37 nets without wires); routing with the same repaired database at 41150b5: 1277 viol at 30% of the first pass (32.0 GB) and 2735 at 80%; DRT-1231 at untouched u_packer.g_client[19].stored[194]/SE; retry removed net24293's wires; second first pass 29m18s 5938 viol peak 36.3 GB; killed by the kernel for memory at the start of pass 1 when r15's router started beside it; no database written
+r15,2026-12-22,f55e564,322.92x161.46,2,eco,,,6.53,0,5.02,0,0,whole make signoff from a clean clone with an empty build folder (12 threads) with M7 straps at 8.64 um: synthesis to global routing 46 min (GRT no overflow; setup repaired to +34.2 ps; hold +5.04 ps); detailed routing converged in 8 passes 2h55m22s peak 38.4 GB (pass 0 34m20s 48412; 1 45m45s 7861; 2 33m22s 5954; 3 22m32s 395; 4 5m54s 19; 5 4m45s 5; 6 2m55s 5; 7 23m56s 0); 1168667 um 1419848 vias; ECO repair setup +4.90 to +6.53 ps hold -6.37 to +5.02 ps in its own view (8 slew and 73 hold buffers); ECO routing met DRT-1231 twice (retry once then failed in the retry's second pass); make signoff stopped at the ECO; no sign-off run

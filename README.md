@@ -57,11 +57,14 @@ r14's cells gives VDD 1.98% with the old grid and 1.29% with the new one,
 which scales to about 2.0% at sign-off; that is an estimate. The new grid
 is clean in the sign-off DRC on both floorplans.
 
-Run r15 is the first whole `make signoff` from a clean clone with an empty
-build folder (commit f55e564, 12 threads, the new grid). It reached
-detailed routing in 46 minutes with no overflow at global routing and setup
-repaired to +34.2 ps against the 35 ps margin (hold +5.0 ps); its record is
-runs/r15_whole_run.rst.
+Run r15 (runs/r15_whole_run.rst) is the first whole `make signoff` from a
+clean clone with an empty build folder (commit f55e564, 12 threads, the new
+grid). Global routing had no overflow, and detailed routing converged to no
+violation in eight passes, 2 h 55 min, peak 38.4 GB. The ECO repaired setup
+to +6.5 ps and hold to +5.0 ps in its own view, but its routing met DRT-1231
+at untouched scan pins twice, and the script of that commit retried once,
+so `make signoff` stopped at the ECO without a sign-off run. The script now
+allows three router runs; that has not been run.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -136,12 +139,12 @@ Open (signoff/pending lists each sign-off miss):
   sinks, 332 ps against 0.32 ns; the same pins meet at SS (296 ps).
 - VDD drop 3.07% at the register-file macros' supply pins (r14). The grid
   now has M7 straps at 8.64 um (estimate about 2.0%, see Status); it is
-  not yet measured by sign-off on a routed block (run r15).
+  not yet measured by sign-off: r15 routed it clean but stopped at the ECO.
 - The ECO has not yet routed a repaired block to its end (r14 record,
-  section 7), so setup and the FF slew miss, which it repairs in its own
-  view, stay open.
-- A whole `make signoff` from an empty build folder has not ended: r15 is
-  the first with the current flow. Both outlines in one run need two
+  section 7; r15 record, section 4), so setup and the FF slew miss, which
+  it repairs in its own view, stay open.
+- A whole `make signoff` from an empty build folder has not ended: r15
+  stopped at the ECO. Both outlines in one run need two
   detailed routes of about 3 h 40 min at 38 GB, which cannot run side by
   side here and do not fit one working session one after the other.
 - The register block was not restructured: r12's worst bins hold the
