@@ -17,11 +17,15 @@ and phase codes to the transmit synthesizers on the south edge, and is
 configured through a register port on the north edge. Its behaviour is given
 in the Kannur-CSB Specification and the Kannur-CSB Interface Specification.
 
-The block is not signed off. Run r12 is its last routed run, whose detailed
-routing was stopped after two passes and whose sign-off run failed on
-routing, DRC, LVS, slack, electrical rules and IR drop. The views of section
-10 were written from its routed database and serve integration trials, not
-tape-out. Every figure below names the run that made it.
+Run r15 is the last routed run of the full outline. After its ECO every
+check of the sign-off command and every check of the project's own passed on
+it (setup +4.9 ps at SS, hold +2.5 ps at FF, drop 2.00% on VDD), but it was
+not signed off by a single run, and the reduced outline is not routed; the
+project's README gives the state. Views built from r15's routed block pass
+``make check-views``. The tables below that name run r12 were written from
+r12's views and have not been regenerated from r15's, so they serve
+integration trials, not tape-out. Every figure below names the run that
+made it.
 
 2. Outlines
 ===========
@@ -38,8 +42,8 @@ Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
 Size (um)       322.92 x 161.46                 322.92 x 152.82
 Area (um2)      52,139                          49,349
 Core margin     1.08 um on each side            1.08 um on each side
-Routed          run r12                         not yet (placed and clocked
-                                                in run r11)
+Routed          run r15                         not yet (globally routed in
+                                                run r16-reduced)
 ==============  ==============================  ==============================
 
 The revision is selected with the make variable ``OUTLINE``, which is
@@ -217,11 +221,13 @@ and macros, M7 straps of 0.544 um lie under the M9 straps, and M8 and M9 form
 the mesh (Kannur-CSB Specification, section 10). The M9 pins are the same as
 in run r12.
 
-The static IR drop of run r12 is VDD 2.45% and VSS 3.09% against the 3%
-limit, to be updated once the new grid has been measured. It counts 3 mW for
-each register file. The power of run r12 is 220.6 mW at TT on the bench's
-workload, 177.2 mW of it in the register files, and is an estimate, since the
-register files have a typical view only.
+The static IR drop of run r15, with the M7 straps at 8.64 um, is VDD 2.00%
+(14.0 mV) and VSS 1.66% (11.6 mV) against the 3% limit, both at the funnel's
+leftover register file ``u_funnel.g_part[1]``; run r12, with the older grid,
+had VDD 2.45% and VSS 3.09%. The figure counts each register file's
+Liberty power plus 3 mW. The power of run r15 is 221.6 mW at TT on the
+bench's workload, 177.2 mW of it in the register files, and is an estimate,
+since the register files have a typical view only.
 
 8. Layers
 =========
@@ -250,7 +256,7 @@ The latencies seen at the ports are given in the following table.
 Figure                          Value                            Source
 ==============================  ===============================  =====================================
 Slot to egress                  8 ``clk_core`` cycles, fixed     Kannur-CSB Specification, section
-                                                                 6.3, and 8 measured in run r12
+                                                                 6.3, and 8 measured in run r15
 Register access                 about 3 ``clk_reg`` and 5        Kannur-CSB Specification, section
                                 ``clk_core`` cycles              8.1, not measured
 Core reset release              third ``clk_core`` edge after    Kannur-CSB Specification, section

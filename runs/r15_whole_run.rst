@@ -97,12 +97,102 @@ pin SI. The script of f55e564 retries only once, so the stage failed and
 ``make signoff`` stopped there, with no sign-off run. The script now allows
 three router runs (commit after f55e564), which has not been run yet.
 
-5. What this run does not show
+5. ECO stage, second attempt
+============================
+
+In the next working session the clone's ECO script was brought to commit
+be77e21 (three router runs; the change touches flow/eco_route.tcl only, so
+the stages before the ECO kept their stamps), and the ECO and the parts of
+``make signoff`` for the full outline were run in the same build folder
+(by a shell script outside the repository: ``make eco``,
+then ``signoff run`` with ``--record``, ``check-latency``, ``check-final``,
+``scan-shift`` and ``ci-fourstate``, as the target runs them). The reduced
+outline's part of the target was left out (section 7). The ECO stage took
+3 h 1 min (15:26 to 18:28).
+
+The repair repeated that of section 4 exactly: setup +4.90 to +6.53 ps,
+hold -6.37 to +5.02 ps, one slew miss (_114848_/A, 322 ps) before it, 82
+cells new, resized or moved, 80 pins, 165 nets without wires. The router
+ran three times. The first stopped early in its first pass with DRT-1231 at
+``u_regs.g_client[16].map_entry[3]`` pin SE, the second in its third pass
+at ``u_store.write_word_w2[276]`` pin SI, as in section 4; each time the
+net's wires were removed and the router started again. The third run ended
+at the router's limit of 64 passes (router's log; peak 39.8 GB in the
+router's report):
+
+====  =====================  ==========  ==========
+Run   Pass                   Time        Violations
+====  =====================  ==========  ==========
+2     0                      32 min 8 s  3,250
+2     1                      31 min 8 s  2,951
+3     0                      25 min 4 s  6,207
+3     1                      24 min 26 s 5,908
+3     2                      14 min 42 s 5,907
+3     3                      15 min 14 s 3,107
+3     4                      7 min 2 s   2,963
+3     5                      2 min 52 s  2,957
+3     6 to 63                0 s each    2,957
+====  =====================  ==========  ==========
+
+Of the 2,957 markers left (``make drc-map`` reading, by hand, the ECO's
+report ``eco_drc.rpt``), 2,939 are on clock nets that carry the tree's
+non-default rule of double spacing, nearly all M1 and M2 spacing to the
+rails (1,110 on M1, 1,826 on M2). The other 18 are 4 shorts (one M6 short
+between ``u_store.g_bank[0].g_column[1].u_ram.write_data[32]`` and the ECO's
+net26928, one M2, and two M3 shorts of ``_007966_`` to VDD at (93.3, 86.1)
+um), 6 cut-spacing markers on V4 and V5 at ECO nets (net26928, net26932,
+net26936), 6 recheck markers at the pin of net23951 (the first DRT-1231
+net), and an M4 spacing and end-of-line pair at the store macro
+``u_store.g_bank[2].g_column[0]``. The route stage had ended with no
+violation, which suggests that the router counts the rule differently on a
+routed block; that was not probed further. Sign-off's routing check holds nets with a non-default
+rule to the kit's spacing and found 0 rule violations, 0 shorts and 0
+opens; its lvs found 0 shorts and 0 opens, and its drc passed on 113 of
+561 windows. Whether the 18 other markers are real was not settled by
+anything run here: they stand as an open item. The wire totals after the
+ECO are 1,168,870 um and 1,421,435 vias (before: 1,168,667 um and 1,419,848),
+with 108,031 nets wired and 131 without (before: 107,866 and 296).
+
+6. Sign-off
+===========
+
+``signoff run`` on the ECO's results (``--record``, 18:28 to 18:56) ended
+SIGNOFF FAIL with 25 checks passed, and every failed item was a row of
+signoff/pending under which nothing failed any more: setup at func SS,
+slew at FF in both modes and the VDD drop. The figures:
+
+- setup +4.9 ps at func SS (a store bank register to ``read_data[30]``),
+  +236 ps at TT and +310 ps at FF; shift mode +634 ps at SS;
+- hold +2.5 ps at FF and +22.5 ps at SS, in both modes;
+- slew: no pin over 0.32 ns, worst 286 ps at SS;
+- static drop VDD 2.00% (14.0 mV) and VSS 1.66% (11.6 mV), both at the
+  funnel's leftover macro ``u_funnel.g_part[1]`` (r14: 3.07% and 2.81%);
+- routing, drc, lvs, clocks (latency 513 ps at SS, skew 116 ps), power
+  (221.6 mW at TT, 177.2 in the macros), equivalence and the rest passed;
+  die area 52,138.7 um2 against the goal of 52,140.
+
+The project's checks passed: latency 8 cycles (limit 9), the floorplan
+check with 0 rules failed (SLVT share 11.1%), scan shift through all 16
+chains with the cut-link case rejected (200 s), and the four-state reset
+simulation with its negative case.
+
+The four pending rows were then removed, and ``signoff run --release`` was
+started on the same results (section 8). Hand-off views were built from the
+same results with ``make views`` (4 min 37 s): every check passed and the
+abstract without scan_en was rejected.
+
+7. What this run does not show
 ==============================
 
-- No sign-off figure: setup, hold, slew and the IR drop of the new grid are
-  unmeasured on this block. The sign-off of the routed block before its ECO
-  was not run either, for lack of time in the session.
-- The reduced outline was not reached.
-- The stages up to detailed routing are kept in the run's build folder, so
-  the next run of ``make signoff`` in that clone starts at the ECO.
+- It is not one ``make signoff`` from a clean checkout: the stages up to
+  detailed routing ran at f55e564 in one session, the ECO and sign-off at
+  f55e564 with be77e21's ECO script in the next, and the parts of the
+  target were started one by one.
+- The reduced outline was not reached here; it was placed and globally
+  routed in a clone of e52b05e (run r16-reduced in the run table: no
+  overflow, but the setup repair at global routing ended at -15.1 ps with
+  739 endpoints under its 35 ps margin, against +24.2 ps for r14c), and its
+  detailed routing was not started for lack of memory beside this ECO and
+  of time after it.
+- The 18 router markers outside the clock nets' rule (section 5) are not
+  explained.

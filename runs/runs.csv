@@ -27,3 +27,5 @@ r14,2026-12-22,5d76887,322.92x161.46,2,signoff,109591,19517,-3.366,-20.52,1.216,
 r14-eco,2026-12-22,0885f46,322.92x161.46,2,eco,,,7.18,0,5.01,,,ECO on r14's routed block (12 threads): repair in its own view setup -3.37 to +7.18 ps and hold -6.32 to +5.01 ps with 1 slew buffer 13 hold buffers 1 resize 1 pin swap; 15 cells placed 33 nets unrouted; first attempt stopped on a script fault; second killed for memory beside the sign-off run; third's detailed routing walked the whole block: 0 viol at 20% (38.6 GB) then 2125585 at 30% with the process at 46.9 GB; stopped; fourth (52d384c) routed in a session of its own: same 2125585 at 30% at 41.4 GB; stopped; the router alone on the unchanged 5_route.odb found 1576 at 30% (34.7 GB; stopped) and 1216 with fill removed and an empty incremental global route; no database written
 r14-eco6,2026-12-22,40cc4ad,322.92x161.46,2,eco,,,7.18,0,5.05,,,ECO on r14's routed block with parasitics from sign-off's SS and FF SPEF (12 threads): repair as before (3 slew buffers 13 hold buffers 1 resize 1 pin swap; 17 cells; 37 nets without wires); routing with the same repaired database at 41150b5: 1277 viol at 30% of the first pass (32.0 GB) and 2735 at 80%; DRT-1231 at untouched u_packer.g_client[19].stored[194]/SE; retry removed net24293's wires; second first pass 29m18s 5938 viol peak 36.3 GB; killed by the kernel for memory at the start of pass 1 when r15's router started beside it; no database written
 r15,2026-12-22,f55e564,322.92x161.46,2,eco,,,6.53,0,5.02,0,0,whole make signoff from a clean clone with an empty build folder (12 threads) with M7 straps at 8.64 um: synthesis to global routing 46 min (GRT no overflow; setup repaired to +34.2 ps; hold +5.04 ps); detailed routing converged in 8 passes 2h55m22s peak 38.4 GB (pass 0 34m20s 48412; 1 45m45s 7861; 2 33m22s 5954; 3 22m32s 395; 4 5m54s 19; 5 4m45s 5; 6 2m55s 5; 7 23m56s 0); 1168667 um 1419848 vias; ECO repair setup +4.90 to +6.53 ps hold -6.37 to +5.02 ps in its own view (8 slew and 73 hold buffers); ECO routing met DRT-1231 twice (retry once then failed in the retry's second pass); make signoff stopped at the ECO; no sign-off run
+r15b,2026-12-22,f55e564,322.92x161.46,2,signoff,109468,19496,4.881,0,2.517,0,0,r15 continued in its build folder with flow/eco_route.tcl of be77e21 (three router runs): ECO 3h01m (repair as in r15: setup +6.53 hold +5.02 in its own view; router stopped twice by DRT-1231 at untouched scan pins and restarted; third run passes 0-5 25m04s 6207 / 24m26s 5908 / 14m42s 5907 / 15m14s 3107 / 7m02s 2963 / 2m52s 2957 then 0 s each to its 64-pass limit; 2957 markers left of which 2939 on clock nets under the tree's double-spacing rule and 18 others incl. 4 shorts; peak 39.8 GB); signoff run --record: only the four stale pending rows failed; setup func SS +4.9 ps hold FF +2.5 ps slew worst 286 ps VDD 2.00% VSS 1.66%; routing drc lvs pass; latency floorplan scan-shift four-state pass; views pass (4m37s)
+r16-reduced,2026-12-22,e52b05e,322.92x152.82,2,global route,108916,,-15.133,,5.047,0,,reduced outline in a clone of e52b05e from an empty build folder (12 threads; beside r15's ECO router): synthesis to global routing 48 min; GRT no overflow 1381827 um 33.48% (M7 3.85%); setup repair (35 ps margin) ended at -15.1 ps at u_store.g_client[21].words[5] with 739 endpoints under the margin (r14c: +24.2 ps) and hold +5.05 ps with 68 buffers; not detail-routed
