@@ -177,7 +177,9 @@ chains with the cut-link case rejected (200 s), and the four-state reset
 simulation with its negative case.
 
 The four pending rows were then removed, and ``signoff run --release`` was
-started on the same results (section 8). Hand-off views were built from the
+started on the same results. It ended SIGNOFF PASS (29 checks passed;
+frozen, antenna, rebuilt, levels and faults not applicable; 19:30 to 19:58),
+with the release bars applied and the figures within the record. Hand-off views were built from the
 same results with ``make views`` (4 min 37 s): every check passed and the
 abstract without scan_en was rejected.
 

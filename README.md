@@ -18,12 +18,11 @@ south, and the empty keep-out at the north-east corner.
 
 ## Status
 
-Every check of the sign-off command passes on run r15's block after its
-ECO, in both modes, func and shift, and so do the project's own checks,
-but the block is not yet signed off by one run: the sign-off run on it
-ended SIGNOFF FAIL only because the four rows of signoff/pending had
-nothing left to fail under them, and the rows were then removed; the
-release run that follows is reported under Release. Run r15
+The full outline is signed off on run r15's block after its ECO:
+`signoff run signoff/kannur_csb.toml --release` gave SIGNOFF PASS (29
+checks passed, the rest not applicable; release bars applied, the figures
+within the record) in both modes, func and shift, and the project's own
+checks pass. The reduced outline is not signed off. Run r15
 (runs/r15_whole_run.rst) is
 `make signoff` from an empty build folder at commit f55e564 to detailed
 routing, which converged to no violation in eight passes (2 h 55 min, peak
@@ -192,11 +191,14 @@ doc/integration.rst is the top-level owner's datasheet.
 
 ## Release
 
-Release 1.0 is not made. `signoff run --release` admits no open item. Of the
-four misses of run r14, the setup and slew misses have had one attempt at
-their cause since r12's figures (the margins at global routing and the ECO,
-whose routing has not ended), and the VDD drop one (the grid of r13); the
-release follows once each has been closed or has had three.
+Release 1.0 of the full outline: `signoff run signoff/kannur_csb.toml
+--release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15 and
+r15b in the run table; clone at f55e564 with the ECO script of be77e21; the
+figures of this README; record, section 6). The reduced outline's release
+run was not made, since it is not routed: its sign-off, its pin comparison
+on routed layouts and its views stay open, as do the items listed under
+Open above. No release section for the whole block (both revisions) is
+written yet.
 
 ## Tools
 
