@@ -91,7 +91,17 @@ repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -max_iterations 
 # three pins of one register's net 6 ps over the slew limit on r12's database
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 
-# Unchanged cells are locked while the detailed placer legalizes the rest
+# Unchanged cells are locked while the detailed placer legalizes the rest,
+# with the padding that the flow's own legalizations use (one site on each
+# side). Without it, r15's ECO could place new cells abutting old ones, and
+# its router stopped with DRT-1231 (pin without access point) at two
+# untouched scan pins, u_regs.g_client[16].map_entry[3] SE and
+# u_store.write_word_w2[276] SI, the second with three of the new hold
+# buffers beside it (record of run r15, section 5). That the abutment caused
+# the stops is inferred, not shown.
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -4,7 +4,8 @@
 
 # Run through the flow's 'run' target after flow/eco.tcl (make eco). It reads
 # ECO_REPAIRED, whose touched nets have no wires and new global routes, and
-# routes them without the timer loaded. The count of nets that have wires
+# routes them without the timer loaded, with the clock tree's non-default
+# rules taken off (see below). The count of nets that have wires
 # before and after, with the router's own wire and via totals against those
 # of the route stage, shows how much of the block was routed again. A pin
 # that the router finds without access (DRT-1231, on r14 at a scan-enable
@@ -27,6 +28,23 @@ proc wired_nets {block} {
 }
 lassign [wired_nets $block] wired bare
 puts "ECO: before detailed routing, $wired nets with wires, $bare without"
+
+# The clock tree's non-default rules (double spacing) are taken off before
+# routing. In r15's ECO the router, on the routed block, counted 2,939
+# markers of 2,957 at clock nets with such a rule, nearly all spacing of M1
+# and M2 shapes to the rails, and kept them unchanged through 60 passes,
+# although the route stage had ended with no violation; its first passes
+# over them took 14 to 32 minutes each, for 165 nets rerouted.
+# Sign-off holds those nets to the kit's own spacing. The count of nets is
+# printed, so that the change can be read back.
+set ndr_nets 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+}
+puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
 
 # Routing layers come from the floorplan, kept in the database. The report
 # is written after every pass, so that a pass stopped early leaves its
