@@ -431,19 +431,21 @@ signoff: eco
 
 # The reduced outline is built from the frozen netlist and goes through the
 # same parts with its own configuration and out folder, its frozen start
-# being the full outline's routed layout in the same build folder. Its variant
-# is named here, since a SIGNOFF_VARIANT given for the full outline reaches
-# this make.
+# being the full outline's routed layout in the same build folder
+# (SIGNOFF_REDUCED_START and SIGNOFF_REDUCED_LAYOUT name another folder and
+# stage). Its variant is named here, since a SIGNOFF_VARIANT given for the
+# full outline reaches this make.
 .PHONY: signoff-reduced
 
 SIGNOFF_REDUCED_CONFIG = signoff/kannur_csb_reduced.toml
 SIGNOFF_REDUCED_OUT    = $(BUILD)/signoff/kannur_csb_reduced
-SIGNOFF_REDUCED_START  = $(BUILD)/flow/results/asap7/kannur_csb/full_eco
+SIGNOFF_REDUCED_START  ?= $(BUILD)/flow/results/asap7/kannur_csb/full_eco
+SIGNOFF_REDUCED_LAYOUT ?= 6_final
 
 signoff-reduced:
 	$(MAKE) --no-print-directory signoff OUTLINE=reduced SIGNOFF_VARIANT=reduced_eco \
 	    SIGNOFF_CONFIG=$(SIGNOFF_REDUCED_CONFIG) SIGNOFF_OUT=$(SIGNOFF_REDUCED_OUT) \
-	    SIGNOFF_ARGS='$(SIGNOFF_ARGS) -D full=$(SIGNOFF_REDUCED_START)'
+	    SIGNOFF_ARGS='$(SIGNOFF_ARGS) -D full=$(SIGNOFF_REDUCED_START) -D full_layout=$(SIGNOFF_REDUCED_LAYOUT)'
 
 # ============================================================================
 # Power grid alone

@@ -7,11 +7,15 @@ design  = "design.json"
 patience = 4
 
 # The layout can be pointed at an earlier stage while working, for example
-# -D layout=3_place. The full outline's results give the frozen start.
+# -D layout=3_place. The full outline's results give the frozen start, its
+# final layout unless full_layout names another stage's database (pins and
+# ports are fixed at the floorplan, so any stage from placement on holds the
+# same ports and pin order; a start before scan stitching does not).
 [vars]
-results = "build/flow/results/asap7/kannur_csb/reduced"
-full    = "build/flow/results/asap7/kannur_csb/full_eco"
-layout  = "6_final"
+results     = "build/flow/results/asap7/kannur_csb/reduced"
+full        = "build/flow/results/asap7/kannur_csb/full_eco"
+full_layout = "6_final"
+layout      = "6_final"
 
 # ----------------------------------------------------------------------------
 # Build results
@@ -38,7 +42,7 @@ gds   = "$results/6_final.gds"
 #   placement    Cells are placed again in the smaller core.
 #   base_layers  Placement and routing are redone, so no layer is kept.
 [frozen]
-start = "$full/6_final.odb"
+start = "$full/$full_layout.odb"
 keep  = ["logic", "ports", "pin_order"]
 
 # ----------------------------------------------------------------------------
