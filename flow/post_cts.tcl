@@ -150,7 +150,8 @@ puts "Clock tree: [llength $::csb_macro_clock_pins] macro clock pins on $index m
 set skew_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set skewed 0
 foreach gate [$block getInsts] {
-    if {![regexp {^u_store\.g_client\[[0-9]+\]\.u_words_gate\.u_icg$} [$gate getName]]} continue
+    # The database keeps the brackets of these names escaped
+    if {![regexp {^u_store\.g_client\\?\[[0-9]+\\?\]\.u_words_gate\.u_icg$} [$gate getName]]} continue
     set gclk [[$gate findITerm GCLK] getNet]
     if {$gclk eq "NULL"} { error "post_cts: [$gate getName]/GCLK is not connected" }
     set loads {}
