@@ -86,7 +86,12 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -max_iterations 300 -verbose
+# Without the critical-path threshold-voltage swap, which ends the repair:
+# at the reduced outline's global routing it swapped about 650 cells after
+# the last pass and took the worst slack from +8.0 to -14.0 ps (record of
+# run r17-reduced, section 3)
+repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -max_iterations 300 \
+    -skip_crit_vt_swap -verbose
 # Setup repair's swaps to faster cells raise input capacitance, which left
 # three pins of one register's net 6 ps over the slew limit on r12's database
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
