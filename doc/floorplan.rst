@@ -83,6 +83,22 @@ around them. Hung on a leaf net directly (runs r06 and r07), a macro sat at the
 end of a wire across the leaf's whole spread and was clocked up to 151 ps after
 the registers that fed it (fast corner, r07 before repair).
 
+Each client's word count in the elastic store (nine bits and its ready flag,
+behind the clock gate ``u_words_gate``) is loaded from the phase bank's step
+through the take select and an adder, while what it launches has slack to
+spare. After the tree, two clock buffers follow each of those 40 gates
+(``flow/post_cts.tcl``), which clock the 400 registers about 45 ps later at
+the slow corner (useful skew; hold into them is left to the repair). On the
+reduced outline's global routing without them (run r17-reduced, first
+attempt, the same as r16-reduced) the word counts were the worst endpoints,
+-15.1 ps at ``u_store.g_client[21].words[5]``: launched from
+``u_phase.step_t2[2]`` on the ungated register tree 613 ps after the edge
+and captured 450 ps after it, while the worst path that they launch kept
++98.8 ps (placement parasitics, slow corner). With the skew, the worst
+slack with placement parasitics went from -7.9 to -0.3 ps, and at global
+routing from -15.1 to -14.0 ps (+8.0 ps with the repair of section 6). No
+routed block has the skew yet.
+
 The chains are stitched by location after global placement
 (``flow/scan_stitch.tcl``) and reordered after the tree
 (``flow/scan_reorder.tcl``): each chain keeps its flops, its ports and its last
@@ -200,6 +216,14 @@ its neighbours before the next. The slew of ``_121277_/A2`` came from net ``net1
 placement buffer (BUFx10) driving 48 sinks over 177 um of routed wire, 12.5%
 over the limit that global-route parasitics had met.
 
+The setup repairs at the tree and at global route, and the ECO's, leave
+out the repair's closing swap of critical paths to faster threshold
+voltages (``SKIP_CRIT_VT_SWAP``). On the reduced outline's global routing
+with the word counts' skew (run r17-reduced, section 3.1), that swap
+changed about 650 cells after the repair's last pass and took the worst
+slack from +8.0 to -14.0 ps and the endpoints under the margin from 94 to
+654; why was not traced.
+
 7. Detailed routing memory
 ==========================
 
@@ -252,7 +276,18 @@ how much of the block was routed again, and writes the router's report after
 every pass. A pin left without access (DRT-1231, seen on other blocks on
 untouched nets) has its net's wires removed and the router runs once more;
 the pin is read from the router's log, which the stage captures, since the
-error that reaches Tcl carries only the message number.
+error that reaches Tcl carries only the message number; the router may run
+three times in all.
+
+Two changes follow run r15's ECO, whose router stopped twice with DRT-1231
+at untouched scan pins (the second with three of the new hold buffers
+beside it) and then kept 2,939 markers on the clock tree's double-spacing
+rule through 60 passes, its first passes taking 14 to 32 minutes each for
+165 nets (record of run r15, section 5). The repair's legalization now uses
+the flow's padding of one site on each side, so that no new cell abuts an
+old one, and the router runs with the tree's non-default rules taken off;
+sign-off holds those nets to the kit's own spacing. That the abutment caused
+the stops is inferred from the places, not shown.
 
 The repair alone (``make eco-repair``, which routes and keeps nothing) on
 r12's routed database, 3 threads:
