@@ -119,12 +119,6 @@ export CSB_SDC_FILE           = $(CSB_FLOW_DIR)/kannur_csb.sdc
 # ps found 15,796 endpoints, and over 7,000 buffers had not repaired them.
 export SETUP_SLACK_MARGIN     = 35
 export HOLD_SLACK_MARGIN      = 10
-# The setup repair ends with a swap of critical paths' cells to faster
-# threshold voltages. At the reduced outline's global routing it swapped
-# about 650 cells after the last pass and took the worst slack from +8.0 to
-# -14.0 ps, and the endpoints under the margin from 94 to 654 (run
-# r17-reduced); without it the passes' result stands.
-export SKIP_CRIT_VT_SWAP      = 1
 
 # The stage reports time every path from the ports, and scan enable, free in
 # the flow's constraints, reaches the clock gates: at 100,000 cells each

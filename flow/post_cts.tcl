@@ -132,58 +132,6 @@ detailed_placement
 puts "Clock tree: [llength $::csb_macro_clock_pins] macro clock pins on $index macro buffers beside [llength $leaf_drivers] register leaf buffers"
 
 # ============================================================================
-# Useful skew at the store's word counts
-# ============================================================================
-
-# Each client's word count (9 bits and its ready flag, behind the clock gate
-# u_words_gate) is loaded from the phase bank's step through the take
-# select and an adder, one of the longest paths of the block, while what
-# the count itself launches has ample slack. On the reduced outline's
-# global routing (run r17-reduced, first attempt) those registers were the
-# only endpoints under the setup margin: -15.1 ps at
-# u_store.g_client[21].words[5], launched from u_phase.step_t2[2] on the
-# ungated register tree 613 ps after the edge and captured 450 ps after
-# it, while their worst launched path kept +98.8 ps (placement
-# parasitics). Two clock buffers after each of those 40 gates delay the 10
-# registers behind it by about 45 ps at the slow corner. Hold into them is
-# left to the repair below.
-set skew_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-set skewed 0
-foreach gate [$block getInsts] {
-    # The database keeps the brackets of these names escaped
-    if {![regexp {^u_store\.g_client\\?\[[0-9]+\\?\]\.u_words_gate\.u_icg$} [$gate getName]]} continue
-    set gclk [[$gate findITerm GCLK] getNet]
-    if {$gclk eq "NULL"} { error "post_cts: [$gate getName]/GCLK is not connected" }
-    set loads {}
-    foreach iterm [$gclk getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT"} { lappend loads $iterm }
-    }
-    lassign [$gate getLocation] gx gy
-    set input $gclk
-    for {set stage 0} {$stage < 2} {incr stage} {
-        set buffer [odb::dbInst_create $block $skew_master csb_words_skew_${skewed}_$stage]
-        set net    [odb::dbNet_create $block csb_words_skew_clk_${skewed}_$stage]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $gx $gy
-        $buffer setPlacementStatus PLACED
-        set input $net
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input
-    }
-    incr skewed
-}
-if {$skewed != 40} {
-    error "post_cts: $skewed word-count clock gates found for useful skew, 40 expected"
-}
-global_connect
-detailed_placement
-puts "Clock tree: two buffers of useful skew after each of $skewed word-count clock gates"
-
-# ============================================================================
 # Constraints and repair
 # ============================================================================
 
