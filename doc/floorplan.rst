@@ -83,21 +83,20 @@ around them. Hung on a leaf net directly (runs r06 and r07), a macro sat at the
 end of a wire across the leaf's whole spread and was clocked up to 151 ps after
 the registers that fed it (fast corner, r07 before repair).
 
-Each client's word count in the elastic store (nine bits and its ready flag,
-behind the clock gate ``u_words_gate``) is loaded from the phase bank's step
-through the take select and an adder, while what it launches has slack to
-spare. After the tree, two clock buffers follow each of those 40 gates
-(``flow/post_cts.tcl``), which clock the 400 registers about 45 ps later at
-the slow corner (useful skew; hold into them is left to the repair). On the
-reduced outline's global routing without them (run r17-reduced, first
-attempt, the same as r16-reduced) the word counts were the worst endpoints,
--15.1 ps at ``u_store.g_client[21].words[5]``: launched from
-``u_phase.step_t2[2]`` on the ungated register tree 613 ps after the edge
-and captured 450 ps after it, while the worst path that they launch kept
-+98.8 ps (placement parasitics, slow corner). With the skew, the worst
-slack with placement parasitics went from -7.9 to -0.3 ps, and at global
-routing from -15.1 to -14.0 ps (+8.0 ps with the repair of section 6). No
-routed block has the skew yet.
+Useful skew at the store's word counts was tried and is not in the flow.
+On the reduced outline's global routing (run r17-reduced) the word counts
+(nine bits and a ready flag for each client, behind the clock gate
+``u_words_gate``) were the worst endpoints, -15.1 ps at
+``u_store.g_client[21].words[5]``: launched from ``u_phase.step_t2[2]`` on
+the ungated register tree 613 ps after the edge and captured 450 ps after
+it, while the worst path that they launch kept +98.8 ps (placement
+parasitics, slow corner). Two clock buffers after each of the 40 gates
+(about 45 ps at the slow corner) took the worst slack with placement
+parasitics from -7.9 to -0.3 ps but at global routing only to -14.0 ps.
+Together with the repair change of section 6, the full outline's global
+routing ended at +6.0 ps with 106 endpoints under the margin, against
+r15's +34.2 ps and 1, so both were taken out again (record of run
+r17-reduced, section 3).
 
 The chains are stitched by location after global placement
 (``flow/scan_stitch.tcl``) and reordered after the tree
@@ -216,13 +215,15 @@ its neighbours before the next. The slew of ``_121277_/A2`` came from net ``net1
 placement buffer (BUFx10) driving 48 sinks over 177 um of routed wire, 12.5%
 over the limit that global-route parasitics had met.
 
-The setup repairs at the tree and at global route, and the ECO's, leave
-out the repair's closing swap of critical paths to faster threshold
-voltages (``SKIP_CRIT_VT_SWAP``). On the reduced outline's global routing
-with the word counts' skew (run r17-reduced, section 3.1), that swap
-changed about 650 cells after the repair's last pass and took the worst
-slack from +8.0 to -14.0 ps and the endpoints under the margin from 94 to
-654; why was not traced.
+The ECO's setup repair leaves out the repair's closing swap of critical
+paths to faster threshold voltages (``-skip_crit_vt_swap``). On the reduced
+outline's global routing (run r17-reduced, section 3.1) that swap changed
+about 650 cells after the repair's last pass and took the worst slack from
++8.0 to -14.0 ps and the endpoints under the margin from 94 to 654; why
+was not traced. The repairs at the tree and at global route keep it: left
+out there too, on the full outline, the tree's repair ended at -13.7 ps at
+a clock gate's enable and global routing at +6.0 ps, with the skew of
+section 3 as well (r15, with neither: +34.2 ps).
 
 7. Detailed routing memory
 ==========================

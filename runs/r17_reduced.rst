@@ -98,13 +98,30 @@ takes the slack down: without it the passes' result stands, +8.0 ps with
 94 endpoints under the margin, the worst at the store's write gate
 (``u_store.u_write_gate.u_icg/ENA``); hold then took 123 buffers. Why the
 swap makes the slack worse was not traced; the faster cells' larger input
-capacitance on the paths' side branches is a guess only. The flow's
-repairs at the tree and at global routing and the ECO's setup repair now
-leave it out (commits c14f239 and the one after it). The global-routing
+capacitance on the paths' side branches is a guess only. The ECO's setup
+repair leaves it out from commit c14f239; the flow's repairs at the tree
+and at global routing left it out for one commit, 5c635ad (section 3.2).
+The global-routing
 figure of the database without the skew and without the swap was not
 measured, so the skew's own share of the +8.0 ps is not known; with the
 swap it gained 1.2 ps at global routing and 7.6 ps with placement
 parasitics.
+
+3.2 Both changes on the full outline
+------------------------------------
+
+The full outline, placed in its own build folder at 3 threads (section 1),
+was given the clock tree and global routing with both changes (3 threads,
+beside this run's router). The tree's setup repair ended at -13.7 ps at
+``u_store.g_bank_register[0].u_gate.u_icg/ENA`` (placement parasitics), a
+clock gate's enable, which its passes did not improve; global routing had
+no overflow (32.04% of capacity), setup ended at +6.042 ps with 106
+endpoints under the margin, worst ``u_packer.split_bytes[4]``, against
+r15's +34.2 ps and 1 endpoint with neither change (r15 was placed at 12
+threads, so the two placements are not the same). The two changes were
+not separated there. Since neither gain held on both outlines, both were
+taken out of the flow again (commit 5c00c53), and only the ECO keeps the
+swap left out.
 
 The flow's two changes (the skew and the swap left out at the tree and at
 global routing) did not reach this run's routed block: its router had
