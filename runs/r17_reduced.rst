@@ -116,8 +116,9 @@ beside this run's router). The tree's setup repair ended at -13.7 ps at
 ``u_store.g_bank_register[0].u_gate.u_icg/ENA`` (placement parasitics), a
 clock gate's enable, which its passes did not improve; global routing had
 no overflow (32.04% of capacity), setup ended at +6.042 ps with 106
-endpoints under the margin, worst ``u_packer.split_bytes[4]``, against
-r15's +34.2 ps and 1 endpoint with neither change (r15 was placed at 12
+endpoints under the margin, worst ``u_packer.split_bytes[4]``, and hold at
+-0.86 ps after 595 buffers, against r15's +34.2 ps with 1 endpoint and
++5.04 ps with neither change (r15 was placed at 12
 threads, so the two placements are not the same). The two changes were
 not separated there. Since neither gain held on both outlines, both were
 taken out of the flow again (commit 5c00c53), and only the ECO keeps the
