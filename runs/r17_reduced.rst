@@ -131,3 +131,34 @@ these results, and they need the clock tree and global routing again, then
 a detailed route of about three hours. The ECO's change did reach it, since
 the ECO came after.
 
+4. Detailed routing
+===================
+
+Detailed routing started at 22:01 on the database of section 2, on 12
+threads, with no pass limit. Its passes (router's log; peak 38.8 GB in the
+router's report, reached in pass 1, no swap file):
+
+====  ============  ==========
+Pass  Time          Violations
+====  ============  ==========
+0     37 min 31 s   51,536
+1     52 min 44 s   9,343
+2     45 min 19 s   7,540
+3     30 min 54 s   768
+4     13 min 24 s   166
+5     14 min 47 s   89
+6     15 min 39 s   64
+7     10 min 52 s   50
+8     10 min 49 s   49
+9     10 min 50 s   49
+10    7 min 31 s    11
+11    6 min 51 s    13
+12    5 min 31 s    5
+13    5 min 31 s    5
+====  ============  ==========
+
+Passes 0 to 13 took 4 h 28 min; r15's route of the full outline
+converged in eight passes and 2 h 55 min. Passes 7 to 9 stayed near 50
+violations, M3 to M5 spacing, end-of-line keep-out and cut spacing on V3
+and V4, and a few M2 and M4 shorts. Pass 14, the router's first pass over
+stubborn tiles, was running when this record was first written.

@@ -52,8 +52,13 @@ What stands against closure:
 - The ECO's router met DRT-1231 at two scan pins that the repair did not
   touch, and each restart of the router reroutes the whole block's first
   passes (about 30 minutes each); the ECO stage took 3 h 1 min.
-- The reduced outline is globally routed only (run r16-reduced), and its
-  setup repair at global routing ended at -15.1 ps.
+- The reduced outline is not signed off. Run r17-reduced
+  (runs/r17_reduced.rst) placed it from an empty build folder at commit
+  a18f415 and routed it: detailed routing did not converge in about four
+  hours (5 violations after 13 passes and 4 h 28 min, peak 38.8 GB on 12
+  threads); its setup at global routing was -15.1 ps, as in r16-reduced.
+  Its ECO, sign-off, pin comparison on routed layouts and views had not run
+  when this README was written.
 - Both outlines in one `make signoff` need two detailed routes of about
   3 h at 38 GB and an ECO of up to 3 h, which cannot run side by side here
   and do not fit one working session one after the other.
@@ -125,8 +130,20 @@ Open (signoff/pending is empty; items of the project's own):
   sign-off by a single run (see above).
 - The ECO router's 2,957 markers, of which 18 are not on the clock tree's
   rule, and its DRT-1231 restarts.
-- The reduced outline: detailed routing, ECO and sign-off; its setup at
-  global routing is -15.1 ps.
+- The reduced outline: convergence of detailed routing within about four
+  hours, its ECO, sign-off, pin comparison on routed layouts, views and
+  release (run r17-reduced); its setup at global routing is -15.1 ps, at
+  the store's word counts, launched 163 ps late on the ungated register
+  tree (record, section 2).
+- The ECO's one-site padding and its router without the tree's
+  non-default rules (commit ac6e26a), meant to end r15's DRT-1231 restarts
+  and 14 to 32 minute passes, had not completed a run when this README was
+  written.
+- The setup repair's closing swap to faster threshold voltages took the
+  reduced outline's global routing from +8.0 to -14.0 ps in one probe, while
+  the full outline without it ended at +6.0 ps against r15's +34.2 ps; the
+  flow keeps it, the ECO leaves it out, and why it acts so was not traced
+  (record of r17-reduced, section 3).
 - The register block was not restructured: r12's worst bins hold the
   calendar decode of `client_active`, with the register file's read select
   third (runs/r13a_routability.rst, section 2), and the RTL stays frozen.
@@ -162,15 +179,17 @@ name, layer, place and size of every west, north and east pin and the order
 and shift of the south pins. On the two floorplans it gives
 `PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
 raised by 8.640 um in order`, and it rejects each of its bad cases in
-tests/cases/pins_bad (runs/pin_compare_excerpt.txt). Run r16-reduced
-placed the reduced outline from an empty build folder at commit e52b05e,
-with the grid of that commit, gave it its clock tree and routed it
-globally (48 minutes, 12 threads): global routing has no overflow
-(1,381,827 um, 33.5% of capacity), hold is +5.05 ps, but the setup repair
-with its 35 ps margin ended at -15.1 ps, with 739 endpoints under the
-margin (r14c, on the older grid and placement: +24.2 ps). It has not been
-detail-routed or signed off, so its equivalence, its `[frozen]` check, its
-pin comparison on routed layouts and its sign-off are open.
+tests/cases/pins_bad (runs/pin_compare_excerpt.txt). Run r17-reduced
+placed the reduced outline from an empty build folder at commit a18f415
+and repeated r16-reduced's global routing exactly: no overflow (1,381,827
+um, 33.5% of capacity), hold +5.05 ps, and setup at -15.1 ps with 739
+endpoints under the 35 ps margin. Its detailed routing took 13 passes and
+4 h 28 min to 5 violations and was still running when this README was
+written (record, section 4). Since the full outline's routed results of
+r15 were not on the machine, its `[frozen]` check is pointed at the full
+outline's placed database (`SIGNOFF_REDUCED_START`,
+`SIGNOFF_REDUCED_LAYOUT`). Its equivalence, `[frozen]` check, pin
+comparison on routed layouts and sign-off are open.
 
 ## Hand-off views
 
@@ -213,9 +232,9 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 10 minutes 2 seconds from a clean clone of commit e52b05e, with
+It took 9 minutes 25 seconds from a clean clone of commit 02b9c34, with
 an empty HOME and `NUM_CORES=3` at the lowest priority, beside the
-12-thread router of r15's ECO; its lock check had nothing to compare
+12-thread router of run r17-reduced; its lock check had nothing to compare
 there, since no locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
