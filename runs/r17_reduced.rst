@@ -155,10 +155,35 @@ Pass  Time          Violations
 11    6 min 51 s    13
 12    5 min 31 s    5
 13    5 min 31 s    5
+14    28 min 34 s   1
+15    1 min 27 s    1
+16    7 min 24 s    1
+17    5 min 54 s    1
+18    1 min 28 s    1
+19    4 min 34 s    1
+20    1 min 27 s    1
 ====  ============  ==========
 
 Passes 0 to 13 took 4 h 28 min; r15's route of the full outline
 converged in eight passes and 2 h 55 min. Passes 7 to 9 stayed near 50
 violations, M3 to M5 spacing, end-of-line keep-out and cut spacing on V3
-and V4, and a few M2 and M4 shorts. Pass 14, the router's first pass over
-stubborn tiles, was running when this record was first written.
+and V4, and a few M2 and M4 shorts. From pass 14 on, one M4 short stayed
+through seven passes, 5 h 19 min after the router started. The run was stopped at 03:25 in
+pass 21, since it was not converging and the router writes its database
+only at its end: an ECO and a sign-off after it (about 80 minutes) could
+not have finished within the working session. The short's place was not
+read: the router's report is written only at its end and at pass 5. No
+database of the routed reduced outline was kept.
+
+5. What stands
+==============
+
+- The reduced outline is not routed or signed off. Its detailed routing
+  missed the four hours of the budget: 4 h 28 min to 5 violations, and one
+  M4 short left after 5 h 19 min (pass 20). At global routing its setup, -15.1 ps at
+  the word counts, has the clock tree as its cause (section 2); the two
+  flow changes tried against it (section 3) did not hold on both outlines.
+- Its ECO with the padding and without the tree's non-default rules
+  (ac6e26a, c14f239), its sign-off with the full outline's placed database
+  as the frozen start, the pin comparison on routed layouts, its views and
+  its release did not run.

@@ -29,4 +29,4 @@ r14-eco6,2026-12-22,40cc4ad,322.92x161.46,2,eco,,,7.18,0,5.05,,,ECO on r14's rou
 r15,2026-12-22,f55e564,322.92x161.46,2,eco,,,6.53,0,5.02,0,0,whole make signoff from a clean clone with an empty build folder (12 threads) with M7 straps at 8.64 um: synthesis to global routing 46 min (GRT no overflow; setup repaired to +34.2 ps; hold +5.04 ps); detailed routing converged in 8 passes 2h55m22s peak 38.4 GB (pass 0 34m20s 48412; 1 45m45s 7861; 2 33m22s 5954; 3 22m32s 395; 4 5m54s 19; 5 4m45s 5; 6 2m55s 5; 7 23m56s 0); 1168667 um 1419848 vias; ECO repair setup +4.90 to +6.53 ps hold -6.37 to +5.02 ps in its own view (8 slew and 73 hold buffers); ECO routing met DRT-1231 twice (retry once then failed in the retry's second pass); make signoff stopped at the ECO; no sign-off run
 r15b,2026-12-22,f55e564,322.92x161.46,2,signoff,109468,19496,4.881,0,2.517,0,0,r15 continued in its build folder with flow/eco_route.tcl of be77e21 (three router runs): ECO 3h01m (repair as in r15: setup +6.53 hold +5.02 in its own view; router stopped twice by DRT-1231 at untouched scan pins and restarted; third run passes 0-5 25m04s 6207 / 24m26s 5908 / 14m42s 5907 / 15m14s 3107 / 7m02s 2963 / 2m52s 2957 then 0 s each to its 64-pass limit; 2957 markers left of which 2939 on clock nets under the tree's double-spacing rule and 18 others incl. 4 shorts; peak 39.8 GB); signoff run --record: only the four stale pending rows failed; setup func SS +4.9 ps hold FF +2.5 ps slew worst 286 ps VDD 2.00% VSS 1.66%; routing drc lvs pass; latency floorplan scan-shift four-state pass; views pass (4m37s)
 r16-reduced,2026-12-22,e52b05e,322.92x152.82,2,global route,108916,,-15.133,,5.047,0,,reduced outline in a clone of e52b05e from an empty build folder (12 threads; beside r15's ECO router): synthesis to global routing 48 min; GRT no overflow 1381827 um 33.48% (M7 3.85%); setup repair (35 ps margin) ended at -15.1 ps at u_store.g_client[21].words[5] with 739 endpoints under the margin (r14c: +24.2 ps) and hold +5.05 ps with 68 buffers; not detail-routed
-r17-reduced,2026-12-22,a18f415,322.92x152.82,2,detailed route,108916,,-15.133,,5.047,0,5,reduced outline from an empty build folder (12 threads): GRT repeats r16-reduced exactly; detailed routing 13 passes 4h28m to 5 violations (51536 9343 7540 768 166 89 64 50 49 49 11 13 5 5) peak 38.8 GB and still running at this row; useful skew (two clock buffers after each word-count gate) and SKIP_CRIT_VT_SWAP probed at GRT in a copy (-14.0 ps; +8.0 ps with both) and on the full outline (+6.0 ps against r15 +34.2) then taken out
+r17-reduced,2026-12-22,a18f415,322.92x152.82,2,detailed route,108916,,-15.133,,5.047,0,1,reduced outline from an empty build folder (12 threads): GRT repeats r16-reduced exactly; detailed routing 13 passes 4h28m to 5 violations (51536 9343 7540 768 166 89 64 50 49 49 11 13 5 5) then one M4 short through pass 20 (5h19m) peak 38.8 GB; stopped as not converging, no database kept; useful skew (two clock buffers after each word-count gate) and SKIP_CRIT_VT_SWAP probed at GRT in a copy (-14.0 ps; +8.0 ps with both) and on the full outline (+6.0 ps against r15 +34.2) then taken out

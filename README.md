@@ -54,11 +54,11 @@ What stands against closure:
   passes (about 30 minutes each); the ECO stage took 3 h 1 min.
 - The reduced outline is not signed off. Run r17-reduced
   (runs/r17_reduced.rst) placed it from an empty build folder at commit
-  a18f415 and routed it: detailed routing did not converge in about four
-  hours (5 violations after 13 passes and 4 h 28 min, peak 38.8 GB on 12
-  threads); its setup at global routing was -15.1 ps, as in r16-reduced.
-  Its ECO, sign-off, pin comparison on routed layouts and views had not run
-  when this README was written.
+  a18f415 and routed it: detailed routing did not converge (5 violations
+  after 13 passes and 4 h 28 min, then one M4 short through pass 20, 5 h
+  19 min, peak 38.8 GB on 12 threads) and was stopped, with no database
+  kept; its setup at global routing was -15.1 ps, as in r16-reduced. Its
+  ECO, sign-off, pin comparison on routed layouts and views did not run.
 - Both outlines in one `make signoff` need two detailed routes of about
   3 h at 38 GB and an ECO of up to 3 h, which cannot run side by side here
   and do not fit one working session one after the other.
@@ -137,8 +137,7 @@ Open (signoff/pending is empty; items of the project's own):
   tree (record, section 2).
 - The ECO's one-site padding and its router without the tree's
   non-default rules (commit ac6e26a), meant to end r15's DRT-1231 restarts
-  and 14 to 32 minute passes, had not completed a run when this README was
-  written.
+  and 14 to 32 minute passes, have not been run.
 - The setup repair's closing swap to faster threshold voltages took the
   reduced outline's global routing from +8.0 to -14.0 ps in one probe, while
   the full outline without it ended at +6.0 ps against r15's +34.2 ps; the
@@ -184,8 +183,8 @@ placed the reduced outline from an empty build folder at commit a18f415
 and repeated r16-reduced's global routing exactly: no overflow (1,381,827
 um, 33.5% of capacity), hold +5.05 ps, and setup at -15.1 ps with 739
 endpoints under the 35 ps margin. Its detailed routing took 13 passes and
-4 h 28 min to 5 violations and was still running when this README was
-written (record, section 4). Since the full outline's routed results of
+4 h 28 min to 5 violations, kept one M4 short through pass 20 (5 h 19
+min) and was stopped (record, section 4). Since the full outline's routed results of
 r15 were not on the machine, its `[frozen]` check is pointed at the full
 outline's placed database (`SIGNOFF_REDUCED_START`,
 `SIGNOFF_REDUCED_LAYOUT`). Its equivalence, `[frozen]` check, pin
