@@ -139,9 +139,12 @@ gds: final $(WORK)/settings-final.mk
 
 # The reduced floorplan copies its pins from the full outline's floorplan
 # (eco/reduced_footprint.tcl), so the full one is built first and its stamp
-# enters the reduced one's digest.
+# enters the reduced one's digest. Its global routing runs its own hook
+# (eco/reduced_global_route.tcl, selected at the end of flow/config.mk),
+# which enters the digest of its global-route stage.
 ifeq ($(OUTLINE),reduced)
 FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
+ROUTE_INPUTS     += eco/reduced_global_route.tcl
 
 .PHONY: full-floorplan
 floorplan: full-floorplan

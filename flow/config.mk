@@ -146,3 +146,16 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Inputs bounded by set_max_delay alone, with no input delay
 export ASYNC_INPUTS = rst_core_n rst_reg_n
+
+# ============================================================================
+# Reduced outline
+# ============================================================================
+
+# Global routing of the reduced outline runs its own hook, which sources the
+# flow's and leaves out the setup repair's closing Vt swap (the hook gives
+# the measurement). This section lies outside every stage's settings, so
+# that the full outline's stamps stand; the Makefile adds the hook to the
+# reduced outline's global-route inputs instead.
+ifeq ($(OUTLINE),reduced)
+  export PRE_GLOBAL_ROUTE_TCL = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_global_route.tcl)
+endif
