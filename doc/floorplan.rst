@@ -98,6 +98,16 @@ routing ended at +6.0 ps with 106 endpoints under the margin, against
 r15's +34.2 ps and 1, so both were taken out again (record of run
 r17-reduced, section 3).
 
+The tree builder puts the 452 clock gates on a tree of their own, clustered
+as macros, and pads the register tree's root with delay buffers to meet it.
+Its options ``-no_insertion_delay`` (with and without ``-balance_levels``,
+which it reports obsolete) and ``-delay_buffer_derate 0.5`` were tried on
+the reduced outline's placement: the first puts the gates on the register
+tree as plain sinks, so that the gated registers come a gate and its
+subtree late, and the tree's hold repair met 6,317 endpoints down to -168
+ps; the derate left the tree's hold exactly as before. None is in the flow
+(record of run r18-reduced, section 3).
+
 The chains are stitched by location after global placement
 (``flow/scan_stitch.tcl``) and reordered after the tree
 (``flow/scan_reorder.tcl``): each chain keeps its flops, its ports and its last
@@ -216,14 +226,16 @@ placement buffer (BUFx10) driving 48 sinks over 177 um of routed wire, 12.5%
 over the limit that global-route parasitics had met.
 
 The ECO's setup repair leaves out the repair's closing swap of critical
-paths to faster threshold voltages (``-skip_crit_vt_swap``). On the reduced
-outline's global routing (run r17-reduced, section 3.1) that swap changed
-about 650 cells after the repair's last pass and took the worst slack from
-+8.0 to -14.0 ps and the endpoints under the margin from 94 to 654; why
-was not traced. The repairs at the tree and at global route keep it: left
-out there too, on the full outline, the tree's repair ended at -13.7 ps at
-a clock gate's enable and global routing at +6.0 ps, with the skew of
-section 3 as well (r15, with neither: +34.2 ps).
+paths to faster threshold voltages (``-skip_crit_vt_swap``), and so does
+the reduced outline's global routing (``eco/reduced_global_route.tcl``).
+On the reduced outline's tree, the global-route repair's passes reached
++0.96 ps, and the closing swap of 370 cells then took the worst slack to
+-15.1 ps and the endpoints under the margin from 86 to 739 (record of run
+r18-reduced, section 2). On the full outline the same swap, of 207 cells,
+took +17.3 to +34.2 ps (run r18), and at the tree it helped the reduced
+outline (+32.4 ps with it, +16.3 ps without), so the full outline's global
+routing and both outlines' trees keep it. Why the swap hurts the denser outline's
+global routing was not traced.
 
 7. Detailed routing memory
 ==========================

@@ -30,3 +30,4 @@ r15,2026-12-22,f55e564,322.92x161.46,2,eco,,,6.53,0,5.02,0,0,whole make signoff 
 r15b,2026-12-22,f55e564,322.92x161.46,2,signoff,109468,19496,4.881,0,2.517,0,0,r15 continued in its build folder with flow/eco_route.tcl of be77e21 (three router runs): ECO 3h01m (repair as in r15: setup +6.53 hold +5.02 in its own view; router stopped twice by DRT-1231 at untouched scan pins and restarted; third run passes 0-5 25m04s 6207 / 24m26s 5908 / 14m42s 5907 / 15m14s 3107 / 7m02s 2963 / 2m52s 2957 then 0 s each to its 64-pass limit; 2957 markers left of which 2939 on clock nets under the tree's double-spacing rule and 18 others incl. 4 shorts; peak 39.8 GB); signoff run --record: only the four stale pending rows failed; setup func SS +4.9 ps hold FF +2.5 ps slew worst 286 ps VDD 2.00% VSS 1.66%; routing drc lvs pass; latency floorplan scan-shift four-state pass; views pass (4m37s)
 r16-reduced,2026-12-22,e52b05e,322.92x152.82,2,global route,108916,,-15.133,,5.047,0,,reduced outline in a clone of e52b05e from an empty build folder (12 threads; beside r15's ECO router): synthesis to global routing 48 min; GRT no overflow 1381827 um 33.48% (M7 3.85%); setup repair (35 ps margin) ended at -15.1 ps at u_store.g_client[21].words[5] with 739 endpoints under the margin (r14c: +24.2 ps) and hold +5.05 ps with 68 buffers; not detail-routed
 r17-reduced,2026-12-22,a18f415,322.92x152.82,2,detailed route,108916,,-15.133,,5.047,0,1,reduced outline from an empty build folder (12 threads): GRT repeats r16-reduced exactly; detailed routing 13 passes 4h28m to 5 violations (51536 9343 7540 768 166 89 64 50 49 49 11 13 5 5) then one M4 short through pass 20 (5h19m) peak 38.8 GB; stopped as not converging, no database kept; useful skew (two clock buffers after each word-count gate) and SKIP_CRIT_VT_SWAP probed at GRT in a copy (-14.0 ps; +8.0 ps with both) and on the full outline (+6.0 ps against r15 +34.2) then taken out
+r18-reduced,2026-12-23,088248a,322.92x152.82,2,global route,,,0.960,0,5.027,0,,reduced outline from r17-reduced's tree database: setup repair at global routing without the closing critical-path Vt swap (eco/reduced_global_route.tcl; SKIP_CRIT_VT_SWAP probe at 3 threads then make grt in a clean clone at 12 threads in 29m45s): +0.96 ps with 86 endpoints under the 35 ps margin against -15.1 and 739 with the swap; hold 20 buffers; no overflow 1381827 um 33.48%; tree probes -no_insertion_delay (hold 6317 endpoints down to -168 ps) -balance_levels (obsolete) -delay_buffer_derate 0.5 (no change) not taken; not routed
