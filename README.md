@@ -179,16 +179,22 @@ and shift of the south pins. On the two floorplans it gives
 `PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
 raised by 8.640 um in order`, and it rejects each of its bad cases in
 tests/cases/pins_bad (runs/pin_compare_excerpt.txt). Run r17-reduced
-placed the reduced outline from an empty build folder at commit a18f415
-and repeated r16-reduced's global routing exactly: no overflow (1,381,827
-um, 33.5% of capacity), hold +5.05 ps, and setup at -15.1 ps with 739
-endpoints under the 35 ps margin. Its detailed routing took 13 passes and
-4 h 28 min to 5 violations, kept one M4 short through pass 20 (5 h 19
-min) and was stopped (record, section 4). Since the full outline's routed results of
-r15 were not on the machine, its `[frozen]` check is pointed at the full
-outline's placed database (`SIGNOFF_REDUCED_START`,
-`SIGNOFF_REDUCED_LAYOUT`). Its equivalence, `[frozen]` check, pin
-comparison on routed layouts and sign-off are open.
+placed the reduced outline from an empty build folder at commit a18f415;
+its global routing had no overflow (1,381,827 um, 33.5% of capacity), but
+setup ended at -15.1 ps with 739 endpoints under the 35 ps margin, and its
+detailed routing took 13 passes and 4 h 28 min to 5 violations, kept one M4
+short through pass 20 (5 h 19 min) and was stopped (record, section 4).
+The setup repair's passes had reached +0.96 ps there; its closing swap of
+370 cells to faster threshold voltages took it down. The reduced outline's
+global routing therefore runs its own hook (eco/reduced_global_route.tcl),
+which leaves that swap out: run r18-reduced, global routing again on
+r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
+under the margin and hold +5.03 ps (runs/r18_reduced.rst). That database
+is not routed yet. The reduced outline's detailed routing, ECO,
+equivalence, `[frozen]` check, pin comparison on routed layouts, sign-off,
+views and release are open. Its `[frozen]` check starts from the full
+outline's routed layout in the same build folder; `SIGNOFF_REDUCED_START`
+and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage.
 
 ## Hand-off views
 
@@ -231,10 +237,10 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 9 minutes 25 seconds from a clean clone of commit 02b9c34, with
+It took 15 minutes 53 seconds from a clean clone of commit cc6bbb8, with
 an empty HOME and `NUM_CORES=3` at the lowest priority, beside the
-12-thread router of run r17-reduced; its lock check had nothing to compare
-there, since no locked copy lay beside that clone. It runs
+12-thread router of run r18; its lock check had nothing to compare there,
+since no locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
