@@ -23,11 +23,9 @@ The full outline is signed off on run r15's block after its ECO:
 checks passed, the rest not applicable; release bars applied, the figures
 within the record) in both modes, func and shift, and the project's own
 checks pass. The reduced outline is not signed off. Run r15
-(runs/r15_whole_run.rst) is
-`make signoff` from an empty build folder at commit f55e564 to detailed
-routing, which converged to no violation in eight passes (2 h 55 min, peak
-38.4 GB, 12 threads), and its ECO and sign-off in a later session with
-the ECO routing script of be77e21 (three router runs). The figures:
+(runs/r15_whole_run.rst) is `make signoff` from an empty build folder at
+commit f55e564 to detailed routing, and its ECO and sign-off in a later
+session with the ECO routing script of be77e21. The figures:
 
 - setup +4.9 ps at func SS (r14: -3.4 ps), hold +2.5 ps at FF;
 - slew: no pin over 0.32 ns, worst 286 ps (r14: 37 pins over at FF);
@@ -36,31 +34,36 @@ the ECO routing script of be77e21 (three router runs). The figures:
 - routing, drc and lvs pass, as do latency, the floorplan check, scan shift
   through all 16 chains and the four-state reset simulation.
 
+Run r18 (runs/r18_whole_run.rst) is one `make signoff` from a clean clone
+of commit 82ed56f with an empty build folder, 12 threads and no other
+argument. It repeated r15 to the routed block pass for pass (eight passes,
+3 h 29 min, peak 39.4 GB, beside other runs), and its ECO, now with the
+tree's non-default rules taken off before the router, routed its 82 new or
+changed cells clean in 17 min 34 s after one DRT-1231 restart: the stage
+took 29 min 34 s, against r15's 3 h 1 min. Synthesis to the ECO's routed
+block took 4 h 55 min. Its sign-off run was still going when this was
+written; its result is not in this README.
+
 What stands against closure:
 
-- The run is not one `make signoff` from a clean checkout: the ECO and
-  sign-off ran in a second session, started by hand as the target's parts,
-  with the ECO script of be77e21 on f55e564; HEAD also has the grid offsets
-  of 1e555a9, which r15 did not have.
-- The ECO's detailed router ended at its limit of 64 passes with 2,957
-  markers in its own report: 2,939 are clock nets' spacing to the rails
-  under the clock tree's double-spacing rule, which sign-off holds to the
-  kit's spacing, and 18 others include four shorts at ECO nets. Sign-off's
-  routing and lvs checks found no short, open or rule violation, and its drc
-  passed on its windows; the 18 markers are not explained (record, section
-  5).
-- The ECO's router met DRT-1231 at two scan pins that the repair did not
-  touch, and each restart of the router reroutes the whole block's first
-  passes (about 30 minutes each); the ECO stage took 3 h 1 min.
+- No single `make signoff` has yet ended in SIGNOFF PASS: r15's sign-off
+  ran in a second session, and r18's result is not in.
+- The ECO's router still meets DRT-1231 at an untouched scan-enable pin
+  (`u_regs.g_client[16].map_entry[3]`, pin SE) in r15 and r18 alike; the
+  script's restart handles it, and the one-site padding did not prevent
+  it.
 - The reduced outline is not signed off. Run r17-reduced
-  (runs/r17_reduced.rst) placed it from an empty build folder at commit
-  a18f415 and routed it: detailed routing did not converge (5 violations
-  after 13 passes and 4 h 28 min, then one M4 short through pass 20, 5 h
-  19 min, peak 38.8 GB on 12 threads) and was stopped, with no database
-  kept; its setup at global routing was -15.1 ps, as in r16-reduced. Its
-  ECO, sign-off, pin comparison on routed layouts and views did not run.
-- Both outlines in one `make signoff` need two detailed routes of about
-  3 h at 38 GB and an ECO of up to 3 h, which cannot run side by side here
+  (runs/r17_reduced.rst) routed it from an empty build folder at commit
+  a18f415: detailed routing did not converge (5 violations after 13 passes
+  and 4 h 28 min, then one M4 short through pass 20, 5 h 19 min, peak 38.8
+  GB on 12 threads) and was stopped, with no database kept; its setup at
+  global routing was -15.1 ps. Run r18-reduced (runs/r18_reduced.rst) gave
+  it a global routing at +0.96 ps with 86 endpoints under the 35 ps margin,
+  by leaving the repair's closing Vt swap out of the reduced outline's
+  global routing; it is not routed. Its detailed routing, ECO, sign-off,
+  pin comparison on routed layouts, views and release are open.
+- Both outlines in one `make signoff` need two detailed routes (3 h 29 min
+  and over 4 h 28 min at 38 to 39 GB), which cannot run side by side here
   and do not fit one working session one after the other.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
@@ -127,22 +130,19 @@ Closed:
 
 Open (signoff/pending is empty; items of the project's own):
 - One whole `make signoff` of both outlines from a clean checkout, and
-  sign-off by a single run (see above).
-- The ECO router's 2,957 markers, of which 18 are not on the clock tree's
-  rule, and its DRT-1231 restarts.
-- The reduced outline: convergence of detailed routing within about four
-  hours, its ECO, sign-off, pin comparison on routed layouts, views and
-  release (run r17-reduced); its setup at global routing is -15.1 ps, at
-  the store's word counts, launched 163 ps late on the ungated register
-  tree (record, section 2).
-- The ECO's one-site padding and its router without the tree's
-  non-default rules (commit ac6e26a), meant to end r15's DRT-1231 restarts
-  and 14 to 32 minute passes, have not been run.
-- The setup repair's closing swap to faster threshold voltages took the
-  reduced outline's global routing from +8.0 to -14.0 ps in one probe, while
-  the full outline without it ended at +6.0 ps against r15's +34.2 ps; the
-  flow keeps it, the ECO leaves it out, and why it acts so was not traced
-  (record of r17-reduced, section 3).
+  sign-off of the full outline by a single run (r18's result; see above).
+- The ECO router's DRT-1231 restart at an untouched scan-enable pin (r15
+  and r18). Since commit ac6e26a the router runs without the tree's
+  non-default rules, and r18's ECO routed clean in 17 min 34 s (r15: 2,957
+  markers left after 64 passes, 2,939 of them at those rules).
+- The reduced outline: detailed routing within about four hours, its ECO,
+  sign-off, pin comparison on routed layouts, views and release; its
+  global routing is at +0.96 ps with 86 endpoints under the 35 ps margin
+  (run r18-reduced), and what routing will take from that is not known.
+- The setup repair's closing swap to faster threshold voltages: the
+  reduced outline's global routing leaves it out (-15.1 ps with it, +0.96
+  ps without), the full outline's keeps it (+17.3 ps before it, +34.2 ps
+  after, run r18), and why it acts so was not traced.
 - The register block was not restructured: r12's worst bins hold the
   calendar decode of `client_active`, with the register file's read select
   third (runs/r13a_routability.rst, section 2), and the RTL stays frozen.
