@@ -118,5 +118,46 @@ extraction: setup +5.25 ps, hold +4.14 ps.
 5. Sign-off
 ===========
 
-The sign-off run of the same make started after the ECO's fill, final
-report and GDS. Its result is not yet in this record.
+The sign-off run of the same make started at 09:09, after the ECO's fill,
+final report and GDS, and ended SIGNOFF PASS for kannur_csb at about 10:00
+(29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable; its lock check compared the locked limits). Its timing audits
+at SS took most of the time (clocks and sdc 2,983 s). The figures
+(report.json of the run):
+
+- setup +5.25 ps at func SS, +236.9 ps at TT, +309.1 ps at FF; shift mode
+  +633.9 ps at SS;
+- hold +2.8 ps at FF, +13.6 ps at TT, +22.4 ps at SS, in both modes;
+- electrical passed (13 of 13), clock slew 40.7 ps;
+- static drop 2.00% (14.0 mV), the worst rail;
+- routing, drc (0 violations; 78,114 markers of the rules that stock
+  blocks break too, not judged), lvs, equivalence, clocks (latency 514 ps
+  at SS, skew 116 ps, port skew 34.6 ps) and the rest passed; power 221.6
+  mW at TT (177.2 mW in the macros); die area 52,138.7 um2 against the
+  goal of 52,140.
+
+The project's checks in the same make passed: latency 8 cycles (limit 9),
+the floorplan check on the final layout with 0 rules failed, scan shift
+through all 16 chains with the cut-link case rejected (341 s and 337 s),
+and the four-state reset simulation with its negative case.
+
+The make then went on to the reduced outline (``signoff-reduced``), which
+needs a detailed route of over four hours; it was stopped at its global
+placement at 10:09, so the make as a whole did not end. Synthesis to the
+full outline's last own check took 6 h 2 min (04:05 to 10:07).
+
+``make views`` on the same results (4 threads, beside the sign-off's last
+minutes) passed every check, and the abstract without scan_en was rejected
+on that pin alone.
+
+6. What this run does not show
+==============================
+
+- It is one ``make signoff`` for the full outline only: the reduced
+  outline's part was stopped, as above.
+- No ``signoff run --release`` was made on these results; release 1.0
+  still rests on r15's block (README, Release).
+- The ECO's DRT-1231 at an untouched scan-enable pin is handled by the
+  script's restart, not at its cause.
+- Its stages shared the machine with other runs (r18-reduced and CI), so
+  its times are longer than alone.

@@ -40,14 +40,21 @@ argument. It repeated r15 to the routed block pass for pass (eight passes,
 3 h 29 min, peak 39.4 GB, beside other runs), and its ECO, now with the
 tree's non-default rules taken off before the router, routed its 82 new or
 changed cells clean in 17 min 34 s after one DRT-1231 restart: the stage
-took 29 min 34 s, against r15's 3 h 1 min. Synthesis to the ECO's routed
-block took 4 h 55 min. Its sign-off run was still going when this was
-written; its result is not in this README.
+took 29 min 34 s, against r15's 3 h 1 min. Its sign-off run, in the same
+make, gave SIGNOFF PASS for kannur_csb in both modes (29 checks passed,
+the rest not applicable): setup +5.25 ps at func SS, hold +2.8 ps at FF,
+static drop 2.00%, routing, drc and lvs clean. The project's checks in the
+same make passed too: latency 8 cycles, the floorplan check, scan shift
+through all 16 chains and the four-state reset simulation. The make then
+went on to the reduced outline and was stopped there, so the make as a
+whole did not end; its full-outline part took 6 h 2 min, beside other
+runs (record, sections 5 and 6). `make views` on r18's results passed.
 
 What stands against closure:
 
-- No single `make signoff` has yet ended in SIGNOFF PASS: r15's sign-off
-  ran in a second session, and r18's result is not in.
+- No single `make signoff` of both outlines has ended: r18's passed for
+  the full outline and was stopped at the reduced one. No release run was
+  made on r18's results; release 1.0 rests on r15's block.
 - The ECO's router still meets DRT-1231 at an untouched scan-enable pin
   (`u_regs.g_client[16].map_entry[3]`, pin SE) in r15 and r18 alike; the
   script's restart handles it, and the one-site padding did not prevent
@@ -129,8 +136,8 @@ Closed:
 - Flow from a clean checkout to GDS, with stage stamps by content.
 
 Open (signoff/pending is empty; items of the project's own):
-- One whole `make signoff` of both outlines from a clean checkout, and
-  sign-off of the full outline by a single run (r18's result; see above).
+- One whole `make signoff` of both outlines from a clean checkout; the
+  full outline's part passed in run r18 (see above).
 - The ECO router's DRT-1231 restart at an untouched scan-enable pin (r15
   and r18). Since commit ac6e26a the router runs without the tree's
   non-default rules, and r18's ECO routed clean in 17 min 34 s (r15: 2,957
