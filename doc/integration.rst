@@ -10,22 +10,25 @@ Kannur-CSB Integration Datasheet
 =========
 
 ``kannur_csb`` is one client clock synthesizer bank of the OTN demapper, a
-flat ASAP7 block of about 108,000 placed cells and 20 register-file macros
-(15 fakeregfile_128x64, 5 fakeregfile_64x64). It takes client bytes from the
+flat ASAP7 block of about 109,500 placed cells and 20 register-file macros
+(15 fakeregfile_128x64, 5 fakeregfile_64x64). Run r18 placed 109,468 cells
+besides taps, fillers and decaps. The block takes client bytes from the
 demapper on the west edge, sends them to the client framers on the east edge
 and phase codes to the transmit synthesizers on the south edge, and is
 configured through a register port on the north edge. Its behaviour is given
 in the Kannur-CSB Specification and the Kannur-CSB Interface Specification.
 
-Run r15 is the last routed run of the full outline. After its ECO every
-check of the sign-off command and every check of the project's own passed on
-it (setup +4.9 ps at SS, hold +2.5 ps at FF, drop 2.00% on VDD), but it was
-not signed off by a single run, and the reduced outline is not routed; the
-project's README gives the state. Views built from r15's routed block pass
-``make check-views``. The tables below that name run r12 were written from
-r12's views and have not been regenerated from r15's, so they serve
-integration trials, not tape-out. Every figure below names the run that
-made it.
+Run r18 is the last routed run of the full outline. One ``make signoff``
+from a clean clone at commit 82ed56f built it and ended with SIGNOFF PASS
+(setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD), and the
+project's own checks passed on it in the same make. No release sign-off was
+run on r18's results, and the reduced outline is not routed. The project's
+README gives the state and the release. Views built from r18's routed block
+pass ``make check-views``. The tables below were written from those views,
+from r18's final database and from its sign-off report. The pin, model,
+budget, strap and file-size figures of sections 3, 4, 5, 7 and 10 are
+printed from the views by ``scripts/integration_tables.py``. Every figure
+below names the run that made it.
 
 2. Outlines
 ===========
@@ -42,7 +45,7 @@ Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
 Size (um)       322.92 x 161.46                 322.92 x 152.82
 Area (um2)      52,139                          49,349
 Core margin     1.08 um on each side            1.08 um on each side
-Routed          run r15                         not yet (globally routed in
+Routed          run r18                         not yet (globally routed in
                                                 run r16-reduced)
 ==============  ==============================  ==============================
 
@@ -65,7 +68,8 @@ All signal pins are 0.024 um wide and reach 0.192 um into the block from its
 edge. They sit on the routing tracks, so the spacing between neighbours varies
 by one track pitch (0.048 um on M4 and M5) around its mean. Buses run from bit
 0. West and east pins are ordered from north to south, and north and south
-pins from west to east, as given in the following table.
+pins from west to east, as given in the following table (run r18's
+abstract).
 
 =====  =====  ====  ===========================  ===========  =================================================
 Edge   Layer  Pins  Span (um)                    Mean pitch   Order
@@ -86,7 +90,8 @@ South  M5     14    x = 198.300 to 210.780       0.960 um     ``tx_valid``, ``tx
 South pins lie on the die's lower edge, at y = 0 in the full outline and at
 y = 8.64 in the reduced one, with the same x coordinates. The lowest west and
 east pins are at the same height in both outlines. The clock, reset and scan
-enable pins are given in the following table (pin centres, run r12).
+enable pins are given in the following table (pin centres, run r18's
+abstract).
 
 ================  ==============
 Pin               x on the north
@@ -130,16 +135,17 @@ together for at least 8 ``clk_reg`` cycles before traffic or register access
 starts, and may be released in either order.
 
 The clock insertion delays, from the clock pin to the registers, are given in
-the following table. The first two rows come from the timing models of
-section 10, written from run r12's routed database, without derate, for a
-rising edge. The last row is the sign-off figure of run r12.
+the following table. The first two rows come from the clock-pin arcs of the
+timing models of section 10, written from run r18's routed database, without
+derate, for a rising edge. The last row gives the mean clock arrival at the
+registers and its skew in the sign-off of run r18.
 
 ==========================  =====================  =====================
 Figure                      SS                     FF
 ==========================  =====================  =====================
-``clk_core``                294.5 to 440.8 ps      184.9 to 279.0 ps
-``clk_reg``                 57.4 to 65.2 ps        35.3 to 41.3 ps
-``clk_core``, sign-off      451 ps, skew 97 ps     not recorded
+``clk_core``                339.2 to 514.8 ps      208.0 to 345.3 ps
+``clk_reg``                 57.8 to 66.3 ps        35.7 to 42.3 ps
+``clk_core``, sign-off      514 ps, skew 116 ps    297 ps, skew 96 ps
 ==========================  =====================  =====================
 
 5. Port budgets
@@ -150,7 +156,8 @@ register. Each budget counts from the mean clock arrival at the block's
 registers, and the constraints give the delay against the clock pin of the
 register nearest that mean. The inputs are driven by a ``BUFx2_ASAP7_75t_R``
 and every output drives 5 fF. The budgets of the func mode are given in the
-following table, each from 0 (min) to the value shown (max).
+following table, each from 0 (min) to the value shown (max), as in run r18's
+constraints.
 
 ====================================================  =====  =========  ==============
 Ports                                                 Edge   Clock      Budget
@@ -170,21 +177,21 @@ ports get 4.0 ns each way. The resets and ``scan_en`` have no budget.
 
 The timing models give what the block asks at its pins, against the clock at
 its clock pin. Their worst figures by interface are given in the following
-table (run r12, without derate or uncertainty, clock-to-output at 5 fF). A
+table (run r18, without derate or uncertainty, clock-to-output at 5 fF). A
 positive hold figure means that the data must stay that long after the clock
 edge at the block's pin, because of the block's clock insertion delay.
 
 =====================================  ======================  ======================
 Ports                                  SS                      FF
 =====================================  ======================  ======================
-``in_*``, setup and hold               -34.5 ps, 267.2 ps      -91.0 ps, 181.1 ps
-``gmp_*``, setup and hold              -146.4 ps, 334.4 ps     -123.5 ps, 206.1 ps
-``out_*``, clock to output             509.6 to 567.8 ps       294.5 to 325.3 ps
-``tx_*``, clock to output              549.1 to 555.3 ps       331.0 to 333.9 ps
-``reg_*`` inputs, setup and hold       94.3 ps, 19.5 ps        52.9 ps, 19.1 ps
-``reg_*`` outputs, clock to output     197.6 to 252.8 ps       105.6 to 131.5 ps
-``scan_in[14:0]``, setup and hold      -64.3 ps, 366.0 ps      -96.3 ps, 216.9 ps
-``scan_out[14:0]``, clock to output    515.7 to 608.9 ps       308.4 to 415.7 ps
+``in_*``, setup and hold               -67.4 ps, 328.7 ps      -105.0 ps, 211.2 ps
+``gmp_*``, setup and hold              -182.3 ps, 277.0 ps     -143.4 ps, 188.8 ps
+``out_*``, clock to output             558.5 to 678.4 ps       324.5 to 380.2 ps
+``tx_*``, clock to output              584.7 to 613.4 ps       346.8 to 359.8 ps
+``reg_*`` inputs, setup and hold       129.6 ps, 22.0 ps       80.4 ps, 22.0 ps
+``reg_*`` outputs, clock to output     195.9 to 292.6 ps       107.0 to 153.0 ps
+``scan_in[14:0]``, setup and hold      -100.6 ps, 336.6 ps     -110.8 ps, 212.4 ps
+``scan_out[14:0]``, clock to output    576.1 to 636.2 ps       346.8 to 382.9 ps
 =====================================  ======================  ======================
 
 6. Keep-out
@@ -193,7 +200,7 @@ Ports                                  SS                      FF
 The keep-out is the north-east rectangle from (193.752, 120.960) to
 (322.920, 161.460) um, in both outlines. The block has no cell, pin, wire or
 power strap inside it, and its database holds a placement blockage and an
-obstruction on every routing and cut layer there (run r12, floorplan).
+obstruction on every routing and cut layer there (run r18, final database).
 
 7. Power
 ========
@@ -201,7 +208,7 @@ obstruction on every routing and cut layer there (run r12, floorplan).
 The block is joined to the top's supply at its M9 straps, which are its
 ``VDD`` and ``VSS`` pins. Each strap is 1.6 um wide and runs north to south.
 They come in pairs, ``VSS`` then ``VDD`` 1.6 um apart, repeating every
-17.28 um. The straps are given in the following table (run r12).
+17.28 um. The straps are given in the following table (run r18's abstract).
 
 =====  ======  ================================  =================================
 Net    Straps  Left edges (um)                   Extent in y (um)
@@ -218,16 +225,15 @@ straps are not yet seen in a routed database.
 
 Inside the block, M1 and M2 carry the rails, M5 and M6 the straps over cells
 and macros, M7 straps of 0.544 um lie under the M9 straps, and M8 and M9 form
-the mesh (Kannur-CSB Specification, section 10). The M9 pins are the same as
-in run r12.
+the mesh (Kannur-CSB Specification, section 10). Run r18's M9 pins are the
+same as run r12's.
 
-The static IR drop of run r15, with the M7 straps at 8.64 um, is VDD 2.00%
+The static IR drop of run r18, with the M7 straps at 8.64 um, is VDD 2.00%
 (14.0 mV) and VSS 1.66% (11.6 mV) against the 3% limit, both at the funnel's
-leftover register file ``u_funnel.g_part[1]``; run r12, with the older grid,
-had VDD 2.45% and VSS 3.09%. The figure counts each register file's
-Liberty power plus 3 mW. The power of run r15 is 221.6 mW at TT on the
-bench's workload, 177.2 mW of it in the register files, and is an estimate,
-since the register files have a typical view only.
+leftover register file ``u_funnel.g_part[1]``. The figure counts each
+register file's Liberty power plus 3 mW. The power of run r18 is 221.6 mW at
+TT on the bench's workload, 177.2 mW of it in the register files, and is an
+estimate, since the register files have a typical view only.
 
 8. Layers
 =========
@@ -256,7 +262,7 @@ The latencies seen at the ports are given in the following table.
 Figure                          Value                            Source
 ==============================  ===============================  =====================================
 Slot to egress                  8 ``clk_core`` cycles, fixed     Kannur-CSB Specification, section
-                                                                 6.3, and 8 measured in run r15
+                                                                 6.3, and 8 measured in run r18
 Register access                 about 3 ``clk_reg`` and 5        Kannur-CSB Specification, section
                                 ``clk_core`` cycles              8.1, not measured
 Core reset release              third ``clk_core`` edge after    Kannur-CSB Specification, section
@@ -274,22 +280,22 @@ build/views/ followed by the outline's name. The abstract, netlist and
 parasitics come from one OpenROAD session, and each model and each mode's
 constraints from a session of its own. A model is written with one corner's
 libraries loaded, since with both loaded the fast model can take the slow
-corner's clock-to-output. The views of run r12's database (full outline) are
+corner's clock-to-output. The views of run r18's database (full outline) are
 given in the following table.
 
 =====================  ===========  ============================================
 File                   Size         Content
 =====================  ===========  ============================================
-kannur_csb.gds         189,106,154  layout, as streamed by the flow
+kannur_csb.gds         190,232,424  layout, as streamed by the flow
 kannur_csb.lef         116,989      abstract (``write_abstract_lef
                                     -bloat_occupied_layers``)
-kannur_csb_ss.lib      616,883      timing model at SS, 0.63 V, 100 C
-kannur_csb_ff.lib      615,462      timing model at FF, 0.77 V, 0 C
-kannur_csb.v           15,833,892   gate netlist
-kannur_csb_ss.spef     241,920,719  parasitics for SS
-kannur_csb_ff.spef     241,920,719  parasitics for FF
-kannur_csb.func.sdc    336,479      func mode constraints
-kannur_csb.shift.sdc   315,360      shift mode constraints
+kannur_csb_ss.lib      616,896      timing model at SS, 0.63 V, 100 C
+kannur_csb_ff.lib      615,569      timing model at FF, 0.77 V, 0 C
+kannur_csb.v           15,964,985   gate netlist
+kannur_csb_ss.spef     241,377,906  parasitics for SS
+kannur_csb_ff.spef     241,377,906  parasitics for FF
+kannur_csb.func.sdc    326,535      func mode constraints
+kannur_csb.shift.sdc   322,602      shift mode constraints
 =====================  ===========  ============================================
 
 The sizes are in bytes. The netlist leaves out taps, fillers and decaps,
@@ -303,9 +309,9 @@ The models are written in the func mode from its constraints without the
 driving cell, since a model counts the driving cell into every arc from the
 port, the clock ports' included, and the top adds its own driver. They carry
 no derate and no uncertainty. With the block's 5% derate, the setup and hold
-arcs of ``in_valid`` at SS come out 30 ps more demanding in a path report on
-the same database. The models have no arc for ``scan_en``, which the func mode
-holds at 0.
+arcs of ``in_valid`` at SS come out 32 ps and 31 ps more demanding in a path
+report on run r18's views, counted from the clock pin as in the models. The
+models have no arc for ``scan_en``, which the func mode holds at 0.
 
 The SDC files hold each mode's constraints, with the register nearest the
 mean clock arrival found on the routed database with both corners loaded, as
@@ -320,10 +326,10 @@ each SDC must set the mode's clocks and case and bound every data port. A
 copy whose abstract lacks ``scan_en`` must fail on that pin alone.
 
 Read together in OpenSTA, outside ``make check-views``, the netlist, the SS
-parasitics and the func constraints of run r12 give a worst setup slack of
--35.13 ps (total -909.29 ps), and with the FF libraries and parasitics a
-worst hold slack of -6.55 ps, the figures of run r12's sign-off. Of the
-drivers, 3,055 have no parasitics: 2,924 dummy clock loads with no output net
+parasitics and the func constraints of run r18 give a worst setup slack of
++5.25 ps with no negative slack, and with the FF libraries and parasitics a
+worst hold slack of +2.785 ps, the figures of run r18's sign-off. Of the
+drivers, 3,104 have no parasitics: 2,973 dummy clock loads with no output net
 and 131 register-file outputs whose nets have no load.
 
 11. Not checked
@@ -338,14 +344,18 @@ Item                                       Reason
 Views of the reduced outline               No routed database of it exists. The move of its
                                            abstract's origin was tried only on run r12's
                                            database with the die moved in memory.
-DRC and LVS of the views                   Run r12 left 10,550 routing violations, 50,870 DRC
-                                           markers and 446 shorted groups, so its GDS, netlist
-                                           and parasitics are not clean, and shorted nets are
-                                           extracted as drawn.
-Internal timing                            Setup fails in the func mode at SS and hold at FF
-                                           (section 10). The register files have a typical
-                                           view only, timed with a 10% derate at SS and FF, so
-                                           every internal figure through them is an estimate.
+DRC and LVS of the views                   The sign-off of run r18 found routing, DRC and LVS
+                                           clean, with no routing or DRC violation and no short
+                                           or open. Its DRC deck ran on 113 of the die's 561
+                                           windows and did not judge 78,114 markers of rules
+                                           that stock blocks break too. Its LVS traced metal
+                                           and vias to the cells' pins without extracting
+                                           devices, since the kit has no LVS deck.
+Internal timing                            Setup and hold are met in both modes at SS, TT and
+                                           FF in the sign-off of run r18 (section 10). The
+                                           register files have a typical view only, timed with
+                                           a 10% derate at SS and FF, so every internal figure
+                                           through them is an estimate.
 Port arcs and the register files           The models use the typical view of the register
                                            files at both corners. No port arc passes a
                                            register file, since every port is registered.
