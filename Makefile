@@ -372,25 +372,46 @@ step-%:
 
 .PHONY: scan-shift
 
-SCAN_DB       ?= $(FULL)/6_final.odb
-SCAN_CUT_LINK ?= 7
-SCAN_CUT_LOG   = $(BUILD)/scan-cut.log
+SCAN_DB        ?= $(FULL)/6_final.odb
+SCAN_CUT_LINK  ?= 7
+SCAN_CUT_LOG    = $(BUILD)/scan-cut.log
+SCAN_BAD        = tests/cases/scan_bad
+SCAN_STALE_LOG  = $(BUILD)/scan-stale.log
 
-# Every chain of the layout must shift its pattern, and a copy of the netlist
-# with one link cut must fail on exactly that chain. The two cases run side
-# by side with two Verilator jobs each.
+# Every chain of the layout must shift its pattern, and the register port
+# must come out of the resets idle. Two bad cases must then fail, each for
+# its own reason. A copy of the netlist with one link cut fails on exactly
+# that chain. A shift that leaves a write pending in the register port,
+# released with no reset cycles, fails on the stale write alone, with the
+# lines of $(SCAN_BAD)/expected_failures. The three runs go one after
+# another with two Verilator jobs each, since a build of the netlist takes
+# 3 GB.
 scan-shift:
 	@mkdir -p $(BUILD)
-	@SCAN_JOBS=2 scripts/scan_shift.sh --cut-link $(SCAN_CUT_LINK) $(SCAN_DB) > $(SCAN_CUT_LOG) 2>&1 & cut=$$!; \
-	SCAN_JOBS=2 scripts/scan_shift.sh $(SCAN_DB); good=$$?; \
-	wait $$cut; cut_status=$$?; \
+	@SCAN_JOBS=2 scripts/scan_shift.sh $(SCAN_DB) || exit 1; \
+	failed=0; \
+	SCAN_JOBS=2 scripts/scan_shift.sh --cut-link $(SCAN_CUT_LINK) $(SCAN_DB) > $(SCAN_CUT_LOG) 2>&1; cut_status=$$?; \
 	echo "Negative case, link cut in chain $(SCAN_CUT_LINK):"; \
 	grep -Ev '^chain +[0-9]+: [0-9]+ flops' $(SCAN_CUT_LOG); \
-	[ $$good -eq 0 ] || exit 1; \
-	if [ $$cut_status -eq 0 ]; then echo "scan_shift accepted a netlist with a cut link"; exit 1; fi; \
-	grep -Eq '^chain +$(SCAN_CUT_LINK)  .* FAIL ' $(SCAN_CUT_LOG) && grep -q '^SCAN FAIL  1 of 16 chains failed' $(SCAN_CUT_LOG) \
-	    || { echo "scan_shift failed the cut netlist for another reason"; exit 1; }; \
-	echo "scan_shift rejected the netlist with a cut link as expected"
+	if [ $$cut_status -eq 0 ]; then \
+	    echo "scan_shift accepted a netlist with a cut link"; failed=1; \
+	elif grep -Eq '^chain +$(SCAN_CUT_LINK)  .* FAIL ' $(SCAN_CUT_LOG) && grep -q '^SCAN FAIL  1 of 16 chains failed' $(SCAN_CUT_LOG); then \
+	    echo "scan_shift rejected the netlist with a cut link as expected"; \
+	else \
+	    echo "scan_shift failed the cut netlist for another reason"; failed=1; \
+	fi; \
+	SCAN_JOBS=2 scripts/scan_shift.sh --reset-cycles 0 --shift-state $(SCAN_BAD)/stale_request.state $(SCAN_DB) \
+	    > $(SCAN_STALE_LOG) 2>&1; stale_status=$$?; \
+	echo "Negative case, write left pending by the shift, no reset cycles:"; \
+	grep -Ev '^chain +[0-9]+: [0-9]+ flops' $(SCAN_STALE_LOG); \
+	if [ $$stale_status -eq 0 ]; then \
+	    echo "scan_shift accepted a stale write after the shift"; failed=1; \
+	elif grep -E '^(after shift|SCAN)' $(SCAN_STALE_LOG) | cmp -s - $(SCAN_BAD)/expected_failures; then \
+	    echo "scan_shift rejected the stale write as expected"; \
+	else \
+	    echo "scan_shift failed the stale write for another reason"; failed=1; \
+	fi; \
+	exit $$failed
 
 # ============================================================================
 # Sign-off

@@ -73,9 +73,10 @@ DR-14  A word written to a place freed in T2 replaces     serious   A place is f
 DR-15  A reset asserted asynchronously reaches            serious   Two plain flops follow each reset synchronizer, so    ``regreset``; crossings check
        synchronous reset logic between edges and can                both edges are synchronous, and a reset lasts at
        corrupt a configuration write in flight                      least 8 cycles
-DR-16  After scan shift the register port holds a         serious   Both resets are asserted together after shift, for    scan shift simulation with a
-       random pending request, which the core serves                at least 8 ``clk_reg`` cycles                         first register access
-       after the core reset                                                                                               (``make scan-shift``)
+DR-16  After scan shift the register port holds a         serious   Both resets are asserted together after shift, for    scan shift simulation with every
+       random pending request, which the core serves                at least 8 ``clk_reg`` cycles                         address read back after the
+       after the core reset                                                                                               resets, and a stale write as its
+                                                                                                                          bad case (``make scan-shift``)
 =====  =================================================  ========  ====================================================  ==================================
 
 4. Third review

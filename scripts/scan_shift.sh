@@ -11,10 +11,12 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 models=$flow_home/platforms/asap7/verilog/stdcell
 database=$root/build/flow/results/asap7/kannur_csb/full/6_final.odb
 cut_chain=""
+reset_cycles=""
+state=""
 started=$SECONDS
 
 usage() {
-  echo "usage: $0 [--cut-link CHAIN] [DATABASE]" >&2
+  echo "usage: $0 [--cut-link CHAIN] [--reset-cycles N] [--shift-state FILE] [DATABASE]" >&2
   exit 2
 }
 
@@ -29,6 +31,17 @@ while [ $# -gt 0 ]; do
     --cut-link)
       [ $# -ge 2 ] && [[ "$2" =~ ^([0-9]|1[0-5])$ ]] || usage
       cut_chain=$2
+      shift 2
+      ;;
+    --reset-cycles)
+      [ $# -ge 2 ] && [[ "$2" =~ ^[0-9]+$ ]] || usage
+      reset_cycles=$2
+      shift 2
+      ;;
+    --shift-state)
+      [ $# -ge 2 ] || usage
+      state=$(cd "$(dirname "$2")" 2> /dev/null && pwd)/$(basename "$2")
+      [ -f "$state" ] || fail "missing shift state $2"
       shift 2
       ;;
     -*)
@@ -58,6 +71,7 @@ mapfile -t rtl < <(cd "$root" && python3 -c \
 [ "${#rtl[@]}" -gt 0 ] || fail "no RTL files in design.json"
 
 work=$root/build/scan-$(basename "$database" .odb)${cut_chain:+-cut$cut_chain}
+work=$work${reset_cycles:+-reset$reset_cycles}${state:+-$(basename "$state" .state)}
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root" || exit 1
@@ -114,6 +128,14 @@ fi
 mapfile -t plusargs < "$work/plusargs"
 [ "${#plusargs[@]}" -eq 16 ] || fail "chain lengths not read from $work/plusargs"
 
+# Run options
+[ -z "$reset_cycles" ] || plusargs+=("+reset_cycles=$reset_cycles")
+if [ -n "$state" ]; then
+  timeout 300 python3 tests/scan/scan_chains.py state "$simulated" --state "$state" --out "$work/shift_state" \
+    || fail "shift state $state not placed in the chains"
+  plusargs+=("+shift_state=$work/shift_state")
+fi
+
 # ============================================================================
 # Build
 # ============================================================================
@@ -137,7 +159,7 @@ fi
 
 timeout 600 "$work/obj/scan_sim" "${plusargs[@]}" > "$work/run.log" 2>&1
 status=$?
-grep -E '^(chain|after shift|SCAN)' "$work/run.log"
+grep -E '^(chain|shift state|after shift|SCAN)' "$work/run.log"
 echo "scan_shift: $((SECONDS - started)) s"
 if [ "$status" -ne 0 ]; then
   tail -n 20 "$work/run.log" >&2

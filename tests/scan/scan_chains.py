@@ -240,6 +240,66 @@ def command_cut(arguments):
 
 
 # ============================================================================
+# Shifted state
+# ============================================================================
+
+# A state file names flops by their RTL register, one per line, with the
+# value that the shift leaves in it. A bus takes one value for all its bits.
+# The flops are found in the traced chains, and each comes out as its chain,
+# its place counted from scan_in and its value. Synthesis maps a register to
+# a flop that holds the register's value and drives its inverse on QN, so the
+# value given is the flop's state.
+def read_state(path):
+    entries = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) != 2:
+            raise SystemExit(f"state: {path}:{number}: expected a register and a value")
+        try:
+            value = int(fields[1], 0)
+        except ValueError:
+            raise SystemExit(f"state: {path}:{number}: value {fields[1]} is not a number")
+        entries.append((fields[0], value))
+    if not entries:
+        raise SystemExit(f"state: {path} names no flop")
+    return entries
+
+
+def command_state(arguments):
+    netlist = Netlist(arguments.netlist)
+    places = {}
+    for chain in range(CHAINS):
+        try:
+            members = trace(netlist, chain)
+        except TraceError as error:
+            raise SystemExit(f"state: chain {chain} cannot be traced: {error}")
+        for position, flop in enumerate(members):
+            places[flop.split("$", 1)[0]] = (chain, position)
+
+    lines = []
+    for register, value in read_state(arguments.state):
+        if register in places:
+            bits = [places[register]]
+        else:
+            bits = []
+            while f"{register}[{len(bits)}]" in places:
+                bits.append(places[f"{register}[{len(bits)}]"])
+            if not bits:
+                raise SystemExit(f"state: no flop of {register} in the chains")
+        if value < 0 or value >> len(bits):
+            raise SystemExit(f"state: {value:#x} does not fit the {len(bits)} bits of {register}")
+        for bit_index, (chain, position) in enumerate(bits):
+            lines.append(f"{chain} {position} {(value >> bit_index) & 1}\n")
+        print(f"state: {register:<28s} {value:#x} in {len(bits)} flop{'s' if len(bits) > 1 else ''}")
+
+    Path(arguments.out).write_text("".join(lines))
+    return 0
+
+
+# ============================================================================
 # Cell models
 # ============================================================================
 
@@ -305,13 +365,19 @@ def main():
     cut_parser.add_argument("--chain", type=int, required=True)
     cut_parser.add_argument("--out", required=True)
 
+    state_parser = commands.add_parser("state")
+    state_parser.add_argument("netlist")
+    state_parser.add_argument("--state", required=True)
+    state_parser.add_argument("--out", required=True)
+
     cells_parser = commands.add_parser("cells")
     cells_parser.add_argument("netlist")
     cells_parser.add_argument("--models", required=True)
     cells_parser.add_argument("--out", required=True)
 
     arguments = parser.parse_args()
-    handler = {"trace": command_trace, "cut": command_cut, "cells": command_cells}[arguments.command]
+    handler = {"trace": command_trace, "cut": command_cut, "state": command_state,
+               "cells": command_cells}[arguments.command]
     return handler(arguments)
 
 

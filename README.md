@@ -162,8 +162,18 @@ Open (signoff/pending is empty; items of the project's own):
   does not pair double errors with every column.
 - Two branches are not covered: the saturation of the sent count and of the GMP
   error, which need over 30,000 cycles without a GMP transfer.
-- The DR-16 test has no bad case: a release without the 8 reset cycles leaves a
-  stale request only for some shifted patterns.
+- The DR-16 test's bad case (tests/cases/scan_bad) loads 49 scan flops of the
+  register port so that the shift leaves a write of 0x5ca9 to GAIN_GP pending,
+  and releases both resets as the shift ends. The core serves the write after
+  its reset, and the read-back of all 1,024 addresses finds it. The bench
+  cannot tell a reset of 2 to 7 clk_reg cycles from one of 8, since 2 already
+  clear that request (1 does not), and it releases the resets at one phase of
+  the two clocks only. A stale read, or a stale write that leaves every
+  register at its reset value (to RESTART, FLUSH, an unused address, or of a
+  reset value), goes unseen. The bench runs the clocks at their functional
+  periods after the shift, since with both at 100 MHz the same case passed
+  even with no reset cycles. At those clocks the command registers reload from
+  the idle bus before the core takes the stale request.
 - The bench's register-port checks start at the fifth clk_reg edge of a register
   reset (they started at the third), which gatesim from random starts needed;
   the reset's effect in the third and fourth cycle is no longer checked.
@@ -262,7 +272,7 @@ Other targets:
 | `make cts`, `make route`, `make final`, `make gds` | later stages |
 | `make signoff` | the flow through its ECO, the whole sign-off run and the project's own checks, then the reduced outline and the pin comparison |
 | `make endpoints` | failing endpoints by unit at the slow corner |
-| `make scan-shift` | scan shift simulation of a layout, with its bad case |
+| `make scan-shift` | scan shift simulation of a layout, with its two bad cases |
 | `make place-image`, `make final-image` | pictures of the placed and routed layout |
 | `make drc-map` | detailed-routing violations by type, layer and place |
 | `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, in a variant of its own that sign-off reads |
