@@ -10,7 +10,7 @@
 # of the route stage, shows how much of the block was routed again. A pin
 # that the router finds without access (DRT-1231, on r14 at a scan-enable
 # pin that the repair did not touch) has its net's wires removed too, and
-# routing is run again, up to six runs in all. Then fill and the supply
+# routing is run again, up to three runs in all. Then fill and the supply
 # connections; ECO_OUT and its SDC are written, and the timing with
 # parasitics extracted from the new routing is reported.
 
@@ -46,27 +46,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
 
-# Every scan-enable net loses its wires before routing. The reduced
-# outline's ECO (run r19-reduced) stopped with DRT-1231 at the SE pins of
-# three untouched scan flops, 13 to 55 um from any changed cell, one a run,
-# and the third run failed. Each such pin had its stored access point, and
-# routing its net again from the guides cleared it. The nets are rerouted
-# from their global routes, since scan_en is held at 0 in the func mode
-# and its paths in the shift mode have slack to spare.
-set scan_enable_nets [dict create]
-foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    dict set scan_enable_nets [$net getName] $net
-}
-dict for {name net} $scan_enable_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: wires of [dict size $scan_enable_nets] scan-enable nets removed before detailed routing"
-
 # Routing layers come from the floorplan, kept in the database. The report
 # is written after every pass, so that a pass stopped early leaves its
 # violations.
@@ -77,11 +56,11 @@ set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 # probe); the pin is read from the log's text.
 proc eco_detailed_route {} { detailed_route {*}$::route_args }
 
-# Up to six runs: each DRT-1231 pin has its net's wires removed first
+# Up to three runs: each DRT-1231 pin has its net's wires removed first
 for {set run 1} {1} {incr run} {
     set route_log ""
     if {![catch {tee -variable route_log eco_detailed_route} message]} break
-    if {$run == 6} { error "ECO: detailed_route failed in its sixth run: $message" }
+    if {$run == 3} { error "ECO: detailed_route failed in its third run: $message" }
     set again 0
     # The router words it either way; the instance name holds no slash. The
     # log escapes the brackets of the name, which the database holds plain.
