@@ -22,7 +22,8 @@ Run r18 is the last routed run of the full outline. One ``make signoff``
 from a clean clone at commit 82ed56f built it and ended with SIGNOFF PASS
 (setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD), and the
 project's own checks passed on it in the same make. No release sign-off was
-run on r18's results, and the reduced outline is not routed. The project's
+run on r18's results, and the reduced outline has no clean routed block
+after its ECO (run r19-reduced), so it is not signed off. The project's
 README gives the state and the release. Views built from r18's routed block
 pass ``make check-views``. The tables below were written from those views,
 from r18's final database and from its sign-off report. The pin, model,
@@ -45,8 +46,8 @@ Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
 Size (um)       322.92 x 161.46                 322.92 x 152.82
 Area (um2)      52,139                          49,349
 Core margin     1.08 um on each side            1.08 um on each side
-Routed          run r18                         not yet (globally routed in
-                                                run r16-reduced)
+Routed          run r18                         run r19-reduced, without a
+                                                clean ECO (not signed off)
 ==============  ==============================  ==============================
 
 The revision is selected with the make variable ``OUTLINE``, which is
@@ -341,9 +342,10 @@ following table, each with its reason.
 =========================================  =====================================================
 Item                                       Reason
 =========================================  =====================================================
-Views of the reduced outline               No routed database of it exists. The move of its
-                                           abstract's origin was tried only on run r12's
-                                           database with the die moved in memory.
+Views of the reduced outline               Its ECO left no clean routed database (run
+                                           r19-reduced). The move of its abstract's origin
+                                           was tried only on run r12's database with the die
+                                           moved in memory.
 DRC and LVS of the views                   The sign-off of run r18 found routing, DRC and LVS
                                            clean, with no routing or DRC violation and no short
                                            or open. Its DRC deck ran on 113 of the die's 561

@@ -55,11 +55,22 @@ What stands against closure:
 - No single `make signoff` of both outlines has ended: r18's passed for
   the full outline and was stopped at the reduced one. No release run was
   made on r18's results; release 1.0 rests on r15's block.
-- The ECO's router still meets DRT-1231 at an untouched scan-enable pin
-  (`u_regs.g_client[16].map_entry[3]`, pin SE) in r15 and r18 alike; the
-  script's restart handles it, and the one-site padding did not prevent
-  it.
-- The reduced outline is not signed off. Run r17-reduced
+- The ECO's router meets DRT-1231 at untouched scan flops' pins. On the
+  full outline it met one (`u_regs.g_client[16].map_entry[3]`, pin SE) in
+  r15 and r18 alike, and the script's restart handled it. On the reduced
+  outline it met a new one in each of its three runs and the stage failed
+  (run r19-reduced, below).
+- The reduced outline is not signed off. Run r19-reduced
+  (runs/r19_reduced.rst) routed it clean from r18-reduced's global
+  routing: 16 passes, 4 h 13 min, peak 39.8 GB on 12 threads. Its ECO
+  read setup -13.52 ps and hold -5.56 ps on the routed block and repaired
+  them to +6.14 ps and +5.06 ps in its own view, but its router stopped
+  with DRT-1231 at the SE pins of three untouched scan flops, one in each
+  run, 13 to 55 um from any changed cell, and the stage failed. With every
+  scan-enable net's wires removed first (commit a15eda8), the router met
+  DRT-1231 at an SI pin and then kept 527 violations at scan-enable nets
+  and the rails from its sixth pass to its last, setup -51.5 ps; that
+  change was taken back (b0e527f). Earlier, run r17-reduced
   (runs/r17_reduced.rst) routed it from an empty build folder at commit
   a18f415: detailed routing did not converge (5 violations after 13 passes
   and 4 h 28 min, then one M4 short through pass 20, 5 h 19 min, peak 38.8
@@ -67,11 +78,18 @@ What stands against closure:
   global routing was -15.1 ps. Run r18-reduced (runs/r18_reduced.rst) gave
   it a global routing at +0.96 ps with 86 endpoints under the 35 ps margin,
   by leaving the repair's closing Vt swap out of the reduced outline's
-  global routing; it is not routed. Its detailed routing, ECO, sign-off,
+  global routing, the database that r19-reduced routed. Its ECO, sign-off,
   pin comparison on routed layouts, views and release are open.
+  (runs/r17_reduced.rst) routed it from an empty build folder at commit
+  a18f415: detailed routing did not converge (5 violations after 13 passes
+  and 4 h 28 min, then one M4 short through pass 20, 5 h 19 min, peak 38.8
+  GB on 12 threads) and was stopped, with no database kept; its setup at
+  global routing was -15.1 ps. Run r18-reduced (runs/r18_reduced.rst) gave
+  it a global routing at +0.96 ps with 86 endpoints under the 35 ps margin,
+  by leaving the repair's closing Vt swap out of the reduced outline's
 - Both outlines in one `make signoff` need two detailed routes (3 h 29 min
-  and over 4 h 28 min at 38 to 39 GB), which cannot run side by side here
-  and do not fit one working session one after the other.
+  and 4 h 13 min at 38 to 40 GB), which cannot run side by side here and
+  do not fit one working session one after the other.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -138,14 +156,18 @@ Closed:
 Open (signoff/pending is empty; items of the project's own):
 - One whole `make signoff` of both outlines from a clean checkout; the
   full outline's part passed in run r18 (see above).
-- The ECO router's DRT-1231 restart at an untouched scan-enable pin (r15
-  and r18). Since commit ac6e26a the router runs without the tree's
-  non-default rules, and r18's ECO routed clean in 17 min 34 s (r15: 2,957
-  markers left after 64 passes, 2,939 of them at those rules).
-- The reduced outline: detailed routing within about four hours, its ECO,
-  sign-off, pin comparison on routed layouts, views and release; its
-  global routing is at +0.96 ps with 86 endpoints under the 35 ps margin
-  (run r18-reduced), and what routing will take from that is not known.
+- The ECO router's DRT-1231 at pins of untouched scan flops: one restart
+  on the full outline (r15, r18), and a failed stage on the reduced
+  outline (r19-reduced). Since commit ac6e26a the router runs without the
+  tree's non-default rules, and r18's ECO routed clean in 17 min 34 s
+  (r15: 2,957 markers left after 64 passes, 2,939 of them at those rules).
+  Its cause is not known; the ECO router with `-no_pin_access` is the next
+  step (runs/r19_reduced.rst, section 4).
+- The reduced outline: its ECO, sign-off, pin comparison on routed
+  layouts, views and release. Its detailed route converged to no
+  violation in 4 h 13 min (run r19-reduced), with setup -13.52 ps on the
+  routed block, which the ECO's repair brought to +6.14 ps in its own
+  view before its router failed.
 - The setup repair's closing swap to faster threshold voltages: the
   reduced outline's global routing leaves it out (-15.1 ps with it, +0.96
   ps without), the full outline's keeps it (+17.3 ps before it, +34.2 ps
@@ -206,8 +228,10 @@ The setup repair's passes had reached +0.96 ps there; its closing swap of
 global routing therefore runs its own hook (eco/reduced_global_route.tcl),
 which leaves that swap out: run r18-reduced, global routing again on
 r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
-under the margin and hold +5.03 ps (runs/r18_reduced.rst). That database
-is not routed yet. The reduced outline's detailed routing, ECO,
+under the margin and hold +5.03 ps (runs/r18_reduced.rst). Run
+r19-reduced routed that database to no violation in 16 passes and 4 h 13
+min, and its ECO failed in the router, as given under Status
+(runs/r19_reduced.rst). The reduced outline's ECO,
 equivalence, `[frozen]` check, pin comparison on routed layouts, sign-off,
 views and release are open. Its `[frozen]` check starts from the full
 outline's routed layout in the same build folder; `SIGNOFF_REDUCED_START`
@@ -226,20 +250,29 @@ rejects a bad abstract. They were built and checked on r15's block after its ECO
 VIEWS_RESULTS=` its full_eco results, in the clone of run r15, 4 min 37 s):
 every check passes (745 ports in the netlist, the abstract, both Liberty
 models, both SPEF files with 108,031 nets and both SDC files, the GDS read to
-its end), and the copy without scan_en is rejected on that pin alone. The
-reduced outline's views are not built, since it is not routed.
-doc/integration.rst is the top-level owner's datasheet.
+its end), and the copy without scan_en is rejected on that pin alone.
+`make views` on r18's results passed the same checks. The reduced
+outline's views are not built, since it has no clean routed block after
+its ECO. doc/integration.rst is the top-level owner's datasheet; its
+figures come from r18's views, final database and sign-off report, the
+tables of views from scripts/integration_tables.py.
 
 ## Release
 
 Release 1.0 of the full outline: `signoff run signoff/kannur_csb.toml
 --release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15 and
 r15b in the run table; clone at f55e564 with the ECO script of be77e21; the
-figures of this README; record, section 6). The reduced outline's release
-run was not made, since it is not routed: its sign-off, its pin comparison
-on routed layouts and its views stay open, as do the items listed under
-Open above. No release section for the whole block (both revisions) is
-written yet.
+figures of this README; record, section 6). Run r18 repeated that block
+from a clean clone at 82ed56f and passed sign-off (without the release
+bars).
+
+The reduced outline is not signed off and has no release run. After three
+attempts (r17-reduced, whose detailed route did not converge; r19-reduced
+at b53d8e2, whose ECO router stopped at three scan pins; and at a15eda8,
+which left 527 violations), its best routed database is r19-reduced's
+detailed route before the ECO: no router violation, setup -13.52 ps and
+hold -5.56 ps in the ECO's own extraction. Its pin comparison on routed
+layouts and its views stay open, as do the items listed under Open above.
 
 ## Tools
 
@@ -254,9 +287,9 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 15 minutes 53 seconds from a clean clone of commit cc6bbb8, with
+It took 11 minutes 39 seconds from a clean clone of commit d15b09a, with
 an empty HOME and `NUM_CORES=3` at the lowest priority, beside the
-12-thread router of run r18; its lock check had nothing to compare there,
+12-thread ECO router of run r19-reduced; its lock check had nothing to compare there,
 since no locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
