@@ -50,13 +50,7 @@ puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
 # is written after every pass, so that a pass stopped early leaves its
 # violations.
 set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
-set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -no_pin_access]
-
-# Pin access is computed once, ahead of the router, and the router reads the
-# access points stored in the database. Run r19-reduced's ECO router, which
-# computed its own, stopped with DRT-1231 at untouched scan pins in each of
-# its three runs, although every one of them had an access point stored.
-pin_access -verbose 0
+set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 # The router's log goes to a variable as well as to the log, since the error
 # that reaches Tcl carries only the message's number (DRT-1231 on r14's
 # probe); the pin is read from the log's text.
