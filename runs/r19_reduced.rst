@@ -21,9 +21,9 @@ is r18's final layout of the full outline.
 The make was started at 10:24 in a clone of commit b53d8e2 and routed the
 block. Its ECO then stopped in the router's third run with DRT-1231
 (section 3), the ECO script was changed at commit a15eda8, and the make
-was started again at 15:09 in the same clone brought to that commit. It
-kept every stage up to the routed block by its stamps and ran the ECO, the
-sign-off run (with ``--record``) and the project's checks.
+was started again at 15:09 in the same clone brought to that commit, and
+once more at 16:09 at commit 8de465c. Each time it kept every stage up to
+the routed block by its stamps and ran the ECO again.
 
 2. Detailed routing
 ===================
@@ -136,18 +136,36 @@ leaves alone, which suggests that the ECO session's pin access gives those
 pins fewer access points than the route stage's did. That was not shown:
 the access points that each session computes were not compared.
 
+3.3 Third attempt, commit 8de465c
+---------------------------------
+
+The script was changed to compute pin access once with ``pin_access``
+ahead of the router, which then read the stored access points
+(``-no_pin_access``). After ``pin_access`` every signal pin of the
+repaired database had a preferred access point, the failing scan pins and
+the new cells' pins included. The router still stopped with DRT-1231 in
+pass 0 of its first run, at the first attempt's first pin
+(``u_loop.g_client[33].step_entry[17]``, SE), so the access points that
+the session computes are not the cause. The run was stopped at 16:23 and
+the change taken back at commit 5a84b1f, which restores the full
+outline's ECO script of run r18.
+
 4. Not done
-===========
+============
 
 - The reduced outline has no clean routed database after its ECO. Its
   detailed route is clean (section 2), but its setup there is -13.52 ps.
-- The sign-off run of the make's second start ran on the ECO's result
-  with 527 router violations, with ``--record``; it is not a sign-off of
-  the block, and its figures were not recorded in the project.
-- Pin comparison on routed layouts, the reduced outline's views and its
+- No sign-off run was made on the reduced outline: the make's second
+  start was stopped in its fill step, before its sign-off, for the third
+  attempt.
+- The pin comparison on routed layouts was run on r18's final full
+  outline against this run's detailed route before the ECO, and passed
+  (runs/pin_compare_excerpt.txt). The reduced outline's views and its
   release run were not made.
 - Why the ECO's router finds no access point at pins of untouched scan
-  flops is not known. Next to try, in order: the ECO's router with
-  ``-no_pin_access`` and the route stage's stored access points, once the
-  new cells' pins have theirs; a route of the ECO's block from its guides
-  with every wire removed (the route stage's time again, over four hours).
+  flops is not known; the access points are not it (section 3.3). Next
+  to try: the router's own debug output at the first pin
+  (``detailed_route_debug -dr -net`` on that net) to see which step drops its
+  access, and, failing that, a route of the ECO's block from its guides
+  with every wire removed (the route stage's time again, over four
+  hours), or the ECO's repair folded into the route stage.

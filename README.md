@@ -59,7 +59,7 @@ What stands against closure:
   full outline it met one (`u_regs.g_client[16].map_entry[3]`, pin SE) in
   r15 and r18 alike, and the script's restart handled it. On the reduced
   outline it met a new one in each of its three runs and the stage failed
-  (run r19-reduced, below).
+  (run r19-reduced, below), also with pin access computed ahead.
 - The reduced outline is not signed off. Run r19-reduced
   (runs/r19_reduced.rst) routed it clean from r18-reduced's global
   routing: 16 passes, 4 h 13 min, peak 39.8 GB on 12 threads. Its ECO
@@ -70,23 +70,20 @@ What stands against closure:
   scan-enable net's wires removed first (commit a15eda8), the router met
   DRT-1231 at an SI pin and then kept 527 violations at scan-enable nets
   and the rails from its sixth pass to its last, setup -51.5 ps; that
-  change was taken back (b0e527f). Earlier, run r17-reduced
-  (runs/r17_reduced.rst) routed it from an empty build folder at commit
+  change was taken back (b0e527f). With pin access computed ahead and read
+  from the database (8de465c), the router stopped at the first run's
+  first pin again, so the access points are not the cause; that change
+  was taken back too (5a84b1f), and the ECO script is r18's. Earlier,
+  run r17-reduced (runs/r17_reduced.rst) routed it from an empty build folder at commit
   a18f415: detailed routing did not converge (5 violations after 13 passes
   and 4 h 28 min, then one M4 short through pass 20, 5 h 19 min, peak 38.8
   GB on 12 threads) and was stopped, with no database kept; its setup at
   global routing was -15.1 ps. Run r18-reduced (runs/r18_reduced.rst) gave
   it a global routing at +0.96 ps with 86 endpoints under the 35 ps margin,
   by leaving the repair's closing Vt swap out of the reduced outline's
-  global routing, the database that r19-reduced routed. Its ECO, sign-off,
-  pin comparison on routed layouts, views and release are open.
-  (runs/r17_reduced.rst) routed it from an empty build folder at commit
-  a18f415: detailed routing did not converge (5 violations after 13 passes
-  and 4 h 28 min, then one M4 short through pass 20, 5 h 19 min, peak 38.8
-  GB on 12 threads) and was stopped, with no database kept; its setup at
-  global routing was -15.1 ps. Run r18-reduced (runs/r18_reduced.rst) gave
-  it a global routing at +0.96 ps with 86 endpoints under the 35 ps margin,
-  by leaving the repair's closing Vt swap out of the reduced outline's
+  global routing, the database that r19-reduced routed. Its ECO,
+  sign-off, views and release are open; the pin comparison of r18's final
+  layout against its detailed route passed.
 - Both outlines in one `make signoff` need two detailed routes (3 h 29 min
   and 4 h 13 min at 38 to 40 GB), which cannot run side by side here and
   do not fit one working session one after the other.
@@ -161,10 +158,11 @@ Open (signoff/pending is empty; items of the project's own):
   outline (r19-reduced). Since commit ac6e26a the router runs without the
   tree's non-default rules, and r18's ECO routed clean in 17 min 34 s
   (r15: 2,957 markers left after 64 passes, 2,939 of them at those rules).
-  Its cause is not known; the ECO router with `-no_pin_access` is the next
-  step (runs/r19_reduced.rst, section 4).
-- The reduced outline: its ECO, sign-off, pin comparison on routed
-  layouts, views and release. Its detailed route converged to no
+  Its cause is not known, and the access points that the router computes
+  are not it (runs/r19_reduced.rst, sections 3 and 4).
+- The reduced outline: its ECO, sign-off, views and release. The pin
+  comparison of r18's final layout against its detailed route passed
+  (runs/pin_compare_excerpt.txt). Its detailed route converged to no
   violation in 4 h 13 min (run r19-reduced), with setup -13.52 ps on the
   routed block, which the ECO's repair brought to +6.14 ps in its own
   view before its router failed.
@@ -231,8 +229,9 @@ r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
 under the margin and hold +5.03 ps (runs/r18_reduced.rst). Run
 r19-reduced routed that database to no violation in 16 passes and 4 h 13
 min, and its ECO failed in the router, as given under Status
-(runs/r19_reduced.rst). The reduced outline's ECO,
-equivalence, `[frozen]` check, pin comparison on routed layouts, sign-off,
+(runs/r19_reduced.rst). The pin comparison of r18's final layout
+against that route gives the same PINS PASS line. The reduced outline's ECO,
+equivalence, `[frozen]` check, sign-off,
 views and release are open. Its `[frozen]` check starts from the full
 outline's routed layout in the same build folder; `SIGNOFF_REDUCED_START`
 and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage.
@@ -266,13 +265,14 @@ figures of this README; record, section 6). Run r18 repeated that block
 from a clean clone at 82ed56f and passed sign-off (without the release
 bars).
 
-The reduced outline is not signed off and has no release run. After three
-attempts (r17-reduced, whose detailed route did not converge; r19-reduced
-at b53d8e2, whose ECO router stopped at three scan pins; and at a15eda8,
-which left 527 violations), its best routed database is r19-reduced's
+The reduced outline is not signed off and has no release run. After
+four attempts (r17-reduced, whose detailed route did not converge; and
+r19-reduced's ECO at b53d8e2, a15eda8 and 8de465c, whose router stopped
+at untouched scan pins or left 527 violations), its best routed database is r19-reduced's
 detailed route before the ECO: no router violation, setup -13.52 ps and
-hold -5.56 ps in the ECO's own extraction. Its pin comparison on routed
-layouts and its views stay open, as do the items listed under Open above.
+hold -5.56 ps in the ECO's own extraction. Its pins match the full
+outline's final layout (PINS PASS). Its views stay open, as do the items
+listed under Open above.
 
 ## Tools
 
