@@ -21,9 +21,10 @@ in the Kannur-CSB Specification and the Kannur-CSB Interface Specification.
 Run r18 is the last routed run of the full outline. One ``make signoff``
 from a clean clone at commit 82ed56f built it and ended with SIGNOFF PASS
 (setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD), and the
-project's own checks passed on it in the same make. No release sign-off was
-run on r18's results, and the reduced outline has no clean routed block
-after its ECO (run r19-reduced), so it is not signed off. The project's
+project's own checks passed on it in the same make. A release sign-off
+(``--release``) passed on r18's results at commit 0d44aba. The reduced
+outline has no clean routed block after its ECO (run r19-reduced), so it
+is not signed off. The project's
 README gives the state and the release. Views built from r18's routed block
 pass ``make check-views``. The tables below were written from those views,
 from r18's final database and from its sign-off report. The pin, model,

@@ -155,9 +155,22 @@ on that pin alone.
 
 - It is one ``make signoff`` for the full outline only: the reduced
   outline's part was stopped, as above.
-- No ``signoff run --release`` was made on these results; release 1.0
-  still rests on r15's block (README, Release).
+- The release run on these results was made later, from commit 0d44aba
+  (section 7), not in the same make.
 - The ECO's DRT-1231 at an untouched scan-enable pin is handled by the
   script's restart, not at its cause.
 - Its stages shared the machine with other runs (r18-reduced and CI), so
   its times are longer than alone.
+
+7. Release run
+==============
+
+``signoff run signoff/kannur_csb.toml --release`` was run on this run's
+results (the full_eco variant) from commit 0d44aba, at whose flow files
+the full outline's stamps of this run stand, with its own out folder. It
+ended SIGNOFF PASS in 49 min (2,939 s), with the release bars applied
+(report.json ``release`` true), 29 checks passed and frozen, antenna,
+rebuilt, levels and faults not applicable. Its lock check compared the
+locked limits, and its record check passed 18 of 18 items against the
+figures in runs/signoff.csv. The figures equal those of section 5: setup
++5.25 ps at func SS, hold +2.8 ps at FF, drop 2.00%, power 221.6 mW.

@@ -33,3 +33,4 @@ r17-reduced,2026-12-22,a18f415,322.92x152.82,2,detailed route,108916,,-15.133,,5
 r18-reduced,2026-12-23,088248a,322.92x152.82,2,global route,,,0.960,0,5.027,0,,reduced outline from r17-reduced's tree database: setup repair at global routing without the closing critical-path Vt swap (eco/reduced_global_route.tcl; SKIP_CRIT_VT_SWAP probe at 3 threads then make grt in a clean clone at 12 threads in 29m45s): +0.96 ps with 86 endpoints under the 35 ps margin against -15.1 and 739 with the swap; hold 20 buffers; no overflow 1381827 um 33.48%; tree probes -no_insertion_delay (hold 6317 endpoints down to -168 ps) -balance_levels (obsolete) -delay_buffer_derate 0.5 (no change) not taken; not routed
 r18,2026-12-23,82ed56f,322.92x161.46,2,signoff,,19496,5.25,0,2.785,0,0,whole make signoff from a clean clone with an empty build folder (12 threads; no other argument): synthesis to global routing repeats r15 (GRT +34.2 ps after the closing Vt swap from +17.3 in the passes; hold +5.04); detailed routing 8 passes 3h29m23s peak 39.4 GB with r15's counts (48412 7861 5954 395 19 5 5 0; beside r18-reduced GRT and CI); ECO repair as r15 (setup +6.53 hold +5.02 in its view; 82 cells 165 nets) then router without the tree's NDR on 926 nets: DRT-1231 at u_regs.g_client[16].map_entry[3]/SE after 1m55s then second run 6 passes 17m34s to 0 (289 14 10 1 1 0) peak 33.5 GB; ECO 29m34s against r15b 3h01m; ECO view after routing setup +5.25 hold +4.14; sign-off in the same make SIGNOFF PASS (29 passed; setup +5.25 ps func SS, hold +2.8 ps FF, IR 2.00%, power 221.6 mW) and latency, floorplan, scan shift and four-state passed; the make then started the reduced outline and was stopped at its placement (full part 6h02m); make views passed
 r19-reduced,2026-12-23,b53d8e2 then a15eda8,322.92x152.82,2,ECO,,,-13.52,-78.50,-5.56,0,527,make signoff-reduced in a clean clone with the build folder of r18-reduced (stages to global routing kept by their stamps; 12 threads): detailed routing 16 passes 4h13m17s to 0 (51092 9070 7295 632 196 75 13 13 1 1 1 1 then passes 12-14 skipped 1 0) peak 39.8 GB; the last marker from pass 8 an M4 spacing of VDD to the root clock net clknet_0_u_regs.g_client[7].nominal_clk (as r17-reduced); ECO read setup -13.52 hold -5.56 on the routed block and repaired to +6.14/+5.06 (43 cells 90 nets); router stopped by DRT-1231 at untouched SE pins in all three runs (step_entry[17] stored[203] stored[240]) and the stage failed; with every scan-enable net (602) rerouted (a15eda8) DRT-1231 at an SI pin then 527 violations kept from pass 6 to 64 (279 recheck at 78 scan-enable nets; 50 shorts) and ECO view setup -51.50 hold +4.80; change taken back at b0e527f; with pin access computed ahead and read by the router (-no_pin_access; 8de465c) DRT-1231 again at step_entry[17] SE in pass 0 and the run was stopped (taken back at 5a84b1f); pin comparison of r18's final layout against this route passed; not signed off
+r18-release,2026-12-23,0d44aba,322.92x161.46,2,release,,19496,5.25,0,2.785,0,0,signoff run signoff/kannur_csb.toml --release on r18 results (full_eco) from commit 0d44aba (flow unchanged from r18 for the full outline): SIGNOFF PASS with release bars (29 passed; record 18 of 18; lock compared) in 2939 s; setup +5.25 ps func SS hold +2.8 ps FF IR 2.00% power 221.6 mW

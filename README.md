@@ -18,11 +18,12 @@ south, and the empty keep-out at the north-east corner.
 
 ## Status
 
-The full outline is signed off on run r15's block after its ECO:
-`signoff run signoff/kannur_csb.toml --release` gave SIGNOFF PASS (29
-checks passed, the rest not applicable; release bars applied, the figures
-within the record) in both modes, func and shift, and the project's own
-checks pass. The reduced outline is not signed off. Run r15
+The full outline is signed off, on run r15's block after its ECO and
+again on run r18's: `signoff run signoff/kannur_csb.toml --release` gave
+SIGNOFF PASS on each (29 checks passed, the rest not applicable; release
+bars applied, the figures within the record) in both modes, func and
+shift, and the project's own checks pass. r18's release run was made from
+commit 0d44aba, in 49 min. The reduced outline is not signed off. Run r15
 (runs/r15_whole_run.rst) is `make signoff` from an empty build folder at
 commit f55e564 to detailed routing, and its ECO and sign-off in a later
 session with the ECO routing script of be77e21. The figures:
@@ -53,8 +54,8 @@ runs (record, sections 5 and 6). `make views` on r18's results passed.
 What stands against closure:
 
 - No single `make signoff` of both outlines has ended: r18's passed for
-  the full outline and was stopped at the reduced one. No release run was
-  made on r18's results; release 1.0 rests on r15's block.
+  the full outline and was stopped at the reduced one. The release run on
+  r18's results passed (Release, below).
 - The ECO's router meets DRT-1231 at untouched scan flops' pins. On the
   full outline it met one (`u_regs.g_client[16].map_entry[3]`, pin SE) in
   r15 and r18 alike, and the script's restart handled it. On the reduced
@@ -261,9 +262,11 @@ tables of views from scripts/integration_tables.py.
 Release 1.0 of the full outline: `signoff run signoff/kannur_csb.toml
 --release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15 and
 r15b in the run table; clone at f55e564 with the ECO script of be77e21; the
-figures of this README; record, section 6). Run r18 repeated that block
-from a clean clone at 82ed56f and passed sign-off (without the release
-bars).
+figures of this README; record, section 6). Run r18's block, from one
+`make signoff` in a clean clone at 82ed56f, passed the same release run,
+made from commit 0d44aba, whose flow and configuration give that block
+unchanged: `signoff run signoff/kannur_csb.toml --release` gave SIGNOFF
+PASS (29 checks passed, the rest not applicable; release bars applied; setup +5.25 ps at func SS, hold +2.8 ps at FF, drop 2.00%; 49 min; runs/r18_whole_run.rst, section 7).
 
 The reduced outline is not signed off and has no release run. After
 four attempts (r17-reduced, whose detailed route did not converge; and
