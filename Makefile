@@ -323,6 +323,18 @@ ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
               $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && \
               $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# The reduced outline's ECO swaps cells to their twins of another threshold
+# voltage on its routed database, moving no cell and routing nothing, so its
+# wires, fill and supply connections stand as routed (eco/reduced_eco.tcl
+# gives the reason). Its script replaces the full outline's two in the
+# inputs, which leaves the full outline's stamps standing.
+ifeq ($(OUTLINE),reduced)
+ECO_INPUTS  = flow/eco_extract.tcl eco/reduced_eco.tcl $(FINAL_INPUTS)
+ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/reduced_eco.tcl RUN_LOG_NAME_STEM=eco \
+              ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF)
+ECO_ROUTE   = true
+endif
+
 .PHONY: eco eco-now eco-repair
 eco: route $(WORK)/settings-final.mk
 	@new=$$($(call digest,$(ECO_INPUTS),$(RESULTS)/route.stamp,)) || exit 1; \

@@ -1,0 +1,223 @@
+# ============================================================================
+# reduced_eco.tcl  Threshold-voltage ECO on the reduced outline's routed block
+# ============================================================================
+
+# Run through the flow's 'run' target in place of flow/eco.tcl and
+# flow/eco_route.tcl, for the reduced outline only (make eco OUTLINE=reduced).
+# It changes no placement and no wire: each change replaces a cell by its
+# twin of another threshold voltage (the _R, _L and _SL masters of one cell
+# have the same size and pin shapes, which the script checks), so the
+# detailed route, fill and supply connections stand as routed.
+#
+# Why not the full outline's ECO: on the reduced outline's routed block its
+# repair closed timing with 43 new or resized cells, but the ECO's router
+# stopped with DRT-1231 (pin without access point) at untouched scan pins in
+# each of three attempts (record of run r19-reduced, section 3). The misses
+# there are few: 11 setup endpoints (worst -13.52 ps) and 6 hold endpoints
+# (worst -5.56 ps), on paths whose other side has from 25 to over 300 ps.
+#
+# Method, one endpoint at a time and greedy: for the worst setup path, each
+# data-path cell, the launching register included, is tried at the next
+# faster voltage, and the swap that gains the most at the endpoint is kept,
+# so long as the worst hold slack does not fall below the margin (or below
+# its value before, where that is lower). For the worst hold path, cells are
+# tried at the next slower voltage, with the same rule for setup; the
+# capturing register and the last clock buffer ahead of it are also tried at
+# the next faster voltage, which moves the capturing edge earlier. An
+# endpoint that no swap improves is reported and left; the stage then ends
+# with the worst slacks printed, and sign-off judges the result.
+#
+# Inputs (environment): ECO_DB, the routed database; ECO_SPEF, its
+# parasitics (flow/eco_extract.tcl); ECO_OUT, the database written, with its
+# SDC beside it; ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ps (5 each). With
+# ECO_REPAIR_ONLY = 1 (make eco-repair) nothing is written.
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+define_corners slow fast
+foreach {corner files} [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+    foreach lib $files { read_liberty -corner $corner $lib }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(CSB_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+if {![file exists $::env(ECO_SPEF)]} { error "ECO: parasitics $::env(ECO_SPEF) not found" }
+read_spef $::env(ECO_SPEF)
+
+puts "ECO: before the threshold-voltage swaps"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ============================================================================
+# Swaps
+# ============================================================================
+
+# Voltages from slowest to fastest
+set vt_order {R L SL}
+
+# The twin of a master at the next voltage up (+1, faster) or down (-1), or
+# "" where there is none
+proc vt_twin {master_name step} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} { return "" }
+    set i [expr {[lsearch -exact $::vt_order $vt] + $step}]
+    if {$i < 0 || $i >= [llength $::vt_order]} { return "" }
+    set twin "$stem[lindex $::vt_order $i]"
+    if {[$::db findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+
+# A master's size and every pin's shapes, to compare twins
+proc master_shape {master} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shape [$mterm getName] [lsort $boxes]
+    }
+    return $shape
+}
+
+# Cells are the timer's instances; the database's master gives the shapes
+set swaps [dict create]
+proc master_of {cell} { return [[sta::sta_to_db_inst $cell] getMaster] }
+proc swap {cell twin} {
+    set old [[master_of $cell] getName]
+    if {[master_shape [master_of $cell]] ne [master_shape [$::db findMaster $twin]]} {
+        error "ECO: $old and $twin differ in size or pin shapes"
+    }
+    replace_cell $cell $twin
+    return $old
+}
+
+# An endpoint is a register's pin or an output port
+proc endpoint_object {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports $name] }
+    return $pin
+}
+proc endpoint_slack {name kind} {
+    return [get_property [endpoint_object $name] [expr {$kind eq "max" ? "slack_max" : "slack_min"}]]
+}
+
+# Instances of a path's data cells, from the launching register on
+proc path_insts {path} {
+    set insts {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        # A port has no cell
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        if {[lsearch -exact $insts $cell] < 0} { lappend insts $cell }
+    }
+    return $insts
+}
+
+# The capturing register of a hold path and the clock buffer that drives
+# its clock pin (CLK on every register of the kit)
+proc capture_insts {endpoint} {
+    set cell [get_cells -quiet -of_objects [endpoint_object $endpoint]]
+    if {$cell eq ""} { return {} }
+    set insts [list $cell]
+    set clk [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+    if {$clk eq ""} { return $insts }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clk] -filter "direction==output"] {
+        lappend insts [get_cells -of_objects $driver]
+    }
+    return $insts
+}
+
+# One greedy step at the worst path of one kind. Each candidate is a pair of
+# instance and step; the best is kept if it gains at the endpoint without
+# taking either kind's worst slack below its floor: the margin, or the worst
+# slack before the try where that is lower. A swap in the clock path can
+# lose at other endpoints, which the floor of its own kind catches. Returns
+# the gain, or 0 where nothing helped.
+proc best_swap {kind endpoint candidates} {
+    set other [expr {$kind eq "max" ? "min" : "max"}]
+    set margin [expr {$kind eq "max" ? $::hold_margin : $::setup_margin}]
+    set own_margin [expr {$kind eq "max" ? $::setup_margin : $::hold_margin}]
+    set floor [expr {min($margin, [worst_slack -$other])}]
+    set own_floor [expr {min($own_margin, [worst_slack -$kind])}]
+    set before [endpoint_slack $endpoint $kind]
+    set best ""
+    set best_gain 0.05
+    foreach {inst step} $candidates {
+        set twin [vt_twin [[master_of $inst] getName] $step]
+        if {$twin eq ""} continue
+        set old [swap $inst $twin]
+        set gain [expr {[endpoint_slack $endpoint $kind] - $before}]
+        set other_worst [worst_slack -$other]
+        set own_worst [worst_slack -$kind]
+        swap $inst $old
+        if {$other_worst < $floor || $own_worst < $own_floor || $gain <= $best_gain} continue
+        set best [list $inst $twin]
+        set best_gain $gain
+    }
+    if {$best eq ""} { return 0 }
+    lassign $best inst twin
+    set old [swap $inst $twin]
+    dict set ::swaps [get_full_name $inst] [list $old $twin]
+    puts [format "ECO: %s %s -> %s, %+.2f ps at %s (%s)" [get_full_name $inst] $old $twin $best_gain $endpoint $kind]
+    return $best_gain
+}
+
+# Setup first, then hold; an endpoint where no swap gains is left and
+# reported
+foreach kind {max min} {
+    set margin [expr {$kind eq "max" ? $setup_margin : $hold_margin}]
+    set step [expr {$kind eq "max" ? 1 : -1}]
+    set stuck {}
+    for {set round 0} {$round < 400} {incr round} {
+        set paths [find_timing_paths -path_delay $kind -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $margin]
+        set path ""
+        foreach candidate $paths {
+            set endpoint [get_full_name [get_property $candidate endpoint]]
+            if {[lsearch -exact $stuck $endpoint] < 0} { set path $candidate; break }
+        }
+        if {$path eq ""} break
+        set candidates {}
+        foreach inst [path_insts $path] { lappend candidates $inst $step }
+        if {$kind eq "min"} {
+            foreach inst [capture_insts $endpoint] { lappend candidates $inst 1 }
+        }
+        if {[best_swap $kind $endpoint $candidates] == 0} {
+            puts [format "ECO: no swap gains at %s (%s, %.2f ps)" $endpoint $kind \
+                [endpoint_slack $endpoint $kind]]
+            lappend stuck $endpoint
+        }
+    }
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set count [dict create]
+dict for {name change} $swaps { dict incr count [join $change " -> "] }
+puts "ECO: [dict size $swaps] cells swapped to another threshold voltage, none moved or resized"
+dict for {change n} $count { puts "ECO:   $n x $change" }
+puts "ECO: after the threshold-voltage swaps"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY)} {
+    puts "ECO: repair only, nothing written"
+    exit 0
+}
+write_db $::env(ECO_OUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
