@@ -16,7 +16,9 @@
 # there are few: 11 setup endpoints (worst -13.52 ps) and 6 hold endpoints
 # (worst -5.56 ps), on paths whose other side has from 25 to over 300 ps.
 #
-# Method, one endpoint at a time and greedy: for the worst setup path, each
+# Method: first the clock of each register listed under early_clocks is
+# made to arrive earlier (its reason is given there). Then, one endpoint at
+# a time and greedy: for the worst setup path, each
 # data-path cell, the launching register included, is tried at the next
 # faster voltage, and the swap that gains the most at the endpoint is kept,
 # so long as the worst hold slack does not fall below the margin (or below
@@ -90,6 +92,11 @@ proc master_shape {master} {
 
 # Cells are the timer's instances; the database's master gives the shapes
 set swaps [dict create]
+# Each swapped cell's first master and its last, for the summary
+proc note_swap {name old twin} {
+    if {[dict exists $::swaps $name]} { set old [lindex [dict get $::swaps $name] 0] }
+    dict set ::swaps $name [list $old $twin]
+}
 proc master_of {cell} { return [[sta::sta_to_db_inst $cell] getMaster] }
 proc swap {cell twin} {
     set old [[master_of $cell] getName]
@@ -168,9 +175,55 @@ proc best_swap {kind endpoint candidates} {
     if {$best eq ""} { return 0 }
     lassign $best inst twin
     set old [swap $inst $twin]
-    dict set ::swaps [get_full_name $inst] [list $old $twin]
+    note_swap [get_full_name $inst] $old $twin
     puts [format "ECO: %s %s -> %s, %+.2f ps at %s (%s)" [get_full_name $inst] $old $twin $best_gain $endpoint $kind]
     return $best_gain
+}
+
+# A port register whose clock arrives late: its clock buffers, from the
+# leaf up, at most three, are swapped to faster twins until its edge at
+# the slow corner comes the given time earlier, so long as neither worst
+# slack falls below its floor. Sign-off of run r20-reduced found this
+# register's clock 57.67 ps after the mean of the 660 port registers at func
+# SS, against the port budget's 47.05 ps (clocks, port_skew), the only one
+# over of 660. Done first, so that the timing steps below see the new tree.
+set early_clocks {
+    {u_regs.cal_client[207]$_SDFFE_PP0P_} 15
+}
+proc clock_buffers {cell} {
+    set buffers {}
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    while {[llength $buffers] < 3} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set buffer [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $buffer ref_name]]} break
+        lappend buffers $buffer
+        set pin [get_pins -of_objects $buffer -filter "lib_pin_name==A"]
+    }
+    return $buffers
+}
+foreach {name target} $early_clocks {
+    set cell [get_cells $name]
+    set clk [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set before [get_property $clk arrival_max_rise]
+    foreach buffer [clock_buffers $cell] {
+        if {$before - [get_property $clk arrival_max_rise] >= $target} break
+        set twin [vt_twin [[master_of $buffer] getName] 1]
+        if {$twin eq ""} continue
+        set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+        set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+        set old [swap $buffer $twin]
+        if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
+            swap $buffer $old
+            puts "ECO: [get_full_name $buffer] kept as $old: a worst slack would fall below its floor"
+            continue
+        }
+        note_swap [get_full_name $buffer] $old $twin
+        puts "ECO: [get_full_name $buffer] $old -> $twin, for the clock of $name"
+    }
+    puts [format "ECO: clock of %s %.2f ps earlier at the slow corner (asked %s)" $name \
+        [expr {$before - [get_property $clk arrival_max_rise]}] $target]
 }
 
 # Setup first, then hold; an endpoint where no swap gains is left and
