@@ -443,13 +443,19 @@ SIGNOFF_RESULTS  = $(BUILD)/flow/results/asap7/kannur_csb/$(SIGNOFF_VARIANT)
 SIGNOFF_OUT      = $(BUILD)/signoff/kannur_csb
 SIGNOFF_ARGS    ?=
 
+# The command exits with 0 on an open verdict too (every failure pending),
+# which is not signed off: the make counts only SIGNOFF PASS as passed.
+SIGNOFF_VERDICT = python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	print("sign-off verdict:", verdict); sys.exit(verdict != "PASS")'
+
 check-final:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
 	    CHECK_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
 
 signoff: eco
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	{ signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
+	  $(SIGNOFF_VERDICT) $(SIGNOFF_OUT)/report.json; } || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-latency || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb || failed="$$failed scan-shift"; \
