@@ -36,8 +36,10 @@ DR-4   A restart is applied twice for a client in         serious   The flag is 
                                                                     wins
 DR-5   A 16-bit GMP count overflows for clients of five   serious   ``gmp_count`` of 20 bits, errors and counts of 21     ``bigclient``
        or more slots                                                bits signed
-DR-6   A strip of 7% of the area is off the routing       serious   The strip is a multiple of 8.64 um and the reduced    pin comparison of the two
-       grid, so kept pins move                                      die keeps the coordinate frame                        outlines (not run yet)
+DR-6   A strip of 7% of the area is off the routing       serious   The strip is a multiple of 8.64 um and the reduced    ``make pin-compare`` on the
+       grid, so kept pins move                                      die keeps the coordinate frame                        final layouts of runs r18 and
+                                                                                                                          r20-reduced: PINS PASS; its
+                                                                                                                          bad cases fail
 DR-7   A core reset changes read data in flight or        serious   The core half of the handshake is reset by the        ``corereset``
        serves an acknowledged write twice                           register reset and serves only out of core reset
 DR-8   The leftover word is read on the edge on which     serious   Forwarding of each per-client state over its own      ``slots``; RTL assertions

@@ -23,9 +23,12 @@ from a clean clone at commit 82ed56f built it and ended with SIGNOFF PASS
 (setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD), and the
 project's own checks passed on it in the same make. A release sign-off
 (``--release``) passed on r18's results at commit 0d44aba. The reduced
-outline has no clean routed block after its ECO (run r19-reduced), so it
-is not signed off. The project's
-README gives the state and the release. Views built from r18's routed block
+outline was routed in run r19-reduced and closed by an ECO of
+threshold-voltage swaps in run r20-reduced, whose sign-off passed every
+check but the frozen-design logic item: its scan chains are ordered by its
+own placement and clock tree, not as in the full outline. It is therefore
+not signed off; section 2 gives its figures. The project's README gives
+the state and the release. Views built from r18's routed block
 pass ``make check-views``. The tables below were written from those views,
 from r18's final database and from its sign-off report. The pin, model,
 budget, strap and file-size figures of sections 3, 4, 5, 7 and 10 are
@@ -47,9 +50,27 @@ Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
 Size (um)       322.92 x 161.46                 322.92 x 152.82
 Area (um2)      52,139                          49,349
 Core margin     1.08 um on each side            1.08 um on each side
-Routed          run r18                         run r19-reduced, without a
-                                                clean ECO (not signed off)
+Routed          run r18                         run r19-reduced, with the
+                                                ECO of run r20-reduced
+                                                (not signed off)
 ==============  ==============================  ==============================
+
+The sign-off figures of the two revisions are given in the following
+table (run r18's sign-off, and run r20-reduced's second sign-off at commit
+55a9269, both in mode func). The reduced outline's figures are not signed
+off, since its frozen-design logic item is open.
+
+=========================  =========================  =========================
+Figure                     Full (r18)                 Reduced (r20-reduced)
+=========================  =========================  =========================
+Setup at SS                +5.25 ps                   +5.16 ps
+Hold at FF                 +2.785 ps                  +2.90 ps
+Static IR drop             2.00%                      2.42%
+Power at TT                221.6 mW                   221.3 mW
+Clock latency at SS        514 ps                     504 ps
+Port skew at SS            34.6 ps                    41.2 ps
+Verdict                    SIGNOFF PASS               SIGNOFF OPEN
+=========================  =========================  =========================
 
 The revision is selected with the make variable ``OUTLINE``, which is
 ``full`` by default (``make views OUTLINE=reduced``). The results of each
@@ -196,6 +217,27 @@ Ports                                  SS                      FF
 ``scan_out[14:0]``, clock to output    576.1 to 636.2 ps       346.8 to 382.9 ps
 =====================================  ======================  ======================
 
+The reduced outline's models, written the same way from run r20-reduced's
+final database (``make views OUTLINE=reduced``, printed by
+``scripts/integration_tables.py build/views/reduced``), give the figures
+of the following table. Its own tree gives other insertion delays
+(clk_core 343.5 to 484.3 ps at SS and 214.7 to 312.9 ps at FF, against
+339.2 to 514.8 ps and 208.0 to 345.3 ps), so a top that holds both
+revisions must be balanced to the one it instantiates.
+
+=====================================  ======================  ======================
+Ports, reduced outline                 SS                      FF
+=====================================  ======================  ======================
+``in_*``, setup and hold               -129.8 ps, 312.5 ps     -125.2 ps, 202.9 ps
+``gmp_*``, setup and hold              -160.9 ps, 312.5 ps     -140.8 ps, 202.3 ps
+``out_*``, clock to output             560.8 to 667.2 ps       326.2 to 372.3 ps
+``tx_*``, clock to output              580.5 to 623.0 ps       347.7 to 365.8 ps
+``reg_*`` inputs, setup and hold       128.2 ps, 21.5 ps       69.1 ps, 21.2 ps
+``reg_*`` outputs, clock to output     193.4 to 242.6 ps       105.6 to 129.4 ps
+``scan_in[14:0]``, setup and hold      -155.7 ps, 323.6 ps     -139.4 ps, 201.5 ps
+``scan_out[14:0]``, clock to output    561.0 to 602.4 ps       332.7 to 365.3 ps
+=====================================  ======================  ======================
+
 6. Keep-out
 ===========
 
@@ -222,8 +264,8 @@ VDD    19      7.80 + 17.28 k, k = 0 to 18       as VSS
 
 The straps east of x = 193.752 end 1 um below the keep-out. Both ends stop
 1.071 um inside the die, so a top strap reaches into the outline to meet them.
-The reduced outline's grid is built the same way on its smaller core, and its
-straps are not yet seen in a routed database.
+The reduced outline's grid is built the same way on its smaller core; its
+straps were not tabulated from its abstract here.
 
 Inside the block, M1 and M2 carry the rails, M5 and M6 the straps over cells
 and macros, M7 straps of 0.544 um lie under the M9 straps, and M8 and M9 form
@@ -343,10 +385,10 @@ following table, each with its reason.
 =========================================  =====================================================
 Item                                       Reason
 =========================================  =====================================================
-Views of the reduced outline               Its ECO left no clean routed database (run
-                                           r19-reduced). The move of its abstract's origin
-                                           was tried only on run r12's database with the die
-                                           moved in memory.
+Views of the reduced outline               Built from run r20-reduced's final database and
+                                           passed ``make check-views``. Sections 3, 4 and 7
+                                           tabulate the full outline's views only; the reduced
+                                           abstract's pins and straps differ by the strip.
 DRC and LVS of the views                   The sign-off of run r18 found routing, DRC and LVS
                                            clean, with no routing or DRC violation and no short
                                            or open. Its DRC deck ran on 113 of the die's 561

@@ -169,3 +169,6 @@ outline's ECO script of run r18.
   access, and, failing that, a route of the ECO's block from its guides
   with every wire removed (the route stage's time again, over four
   hours), or the ECO's repair folded into the route stage.
+
+Run r20-reduced (runs/r20_reduced.rst) took this run's routed block on
+with an ECO of threshold-voltage swaps only, which runs no router.

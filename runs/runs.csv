@@ -4,7 +4,7 @@ r02,2026-12-20,78f281a,268.92x134.46,2,synth,,,,,,,,hierarchical synthesis only:
 r03,2026-12-20,78f281a,345.60x172.80,4,global place,156925,22753,-375,-756285,,,,4671 failing endpoints at SS with placement parasitics; cells include taps
 r04,2026-12-20,a4ae327,324.00x162.00,2,detailed place,129151,19484,-352,-701286,,,,first run at two lanes; 52.4% utilization at the floorplan; check-floorplan and check-flow pass
 r05,2026-12-20,8127f2d+,324.00x162.00,2,global place,107745,18174,-70,-1427,,,,pipelined RTL; func WNS with placement parasitics; flow SDC timed scan_en at speed (placer saw -1340 ps); stopped after global placement
-r06,2026-12-20,8a7aa03,324.00x162.00,2,detailed place,107711,18139,-101,-7965,,,,ABC mapped at 941 ps; 318 failing endpoints (rate loop proportional sum, T2 leftover bytes, ECC flags, store clock gates)
+r06,2026-12-20,8a7aa03,324.00x162.00,2,detailed place,107711,18139,-101,-7965,,,,"ABC mapped at 941 ps; 318 failing endpoints (rate loop proportional sum, T2 leftover bytes, ECC flags, store clock gates)"
 r06-cts,2026-12-20,8a7aa03,324.00x162.00,2,clock tree,,,-74,,-149,,,setup repair stopped at -74 ps (store clock gates); hold repair found 20589 endpoints and -265 ps at store macro inputs and was stopped at iteration 17920 with +6.5% area
 r07,2026-12-20,07a66f1,324.00x162.00,2,detailed place,106976,18101,-8.6,-249,,,,second timing round; 49 failing endpoints all in the store's write place; 50.5% utilization at the floorplan; SLVT 9.8%
 r07-cts,2026-12-20,07a66f1,324.00x162.00,2,clock tree (unrepaired),,,,,-151,,,diagnosis only: clk_core setup skew 242 ps before repair; worst hold at a leftover macro whose clock arrives 151 ps after its launching register
@@ -22,15 +22,17 @@ r13b-l6,2026-12-21,3e084eb,322.92x161.46,6,synth,131533,25447,,,,,,flat synthesi
 r13,2026-12-21,205d156,322.92x161.46,2,detailed route (pass 2 done; running),109516,,0.090,0,5.06,0,5826,make signoff in a clone beside the locked copy; synthesis to placement from 8467e81 and clock tree onward from 205d156 in the same build folder after two stops in the tree's repair; 12 threads; no pass limit; setup +29.8 ps and hold -0.79 ps after the tree (placement parasitics); global route no overflow 1414740 um; setup -83.2 ps over 609 endpoints before repair and +0.09 ps after; detailed route pass 0 41m44s 47973 viol 32.8 GB; pass 1 63m28s 7725 viol 38.9 GB; pass 2 44m45s 5826 viol
 r13-grt35,2026-12-21,b0cdd10,322.92x161.46,2,global route,109591,,18.244,0,5.06,0,,global routing on r13's clock-tree database with a 35 ps setup margin bounded to 300 passes; 1358 endpoints under the margin; +18.2 ps with global-route parasitics (24 under 35 ps); 129 hold buffers; repair 1215 s; 3 threads; not routed
 r13c-reduced,2026-12-21,9ec7692,322.92x152.82,2,detailed place,,,,,,,,reduced outline placed with the flow of r13 from r13's synthesis and full floorplan (3 threads); check-floorplan passes every rule (utilization 54.1% against 54.3% +-1.5); padded minimum feasible density 0.61 over PLACE_DENSITY 0.60; routability final weighted congestion 1.146; pins per um2 in 10.8 um bins p99 14.15 max 16.56 (full outline r13: 13.86 and 14.63); not taken further
-r14c-reduced,2026-12-21,45d3606,322.92x152.82,2,global route,,,24.202,0,5.03,0,,reduced outline from r13c's floorplan in its build folder: global placement again at density 0.65 (9 min), clock tree (setup +1.14 ps and hold -3.20 ps with placement parasitics; 18 min), global routing no overflow 1397152 um 33.3% with setup repair to +24.2 ps (119 endpoints under the 35 ps margin) and hold +5.03 ps (89 buffers; 43 min); 2 threads beside r14's detailed routing; not routed
+r14c-reduced,2026-12-21,45d3606,322.92x152.82,2,global route,,,24.202,0,5.03,0,,"reduced outline from r13c's floorplan in its build folder: global placement again at density 0.65 (9 min), clock tree (setup +1.14 ps and hold -3.20 ps with placement parasitics; 18 min), global routing no overflow 1397152 um 33.3% with setup repair to +24.2 ps (119 endpoints under the 35 ps margin) and hold +5.03 ps (89 buffers; 43 min); 2 threads beside r14's detailed routing; not routed"
 r14,2026-12-22,5d76887,322.92x161.46,2,signoff,109591,19517,-3.366,-20.52,1.216,0,0,detailed routing of r13-grt35's global-route database to GDS by the Makefile's one-step targets in a clone of 5d76887 (12 threads; no pass limit): 9 passes 3h39m peak 37.8 GB (pass 0 44m55s 48653 viol; 1 70m14s 7879; 2 49m43s 5798; 3 25m12s 268; 4 7m15s 30; 5 6m42s 7; 6 1m27s 6; 7 1m25s 6; 8 11m55s 0); 1172268 um 1422261 vias; signoff run on the block before its ECO in the clone at 0885f46: SIGNOFF FAIL 22 passed; misses setup func SS -3.4 ps (14 endpoints) slew FF 37 pins on net20754 (332 ps) VDD drop 3.07% (VSS 2.81%); routing drc lvs clean; hold +1.2 ps
 r14-eco,2026-12-22,0885f46,322.92x161.46,2,eco,,,7.18,0,5.01,,,ECO on r14's routed block (12 threads): repair in its own view setup -3.37 to +7.18 ps and hold -6.32 to +5.01 ps with 1 slew buffer 13 hold buffers 1 resize 1 pin swap; 15 cells placed 33 nets unrouted; first attempt stopped on a script fault; second killed for memory beside the sign-off run; third's detailed routing walked the whole block: 0 viol at 20% (38.6 GB) then 2125585 at 30% with the process at 46.9 GB; stopped; fourth (52d384c) routed in a session of its own: same 2125585 at 30% at 41.4 GB; stopped; the router alone on the unchanged 5_route.odb found 1576 at 30% (34.7 GB; stopped) and 1216 with fill removed and an empty incremental global route; no database written
 r14-eco6,2026-12-22,40cc4ad,322.92x161.46,2,eco,,,7.18,0,5.05,,,ECO on r14's routed block with parasitics from sign-off's SS and FF SPEF (12 threads): repair as before (3 slew buffers 13 hold buffers 1 resize 1 pin swap; 17 cells; 37 nets without wires); routing with the same repaired database at 41150b5: 1277 viol at 30% of the first pass (32.0 GB) and 2735 at 80%; DRT-1231 at untouched u_packer.g_client[19].stored[194]/SE; retry removed net24293's wires; second first pass 29m18s 5938 viol peak 36.3 GB; killed by the kernel for memory at the start of pass 1 when r15's router started beside it; no database written
 r15,2026-12-22,f55e564,322.92x161.46,2,eco,,,6.53,0,5.02,0,0,whole make signoff from a clean clone with an empty build folder (12 threads) with M7 straps at 8.64 um: synthesis to global routing 46 min (GRT no overflow; setup repaired to +34.2 ps; hold +5.04 ps); detailed routing converged in 8 passes 2h55m22s peak 38.4 GB (pass 0 34m20s 48412; 1 45m45s 7861; 2 33m22s 5954; 3 22m32s 395; 4 5m54s 19; 5 4m45s 5; 6 2m55s 5; 7 23m56s 0); 1168667 um 1419848 vias; ECO repair setup +4.90 to +6.53 ps hold -6.37 to +5.02 ps in its own view (8 slew and 73 hold buffers); ECO routing met DRT-1231 twice (retry once then failed in the retry's second pass); make signoff stopped at the ECO; no sign-off run
 r15b,2026-12-22,f55e564,322.92x161.46,2,signoff,109468,19496,4.881,0,2.517,0,0,r15 continued in its build folder with flow/eco_route.tcl of be77e21 (three router runs): ECO 3h01m (repair as in r15: setup +6.53 hold +5.02 in its own view; router stopped twice by DRT-1231 at untouched scan pins and restarted; third run passes 0-5 25m04s 6207 / 24m26s 5908 / 14m42s 5907 / 15m14s 3107 / 7m02s 2963 / 2m52s 2957 then 0 s each to its 64-pass limit; 2957 markers left of which 2939 on clock nets under the tree's double-spacing rule and 18 others incl. 4 shorts; peak 39.8 GB); signoff run --record: only the four stale pending rows failed; setup func SS +4.9 ps hold FF +2.5 ps slew worst 286 ps VDD 2.00% VSS 1.66%; routing drc lvs pass; latency floorplan scan-shift four-state pass; views pass (4m37s)
 r16-reduced,2026-12-22,e52b05e,322.92x152.82,2,global route,108916,,-15.133,,5.047,0,,reduced outline in a clone of e52b05e from an empty build folder (12 threads; beside r15's ECO router): synthesis to global routing 48 min; GRT no overflow 1381827 um 33.48% (M7 3.85%); setup repair (35 ps margin) ended at -15.1 ps at u_store.g_client[21].words[5] with 739 endpoints under the margin (r14c: +24.2 ps) and hold +5.05 ps with 68 buffers; not detail-routed
-r17-reduced,2026-12-22,a18f415,322.92x152.82,2,detailed route,108916,,-15.133,,5.047,0,1,reduced outline from an empty build folder (12 threads): GRT repeats r16-reduced exactly; detailed routing 13 passes 4h28m to 5 violations (51536 9343 7540 768 166 89 64 50 49 49 11 13 5 5) then one M4 short through pass 20 (5h19m) peak 38.8 GB; stopped as not converging, no database kept; useful skew (two clock buffers after each word-count gate) and SKIP_CRIT_VT_SWAP probed at GRT in a copy (-14.0 ps; +8.0 ps with both) and on the full outline (+6.0 ps against r15 +34.2) then taken out
+r17-reduced,2026-12-22,a18f415,322.92x152.82,2,detailed route,108916,,-15.133,,5.047,0,1,"reduced outline from an empty build folder (12 threads): GRT repeats r16-reduced exactly; detailed routing 13 passes 4h28m to 5 violations (51536 9343 7540 768 166 89 64 50 49 49 11 13 5 5) then one M4 short through pass 20 (5h19m) peak 38.8 GB; stopped as not converging, no database kept; useful skew (two clock buffers after each word-count gate) and SKIP_CRIT_VT_SWAP probed at GRT in a copy (-14.0 ps; +8.0 ps with both) and on the full outline (+6.0 ps against r15 +34.2) then taken out"
 r18-reduced,2026-12-23,088248a,322.92x152.82,2,global route,,,0.960,0,5.027,0,,reduced outline from r17-reduced's tree database: setup repair at global routing without the closing critical-path Vt swap (eco/reduced_global_route.tcl; SKIP_CRIT_VT_SWAP probe at 3 threads then make grt in a clean clone at 12 threads in 29m45s): +0.96 ps with 86 endpoints under the 35 ps margin against -15.1 and 739 with the swap; hold 20 buffers; no overflow 1381827 um 33.48%; tree probes -no_insertion_delay (hold 6317 endpoints down to -168 ps) -balance_levels (obsolete) -delay_buffer_derate 0.5 (no change) not taken; not routed
-r18,2026-12-23,82ed56f,322.92x161.46,2,signoff,,19496,5.25,0,2.785,0,0,whole make signoff from a clean clone with an empty build folder (12 threads; no other argument): synthesis to global routing repeats r15 (GRT +34.2 ps after the closing Vt swap from +17.3 in the passes; hold +5.04); detailed routing 8 passes 3h29m23s peak 39.4 GB with r15's counts (48412 7861 5954 395 19 5 5 0; beside r18-reduced GRT and CI); ECO repair as r15 (setup +6.53 hold +5.02 in its view; 82 cells 165 nets) then router without the tree's NDR on 926 nets: DRT-1231 at u_regs.g_client[16].map_entry[3]/SE after 1m55s then second run 6 passes 17m34s to 0 (289 14 10 1 1 0) peak 33.5 GB; ECO 29m34s against r15b 3h01m; ECO view after routing setup +5.25 hold +4.14; sign-off in the same make SIGNOFF PASS (29 passed; setup +5.25 ps func SS, hold +2.8 ps FF, IR 2.00%, power 221.6 mW) and latency, floorplan, scan shift and four-state passed; the make then started the reduced outline and was stopped at its placement (full part 6h02m); make views passed
+r18,2026-12-23,82ed56f,322.92x161.46,2,signoff,,19496,5.25,0,2.785,0,0,"whole make signoff from a clean clone with an empty build folder (12 threads; no other argument): synthesis to global routing repeats r15 (GRT +34.2 ps after the closing Vt swap from +17.3 in the passes; hold +5.04); detailed routing 8 passes 3h29m23s peak 39.4 GB with r15's counts (48412 7861 5954 395 19 5 5 0; beside r18-reduced GRT and CI); ECO repair as r15 (setup +6.53 hold +5.02 in its view; 82 cells 165 nets) then router without the tree's NDR on 926 nets: DRT-1231 at u_regs.g_client[16].map_entry[3]/SE after 1m55s then second run 6 passes 17m34s to 0 (289 14 10 1 1 0) peak 33.5 GB; ECO 29m34s against r15b 3h01m; ECO view after routing setup +5.25 hold +4.14; sign-off in the same make SIGNOFF PASS (29 passed; setup +5.25 ps func SS, hold +2.8 ps FF, IR 2.00%, power 221.6 mW) and latency, floorplan, scan shift and four-state passed; the make then started the reduced outline and was stopped at its placement (full part 6h02m); make views passed"
 r19-reduced,2026-12-23,b53d8e2 then a15eda8,322.92x152.82,2,ECO,,,-13.52,-78.50,-5.56,0,527,make signoff-reduced in a clean clone with the build folder of r18-reduced (stages to global routing kept by their stamps; 12 threads): detailed routing 16 passes 4h13m17s to 0 (51092 9070 7295 632 196 75 13 13 1 1 1 1 then passes 12-14 skipped 1 0) peak 39.8 GB; the last marker from pass 8 an M4 spacing of VDD to the root clock net clknet_0_u_regs.g_client[7].nominal_clk (as r17-reduced); ECO read setup -13.52 hold -5.56 on the routed block and repaired to +6.14/+5.06 (43 cells 90 nets); router stopped by DRT-1231 at untouched SE pins in all three runs (step_entry[17] stored[203] stored[240]) and the stage failed; with every scan-enable net (602) rerouted (a15eda8) DRT-1231 at an SI pin then 527 violations kept from pass 6 to 64 (279 recheck at 78 scan-enable nets; 50 shorts) and ECO view setup -51.50 hold +4.80; change taken back at b0e527f; with pin access computed ahead and read by the router (-no_pin_access; 8de465c) DRT-1231 again at step_entry[17] SE in pass 0 and the run was stopped (taken back at 5a84b1f); pin comparison of r18's final layout against this route passed; not signed off
 r18-release,2026-12-23,0d44aba,322.92x161.46,2,release,,19496,5.25,0,2.785,0,0,signoff run signoff/kannur_csb.toml --release on r18 results (full_eco) from commit 0d44aba (flow unchanged from r18 for the full outline): SIGNOFF PASS with release bars (29 passed; record 18 of 18; lock compared) in 2939 s; setup +5.25 ps func SS hold +2.8 ps FF IR 2.00% power 221.6 mW
+r20-reduced,2026-12-23,92a5f9a then 55a9269,322.92x152.82,2,signoff,,19457,5.16,0,2.90,0,0,ECO by threshold-voltage swaps only (eco/reduced_eco.tcl; no cell moved and no wire changed; NUM_CORES=8) on r19-reduced's routed block kept by its stamps in the main checkout: first form 56 swaps (17 setup: 12 HB4xp67 R to L on u_phase offset paths; 39 hold) in about 17 min to ECO view +5.16/+1.06 from -13.52/-5.56; its make signoff-reduced --record gave SIGNOFF FAIL (27 passed; frozen logic 25588 changes = 25572 SI inputs and 16 scan_out ports of the reduced outline's own chain order; clocks port skew 57.67 ps at u_regs.cal_client[207] against 47.05) with latency floorplan scan shift and four-state passing; second form adds leaf and branch clock buffers of that register L to SL (18 ps earlier; 58 swaps; 13m48s) and the frozen logic row goes to signoff/pending; its make signoff-reduced --record gave SIGNOFF OPEN (28 passed; open frozen only; setup +5.16 ps func SS hold +2.90 ps FF IR 2.42% power 221.3 mW port skew 41.2 ps); views and check-views passed (10m04s); pin comparison against r18 final PINS PASS
+r20-release,2026-12-23,f0898d5,322.92x152.82,2,release,,19457,5.16,0,2.90,0,0,signoff run signoff/kannur_csb_reduced.toml --release on r20-reduced results (reduced_eco; full start r18 full_eco 6_final) from commit f0898d5: SIGNOFF FAIL in 52m21s (29 passed; record 18 of 18; lock compared; frozen failed on its logic item alone since the release bars allow nothing open); not signed off

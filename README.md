@@ -23,7 +23,7 @@ again on run r18's: `signoff run signoff/kannur_csb.toml --release` gave
 SIGNOFF PASS on each (29 checks passed, the rest not applicable; release
 bars applied, the figures within the record) in both modes, func and
 shift, and the project's own checks pass. r18's release run was made from
-commit 0d44aba, in 49 min. The reduced outline is not signed off. Run r15
+commit 0d44aba, in 49 min. Run r15
 (runs/r15_whole_run.rst) is `make signoff` from an empty build folder at
 commit f55e564 to detailed routing, and its ECO and sign-off in a later
 session with the ECO routing script of be77e21. The figures:
@@ -51,43 +51,47 @@ went on to the reduced outline and was stopped there, so the make as a
 whole did not end; its full-outline part took 6 h 2 min, beside other
 runs (record, sections 5 and 6). `make views` on r18's results passed.
 
+**The reduced outline is not signed off.** Run r20-reduced
+(runs/r20_reduced.rst) closed its timing on run r19-reduced's clean
+detailed route with an ECO of threshold-voltage swaps only
+(eco/reduced_eco.tcl: 58 cells swapped to twins of the same size and pin
+shapes, no cell moved, no wire changed, no router run), and `make signoff-
+reduced SIGNOFF_ARGS=--record` at commit 55a9269 then gave SIGNOFF OPEN
+(28 checks passed, the only failure the pending `[frozen]` logic item; not
+signed off). Every check but one passed: setup +5.16 ps at func SS, hold
++2.90 ps at FF, static drop 2.42%, power 221.3 mW at TT, die area 49,348.6
+um2, routing, drc, lvs, equivalence and rtl, and the project's own checks
+(latency, floorplan, scan shift and four-state). The one miss is the
+`[frozen]` logic item, now in signoff/pending: against the full outline's
+final layout, 25,588 changes, which are the SI inputs of 25,572 scan flops
+and the 16 scan_out ports, since the reduced outline orders its scan
+chains by its own placement and clock tree; every D and SE input keeps its
+source. A first sign-off, before the ECO's clock swap, had also failed the
+port skew at one register (57.67 ps against 47.05 ps; 41.2 ps after it).
+Its views pass `make check-views`, and its pins match the full outline's
+final layout (PINS PASS).
+
 What stands against closure:
 
-- No single `make signoff` of both outlines has ended: r18's passed for
-  the full outline and was stopped at the reduced one. The release run on
-  r18's results passed (Release, below).
-- The ECO's router meets DRT-1231 at untouched scan flops' pins. On the
-  full outline it met one (`u_regs.g_client[16].map_entry[3]`, pin SE) in
-  r15 and r18 alike, and the script's restart handled it. On the reduced
-  outline it met a new one in each of its three runs and the stage failed
-  (run r19-reduced, below), also with pin access computed ahead.
-- The reduced outline is not signed off. Run r19-reduced
-  (runs/r19_reduced.rst) routed it clean from r18-reduced's global
-  routing: 16 passes, 4 h 13 min, peak 39.8 GB on 12 threads. Its ECO
-  read setup -13.52 ps and hold -5.56 ps on the routed block and repaired
-  them to +6.14 ps and +5.06 ps in its own view, but its router stopped
-  with DRT-1231 at the SE pins of three untouched scan flops, one in each
-  run, 13 to 55 um from any changed cell, and the stage failed. With every
-  scan-enable net's wires removed first (commit a15eda8), the router met
-  DRT-1231 at an SI pin and then kept 527 violations at scan-enable nets
-  and the rails from its sixth pass to its last, setup -51.5 ps; that
-  change was taken back (b0e527f). With pin access computed ahead and read
-  from the database (8de465c), the router stopped at the first run's
-  first pin again, so the access points are not the cause; that change
-  was taken back too (5a84b1f), and the ECO script is r18's. Earlier,
-  run r17-reduced (runs/r17_reduced.rst) routed it from an empty build folder at commit
-  a18f415: detailed routing did not converge (5 violations after 13 passes
-  and 4 h 28 min, then one M4 short through pass 20, 5 h 19 min, peak 38.8
-  GB on 12 threads) and was stopped, with no database kept; its setup at
-  global routing was -15.1 ps. Run r18-reduced (runs/r18_reduced.rst) gave
-  it a global routing at +0.96 ps with 86 endpoints under the 35 ps margin,
-  by leaving the repair's closing Vt swap out of the reduced outline's
-  global routing, the database that r19-reduced routed. Its ECO,
-  sign-off, views and release are open; the pin comparison of r18's final
-  layout against its detailed route passed.
-- Both outlines in one `make signoff` need two detailed routes (3 h 29 min
-  and 4 h 13 min at 38 to 40 GB), which cannot run side by side here and
-  do not fit one working session one after the other.
+- The reduced outline's scan chain order (`[frozen]` logic, above).
+  Keeping the full outline's order in the reduced flow would need hold
+  repair on links between clock leaves and a new placement, tree and
+  detailed route, over 4 h of routing alone.
+- No single `make signoff` of both outlines has ended from a clean
+  checkout: r18's passed for the full outline and was stopped at the
+  reduced one, whose stages r17-reduced to r20-reduced ran in parts.
+  Both detailed routes (3 h 29 min and 4 h 13 min at 38 to 40 GB) cannot
+  run side by side here and do not fit one working session one after the
+  other.
+- The full outline's ECO router meets DRT-1231 at an untouched scan
+  flop's pin and is restarted once (r15, r18). On the reduced outline it
+  met a new one in each of three runs and the stage failed, with every
+  scan-enable net rerouted and with pin access computed ahead alike (run
+  r19-reduced, runs/r19_reduced.rst); its cause is not known. The reduced
+  outline's ECO avoids the router altogether.
+- The reduced outline's ECO leaves three input-port hold endpoints under
+  its 5 ps margin in its own view (+1.06 to +3.90 ps), since no swap gains
+  more there; sign-off reads hold +2.90 ps at FF.
 
 **RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
 design.json are unchanged since). From here an RTL change needs a reason from a
@@ -126,6 +130,28 @@ RTL. The r15 figures are from its sign-off run on the block after its ECO
 | Scan shift | every chain shifts | 16 of 16 chains on the final netlist, bad case rejected | r15, `make scan-shift` |
 | Four-state reset | no unknown control output | passed, bad case rejected | r15, `make ci-fourstate` |
 
+The reduced outline against the same targets, from the sign-off run of run
+r20-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` at commit
+55a9269, on r19-reduced's route after the threshold-voltage ECO; record,
+section 5):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Die area | at most 49,349 um2 (goal of the reduced outline) | 49,348.6 um2 | r20-reduced, goals |
+| Utilization at the floorplan | 51% scaled to the reduced free area, 54.3% +-1.5 | 54.1% | r20-reduced, `make check-final` |
+| Detailed routing | no violation | 0 after 16 passes, 4 h 13 min, peak 39.8 GB on 12 threads; the ECO changes no wire | r19-reduced |
+| Routing, DRC and LVS | clean | clean | r20-reduced, routing, drc, lvs |
+| Setup, signed off | met in both modes at SS, TT and FF | +5.16 ps at func SS, +245.9 ps at TT, +296.1 ps at FF; shift +624.9 ps at SS | r20-reduced, slack |
+| Hold, signed off | met in both modes at SS, TT and FF | +2.90 ps at FF, +11.8 ps at TT, +22.5 ps at SS | r20-reduced, slack |
+| Slew, port buffers | as the full outline | passed | r20-reduced, electrical |
+| Power | measured on the workload | 221.3 mW at TT | r20-reduced, power |
+| Static IR drop | at most 3% a rail | 2.42% | r20-reduced, ir |
+| Clock tree | signoff | 504 ps latency at SS, 94 ps skew, port skew 41.2 ps (47.05 ps allowed); passed | r20-reduced, clocks |
+| Equivalence, rtl | signoff | passed (scan_en at 0) | r20-reduced |
+| Frozen design | only sizes and buffers differ; ports and pin order kept | ports and pin order passed; logic failed on the scan chain order (pending) | r20-reduced, frozen |
+| Pins against the full outline | west, north and east identical, south in order and raised by the strip | PINS PASS | r20-reduced, `make pin-compare` |
+| Latency, scan shift, four-state | as the full outline | latency 8 cycles (limit 9); scan shift through all 16 chains of the final netlist, both bad cases rejected; four-state passed, bad case rejected | r20-reduced |
+
 Closed:
 - Specification, interface and review table (doc/), with every case of both
   reviews answered there, DR-16 now with its test.
@@ -151,22 +177,21 @@ Closed:
   input buffered.
 - Flow from a clean checkout to GDS, with stage stamps by content.
 
-Open (signoff/pending is empty; items of the project's own):
+Open (signoff/pending holds one row, the reduced outline's `[frozen]`
+logic item; the rest are the project's own):
+- The reduced outline's `[frozen]` logic item: its scan chain order
+  differs from the full outline's (run r20-reduced, above). Its sign-off
+  is otherwise complete, and its release run did not pass (Release).
 - One whole `make signoff` of both outlines from a clean checkout; the
   full outline's part passed in run r18 (see above).
 - The ECO router's DRT-1231 at pins of untouched scan flops: one restart
   on the full outline (r15, r18), and a failed stage on the reduced
-  outline (r19-reduced). Since commit ac6e26a the router runs without the
-  tree's non-default rules, and r18's ECO routed clean in 17 min 34 s
-  (r15: 2,957 markers left after 64 passes, 2,939 of them at those rules).
-  Its cause is not known, and the access points that the router computes
-  are not it (runs/r19_reduced.rst, sections 3 and 4).
-- The reduced outline: its ECO, sign-off, views and release. The pin
-  comparison of r18's final layout against its detailed route passed
-  (runs/pin_compare_excerpt.txt). Its detailed route converged to no
-  violation in 4 h 13 min (run r19-reduced), with setup -13.52 ps on the
-  routed block, which the ECO's repair brought to +6.14 ps in its own
-  view before its router failed.
+  outline (r19-reduced), whose ECO now routes nothing. Since commit
+  ac6e26a the router runs without the tree's non-default rules, and r18's
+  ECO routed clean in 17 min 34 s (r15: 2,957 markers left after 64
+  passes, 2,939 of them at those rules). Its cause is not known, and the
+  access points that the router computes are not it (runs/r19_reduced.rst,
+  sections 3 and 4).
 - The setup repair's closing swap to faster threshold voltages: the
   reduced outline's global routing leaves it out (-15.1 ps with it, +0.96
   ps without), the full outline's keeps it (+17.3 ps before it, +34.2 ps
@@ -229,13 +254,28 @@ which leaves that swap out: run r18-reduced, global routing again on
 r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
 under the margin and hold +5.03 ps (runs/r18_reduced.rst). Run
 r19-reduced routed that database to no violation in 16 passes and 4 h 13
-min, and its ECO failed in the router, as given under Status
-(runs/r19_reduced.rst). The pin comparison of r18's final layout
-against that route gives the same PINS PASS line. The reduced outline's ECO,
-equivalence, `[frozen]` check, sign-off,
-views and release are open. Its `[frozen]` check starts from the full
+min, and its ECO failed in the router (runs/r19_reduced.rst). The
+reduced outline's ECO is therefore its own (eco/reduced_eco.tcl, selected
+by the Makefile for `OUTLINE=reduced`): it swaps cells to their twins of
+another threshold voltage, whose size and pin shapes it compares first, so
+the routed block's wires, fill and supply connections stand. It first
+makes the clock of one late port register arrive earlier (its leaf and
+branch buffers, found in the first sign-off of run r20-reduced), then
+closes setup and hold endpoint by endpoint under a 5 ps margin. On
+r19-reduced's block it took setup from -13.52 to +5.16 ps and hold from
+-5.56 to +1.06 ps in its own view, with 58 swaps in 14 min for the whole
+stage (runs/r20_reduced.rst). Its `[frozen]` check starts from the full
 outline's routed layout in the same build folder; `SIGNOFF_REDUCED_START`
-and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage.
+and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage. Equivalence
+(equiv and rtl) passes on the reduced outline's final netlist, as on the
+full one; `[frozen]` passes ports and pin order and fails logic, as given
+under Status.
+
+![Routed layout of the reduced outline](doc/images/kannur_csb_reduced_route.png)
+
+The reduced outline's routed layout of run r20-reduced after its ECO
+(322.92 x 152.82 um, signal layers M2 to M7, `make final-image
+OUTLINE=reduced`).
 
 ## Hand-off views
 
@@ -251,31 +291,41 @@ VIEWS_RESULTS=` its full_eco results, in the clone of run r15, 4 min 37 s):
 every check passes (745 ports in the netlist, the abstract, both Liberty
 models, both SPEF files with 108,031 nets and both SDC files, the GDS read to
 its end), and the copy without scan_en is rejected on that pin alone.
-`make views` on r18's results passed the same checks. The reduced
-outline's views are not built, since it has no clean routed block after
-its ECO. doc/integration.rst is the top-level owner's datasheet; its
+`make views` on r18's results passed the same checks, and `make views
+OUTLINE=reduced` on run r20-reduced's final database passed them too
+(107,442 nets in each SPEF; the abstract 322.92 x 152.82 um with its
+origin 8.64 um above the frame's, `FOREIGN kannur_csb 0.000 -8.640`).
+doc/integration.rst is the top-level owner's datasheet; its
 figures come from r18's views, final database and sign-off report, the
 tables of views from scripts/integration_tables.py.
 
 ## Release
 
 Release 1.0 of the full outline: `signoff run signoff/kannur_csb.toml
---release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15 and
-r15b in the run table; clone at f55e564 with the ECO script of be77e21; the
-figures of this README; record, section 6). Run r18's block, from one
-`make signoff` in a clean clone at 82ed56f, passed the same release run,
-made from commit 0d44aba, whose flow and configuration give that block
-unchanged: `signoff run signoff/kannur_csb.toml --release` gave SIGNOFF
-PASS (29 checks passed, the rest not applicable; release bars applied; setup +5.25 ps at func SS, hold +2.8 ps at FF, drop 2.00%; 49 min; runs/r18_whole_run.rst, section 7).
+--release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15
+and r15b in the run table; clone at f55e564 with the ECO script of
+be77e21; the figures of this README; record, section 6). Run r18's block,
+from one `make signoff` in a clean clone at 82ed56f, passed the same
+release run, made from commit 0d44aba, whose flow and configuration give
+that block unchanged: `signoff run signoff/kannur_csb.toml --release` gave
+SIGNOFF PASS (29 checks passed, the rest not applicable; release bars
+applied; setup +5.25 ps at func SS, hold +2.8 ps at FF, drop 2.00%; 49
+min; runs/r18_whole_run.rst, section 7).
 
-The reduced outline is not signed off and has no release run. After
-four attempts (r17-reduced, whose detailed route did not converge; and
-r19-reduced's ECO at b53d8e2, a15eda8 and 8de465c, whose router stopped
-at untouched scan pins or left 527 violations), its best routed database is r19-reduced's
-detailed route before the ECO: no router violation, setup -13.52 ps and
-hold -5.56 ps in the ECO's own extraction. Its pins match the full
-outline's final layout (PINS PASS). Its views stay open, as do the items
-listed under Open above.
+Release 1.0 of the reduced outline is not signed off. After three attempts
+with the full outline's ECO (run r19-reduced at b53d8e2, a15eda8 and
+8de465c, whose router stopped at untouched scan pins or left 527
+violations) and a fourth, the threshold-voltage ECO of run r20-reduced,
+its best routed database is r20-reduced's final layout
+(build/flow/results/asap7/kannur_csb/reduced_eco). `signoff run
+signoff/kannur_csb_reduced.toml --release` on it, from commit f0898d5 (its
+sign-off figures recorded there), gave SIGNOFF FAIL in 52 min: 29 checks
+passed, the record 18 of 18 and the lock compared, and frozen failed on
+its logic item alone, since the release bars allow nothing open
+(runs/r20_reduced.rst, section 7). Its one pending item is the `[frozen]`
+logic item (signoff/pending), and the items listed under Open above stay
+open. Its pins match the full outline's final layout (PINS PASS) and its
+views pass their checks.
 
 ## Tools
 
@@ -290,10 +340,11 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 11 minutes 39 seconds from a clean clone of commit d15b09a, with
-an empty HOME and `NUM_CORES=3` at the lowest priority, beside the
-12-thread ECO router of run r19-reduced; its lock check had nothing to compare there,
-since no locked copy lay beside that clone. It runs
+It took 11 minutes 9 seconds from a clean clone of commit ce1ee82, with
+an empty HOME and `NUM_CORES=3`, beside the reduced outline's release run
+(16 minutes 29 seconds at 92a5f9a beside its sign-off run); its lock
+check had nothing to compare there, since no locked copy lay beside that
+clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
@@ -311,7 +362,7 @@ Other targets:
 | `make scan-shift` | scan shift simulation of a layout, with its two bad cases |
 | `make place-image`, `make final-image` | pictures of the placed and routed layout |
 | `make drc-map` | detailed-routing violations by type, layer and place |
-| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, in a variant of its own that sign-off reads |
+| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, in a variant of its own that sign-off reads; with `OUTLINE=reduced`, threshold-voltage swaps only (eco/reduced_eco.tcl) |
 | `make eco-now`, `make eco-repair` | the ECO on the results as they stand, without stamps; its repair alone, which routes and keeps nothing |
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
@@ -337,4 +388,5 @@ config.mk only up to its own section. `build/` may be a link to a scratch folder
 | scripts/ | floorplan, latency, four-state and scan shift scripts |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, review table, floorplan data |
+| eco/ | the reduced outline's scripts: its footprint, its global-routing hook and its threshold-voltage ECO |
 | runs/ | run table and run records |
