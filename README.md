@@ -55,21 +55,21 @@ runs (record, sections 5 and 6). `make views` on r18's results passed.
 (runs/r20_reduced.rst) closed its timing on run r19-reduced's clean
 detailed route with an ECO of threshold-voltage swaps only
 (eco/reduced_eco.tcl: 58 cells swapped to twins of the same size and pin
-shapes, no cell moved, no wire changed, no router run), and `make signoff-
-reduced SIGNOFF_ARGS=--record` at commit 55a9269 then gave SIGNOFF OPEN
-(28 checks passed, the only failure the pending `[frozen]` logic item; not
-signed off). Every check but one passed: setup +5.16 ps at func SS, hold
-+2.90 ps at FF, static drop 2.42%, power 221.3 mW at TT, die area 49,348.6
-um2, routing, drc, lvs, equivalence and rtl, and the project's own checks
-(latency, floorplan, scan shift and four-state). The one miss is the
-`[frozen]` logic item, now in signoff/pending: against the full outline's
-final layout, 25,588 changes, which are the SI inputs of 25,572 scan flops
-and the 16 scan_out ports, since the reduced outline orders its scan
-chains by its own placement and clock tree; every D and SE input keeps its
-source. A first sign-off, before the ECO's clock swap, had also failed the
-port skew at one register (57.67 ps against 47.05 ps; 41.2 ps after it).
-Its views pass `make check-views`, and its pins match the full outline's
-final layout (PINS PASS).
+shapes, no cell moved, no wire changed, no router run), and `make
+signoff-reduced SIGNOFF_ARGS=--record` at commit 55a9269 then gave SIGNOFF
+OPEN (28 checks passed, the only failure the pending `[frozen]` logic
+item; not signed off). Every check but one passed: setup +5.16 ps at func
+SS, hold +2.90 ps at FF, static drop 2.42%, power 221.3 mW at TT, die area
+49,348.6 um2, routing, drc, lvs, equivalence and rtl, and the project's
+own checks (latency, floorplan, scan shift and four-state). The one miss
+is the `[frozen]` logic item, now in signoff/pending: against the full
+outline's final layout, 25,588 changes, which are the SI inputs of 25,572
+scan flops and the 16 scan_out ports, since the reduced outline orders its
+scan chains by its own placement and clock tree; every D and SE input
+keeps its source. A first sign-off, before the ECO's clock swap, had also
+failed the port skew at one register (57.67 ps against 47.05 ps; 41.2 ps
+after it). Its views pass `make check-views`, and its pins match the full
+outline's final layout (PINS PASS).
 
 What stands against closure:
 
