@@ -52,7 +52,7 @@ SYNTH_INPUTS     = $(RTL) flow/kannur_csb.sdc $(WORK)/settings-synth.mk
 FLOORPLAN_INPUTS = $(FLOW_FILES) $(WORK)/settings-floorplan.mk flow/outline.tcl flow/footprint.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow/layer_reserve.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-place.mk
-CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl
+CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl
 ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk flow/layer_reserve.tcl flow/pre_global_route.tcl
 FINAL_INPUTS     = $(FLOW_FILES) $(WORK)/settings-final.mk
 
@@ -139,18 +139,34 @@ gds: final $(WORK)/settings-final.mk
 
 # The reduced floorplan copies its pins from the full outline's floorplan
 # (eco/reduced_footprint.tcl), so the full one is built first and its stamp
-# enters the reduced one's digest. Its global routing runs its own hook
-# (eco/reduced_global_route.tcl, selected at the end of flow/config.mk),
-# which enters the digest of its global-route stage.
+# enters the reduced one's digest. Its placement stitches the scan chains in
+# the order of the full outline's tree, written to scan_order.txt, whose
+# content enters the digest of its placement. Its global routing runs its
+# own hook (eco/reduced_global_route.tcl, selected at the end of
+# flow/config.mk), which enters the digest of its global-route stage.
 ifeq ($(OUTLINE),reduced)
 FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
+GPLACE_INPUTS    += $(RESULTS)/scan_order.txt
 ROUTE_INPUTS     += eco/reduced_global_route.tcl
 
-.PHONY: full-floorplan
+.PHONY: full-floorplan scan-order
 floorplan: full-floorplan
+gplace: scan-order
 
 full-floorplan: synth
 	$(MAKE) --no-print-directory floorplan OUTLINE=full
+
+# Written again whenever the full outline's tree stage is redone
+scan-order: floorplan
+	$(MAKE) --no-print-directory cts OUTLINE=full
+	@if ! cmp -s $(FULL)/cts.stamp $(RESULTS)/scan_order.stamp || [ ! -s $(RESULTS)/scan_order.txt ]; then \
+	    rm -f $(RESULTS)/scan_order.stamp && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/scan_order.tcl RUN_LOG_NAME_STEM=scan_order \
+	        CHECK_DB=$(FULL)/4_cts.odb SCAN_ORDER_OUT=$(RESULTS)/scan_order.txt && \
+	    cp $(FULL)/cts.stamp $(RESULTS)/scan_order.stamp; \
+	else \
+	    echo "scan-order ($(OUTLINE)): the full outline's tree unchanged, scan_order.txt kept"; \
+	fi
 endif
 
 # ============================================================================

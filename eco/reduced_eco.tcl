@@ -16,9 +16,9 @@
 # there are few: 11 setup endpoints (worst -13.52 ps) and 6 hold endpoints
 # (worst -5.56 ps), on paths whose other side has from 25 to over 300 ps.
 #
-# Method: first the clock of each register listed under early_clocks is
-# made to arrive earlier (its reason is given there). Then, one endpoint at
-# a time and greedy: for the worst setup path, each
+# Method: first the clock of each port register far from the port
+# registers' mean is brought back toward it (its reason is given there).
+# Then, one endpoint at a time and greedy: for the worst setup path, each
 # data-path cell, the launching register included, is tried at the next
 # faster voltage, and the swap that gains the most at the endpoint is kept,
 # so long as the worst hold slack does not fall below the margin (or below
@@ -31,8 +31,9 @@
 #
 # Inputs (environment): ECO_DB, the routed database; ECO_SPEF, its
 # parasitics (flow/eco_extract.tcl); ECO_OUT, the database written, with its
-# SDC beside it; ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ps (5 each). With
-# ECO_REPAIR_ONLY = 1 (make eco-repair) nothing is written.
+# SDC beside it; ECO_SETUP_MARGIN and ECO_HOLD_MARGIN in ps (5 each);
+# ECO_PORT_SKEW_MARGIN in ps (12). With ECO_REPAIR_ONLY = 1 (make eco-repair)
+# nothing is written.
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
@@ -180,16 +181,15 @@ proc best_swap {kind endpoint candidates} {
     return $best_gain
 }
 
-# A port register whose clock arrives late: its clock buffers, from the
-# leaf up, at most three, are swapped to faster twins until its edge at
-# the slow corner comes the given time earlier, so long as neither worst
-# slack falls below its floor. Sign-off of run r20-reduced found this
-# register's clock 57.67 ps after the mean of the 660 port registers at func
-# SS, against the port budget's 47.05 ps (clocks, port_skew), the only one
-# over of 660. Done first, so that the timing steps below see the new tree.
-set early_clocks {
-    {u_regs.cal_client[207]$_SDFFE_PP0P_} 15
-}
+# Port registers whose clock strays from their mean: sign-off holds every
+# register on a port path within 5% of the period of the mean arrival
+# (clocks, port_skew; 47.05 ps), and the first sign-off of run r20-reduced
+# found one of 660 at 57.67 ps. Each register beyond its limit (below) gets
+# its clock buffers, from the leaf up and at most three, swapped to faster
+# twins (late registers) or slower ones (early registers) until it is back
+# within it, so long as neither worst slack falls below its floor. Done
+# first, so that the timing steps below see the new tree.
+
 proc clock_buffers {cell} {
     set buffers {}
     set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
@@ -203,27 +203,92 @@ proc clock_buffers {cell} {
     }
     return $buffers
 }
-foreach {name target} $early_clocks {
-    set cell [get_cells $name]
-    set clk [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
-    set before [get_property $clk arrival_max_rise]
-    foreach buffer [clock_buffers $cell] {
-        if {$before - [get_property $clk arrival_max_rise] >= $target} break
-        set twin [vt_twin [[master_of $buffer] getName] 1]
-        if {$twin eq ""} continue
-        set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
-        set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
-        set old [swap $buffer $twin]
-        if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
-            swap $buffer $old
-            puts "ECO: [get_full_name $buffer] kept as $old: a worst slack would fall below its floor"
-            continue
+
+# Registers that capture from a data input or launch to a data output, by
+# the netlist's logic cones; clocks, resets and scan ports aside
+proc cone_registers {nets forward} {
+    set seen [dict create]
+    set registers [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+            foreach other [$inst getITerms] {
+                if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                set next [$other getNet]
+                if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"} { lappend nets $next }
+            }
         }
-        note_swap [get_full_name $buffer] $old $twin
-        puts "ECO: [get_full_name $buffer] $old -> $twin, for the clock of $name"
     }
-    puts [format "ECO: clock of %s %.2f ps earlier at the slow corner (asked %s)" $name \
-        [expr {$before - [get_property $clk arrival_max_rise]}] $target]
+    return $registers
+}
+set input_nets {}
+set output_nets {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(clk_|rst_|scan_)} [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend input_nets [$bterm getNet] }
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend output_nets [$bterm getNet] }
+}
+set on_port_paths [dict merge [cone_registers $input_nets 1] [cone_registers $output_nets 0]]
+# Each clock's registers are held to its own mean, within 5% of its period
+# or 30 ps, whichever is more, less ECO_PORT_SKEW_MARGIN (12 ps: 35 ps at
+# clk_core) for the difference from sign-off's view
+set port_skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 12}]
+set port_registers [dict create]
+foreach cell [get_cells -filter "ref_name=~SDFH*" *] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {![dict exists $on_port_paths $name]} continue
+    set clk [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    dict set port_registers [get_full_name [get_property $clk clocks]] $name [list $cell $clk]
+}
+
+proc arrival {pin} { return [get_property $pin arrival_max_rise] }
+
+dict for {clock registers} $port_registers {
+    set limit [expr {max(0.05 * [get_property [get_clocks $clock] period], 30) - $port_skew_margin}]
+    set sum 0.0
+    dict for {name entry} $registers {
+        set sum [expr {$sum + [arrival [lindex $entry 1]]}]
+    }
+    set mean [expr {$sum / [dict size $registers]}]
+    puts [format "ECO: %s, %d port registers, mean clock arrival %.2f ps at the slow corner, held within %.2f ps" \
+        $clock [dict size $registers] $mean $limit]
+
+    dict for {name entry} $registers {
+        lassign $entry cell clk
+        set offset [expr {[arrival $clk] - $mean}]
+        if {abs($offset) <= $limit} continue
+        set step [expr {$offset > 0 ? 1 : -1}]
+        puts [format "ECO: clock of %s %+.2f ps from the mean" $name $offset]
+        foreach buffer [clock_buffers $cell] {
+            if {abs([arrival $clk] - $mean) <= $limit} break
+            set twin [vt_twin [[master_of $buffer] getName] $step]
+            if {$twin eq ""} continue
+            set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+            set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+            set old [swap $buffer $twin]
+            if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
+                swap $buffer $old
+                puts "ECO: [get_full_name $buffer] kept as $old: a worst slack would fall below its floor"
+                continue
+            }
+            note_swap [get_full_name $buffer] $old $twin
+            puts "ECO: [get_full_name $buffer] $old -> $twin, for the clock of $name"
+        }
+        puts [format "ECO: clock of %s now %+.2f ps from the mean" $name [expr {[arrival $clk] - $mean}]]
+    }
+    set spread [lmap entry [dict values $registers] { expr {[arrival [lindex $entry 1]] - $mean} }]
+    puts [format "ECO: %s port register clocks from %+.2f to %+.2f ps of the first mean" $clock \
+        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 }
 
 # Setup first, then hold; an endpoint where no swap gains is left and

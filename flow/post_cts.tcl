@@ -4,7 +4,10 @@
 
 set block [ord::get_db_block]
 
-source [file join [file dirname [info script]] scan_reorder.tcl]
+# The reduced outline keeps the chain order that it was given
+if {![info exists ::env(SCAN_ORDER)]} {
+    source [file join [file dirname [info script]] scan_reorder.tcl]
+}
 
 # ============================================================================
 # Macro clock pins on the register tree

@@ -12,32 +12,10 @@
 # are ordered by the clock tree, each branch whole and nearest first, so that
 # consecutive flops share the tree down to the lowest level they can.
 
+source [file join [file dirname [info script]] scan_chains.tcl]
+
 namespace eval scan_reorder {
     variable block [ord::get_db_block]
-
-    # The flop or port that drives a pin's net, through buffers
-    proc source_of {net} {
-        while {$net ne "NULL"} {
-            if {[llength [$net getBTerms]]} {
-                return [list port [[lindex [$net getBTerms] 0] getName]]
-            }
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm }
-            }
-            if {$driver eq ""} { return [list none ""] }
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master]} {
-                return [list flop $inst]
-            }
-            if {![regexp {^(BUF|HB)} $master]} {
-                return [list other $inst]
-            }
-            set net [[$inst findITerm A] getNet]
-        }
-        return [list none ""]
-    }
 
     # Clock nets from the port down to a leaf net, through buffers and gates
     variable paths [dict create]
@@ -160,45 +138,7 @@ namespace eval scan_reorder {
     proc run {} {
         variable block
 
-        # Chains as stitched: each flop's predecessor through buffers
-        set next [dict create]
-        set total 0
-        foreach inst [$block getInsts] {
-            if {![string match SDFH* [[$inst getMaster] getName]]} continue
-            incr total
-            lassign [source_of [[$inst findITerm SI] getNet]] kind from
-            switch $kind {
-                port    { dict set next $from $inst }
-                flop    { dict set next [$from getName] $inst }
-                default { error "scan_reorder: [$inst getName]/SI is driven by neither a flop nor a scan port" }
-            }
-        }
-
-        set chains {}
-        set count 0
-        foreach bterm [$block getBTerms] {
-            set port [$bterm getName]
-            if {![string match scan_in* $port]} continue
-            if {![dict exists $next $port]} {
-                error "scan_reorder: $port drives no scan flop"
-            }
-            set members {}
-            set flop [dict get $next $port]
-            while {1} {
-                lappend members $flop
-                if {[llength $members] > $total} {
-                    error "scan_reorder: chain from $port loops"
-                }
-                set name [$flop getName]
-                if {![dict exists $next $name]} break
-                set flop [dict get $next $name]
-            }
-            lappend chains [list $port $members]
-            incr count [llength $members]
-        }
-        if {$count != $total} {
-            error "scan_reorder: the chains hold $count of $total scan flops"
-        }
+        set chains [scan_chains::chains $block]
 
         # New order and links
         set links_before 0

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl  Scan chains stitched by location
+# scan_stitch.tcl  Scan chains stitched by location or given order
 # ============================================================================
 
 # Each clock gets the number of chains that SCAN_CHAINS gives it, so no chain
@@ -56,36 +56,69 @@ foreach inst [$block getInsts] {
     dict lappend flops $clock [list [$inst getName] $x $y $inst]
 }
 
-set chain 0
 set plan {}
-foreach {clock count} $::env(SCAN_CHAINS) {
-    if {![dict exists $flops $clock]} {
-        error "scan_stitch: no scan flops on $clock"
+if {[info exists ::env(SCAN_ORDER)]} {
+    # The reduced outline stitches the full outline's chains link for link,
+    # each on the clock that SCAN_CHAINS gives its port
+    set clocks {}
+    foreach {clock count} $::env(SCAN_CHAINS) {
+        lappend clocks {*}[lrepeat $count $clock]
     }
-    set members [lsort -integer -index 1 [dict get $flops $clock]]
-    set total [llength $members]
-    for {set slice 0} {$slice < $count} {incr slice} {
-        set part [lrange $members [expr {$slice * $total / $count}] [expr {($slice + 1) * $total / $count - 1}]]
-        set half [expr {[llength $part] / 2}]
-        set down [lsort -integer -decreasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
-        set up   [lsort -integer -index 2 [lrange $part $half end]]
-        set order [concat $down $up]
-
-        # A chain must not end on the first stage of a synchronizer, whose
-        # output would then reach a port.
-        set last [expr {[llength $order] - 1}]
-        while {$last > 0 && [regexp -nocase -- $::env(SCAN_END_AVOID) [lindex $order $last 0]]} {
-            incr last -1
+    set clock_of [dict create]
+    dict for {clock members} $flops {
+        foreach entry $members {
+            dict set clock_of [lindex $entry 0] $clock
         }
-        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-        dict set plan $chain [list $clock [lmap entry $order { lindex $entry 3 }]]
-        incr chain
     }
-    dict unset flops $clock
-}
-if {[dict size $flops]} {
-    error "scan_stitch: scan flops on clocks without chains: [dict keys $flops]"
+    set file [open $::env(SCAN_ORDER)]
+    while {[gets $file line] >= 0} {
+        set names [lassign $line chain]
+        set clock [lindex $clocks $chain]
+        set members {}
+        foreach name $names {
+            if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock} {
+                error "scan_stitch: $name of chain $chain is not a scan flop on $clock, or is listed twice"
+            }
+            dict unset clock_of $name
+            lappend members [$block findInst $name]
+        }
+        dict set plan $chain [list $clock $members]
+    }
+    close $file
+    if {[dict size $plan] != [llength $clocks] || [dict size $clock_of]} {
+        error "scan_stitch: $::env(SCAN_ORDER) holds [dict size $plan] of [llength $clocks] chains and leaves out [dict size $clock_of] scan flops"
+    }
+} else {
+    set chain 0
+    foreach {clock count} $::env(SCAN_CHAINS) {
+        if {![dict exists $flops $clock]} {
+            error "scan_stitch: no scan flops on $clock"
+        }
+        set members [lsort -integer -index 1 [dict get $flops $clock]]
+        set total [llength $members]
+        for {set slice 0} {$slice < $count} {incr slice} {
+            set part [lrange $members [expr {$slice * $total / $count}] [expr {($slice + 1) * $total / $count - 1}]]
+            set half [expr {[llength $part] / 2}]
+            set down [lsort -integer -decreasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
+            set up   [lsort -integer -index 2 [lrange $part $half end]]
+            set order [concat $down $up]
+
+            # A chain must not end on the first stage of a synchronizer, whose
+            # output would then reach a port.
+            set last [expr {[llength $order] - 1}]
+            while {$last > 0 && [regexp -nocase -- $::env(SCAN_END_AVOID) [lindex $order $last 0]]} {
+                incr last -1
+            }
+            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+            dict set plan $chain [list $clock [lmap entry $order { lindex $entry 3 }]]
+            incr chain
+        }
+        dict unset flops $clock
+    }
+    if {[dict size $flops]} {
+        error "scan_stitch: scan flops on clocks without chains: [dict keys $flops]"
+    }
 }
 
 # ============================================================================
