@@ -140,13 +140,14 @@ gds: final $(WORK)/settings-final.mk
 # The reduced floorplan copies its pins from the full outline's floorplan
 # (eco/reduced_footprint.tcl), so the full one is built first and its stamp
 # enters the reduced one's digest. Its placement stitches the scan chains in
-# the order of the full outline's tree, written to scan_order.txt, whose
-# content enters the digest of its placement. Its global routing runs its
-# own hook (eco/reduced_global_route.tcl, selected at the end of
-# flow/config.mk), which enters the digest of its global-route stage.
+# the order of the full outline's tree, written to scan_order.txt, before
+# global placement. That file's content and the placement hooks enter the
+# digest of its placement. Its global routing runs its own hook
+# (eco/reduced_global_route.tcl). The hooks are selected at the end of
+# flow/config.mk.
 ifeq ($(OUTLINE),reduced)
 FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
-GPLACE_INPUTS    += $(RESULTS)/scan_order.txt
+GPLACE_INPUTS    += eco/reduced_pre_global_place.tcl eco/reduced_post_global_place.tcl $(RESULTS)/scan_order.txt
 ROUTE_INPUTS     += eco/reduced_global_route.tcl
 
 .PHONY: full-floorplan scan-order

@@ -158,9 +158,11 @@ export ASYNC_INPUTS = rst_core_n rst_reg_n
 # reduced outline's global-route inputs instead.
 #
 # Its scan chains keep the full outline's order, which the Makefile writes
-# from the full outline's tree (eco/scan_order.tcl): placement stitches them
-# so, and the tree stage leaves them as they are.
+# from the full outline's tree (eco/scan_order.tcl). Its own hooks stitch
+# them before global placement, and the tree stage leaves them as they are.
 ifeq ($(OUTLINE),reduced)
-  export PRE_GLOBAL_ROUTE_TCL = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_global_route.tcl)
-  export SCAN_ORDER           = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/reduced/scan_order.txt
+  export PRE_GLOBAL_PLACE_TCL  = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_pre_global_place.tcl)
+  export POST_GLOBAL_PLACE_TCL = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_post_global_place.tcl)
+  export PRE_GLOBAL_ROUTE_TCL  = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_global_route.tcl)
+  export SCAN_ORDER            = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/reduced/scan_order.txt
 endif
