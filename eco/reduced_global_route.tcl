@@ -19,3 +19,9 @@ if {$::env(OUTLINE) ne "reduced"} {
 source $::env(CSB_FLOW_DIR)/pre_global_route.tcl
 set ::env(SKIP_CRIT_VT_SWAP) 1
 puts "Global routing: setup repair without the closing critical-path Vt swap (reduced outline)"
+
+# With the scan chains in the full outline's order (run r21-reduced), the
+# repair stopped with signal 11 in its buffer-removal move (UnbufferMove,
+# in Resizer::stitchTrees) at pass 337, with every endpoint already at
+# +28.6 ps or more, so that move is left out.
+set ::env(SKIP_BUFFER_REMOVAL) 1
