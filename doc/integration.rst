@@ -25,9 +25,12 @@ project's own checks passed on it in the same make. A release sign-off
 (``--release``) passed on r18's results at commit 0d44aba. The reduced
 outline was routed in run r19-reduced and closed by an ECO of
 threshold-voltage swaps in run r20-reduced, whose sign-off passed every
-check but the frozen-design logic item: its scan chains are ordered by its
-own placement and clock tree, not as in the full outline. It is therefore
-not signed off; section 2 gives its figures. The project's README gives
+check but the frozen-design logic item: its scan chains were ordered by
+its own placement and clock tree, not as in the full outline. It is
+therefore not signed off; section 2 gives its figures. The flow now gives
+the reduced outline the full outline's chain order, so that both
+revisions shift the same pattern through the same chains (run
+r21-reduced, not yet routed). The project's README gives
 the state and the release. Views built from r18's routed block
 pass ``make check-views``. The tables below were written from those views,
 from r18's final database and from its sign-off report. The pin, model,

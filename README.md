@@ -62,21 +62,33 @@ item; not signed off). Every check but one passed: setup +5.16 ps at func
 SS, hold +2.90 ps at FF, static drop 2.42%, power 221.3 mW at TT, die area
 49,348.6 um2, routing, drc, lvs, equivalence and rtl, and the project's
 own checks (latency, floorplan, scan shift and four-state). The one miss
-is the `[frozen]` logic item, now in signoff/pending: against the full
-outline's final layout, 25,588 changes, which are the SI inputs of 25,572
-scan flops and the 16 scan_out ports, since the reduced outline orders its
-scan chains by its own placement and clock tree; every D and SE input
-keeps its source. A first sign-off, before the ECO's clock swap, had also
-failed the port skew at one register (57.67 ps against 47.05 ps; 41.2 ps
-after it). Its views pass `make check-views`, and its pins match the full
-outline's final layout (PINS PASS).
+is the `[frozen]` logic item: against the full outline's final layout,
+25,588 changes, which are the SI inputs of 25,572 scan flops and the 16
+scan_out ports, since the reduced outline then ordered its scan chains by
+its own placement and clock tree; every D and SE input kept its source. A
+first sign-off, before the ECO's clock swap, had also failed the port skew
+at one register (57.67 ps against 47.05 ps; 41.2 ps after it). Its views
+pass `make check-views`, and its pins match the full outline's final
+layout (PINS PASS).
+
+Since commit 27959ff the reduced outline keeps the full outline's scan
+chain order, link for link, and stitches it before global placement
+(commit 0365c0e), so its pending row is gone. Run r21-reduced
+(runs/r21_reduced.rst) builds it so from an empty build folder: the
+`[frozen]` check of the two outlines' tree-stage layouts reads 0 changes
+in logic, ports and pin order, and global routing ends with no overflow at
+31.45% of capacity (r18-reduced 33.48%), setup +28.6 ps and hold +5.09 ps
+(r18-reduced +0.96 and +5.03 ps). Its detailed routing, ECO and sign-off,
+and the full outline's detailed routing in the same build folder, had not
+ended at commit e36329d (record, section 5).
 
 What stands against closure:
 
-- The reduced outline's scan chain order (`[frozen]` logic, above).
-  Keeping the full outline's order in the reduced flow would need hold
-  repair on links between clock leaves and a new placement, tree and
-  detailed route, over 4 h of routing alone.
+- The reduced outline's sign-off with the full outline's chain order
+  (run r21-reduced, above): detailed routing, ECO, `make signoff-reduced
+  SIGNOFF_ARGS=--record` and its release run. Its `[frozen]` start is the
+  full outline's final layout, which has to be routed again in the same
+  build folder first (3 h 29 min in r18).
 - No single `make signoff` of both outlines has ended from a clean
   checkout: r18's passed for the full outline and was stopped at the
   reduced one, whose stages r17-reduced to r20-reduced ran in parts.
@@ -148,7 +160,7 @@ section 5):
 | Static IR drop | at most 3% a rail | 2.42% | r20-reduced, ir |
 | Clock tree | signoff | 504 ps latency at SS, 94 ps skew, port skew 41.2 ps (47.05 ps allowed); passed | r20-reduced, clocks |
 | Equivalence, rtl | signoff | passed (scan_en at 0) | r20-reduced |
-| Frozen design | only sizes and buffers differ; ports and pin order kept | ports and pin order passed; logic failed on the scan chain order (pending) | r20-reduced, frozen |
+| Frozen design | only sizes and buffers differ; ports and pin order kept | ports and pin order passed; logic failed on the scan chain order (then pending; 0 changes on the tree-stage layouts of r21-reduced, which keeps the full outline's order) | r20-reduced, frozen; r21-reduced |
 | Pins against the full outline | west, north and east identical, south in order and raised by the strip | PINS PASS | r20-reduced, `make pin-compare` |
 | Latency, scan shift, four-state | as the full outline | latency 8 cycles (limit 9); scan shift through all 16 chains of the final netlist, both bad cases rejected; four-state passed, bad case rejected | r20-reduced |
 
@@ -177,11 +189,11 @@ Closed:
   input buffered.
 - Flow from a clean checkout to GDS, with stage stamps by content.
 
-Open (signoff/pending holds one row, the reduced outline's `[frozen]`
-logic item; the rest are the project's own):
-- The reduced outline's `[frozen]` logic item: its scan chain order
-  differs from the full outline's (run r20-reduced, above). Its sign-off
-  is otherwise complete, and its release run did not pass (Release).
+Open (signoff/pending holds no row; these are the project's own):
+- The reduced outline's sign-off: run r20-reduced failed only the
+  `[frozen]` logic item, on its scan chain order, and its release run did
+  not pass (Release). The flow now keeps the full outline's order (run
+  r21-reduced), whose routing and sign-off have not ended.
 - One whole `make signoff` of both outlines from a clean checkout; the
   full outline's part passed in run r18 (see above).
 - The ECO router's DRT-1231 at pins of untouched scan flops: one restart
@@ -259,17 +271,29 @@ reduced outline's ECO is therefore its own (eco/reduced_eco.tcl, selected
 by the Makefile for `OUTLINE=reduced`): it swaps cells to their twins of
 another threshold voltage, whose size and pin shapes it compares first, so
 the routed block's wires, fill and supply connections stand. It first
-makes the clock of one late port register arrive earlier (its leaf and
-branch buffers, found in the first sign-off of run r20-reduced), then
-closes setup and hold endpoint by endpoint under a 5 ps margin. On
+brings each port register whose clock lies more than 35 ps from its
+clock's mean back toward it by its leaf and branch buffers (r20-reduced
+named the one register that its first sign-off found; the script now
+finds them, since commit 27959ff), then closes setup and hold endpoint
+by endpoint under a 5 ps margin. On
 r19-reduced's block it took setup from -13.52 to +5.16 ps and hold from
 -5.56 to +1.06 ps in its own view, with 58 swaps in 14 min for the whole
 stage (runs/r20_reduced.rst). Its `[frozen]` check starts from the full
 outline's routed layout in the same build folder; `SIGNOFF_REDUCED_START`
 and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage. Equivalence
 (equiv and rtl) passes on the reduced outline's final netlist, as on the
-full one; `[frozen]` passes ports and pin order and fails logic, as given
-under Status.
+full one; in r20-reduced `[frozen]` passed ports and pin order and failed
+logic, as given under Status.
+
+The scan chains of the reduced outline keep the full outline's order:
+`make` writes each chain of the full outline's tree-stage layout, from
+scan input to scan output, to scan_order.txt (eco/scan_order.tcl), and the
+reduced outline's pre-placement hook (eco/reduced_pre_global_place.tcl)
+stitches them link for link before global placement, so that the placer
+sees every link; its tree stage leaves them as they are. Stitched after
+placement instead, as the full outline's chains are, the links ran
+between flops that the reduced placement had put apart, and global routing
+needed 39.25% of capacity (run r21-reduced, section 2).
 
 ![Routed layout of the reduced outline](doc/images/kannur_csb_reduced_route.png)
 
@@ -322,10 +346,10 @@ signoff/kannur_csb_reduced.toml --release` on it, from commit f0898d5 (its
 sign-off figures recorded there), gave SIGNOFF FAIL in 52 min: 29 checks
 passed, the record 18 of 18 and the lock compared, and frozen failed on
 its logic item alone, since the release bars allow nothing open
-(runs/r20_reduced.rst, section 7). Its one pending item is the `[frozen]`
-logic item (signoff/pending), and the items listed under Open above stay
-open. Its pins match the full outline's final layout (PINS PASS) and its
-views pass their checks.
+(runs/r20_reduced.rst, section 7). That item's cause, the chain order, is
+removed in the flow since commit 27959ff (run r21-reduced), and the items
+listed under Open above stay open. Its pins match the full outline's final
+layout (PINS PASS) and its views pass their checks.
 
 ## Tools
 
