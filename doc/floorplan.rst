@@ -130,6 +130,14 @@ The reordered chains of that database passed the scan shift simulation
 tree found 1,821 endpoints and inserted 825 hold buffers in run r08, against
 20,779 endpoints in r07, whose repair was stopped after 1,500 passes.
 
+The reduced outline keeps the full outline's chains, link for link, so that
+its netlist differs from the frozen one only in buffers and sizes. The
+chains of the full outline's tree-stage layout are written out and stitched
+in the reduced outline before global placement, so that the placer sees
+every link, and its tree stage does not reorder them. Its tree's hold repair
+found 2,349 endpoints in run r21-reduced. Stitched after placement instead,
+the same chains took global routing from 31.45% to 39.25% of capacity.
+
 4. Routing capacities
 =====================
 
