@@ -364,11 +364,11 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 11 minutes 9 seconds from a clean clone of commit ce1ee82, with
-an empty HOME and `NUM_CORES=3`, beside the reduced outline's release run
-(16 minutes 29 seconds at 92a5f9a beside its sign-off run); its lock
-check had nothing to compare there, since no locked copy lay beside that
-clone. It runs
+It took 13 minutes 36 seconds from a clean clone of commit e36329d, with
+an empty HOME and no other environment but PATH, beside run
+r21-reduced's detailed router (11 minutes 9 seconds at ce1ee82 beside a
+sign-off run); its lock check had nothing to compare there, since no
+locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
