@@ -120,8 +120,23 @@ Hold buffers                    20                81
 ===================
 
 ``make eco OUTLINE=reduced`` started detailed routing at 01:19 on the
-Makefile's 12 threads, with a CI run (3 threads) beside it. It had not
-ended when this record was written.
+Makefile's 12 threads, with a CI run (3 threads, 13 min 36 s) beside its
+first pass. Its passes so far, with those of r19-reduced on the reduced
+outline's own chains and of the full outline's r18 (router's log):
+
+====  ============  ==========  ==============  ==========
+Pass  Time          Violations  r19-reduced     r18 full
+====  ============  ==========  ==============  ==========
+0     36 min 47 s   48,066      51,092          48,412
+1     49 min 9 s    8,900       9,070           7,861
+2     45 min 23 s   6,969       7,295           5,954
+3     28 min 0 s    534         632             395
+4     8 min 37 s    95          196             19
+====  ============  ==========  ==============  ==========
+
+The peak was 38.7 GB in the router's report. Pass 5 was at 39 violations
+at 04:13, and the route had not ended when this record was written (about
+3 h in). The ECO follows it in the same make.
 
 6. ECO script
 =============

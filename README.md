@@ -78,9 +78,12 @@ chain order, link for link, and stitches it before global placement
 `[frozen]` check of the two outlines' tree-stage layouts reads 0 changes
 in logic, ports and pin order, and global routing ends with no overflow at
 31.45% of capacity (r18-reduced 33.48%), setup +28.6 ps and hold +5.09 ps
-(r18-reduced +0.96 and +5.03 ps). Its detailed routing, ECO and sign-off,
-and the full outline's detailed routing in the same build folder, had not
-ended at commit e36329d (record, section 5).
+(r18-reduced +0.96 and +5.03 ps). Its detailed routing was at 95
+violations after pass 4 and still running when this was written (fewer
+than r19-reduced's at every pass so far, peak 38.7 GB). Its ECO and
+sign-off, and the full outline's detailed routing in the same build
+folder, which gives the `[frozen]` start, have not run (record, section
+5).
 
 What stands against closure:
 
