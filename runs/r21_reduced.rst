@@ -134,9 +134,46 @@ Pass  Time          Violations  r19-reduced     r18 full
 4     8 min 37 s    95          196             19
 ====  ============  ==========  ==============  ==========
 
-The peak was 38.7 GB in the router's report. Pass 5 was at 39 violations
-at 04:13, and the route had not ended when this record was written (about
-3 h in). The ECO follows it in the same make.
+Passes 5 to 11 went 32, 31, then 8 to 6; the last markers sat at
+clock-tree root nets with the tree's double-spacing rule near (206.6,
+108.4) um, as in r19-reduced. The router reached no violation after its
+stubborn-tile passes, in 4 h 4 min 51 s in all, peak 38.7 GB (r19-reduced
+4 h 13 min, 39.8 GB).
+
+The ECO (eco/reduced_eco.tcl) then read setup +21.15 ps and hold -1.39 ps
+in its own view. Every port register lay within its limit (``clk_core``
+631 registers, -13.42 to +23.46 ps of their mean of 515.38 ps; ``clk_reg``
+77), so no clock buffer was swapped. 54 cells were swapped to slower
+twins for hold (52 scan flops and 2 buffers, L to R), to setup +21.15 ps
+and hold +5.02 ps in its view. Its closing report listed one slew over
+the limit, ``u_funnel.u_merge_gate.u_icg/ENA``, 321.91 ps against 320 ps.
+
+A partial sign-off then ran on the ECO's result, with the full outline's
+tree-stage layout as the ``[frozen]`` start, since the full outline's
+final layout does not exist in this build folder (``signoff run
+signoff/kannur_csb_reduced.toml --only frozen,slack,clocks,electrical -D
+full_layout=4_cts``):
+
+.. code-block:: none
+
+   PASS  frozen       3 of 3 items passed, 146 s
+   FAIL  electrical   11 of 13 items passed, 614 s
+           fail slew/func/SS: 1 pins over; worst u_funnel.u_merge_gate.u_icg/ENA 0.3219 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 617 s
+           fail hold/func/SS: -0.000826 ns (at least 0), scan_in[14] to u_loop.g_client[18].step_entry[21]$_DFF_P_/SI; 1 of 57084 endpoints miss
+
+So the ``[frozen]`` logic item now passes on the routed block. Two misses
+remain for the ECO: the slew at one clock gate's enable (1.9 ps over) and
+hold of 0.8 ps at the first flop of chain 14 at SS in both modes. The
+script repairs neither kind: it does not look at slew, and its view of
+that input-port path differs from sign-off's. The ``clocks`` check had
+not reported when this record was written.
+
+The pin comparison against the full outline's floorplan gave ``PINS
+PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
+raised by 8.640 um in order``. ``make views OUTLINE=reduced`` passed
+``make check-views``, and the README's picture of the reduced outline is
+this block's (``make final-image``).
 
 6. ECO script
 =============
@@ -162,6 +199,6 @@ compared.
 - The full outline's detailed routing, ECO and sign-off in this build
   folder: they cannot run beside the reduced outline's router for memory.
   The reduced outline's ``[frozen]`` start is that final layout.
-- The reduced outline's ECO, ``make signoff-reduced
-  SIGNOFF_ARGS=--record``, pin comparison, views and release run.
-- The port-register step of the ECO on a routed block.
+- ``make signoff-reduced SIGNOFF_ARGS=--record`` against the full
+  outline's final layout, and the release run.
+- The ECO's repair of the slew and the hold miss of section 5.

@@ -78,18 +78,22 @@ chain order, link for link, and stitches it before global placement
 `[frozen]` check of the two outlines' tree-stage layouts reads 0 changes
 in logic, ports and pin order, and global routing ends with no overflow at
 31.45% of capacity (r18-reduced 33.48%), setup +28.6 ps and hold +5.09 ps
-(r18-reduced +0.96 and +5.03 ps). Its detailed routing was at 95
-violations after pass 4 and still running when this was written (fewer
-than r19-reduced's at every pass so far, peak 38.7 GB). Its ECO and
-sign-off, and the full outline's detailed routing in the same build
-folder, which gives the `[frozen]` start, have not run (record, section
-5).
+(r18-reduced +0.96 and +5.03 ps). Detailed routing reached no violation
+in 4 h 5 min (peak 38.7 GB), and the ECO's 54 threshold-voltage swaps
+gave setup +21.15 ps and hold +5.02 ps in its view. A partial sign-off on
+that block, with the full outline's tree-stage layout as the `[frozen]`
+start, passed `[frozen]` (logic, ports, pin order) and failed on two small
+misses that the ECO does not yet repair: one slew of 0.3219 ns at a clock
+gate's enable (limit 0.32) and hold -0.8 ps at SS on the first flop of
+scan chain 14. Its pins match (PINS PASS) and its views pass their checks.
+The full outline's detailed routing in this build folder, which gives the
+`[frozen]` start, has not run (record, section 5).
 
 What stands against closure:
 
 - The reduced outline's sign-off with the full outline's chain order
-  (run r21-reduced, above): detailed routing, ECO, `make signoff-reduced
-  SIGNOFF_ARGS=--record` and its release run. Its `[frozen]` start is the
+  (run r21-reduced, above): the ECO's repair of one slew and one hold
+  miss, `make signoff-reduced SIGNOFF_ARGS=--record` and its release run. Its `[frozen]` start is the
   full outline's final layout, which has to be routed again in the same
   build folder first (3 h 29 min in r18).
 - No single `make signoff` of both outlines has ended from a clean
@@ -300,9 +304,10 @@ needed 39.25% of capacity (run r21-reduced, section 2).
 
 ![Routed layout of the reduced outline](doc/images/kannur_csb_reduced_route.png)
 
-The reduced outline's routed layout of run r20-reduced after its ECO
+The reduced outline's routed layout of run r21-reduced after its ECO
 (322.92 x 152.82 um, signal layers M2 to M7, `make final-image
-OUTLINE=reduced`).
+OUTLINE=reduced`), with the full outline's scan chain order; not signed
+off.
 
 ## Hand-off views
 
