@@ -246,20 +246,20 @@ module csb_egress_funnel
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (!rst && need[4] && took_t6 && client[4] == client[6])
+    if (!rst && !scan_en && need[4] && took_t6 && client[4] == client[6])
       assert (forward_hit[4])
         else $error("leftover forward at distance 2 missed for client %0d", client[4]);
-    if (!rst && need[5] && took_t6 && client[5] == client[6])
+    if (!rst && !scan_en && need[5] && took_t6 && client[5] == client[6])
       assert (forward_hit[5])
         else $error("leftover forward at distance 1 missed for client %0d", client[5]);
-    if (!rst && need_t3 && took_t6 && sent_client == client[6])
+    if (!rst && !scan_en && need_t3 && took_t6 && sent_client == client[6])
       assert (forward_hit[3])
         else $error("leftover word of client %0d read and written on one edge without a forward",
                     sent_client);
-    if (!rst && sent_valid)
+    if (!rst && !scan_en && sent_valid)
       assert (sent_bytes <= 6'd32 && sent_leftover < 6'd32)
         else $error("funnel turn of %0d bytes with %0d left over", sent_bytes, sent_leftover);
-    if (!rst && sent_valid && !read_valid)
+    if (!rst && !scan_en && sent_valid && !read_valid)
       assert (sent_bytes <= sent_leftover)
         else $error("funnel turn sends %0d bytes without a word and %0d left over",
                     sent_bytes, sent_leftover);

@@ -126,14 +126,14 @@ module csb_elastic_store
   logic       read_pending;
   logic       full;
   logic       write_accept;
-  logic [8:0] write_address;
+  logic [9:0] write_address;
   logic [8:0] write_pointer_next;
 
   always_comb begin
     read_pending       = read_valid && read_client == word_client;
     full               = read_pending ? |(write_hot & below_capacity) : |(write_hot & at_capacity);
     write_accept       = word_valid && !full;
-    write_address      = {write_base_select, 3'b000} + write_pointer_select;
+    write_address      = {1'b0, write_base_select, 3'b000} + {1'b0, write_pointer_select};
     write_pointer_next = (write_pointer_select[2:0] == 3'b111
                           && write_pointer_select[8:3] == write_count_select - 6'd1)
                          ? '0 : write_pointer_select + 9'd1;
@@ -166,7 +166,7 @@ module csb_elastic_store
   // ==========================================================================
 
   logic                   write_enable_w2;
-  logic [8:0]             write_address_w2;
+  logic [9:0]             write_address_w2;
   logic [STORED_BITS-1:0] write_word_w2;
   logic                   write_clock;
 
@@ -333,8 +333,10 @@ module csb_elastic_store
 
   assign column_data[COLUMNS-1] = {32'd0, write_word_w2[STORED_BITS-1:DATA_BITS]};
 
+  // A write address of 384 or more, from a map past the last segment, matches
+  // no bank and reaches no macro.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    assign bank_write[bank] = write_enable_w2 && write_address_w2[8:7] == 2'(bank);
+    assign bank_write[bank] = write_enable_w2 && write_address_w2[9:7] == 3'(bank);
     assign bank_read[bank]  = read_valid && read_address_t3[8:7] == 2'(bank);
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
@@ -482,13 +484,13 @@ module csb_elastic_store
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (!rst)
-      assert (!(write_enable_w2 && read_valid && write_address_w2 == read_address_t3))
+    if (!rst && !scan_en)
+      assert (!(|(bank_write & bank_read) && write_address_w2[6:0] == read_address_t3[6:0]))
         else $error("store word %0d read and written on one edge", read_address_t3);
-    if (!rst && take_valid)
+    if (!rst && !scan_en && take_valid)
       assert ($onehot(take_hot) && |(take_hot & word_ready) && take_words_select != 9'd0)
         else $error("store take with no word, clients %h", take_hot);
-    if (!rst && word_valid)
+    if (!rst && !scan_en && word_valid)
       assert (word_client < CLIENT_BITS'(CLIENTS))
         else $error("store write for client %0d", word_client);
   end

@@ -122,7 +122,7 @@ module csb_ingress_packer
     assign group_valid[group] = g_level[3].valid;
 
     always @(posedge clk)
-      if (!rst && pin_valid)
+      if (!rst && !scan_en && pin_valid)
         assert (group_valid[group] == GROUP_LANES'((9'd1 << bytes) - 9'd1))
           else $error("packer compaction left mask %h in group %0d, mask %h", group_valid[group], group, pin_mask);
   end
@@ -389,17 +389,17 @@ module csb_ingress_packer
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (!rst && pin_valid) begin
+    if (!rst && !scan_en && pin_valid) begin
       assert (lane_collision == '0)
         else $error("packer compaction put two bytes on one lane, mask %h", pin_mask);
     end
-    if (!rst && split_valid)
+    if (!rst && !scan_en && split_valid)
       assert (split_select == (CLIENTS'(1) << split_client))
         else $error("packer split select %h disagrees with client %0d", split_select, split_client);
-    if (!rst)
+    if (!rst && !scan_en)
       assert ((append_select & (append_select - 1'b1)) == '0)
         else $error("packer append select not one-hot: %h", append_select);
-    if (!rst && append_valid)
+    if (!rst && !scan_en && append_valid)
       assert (append_select == (CLIENTS'(1) << append_client))
         else $error("packer append select %h disagrees with client %0d", append_select, append_client);
   end

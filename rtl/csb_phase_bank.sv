@@ -7,6 +7,7 @@ module csb_phase_bank
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,  // assertions only
 
   input  logic                              turn_valid,
   input  logic [CLIENT_BITS-1:0]            turn_client,
@@ -398,16 +399,16 @@ module csb_phase_bank
   // ==========================================================================
 
   always @(posedge clk) begin
-    if (!rst && turn_valid)
+    if (!rst && !scan_en && turn_valid)
       assert (turn_client < CLIENT_BITS'(CLIENTS))
         else $error("phase bank turn for client %0d", turn_client);
-    if (!rst && valid_t1 && valid_t3 && client_t1 == client_t3)
+    if (!rst && !scan_en && valid_t1 && valid_t3 && client_t1 == client_t3)
       assert (far_t1)
         else $error("context of client %0d read and written on one edge without a forward", client_t1);
-    if (!rst && valid_t1)
+    if (!rst && !scan_en && valid_t1)
       assert (near_t1 == (valid_t2 && client_t2 == client_t1) && hot_t1[client_t1])
         else $error("phase bank forward flags of client %0d out of step", client_t1);
-    if (!rst && valid_t2)
+    if (!rst && !scan_en && valid_t2)
       assert (sent == byte_count[carry] || (underrun && sent < byte_count[carry]))
         else $error("phase bank sent %0d of %0d bytes", sent, byte_count[carry]);
   end

@@ -5,6 +5,7 @@
 module csb_reg_port (
   input  logic        clk_reg,
   input  logic        reg_rst,
+  input  logic        scan_en,  // assertions only
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -154,12 +155,12 @@ module csb_reg_port (
   // ==========================================================================
 
   always @(posedge clk_core) begin
-    if (!port_rst && access_valid)
+    if (!port_rst && !scan_en && access_valid)
       assert (taken && !done);
   end
 
   always @(posedge clk_reg) begin
-    if (!reg_rst && request)
+    if (!reg_rst && !scan_en && request)
       assert (!reg_ack);
   end
 

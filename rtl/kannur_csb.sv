@@ -86,6 +86,7 @@ module kannur_csb
   csb_reg_port u_regport (
     .clk_reg        (clk_reg),
     .reg_rst        (reg_rst),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -251,6 +252,7 @@ module kannur_csb
   csb_phase_bank u_phase (
     .clk            (clk_core),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .turn_valid     (turn_valid),
     .turn_client    (turn_client),
     .step           (step),
