@@ -310,8 +310,13 @@ Figure                          Value                            Source
 ==============================  ===============================  =====================================
 Slot to egress                  8 ``clk_core`` cycles, fixed     Kannur-CSB Specification, section
                                                                  6.3, and 8 measured in run r18
-Register access                 about 3 ``clk_reg`` and 5        Kannur-CSB Specification, section
-                                ``clk_core`` cycles              8.1, not measured
+Register access                 ``reg_ack`` rises on the fourth  Kannur-CSB Specification, section
+                                or fifth ``clk_reg`` edge after  8.1
+                                the one that samples
+                                ``reg_req`` high, and falls on
+                                the edge after the one that
+                                samples ``reg_req`` low, with
+                                the core running
 Core reset release              third ``clk_core`` edge after    Kannur-CSB Specification, section
                                 the first that samples           3.1
                                 ``rst_core_n`` high

@@ -73,9 +73,11 @@ of client c                                          serve edge, else the new on
                                                      one turn.
 Calendar write while the slot is in use              One turn of the slot may show either entry, and every
                                                      later turn shows the new one.
-``RESTART`` for a client in consecutive slots        Exactly one turn restarts for each write. A write served
-                                                     in the cycle in which a turn samples the flag leaves it
-                                                     set, so the next turn restarts too.
+``RESTART`` for a client in consecutive slots        Each write sets the flag, and the next turn that samples
+                                                     it restarts, so writes with no turn of the client between
+                                                     them restart one turn. A write served in the cycle in
+                                                     which a turn samples the flag leaves it set, so the next
+                                                     turn restarts too.
 ``RESTART`` and a core reset                         The core reset clears the flag.
 ``ECC_TEST`` armed and a store write                 The first store write after the serve edge, of any
                                                      client, carries the inverted bits and clears bit 31. A
@@ -84,11 +86,18 @@ A count read while its event occurs                  The read returns the count 
                                                      the serve cycle shows in the next read.
 A count write and its event in one cycle             The count becomes 1.
 ``STATUS`` write of 1 and its event in one cycle     The bit stays set.
-``FLUSH`` of a client                                Allowed once the client's slots are disabled, its ingress
-                                                     has stopped and the disabling write was acknowledged. The
-                                                     client then starts empty. Other clients are not affected.
+``FLUSH`` of a client                                Allowed once the client's slots are disabled, its last
+                                                     transfer was on ``in_data`` before ``reg_req`` of the
+                                                     ``FLUSH`` write rose, and the disabling write was
+                                                     acknowledged. The client then starts empty. Other clients
+                                                     are not affected (Kannur-CSB Specification, section 5.3).
 Ingress word for a full FIFO                         The word is dropped, with the overflow flag and count.
                                                      Bytes before and after it are kept in order.
+``STORE_MAP[c]`` write and a word of client c        A word that meets the full test after the serve edge
+                                                     uses the new entry, and an earlier word the old entry,
+                                                     under which a client with no segment drops it. Either
+                                                     entry may be seen for a word whose last byte is on
+                                                     ``in_data`` during the access.
 Turn takes the last word of a full FIFO while the    The turn receives the old word. The place is free for the
 packer completes a word                              packer only after the turn's read.
 Register request during a core reset                 Not acknowledged until the core has left reset. It is then
@@ -97,6 +106,7 @@ Core reset during a register access                  The access is served once, 
                                                      ``reg_rdata`` holds the value read at its serve edge, and
                                                      a write served before the reset is cleared by it.
 Register reset during a register access              The access is served completely or not at all.
-                                                     ``reg_ack`` is low until the reset ends.
+                                                     ``reg_ack`` is low from the third ``clk_reg`` edge after
+                                                     ``rst_reg_n`` falls until the reset ends.
 Ingress or GMP transfer during a core reset          Dropped.
 ===================================================  ==========================================================

@@ -145,9 +145,10 @@ are cleared in reset as well.
 
 ``rst_core_n`` clears every core register, the configuration included (calendar,
 offsets, store map, nominal steps, gains, fill target, ECC test register and
-status). While the core is in reset, ingress and GMP transfers are dropped, both
-outputs are zero, and a register request stays unacknowledged. It is served once
-the core has left reset. The register domain keeps running.
+status). While the core is in reset, ingress and GMP transfers are dropped and a
+register request stays unacknowledged. It is served once the core has left reset.
+Both outputs are zero from the third ``clk_core`` edge after ``rst_core_n``
+falls. The register domain keeps running.
 
 The phase contexts and leftover words sit in macros that no reset clears. A
 context-valid flop for each client, cleared by the core reset, makes the client's
@@ -161,9 +162,10 @@ offset's code, and the first bytes out are the first bytes that entered after it
 ``rst_reg_n`` clears the register port in both domains: the ``clk_reg`` half, and
 the core half of the handshake through its own synchronizer into ``clk_core``. It
 does not clear the configuration or the traffic. ``reg_ack`` and ``reg_rdata`` are
-zero while the register port is in reset, and no request is taken. A request in
-flight when the register reset is asserted is either served completely or not at
-all. The master starts a new request after the reset.
+zero from the third ``clk_reg`` edge after ``rst_reg_n`` falls, and no request is
+taken while the register port is in reset. A request in flight when the register
+reset is asserted is either served completely or not at all. The master starts a
+new request after the reset.
 
 3.4 After scan shift
 --------------------
@@ -186,8 +188,8 @@ FIFO at its write pointer. A word for a full FIFO, or for a client with no store
 segment, is dropped, sets the overflow flag and counts in the overflow count. The
 partial word is kept, so exactly the dropped word's 32 bytes are lost.
 
-A completed word is available to the turns at most 8 cycles after the cycle in
-which its last byte was on ``in_data``.
+A word whose last byte is on ``in_data`` in cycle t meets the full test in cycle
+t + 4. A turn whose T2 is in cycle t + 5 or later can take it.
 
 5. Elastic store
 ================
@@ -202,7 +204,8 @@ write pointer and a read pointer that run from 0 to 8 x count - 1 and wrap, and 
 word count from 0 to 8 x count. A client of n slots is programmed with n
 segments. The segments of two clients must not overlap, and base + count must not
 exceed 40. A map that breaks these rules gives undefined data for the clients
-concerned and has no other effect.
+concerned, whose events may also change the counts and ``STATUS`` bits, and has no
+other effect.
 
 Store word w lies in bank w[8:7] (0 to 2) at row w[6:0]. A bank is 5 macros of 64
 bits: column j of 0 to 3 holds data bits [64j+63:64j], and column 4 holds the four
@@ -232,11 +235,12 @@ one to the uncorrectable count.
 A write of a client ID to ``FLUSH`` clears that client's packer byte count, write
 and read pointers, word count, context-valid flop, restart flag, rate-loop state
 (Section 7) and fill copy, in one core cycle. Before a flush the client's slots
-must be disabled and its ingress stopped, and the flush must come after the
-acknowledge of the calendar write that disabled the last slot. A store map entry
-may be rewritten only between such a flush and the re-enable of the client's
-slots. A flush that breaks this order leaves the client's own bytes undefined and
-has no effect on other clients.
+must be disabled, and the flush must come after the acknowledge of the calendar
+write that disabled the last slot. The client's last transfer must be on
+``in_data`` before ``reg_req`` of the ``FLUSH`` write rises. A store map entry may
+be rewritten only between such a flush and the re-enable of the client's slots. A
+flush that breaks this order leaves the client's own bytes, and the counts and
+``STATUS`` bits of its events, undefined, and has no effect on other clients.
 
 6. Turn pipeline
 ================
@@ -284,8 +288,8 @@ loop counts the bytes actually sent.
 
 The restart flag is set by a write to ``RESTART``. A turn samples it in T1 and
 clears it in T1, only when it was sampled set. A register write in the same cycle
-wins, so the flag stays set. A client in consecutive slots therefore restarts
-once for each write. A restart does not change L or the leftover word.
+wins, so the flag stays set. Writes with no turn of the client between them
+therefore restart one turn. A restart does not change L or the leftover word.
 
 6.3 Stages
 ----------
@@ -349,8 +353,7 @@ integrator IF      32 bits signed, sat.       plus KI_F x EF at every refresh
 step S             32 bits unsigned           written at every refresh
 =================  =========================  ==================================
 
-A GMP transfer for client c sets EG = gmp_count - SC, clears SC (the bytes of a
-turn in the same cycle count into the new period) and sets the GMP-new flag. A
+A GMP transfer for client c sets EG = gmp_count - SC, clears SC and sets the GMP-new flag. A
 refresh clears the flag.
 
 The fill of a client is its packer byte count plus 32 times its store word count
@@ -361,11 +364,25 @@ refresh of client c the step is
 
 where N is the client's nominal step, the gains are unsigned 16-bit register
 values and sat() limits the result to 0 to 2^32 - 1. The integrators are then
-updated, except that an update is skipped when the previous S was 2^32 - 1 and the
-increment is positive, or the previous S was 0 and the increment is negative.
+updated, except that an update is skipped when the S written by the client's
+previous refresh was 2^32 - 1 and the increment is positive, or was 0 and the
+increment is negative.
+
+Refresh rounds of R cycles start at the T0 of slot 0 after the core reset. In
+cycle j of a round, lane l reads EG, the GMP-new flag and the fill of client
+l + ``LOOP_LANES`` x j, and the turns whose T1 is in cycle j + 6 or later use the
+step it computes. The fill read in cycle j counts the transfers on ``in_data`` up
+to cycle j - 3, the words decided up to cycle j - 1 and the turns whose T2 is in
+cycle j - 1 or earlier. A completed word is in neither count for the two cycles
+between. A GMP transfer on the pins in cycle g is seen from cycle g + 4, and the
+bytes of the client's turns from the one whose T3 is in cycle g count into the
+new period. A refresh that starts after the serve edge of a ``NOMINAL``, gain or
+``FILL_TARGET`` write uses the new value.
+
 While a client has no enabled slot its integrators, EG, SC and GMP-new flag are
-held at zero and S = N. With all gains at zero, S = N for every client, and the
-phase codes follow the turn rules exactly.
+held at zero and S = N. With all gains at zero, the phase codes follow the turn
+rules exactly, and S = N + IG + IF, which is N after a reset or a flush and while
+the client has no enabled slot.
 
 8. Register port
 ================
@@ -384,8 +401,10 @@ Inside, a level request crosses to the core. The core serves it in one cycle and
 raises a level done that crosses back. The held address, data and read data are
 qualified by these levels. The core half of the handshake is reset by the register
 reset, synchronized into the core, and not by the core reset, and it serves a
-request only while the core is out of reset. An access takes about 3 ``clk_reg``
-cycles and 5 ``clk_core`` cycles when the core is running.
+request only while the core is out of reset. With the core running, ``reg_ack``
+rises on the fourth or fifth ``clk_reg`` edge after the edge that samples
+``reg_req`` high, and falls on the edge after the one that samples ``reg_req``
+low.
 
 8.2 Register map
 ----------------
@@ -421,12 +440,16 @@ Address          Name              Access  Fields
 The counts saturate at 0xFFFF, and any write clears a count. An event in the same
 cycle as a clear leaves the count at 1, and an event in the same cycle as a write
 of 1 to its ``STATUS`` bit leaves the bit set. A read returns the value held at
-the serve edge, so an event in the serve cycle shows in the next read.
+the serve edge, so an event in the serve cycle shows in the next read. An
+underrun is counted at the end of its turn's T3, an ECC event at the end of its
+turn's T7, and a dropped word at the end of cycle t + 5 when its last byte was on
+``in_data`` in cycle t.
 
 ``ECC_TEST`` with bit 31 written as 1 is armed. The next store write, of any
 client, inverts the chosen bits of the 288-bit word: bits 0 to 255 are data bits
 and bits 256 + 8q + b are bit b of check byte q. The first bit is always inverted
-and the second only when bit 30 is set. The store write then clears bit 31.
+and the second only when bit 30 is set. A bit named twice is inverted once, and
+a bit number of 288 or more inverts nothing. The store write then clears bit 31.
 
 9. Memories
 ===========

@@ -90,7 +90,7 @@ model = ["sim/fakeregfile_64x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched before global placement"
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -130,7 +130,7 @@ RTL. The r15 figures are from its sign-off run on the block after its ECO
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20; survivors listed below | r15 sign-off run |
 | Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | r15 sign-off run |
 | Turns per 1000 cycles | at least 1000 | 1000 | r15, bench |
-| Egress bytes per 1000 cycles | at least 23,530 | 23,559 | r15, bench |
+| Egress bytes per 1000 cycles | at least 23,530, with all 40 slots in use at the line rate of 23.53 bytes a cycle | 23,559 | r15, bench |
 | Slot-to-egress latency | at most 9 cycles | 8 | r15, bench; `make check-latency` passes |
 | Cells | about 98,000 planned from synthesis at 2 lanes (the first estimate, 50,000, left out the 40-way selects around the per-client state), at most 150,000 | 90,275 with buffers and ties aside (98,080 from synthesis, 2 lanes; 109,468 placed) | r15, size |
 | Die area | at most 52,140 um2 (goal) | 52,138.7 um2 | r15, goals |
