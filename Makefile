@@ -459,6 +459,8 @@ SIGNOFF_VARIANT ?= $(OUTLINE)_eco
 SIGNOFF_RESULTS  = $(BUILD)/flow/results/asap7/kannur_csb/$(SIGNOFF_VARIANT)
 SIGNOFF_OUT      = $(BUILD)/signoff/kannur_csb
 SIGNOFF_ARGS    ?=
+# SIGNOFF_REDUCED=no stops the full outline's make before the reduced one
+SIGNOFF_REDUCED ?= yes
 
 # The command exits with 0 on an open verdict too (every failure pending),
 # which is not signed off: the make counts only SIGNOFF PASS as passed.
@@ -477,12 +479,16 @@ signoff: eco
 	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory ci-fourstate || failed="$$failed fourstate"; \
-	if [ "$(OUTLINE)" = full ]; then \
+	if [ "$(OUTLINE)" = full ] && [ "$(SIGNOFF_REDUCED)" = yes ]; then \
 	    $(MAKE) --no-print-directory signoff-reduced || failed="$$failed reduced"; \
 	    $(MAKE) --no-print-directory pin-compare || failed="$$failed pins"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every part passed"
+	if [ "$(OUTLINE)" = full ] && [ "$(SIGNOFF_REDUCED)" != yes ]; then \
+	    echo "make signoff: every part passed; the reduced outline and the pin comparison were left out"; \
+	else \
+	    echo "make signoff: every part passed"; \
+	fi
 
 # ============================================================================
 # Sign-off of the reduced outline
