@@ -294,7 +294,7 @@ pin-compare-bad:
 SIGNOFF_CONFIG = signoff/kannur_csb.toml
 CI_CHECKS      = lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-fourstate ci-early ci-latency-bad pin-compare-bad
+ci: ci-signoff ci-fourstate ci-early ci-latency-bad pin-compare-bad check-views-bad
 
 # CI holds the placed layout to its constraints and floorplan rules, not to
 # slack or congestion, so its global placement skips the timing-driven and
@@ -563,12 +563,14 @@ drc-map:
 # results of its last stage, the ECO (VIEWS_RESULTS). They are written from
 # the results as they stand and never start the flow, so a results folder
 # copied from another build serves as well.
-.PHONY: views check-views
+.PHONY: views check-views check-views-bad
 
 VIEWS         = $(abspath $(BUILD))/views/$(OUTLINE)
 VIEWS_BAD     = $(abspath $(BUILD))/views-bad/$(OUTLINE)
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_SESSION = $(ORFS) run VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+VIEWS_CASES   = tests/cases/views_bad
+VIEWS_RUNS    = $(WORK)/views_bad
 
 views:
 	@for file in 6_final.odb 6_final.gds; do \
@@ -587,17 +589,52 @@ views:
 	done
 	$(MAKE) --no-print-directory check-views
 
+# The keep-out in the frame's microns, as flow/outline.tcl derives it from the
+# numbers of flow/config.mk. The abstract must leave it open on every layer.
+VIEWS_KEEPOUT = $(shell env $$(sed -n 's/^export \([A-Z_]*\) *= *\([0-9.]*\)$$/\1=\2/p' flow/config.mk) OUTLINE=$(OUTLINE) \
+                tclsh <<< 'source flow/outline.tcl; puts [lmap value $$outline::keepout { format %.3f $$value }]')
+
 # The views must agree with the netlist's ports, and a copy whose abstract
 # lacks scan_en must fail on that pin alone.
 check-views:
-	scripts/check_views.py $(VIEWS) --outline $(OUTLINE)
+	scripts/check_views.py $(VIEWS) --outline $(OUTLINE) --keepout $(VIEWS_KEEPOUT)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
 	@ln -s $(VIEWS)/* $(VIEWS_BAD)/ && rm $(VIEWS_BAD)/kannur_csb.lef
 	@sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEWS)/kannur_csb.lef > $(VIEWS_BAD)/kannur_csb.lef
-	@if scripts/check_views.py $(VIEWS_BAD) --outline $(OUTLINE) > $(VIEWS_BAD).log 2>&1; then \
+	@if scripts/check_views.py $(VIEWS_BAD) --outline $(OUTLINE) --keepout $(VIEWS_KEEPOUT) > $(VIEWS_BAD).log 2>&1; then \
 	    echo "check_views accepted an abstract without scan_en"; exit 1; \
 	fi
 	@[ "$$(grep -c '^FAIL' $(VIEWS_BAD).log)" -eq 1 ] && grep -q '^FAIL lef_pins: .*missing scan_en' $(VIEWS_BAD).log \
 	    || { grep '^FAIL' $(VIEWS_BAD).log; echo "check_views failed the bad case for another reason"; exit 1; }
 	@grep '^FAIL' $(VIEWS_BAD).log
 	@echo "check_views rejected the abstract without scan_en as expected"
+
+# Abstracts trimmed to a few pins, checked with a netlist of those pins and
+# no other view, so that no routed block is needed. good.lef must pass. Each
+# bad case must fail with exactly the FAIL lines listed for it in
+# expected_failures, each line beginning with its listed words. The case
+# absent has no abstract.
+check-views-bad:
+	@rm -rf $(VIEWS_RUNS) && mkdir -p $(VIEWS_RUNS)
+	@for case in good $$(awk '{ print $$1 }' $(VIEWS_CASES)/expected_failures | uniq); do \
+	    mkdir $(VIEWS_RUNS)/$$case && ln -s $(CURDIR)/$(VIEWS_CASES)/kannur_csb.v $(VIEWS_RUNS)/$$case/ || exit 1; \
+	    [ ! -f $(VIEWS_CASES)/$$case.lef ] || ln -s $(CURDIR)/$(VIEWS_CASES)/$$case.lef $(VIEWS_RUNS)/$$case/kannur_csb.lef; \
+	done
+	@scripts/check_views.py $(VIEWS_RUNS)/good --outline full --only lef --keepout $(VIEWS_KEEPOUT) > $(VIEWS_RUNS)/good.log 2>&1 \
+	    || { cat $(VIEWS_RUNS)/good.log; echo "check_views rejected the unchanged abstract"; exit 1; }
+	@echo "good:"; grep '^VIEWS PASS' $(VIEWS_RUNS)/good.log | sed 's/^/    /'
+	@for case in $$(awk '{ print $$1 }' $(VIEWS_CASES)/expected_failures | uniq); do \
+	    log=$(VIEWS_RUNS)/$$case.log; \
+	    if scripts/check_views.py $(VIEWS_RUNS)/$$case --outline full --only lef --keepout $(VIEWS_KEEPOUT) > $$log 2>&1; then \
+	        echo "check_views accepted the bad case $$case"; exit 1; \
+	    fi; \
+	    count=$$(awk -v name=$$case '$$1 == name' $(VIEWS_CASES)/expected_failures | wc -l); \
+	    [ "$$(grep -c '^FAIL' $$log)" -eq "$$count" ] \
+	        || { grep '^FAIL' $$log; echo "bad case $$case: $$count FAIL lines expected"; exit 1; }; \
+	    awk -v name=$$case 'NR == FNR { if ($$1 == name) { sub(/^[^ ]+ +/, ""); wanted[$$0] = 1 } next } \
+	        { for (reason in wanted) if (index($$0, reason) == 1) delete wanted[reason] } \
+	        END { for (reason in wanted) { print "bad case " name ": no line \"" reason "\""; missed = 1 } exit missed }' \
+	        $(VIEWS_CASES)/expected_failures $$log || exit 1; \
+	    echo "$$case:"; grep '^FAIL' $$log | sed 's/^/    /'; \
+	done
+	@echo "check_views rejected every bad abstract as expected"

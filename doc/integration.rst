@@ -297,8 +297,13 @@ M8, M9    power mesh, the M9 straps being the supply pins
 ========  ===================================================================
 
 The register files block M1 to M4 over their area. The abstract obstructs
-every layer from M1 to M9, and the pad layer, over the whole outline,
-keep-out included, so the top routes no signal across the block.
+M1 to M9, the pad layer and the threshold-voltage implants over the outline
+less the keep-out, which it leaves open on every layer. On M9 and the pad
+layer it also leaves an opening over each pair of supply straps, 1 um clear
+of both (the M9 spacing of wide wires), over the whole height of the
+outline. A top M9 strap can run in from the edge onto a block strap, or a
+top pad-layer strap can drop vias onto it. The top routes no signal across
+the block.
 
 9. Latency
 ==========
@@ -373,9 +378,12 @@ in the flow. They name that register's clock pin and need no other file.
 netlist's 745 port bits must appear as pins of the abstract, on M4 or M5 at
 the outline, and of both models, with an arc for every port but ``scan_en``.
 The abstract must have the outline's size, M9 straps for ``VDD`` and ``VSS``
-and obstructions on M1 to M7. Each SPEF must list every port and its net, and
-each SDC must set the mode's clocks and case and bound every data port. A
-copy whose abstract lacks ``scan_en`` must fail on that pin alone.
+and obstructions on M1 to M7, none of them in the keep-out or over a supply
+pin. The keep-out is taken from the flow's own definition of it. Each SPEF
+must list every port and its net, and each SDC must set the mode's clocks and
+case and bound every data port. A copy whose abstract lacks ``scan_en`` must
+fail on that pin alone. ``make check-views-bad`` holds the abstract checks to
+trimmed abstracts without a routed block, and CI runs it.
 
 Read together in OpenSTA, outside ``make check-views``, the netlist, the SS
 parasitics and the func constraints of run r18 give a worst setup slack of
@@ -415,8 +423,7 @@ Port arcs and the register files           The models use the typical view of th
 Corner parasitics                          The kit has no SS or FF extraction rules, so the
                                            SS and FF parasitics are the same.
 Top power hookup                           No top grid has been joined to the M9 pins yet. The
-                                           abstract obstructs M9 over the whole outline, pins
-                                           included, so a top router must be allowed onto the
+                                           abstract leaves M9 and the pad layer open over the
                                            pins.
 Antennas at the pins                       The abstract carries no antenna figures, so a top
                                            check does not see the block's input gates.

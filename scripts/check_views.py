@@ -13,6 +13,7 @@ DESIGN = "kannur_csb"
 CORNERS = {"ss": 0.63, "ff": 0.77}
 MODES = {"func": (941.0, 4000.0, 0), "shift": (10000.0, 10000.0, 1)}
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+SUPPLY_USES = ("POWER", "GROUND")
 CLOCKS = {"clk_core", "clk_reg"}
 UNTIMED_INPUTS = {"scan_en"}
 
@@ -29,6 +30,19 @@ def verdict(rule, ok, detail):
 def listed(names, count=5):
     names = sorted(names)
     return " ".join(names[:count]) + (" ..." if len(names) > count else "")
+
+
+def counted(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+def corners(box):
+    return " ".join(f"{value:.3f}" for value in box)
+
+
+def overlaps(first, second, margin=1e-4):
+    return (first[0] < second[2] - margin and second[0] < first[2] - margin
+            and first[1] < second[3] - margin and second[1] < first[3] - margin)
 
 
 def config_value(name):
@@ -60,7 +74,7 @@ def netlist_ports(path):
 
 
 def read_lef(path):
-    lef = {"macro": None, "size": None, "pins": {}, "obstructions": set()}
+    lef = {"macro": None, "size": None, "pins": {}, "obstructions": [], "unread": []}
     pin = None
     in_obs = False
     layer = None
@@ -68,7 +82,10 @@ def read_lef(path):
         words = line.replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "MACRO":
+        geometry = in_obs or (pin is not None and pin["use"] in SUPPLY_USES)
+        if geometry and words[0] in ("POLYGON", "PATH", "VIA", "ITERATE"):
+            lef["unread"].append(line.strip())
+        elif words[0] == "MACRO":
             lef["macro"] = words[1]
         elif words[0] == "SIZE":
             lef["size"] = (float(words[1]), float(words[3]))
@@ -84,9 +101,14 @@ def read_lef(path):
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT":
-            box = tuple(float(value) for value in words[1:5])
+            try:
+                box = tuple(float(value) for value in words[1:5])
+            except ValueError:
+                if geometry:
+                    lef["unread"].append(line.strip())
+                continue
             if in_obs:
-                lef["obstructions"].add(layer)
+                lef["obstructions"].append((layer, box))
             elif pin is not None:
                 pin["shapes"].append((layer, box))
         elif pin is not None and words[0] in ("USE", "DIRECTION"):
@@ -151,10 +173,11 @@ def check_gds(path):
             f"{'read' if header else 'unreadable'}")
 
 
-def check_lef(path, ports, outline):
+def check_lef(path, ports, outline, keepout):
     lef = read_lef(path)
+    bottom = config_value("STRIP_HEIGHT") if outline == "reduced" else 0.0
     width = config_value("BLOCK_WIDTH")
-    height = config_value("BLOCK_HEIGHT") - (config_value("STRIP_HEIGHT") if outline == "reduced" else 0.0)
+    height = config_value("BLOCK_HEIGHT") - bottom
     size_ok = lef["size"] is not None and all(abs(a - b) < 1e-3 for a, b in zip(lef["size"], (width, height)))
     verdict("lef_macro", lef["macro"] == DESIGN and size_ok,
             f"macro {lef['macro']}, size {lef['size']} against {width:.2f} x {height:.2f}")
@@ -182,9 +205,45 @@ def check_lef(path, ports, outline):
         verdict(f"lef_{net.lower()}", pin is not None and pin["use"] == use and len(straps) > 0,
                 f"{len(straps)} M9 straps, use {pin['use'] if pin else 'none'}")
 
-    bare = [layer for layer in SIGNAL_LAYERS if layer not in lef["obstructions"]]
+    obstructed = {layer for layer, box in lef["obstructions"]}
+    bare = [layer for layer in SIGNAL_LAYERS if layer not in obstructed]
     verdict("lef_obstructions", not bare,
             f"obstructions on {' '.join(SIGNAL_LAYERS)}" if not bare else f"none on {' '.join(bare)}")
+
+    verdict("lef_geometry", not lef["unread"],
+            "every obstruction and supply pin shape is a rectangle" if not lef["unread"]
+            else f"{counted(len(lef['unread']), 'statement')} other than a rectangle, first {lef['unread'][0]}")
+
+    # The keep-out is given in the frame, and the reduced outline's abstract
+    # has its origin at the die's corner, the strip above the frame's
+    if keepout is None:
+        verdict("lef_keepout", False, "no keep-out given, so the obstructions cannot be judged")
+    else:
+        box = (keepout[0], keepout[1] - bottom, keepout[2], keepout[3] - bottom)
+        inside = box[0] >= -1e-3 and box[1] >= -1e-3 and box[2] <= width + 1e-3 and box[3] <= height + 1e-3
+        intruders = [(layer, shape) for layer, shape in lef["obstructions"] if overlaps(shape, box)]
+        if not inside or box[0] >= box[2] or box[1] >= box[3]:
+            verdict("lef_keepout", False, f"keep-out {corners(box)} does not lie in the {width:.2f} x {height:.2f} outline")
+        elif intruders:
+            layers = dict.fromkeys(layer for layer, shape in intruders)
+            verdict("lef_keepout", False, f"{counted(len(intruders), 'obstruction')} inside the keep-out "
+                    f"{corners(box)}, on {' '.join(layers)}")
+        else:
+            verdict("lef_keepout", True, f"no obstruction inside the keep-out {corners(box)}, "
+                    f"{len(lef['obstructions'])} outside it")
+
+    supply = [(name, layer, box) for name, pin in lef["pins"].items() if pin["use"] in SUPPLY_USES
+              for layer, box in pin["shapes"]]
+    covered = [(name, layer, box) for name, layer, box in supply
+               if any(layer == other and overlaps(box, shape) for other, shape in lef["obstructions"])]
+    if not supply:
+        verdict("lef_supply_pins", False, "no supply pin shape")
+    elif covered:
+        name, layer, box = covered[0]
+        verdict("lef_supply_pins", False, f"{len(covered)} of {len(supply)} supply pin shapes under an obstruction "
+                f"on their layer, first {name} on {layer} at {corners(box)}")
+    else:
+        verdict("lef_supply_pins", True, f"{len(supply)} supply pin shapes, none under an obstruction")
 
 
 def check_liberty(path, corner, ports):
@@ -255,17 +314,24 @@ def check_sdc(path, mode, ports):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the hand-off views of one outline")
-    parser.add_argument("views", type=Path)
-    parser.add_argument("--outline", choices=("full", "reduced"), default="full")
-    args = parser.parse_args()
-
     files = {
         "gds": f"{DESIGN}.gds", "lef": f"{DESIGN}.lef", "netlist": f"{DESIGN}.v",
         **{f"lib_{corner}": f"{DESIGN}_{corner}.lib" for corner in CORNERS},
         **{f"spef_{corner}": f"{DESIGN}_{corner}.spef" for corner in CORNERS},
         **{f"sdc_{mode}": f"{DESIGN}.{mode}.sdc" for mode in MODES},
     }
+
+    parser = argparse.ArgumentParser(description="Check the hand-off views of one outline")
+    parser.add_argument("views", type=Path)
+    parser.add_argument("--outline", choices=("full", "reduced"), default="full")
+    parser.add_argument("--keepout", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="keep-out in the frame's microns, as flow/outline.tcl defines it")
+    parser.add_argument("--only", nargs="+", choices=sorted(set(files) - {"netlist"}),
+                        help="check these views and the netlist alone")
+    args = parser.parse_args()
+    if args.only:
+        files = {view: name for view, name in files.items() if view == "netlist" or view in args.only}
+
     present = {}
     for view, name in files.items():
         path = args.views / name
@@ -284,15 +350,16 @@ def main():
     if not ports:
         verdict("ports", False, "no port list, so the other views cannot be compared")
     else:
-        checks = [("gds", check_gds, ()), ("lef", check_lef, (ports, args.outline))]
+        checks = [("gds", check_gds, ()), ("lef", check_lef, (ports, args.outline, args.keepout))]
         checks += [(f"lib_{corner}", check_liberty, (corner, ports)) for corner in CORNERS]
         checks += [(f"spef_{corner}", check_spef, (corner, ports)) for corner in CORNERS]
         checks += [(f"sdc_{mode}", check_sdc, (mode, ports)) for mode in MODES]
         for view, check, extra in checks:
-            if present[view]:
+            if present.get(view):
                 check(args.views / files[view], *extra)
 
-    print(f"VIEWS {'FAIL' if failures else 'PASS'}  {failures} checks failed in {args.views}")
+    scope = f", {' '.join(args.only)} and the netlist alone" if args.only else ""
+    print(f"VIEWS {'FAIL' if failures else 'PASS'}  {failures} checks failed in {args.views}{scope}")
     return 1 if failures else 0
 
 

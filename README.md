@@ -381,7 +381,8 @@ locked copy lay beside that clone. It runs
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
 checks (and the floorplan check's bad case), the pin comparison's bad cases,
-and `signoff run --early` on the placed database.
+the abstract check's bad cases, and `signoff run --early` on the placed
+database.
 
 Other targets:
 
@@ -399,6 +400,7 @@ Other targets:
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 | `make views` | the top's views of the routed block in build/views/, with `make check-views` |
+| `make check-views-bad` | the abstract check's bad cases, which need no layout: obstructions in the keep-out, a supply strap covered, a shape it cannot read, no abstract |
 | `make grid-drc` | the floorplan's grid, macros and taps alone through the sign-off DRC |
 | `make ir-estimate` | the flow's own drop estimate of a layout's grid, or of a variant grid built on it (`IR_GRID`), to compare grids; not a sign-off figure |
 | `make pin-compare`, `make pin-compare-bad` | pins of the two outlines compared, and the comparison's bad cases |
