@@ -26,8 +26,10 @@
 # tried at the next slower voltage, with the same rule for setup; the
 # capturing register and the last clock buffer ahead of it are also tried at
 # the next faster voltage, which moves the capturing edge earlier. An
-# endpoint that no swap improves is reported and left; the stage then ends
-# with the worst slacks printed, and sign-off judges the result.
+# endpoint that no swap improves is reported and left. Last, the driver of
+# each pin over its slew limit is tried at the next faster voltage, twice
+# at most. The stage then ends with the worst slacks printed, and sign-off
+# judges the result.
 #
 # Inputs (environment): ECO_DB, the routed database; ECO_SPEF, its
 # parasitics (flow/eco_extract.tcl); ECO_OUT, the database written, with its
@@ -50,7 +52,8 @@ read_sdc $::env(CSB_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 if {![file exists $::env(ECO_SPEF)]} { error "ECO: parasitics $::env(ECO_SPEF) not found" }
-read_spef $::env(ECO_SPEF)
+# Each corner is given the parasitics by name, as sign-off gives them
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 
 puts "ECO: before the threshold-voltage swaps"
 report_worst_slack -max
@@ -316,6 +319,52 @@ foreach kind {max min} {
                 [endpoint_slack $endpoint $kind]]
             lappend stuck $endpoint
         }
+    }
+}
+
+# Slew: the driver of a pin over its limit is swapped to its faster twin,
+# twice at most, under the same slack floors
+proc slew_violators {} {
+    with_output_to_variable report { report_check_types -max_slew -violators -no_line_splits -max_count 100 }
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    # -max_count does not bound the violators' list
+    return [lrange $pins 0 99]
+}
+
+foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        puts "ECO: slew over the limit at port $name, not repaired"
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        puts "ECO: slew over the limit at $name, driven by a port, not repaired"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    foreach attempt {1 2} {
+        if {[lsearch -exact [slew_violators] $name] < 0} break
+        set twin [vt_twin [[master_of $inst] getName] 1]
+        if {$twin eq ""} break
+        set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+        set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+        set old [swap $inst $twin]
+        if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
+            swap $inst $old
+            puts "ECO: [get_full_name $inst] kept as $old: a worst slack would fall below its floor"
+            break
+        }
+        note_swap [get_full_name $inst] $old $twin
+        puts "ECO: [get_full_name $inst] $old -> $twin, for the slew at $name"
+    }
+    if {[lsearch -exact [slew_violators] $name] >= 0} {
+        puts "ECO: slew still over the limit at $name"
     }
 }
 

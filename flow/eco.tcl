@@ -47,7 +47,8 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
         read_spef -corner $corner $spef
     }
 } elseif {[info exists ::env(ECO_SPEF)] && [file exists $::env(ECO_SPEF)]} {
-    read_spef $::env(ECO_SPEF)
+    # Each corner is given the parasitics by name, as sign-off gives them
+    foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 } else {
     error "ECO: no parasitics: set ECO_SPEF (flow/eco_extract.tcl writes it) or ECO_SPEF_DIR"
 }

@@ -104,7 +104,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $::env(RESULTS_DIR) eco.spef]
 write_spef $spef
-read_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
 puts "ECO: after repair and routing"
 report_worst_slack -max
 report_worst_slack -min
