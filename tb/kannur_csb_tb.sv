@@ -281,7 +281,17 @@ module kannur_csb_tb;
 
   real        core_period;
   real        core_high;
+  real        functional_period;
   real        reg_start;
+  real        reg_half      = 2.0;
+  bit         core_clock_on = 1'b1;
+  bit         reg_clock_on  = 1'b1;
+
+  // The model's cycle checks can be set aside for a test that follows its
+  // clients itself. Over a scan shift and the resets after it the bench
+  // neither drives traffic nor checks the ports.
+  bit         model_checks  = 1'b1;
+  bit         bench_active  = 1'b1;
 
   // GMP counts: one per client and period, each the bytes sent in it
   int         gmp_period[CLIENTS];
@@ -313,9 +323,11 @@ module kannur_csb_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.941;
-    core_high = $floor(core_period * 500.0) / 1000.0;
-    clk_core  = 1'b0;
+    core_high         = $floor(core_period * 500.0) / 1000.0;
+    functional_period = core_period;
+    clk_core          = 1'b0;
     forever begin
+      wait (core_clock_on);
       #(core_period - core_high) clk_core = 1'b1;
       #(core_high) clk_core = 1'b0;
     end
@@ -325,7 +337,11 @@ module kannur_csb_tb;
     clk_reg = 1'b0;
     #0.01;
     #(reg_start);
-    forever #2.0 clk_reg = ~clk_reg;
+    forever begin
+      wait (reg_clock_on);
+      #(reg_half) clk_reg = 1'b1;
+      #(reg_half) clk_reg = 1'b0;
+    end
   end
 
   always @(posedge clk_core)
@@ -341,7 +357,7 @@ module kannur_csb_tb;
     logic [255:0] data;
     logic [31:0] mask;
 
-    if (model != null && !finishing) begin
+    if (model != null && !finishing && bench_active) begin
       seen.tx_valid   = tx_valid;
       seen.tx_client  = tx_client;
       seen.tx_phase   = tx_phase;
@@ -349,9 +365,11 @@ module kannur_csb_tb;
       seen.out_client = out_client;
       seen.out_mask   = out_mask;
       seen.out_data   = out_data;
-      model.check_cycle(core_cycle, seen);
-      model.tick(core_cycle);
-      loop_follow();
+      if (model_checks) begin
+        model.check_cycle(core_cycle, seen);
+        model.tick(core_cycle);
+        loop_follow();
+      end
 
       if (window_open) begin
         window_turns += tx_valid;
@@ -414,14 +432,16 @@ module kannur_csb_tb;
 
   always @(negedge clk_reg) begin
     if (model != null && !finishing) begin
-      if (!reg_ack && reg_rdata != 0 && !(reg_in_reset && !reg_quiet))
-        model.fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
-      if (reg_quiet && reg_ack)
-        model.fail("reg_ack high while the register port is in reset");
-      if (reg_ack && !ack_before && !req_before && !reg_in_reset)
-        model.fail("reg_ack raised without a request");
-      if (reg_ack && ack_before && reg_rdata != rdata_before)
-        model.fail("reg_rdata changed while reg_ack is high");
+      if (bench_active) begin
+        if (!reg_ack && reg_rdata != 0 && !(reg_in_reset && !reg_quiet))
+          model.fail($sformatf("reg_rdata %08h while reg_ack is low", reg_rdata));
+        if (reg_quiet && reg_ack)
+          model.fail("reg_ack high while the register port is in reset");
+        if (reg_ack && !ack_before && !req_before && !reg_in_reset)
+          model.fail("reg_ack raised without a request");
+        if (reg_ack && ack_before && reg_rdata != rdata_before)
+          model.fail("reg_rdata changed while reg_ack is high");
+      end
       ack_before   = reg_ack;
       req_before   = reg_req;
       rdata_before = reg_rdata;
@@ -721,11 +741,27 @@ module kannur_csb_tb;
     release_core_reset();
   endtask
 
+  // Traffic stopped and drained, then both resets as at power-up
+  task automatic reset_both();
+    for (int c = 0; c < CLIENTS; c++)
+      traffic.stop(c);
+    wait_core(200);
+    reg_sync();
+    assert_core_reset();
+    assert_reg_reset();
+    wait_reg(10);
+    release_resets();
+  endtask
+
   // Both resets together, released in a random order
   task automatic power_up();
     model.core_reset_assert(0);
     assert_reg_reset();
     wait_reg(10);
+    release_resets();
+  endtask
+
+  task automatic release_resets();
     if (next_random() % 2 == 0) begin
       release_reg_reset();
       wait_core(pick(0, 9));
@@ -2464,6 +2500,223 @@ module kannur_csb_tb;
   endtask
 
   // ==========================================================================
+  // Test: store map past the last segment beside a legal client
+  // ==========================================================================
+  // Client 1's map runs to segment 83, which breaks base + count <= 40, so
+  // its data, its counts and the STATUS bits it raises are undefined. The
+  // model is set aside and the bench follows client 0's stream itself.
+  localparam int BADMAP_LEGAL_WORDS  = 120;
+  localparam int BADMAP_BROKEN_WORDS = 520;
+
+  // Word of client 1's stream that holds the bytes of one turn, or -1
+  function automatic int badmap_source(logic [255:0] data, int bytes, int offset, int epoch);
+    bit same;
+    for (int word = 0; word < BADMAP_BROKEN_WORDS; word++) begin
+      same = 1'b1;
+      for (int i = 0; i < bytes && offset + i < WORD_BYTES; i++)
+        same &= data[8*i +: 8] == stream_byte(1, epoch, longint'(WORD_BYTES * word + offset + i));
+      if (same)
+        return word;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_badmap();
+    longint     expected_total;
+    longint     received;
+    int         legal_epoch;
+    int         broken_epoch;
+    int         first_cycle;
+    int         bytes;
+    int         waited;
+    int         bad_word;
+    logic [7:0] expected;
+
+    model_checks = 1'b0;
+    program_client(0, 0, 16, 32'h8000_0000, 32'h0);
+    set_slot(0, 0, 1'b1);
+    program_client(1, 20, 63, 32'h0800_0000, 32'h0);
+    set_slot(20, 1, 1'b1);
+    reg_sync();
+
+    // Full transfers on consecutive cycles, client 0 first
+    legal_epoch  = traffic.epoch[0];
+    broken_epoch = traffic.epoch[1];
+    first_cycle  = core_cycle + 1;
+    for (int i = 0; i < BADMAP_LEGAL_WORDS; i++)
+      traffic.schedule(first_cycle + i, 0, WORD_BYTES);
+    for (int i = 0; i < BADMAP_BROKEN_WORDS; i++)
+      traffic.schedule(first_cycle + BADMAP_LEGAL_WORDS + i, 1, WORD_BYTES);
+
+    // Client 0's bytes in order, at 16 a turn
+    expected_total = longint'(WORD_BYTES * BADMAP_LEGAL_WORDS);
+    received       = 0;
+    bad_word       = -1;
+    waited         = 0;
+    while (received < expected_total && waited < 2 * SLOTS * BADMAP_LEGAL_WORDS + 2000) begin
+      @(negedge clk_core);
+      waited++;
+      if (tx_valid && tx_client > 6'd1)
+        model.fail($sformatf("turn of client %0d, which has no slot", tx_client));
+      if (!out_valid || out_client != 6'd0)
+        continue;
+      bytes = $countones(out_mask);
+      check(out_mask == low_mask(bytes) && (out_data >> (8 * bytes)) == 0,
+            $sformatf("client 0 turn with mask %08h and data %064h", out_mask, out_data));
+      for (int i = 0; i < bytes; i++) begin
+        expected = stream_byte(0, legal_epoch, received);
+        if (out_data[8*i +: 8] != expected && int'(received / WORD_BYTES) != bad_word) begin
+          bad_word = int'(received / WORD_BYTES);
+          model.fail($sformatf("client 0 word %0d byte %0d is %02h, expected %02h; the turn's bytes are word %0d of client 1",
+                               bad_word, received % WORD_BYTES, out_data[8*i +: 8], expected,
+                               badmap_source(out_data >> (8 * i), bytes - i, int'(received % WORD_BYTES), broken_epoch)));
+        end
+        received++;
+      end
+    end
+    check(received == expected_total, $sformatf("client 0 received %0d of %0d bytes", received, expected_total));
+    check(traffic.sent[1] == longint'(WORD_BYTES * BADMAP_BROKEN_WORDS), "client 1's transfers were not all sent");
+  endtask
+
+  // ==========================================================================
+  // Test: scan shift between two stretches of traffic
+  // ==========================================================================
+  localparam real         SHIFT_PERIOD  = 10.0;
+  localparam int          SHIFT_CYCLES  = 400;
+  localparam int          SHIFT_CLIENTS = 4;
+  localparam logic [31:0] SHIFT_STEP    = 32'hC000_0000;
+  localparam logic [31:0] SHIFT_WDATA   = 32'hFFFF_0200;
+
+  bit shift_running = 1'b0;
+
+  // Both clocks end low, and stay low until started again
+  task automatic stop_clocks();
+    core_clock_on = 1'b0;
+    reg_clock_on  = 1'b0;
+    #(2.0 * SHIFT_PERIOD);
+  endtask
+
+  task automatic start_clocks(real core_ns, real reg_ns);
+    core_period   = core_ns;
+    core_high     = $floor(core_ns * 500.0) / 1000.0;
+    reg_half      = reg_ns / 2.0;
+    core_clock_on = 1'b1;
+    #(real'(pick(100, 3900)) / 1000.0);
+    reg_clock_on  = 1'b1;
+  endtask
+
+  // Four clients of ten interleaved slots and one segment each
+  task automatic shift_clients();
+    for (int c = 0; c < SHIFT_CLIENTS; c++)
+      program_client(c, c, 1, SHIFT_STEP, next_random());
+    wait_core(40);
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(s, s % SHIFT_CLIENTS, 1'b1);
+    reg_sync();
+    for (int c = 0; c < SHIFT_CLIENTS; c++) begin
+      traffic.rate[c]  = matched_rate(SHIFT_STEP, SLOTS / SHIFT_CLIENTS);
+      traffic.burst[c] = 64;
+    end
+  endtask
+
+  // Any values on every input but the clocks, resets and scan_en. The write
+  // data stays at one value: with the clock gates open in shift, every
+  // client's map, step and offset load it, so all clients share two segments
+  // at base 0 and a step near 32 bytes, and the store is written and read on
+  // most edges.
+  task automatic shift_stretch();
+    shift_running = 1'b1;
+    fork
+      while (shift_running) begin
+        @(negedge clk_reg);
+        if (shift_running) begin
+          reg_req   = next_random() % 2 == 0;
+          reg_we    = next_random() % 2 == 0;
+          reg_addr  = 10'(next_random());
+          reg_wdata = SHIFT_WDATA;
+        end
+      end
+    join_none
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk_core);
+      in_valid   = next_random() % 4 != 0;
+      in_client  = 6'(pick(0, SHIFT_CLIENTS - 1));
+      in_data    = random_word();
+      in_mask    = next_random();
+      gmp_valid  = next_random() % 2 == 0;
+      gmp_client = 6'(next_random());
+      gmp_count  = 20'(next_random());
+      scan_in    = 16'(next_random());
+    end
+    shift_running = 1'b0;
+  endtask
+
+  task automatic quiet_inputs();
+    in_valid   = 1'b0;
+    in_client  = '0;
+    in_data    = '0;
+    in_mask    = '0;
+    gmp_valid  = 1'b0;
+    gmp_client = '0;
+    gmp_count  = '0;
+    scan_in    = '0;
+    reg_req    = 1'b0;
+    reg_we     = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+  endtask
+
+  task automatic test_shift();
+    realtime shift_start;
+
+    // Functional traffic first
+    shift_clients();
+    wait_core(1000);
+    check_events();
+    reg_sync();
+    wait_core(30);
+
+    // Shift with the design's assertions on
+    for (int c = 0; c < CLIENTS; c++)
+      traffic.stop(c);
+    bench_active = 1'b0;
+    stop_clocks();
+    scan_en = 1'b1;
+    start_clocks(SHIFT_PERIOD, SHIFT_PERIOD);
+    shift_start = $realtime;
+    shift_stretch();
+    stop_clocks();
+    $display("scan shift of %0d core cycles at %0.1f ns from %0.1f ns to %0.1f ns", SHIFT_CYCLES, SHIFT_PERIOD,
+             shift_start, $realtime);
+
+    // Every register is undefined from here until both resets have reached
+    // the logic, so the assertions are held off over that window, as they
+    // are by the reset at power-up.
+    $assertoff;
+    scan_en = 1'b0;
+    quiet_inputs();
+    start_clocks(functional_period, 4.0);
+    assert_core_reset();
+    assert_reg_reset();
+    wait_reg(10);
+    $asserton;
+    release_resets();
+    bench_active = 1'b1;
+
+    // Reset values, then traffic as after a core reset
+    read_all_config(1'b1);
+    program_small_set();
+    start_small_set();
+    traffic.burst[1] = 64;
+    traffic.burst[3] = 96;
+    wait_core(1500);
+    check(model.first_turn_phase[1] == phase_code(32'h0, 32'h0100_0000), "first code after the shift is not the offset's");
+    check(model.first_byte[1] == stream_byte(1, traffic.epoch[1], 0), "first byte after the shift is not the first byte in");
+    check(model.first_byte_seen[2] && model.first_byte_seen[3], "clients 2 and 3 sent nothing after the shift");
+    check_events();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2587,10 +2840,15 @@ module kannur_csb_tb;
     end
   end
 
+  // The bench is held to 12 runs, so the shift test follows the core reset
+  // test and the broken map test the register reset test, each after both
+  // resets. Either also runs alone by its own name.
   initial begin
     wait (test_go);
     if (test_name == "corereset") begin
       test_corereset();
+      reset_both();
+      test_shift();
       finish_pass();
     end
   end
@@ -2599,6 +2857,8 @@ module kannur_csb_tb;
     wait (test_go);
     if (test_name == "regreset") begin
       test_regreset();
+      reset_both();
+      test_badmap();
       finish_pass();
     end
   end
@@ -2621,7 +2881,24 @@ module kannur_csb_tb;
 
   initial begin
     wait (test_go);
-    if (!(test_name inside {"workload", "slots", "restart", "underrun", "bigclient", "steps", "ecc", "overflow", "corereset", "regreset", "registers", "windup"}))
+    if (test_name == "badmap") begin
+      test_badmap();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "shift") begin
+      test_shift();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (!(test_name inside {"workload", "slots", "restart", "underrun", "bigclient", "steps", "ecc", "overflow", "corereset", "regreset", "registers", "windup",
+                            "badmap", "shift"}))
       finish_fail($sformatf("unknown test %s", test_name));
   end
 

@@ -112,11 +112,14 @@ What stands against closure:
   its 5 ps margin in its own view (+1.06 to +3.90 ps), since no swap gains
   more there; sign-off reads hold +2.90 ps at FF.
 
-**RTL freeze** is declared on the RTL of commit 07a66f1 (rtl/, sim/ and
-design.json are unchanged since). From here an RTL change needs a reason from a
-report, a review or a failing test. The outline derived from the frozen
-netlist is 322.92 x 161.46 um, with a reduced-outline strip of 8.64 um
-(doc/spec.rst, sections 10 and 12; doc/floorplan.rst, section 2).
+**RTL freeze** is declared on the RTL of commit 4f100d2 (rtl/ and sim/
+are unchanged since, as are design.json's files and clocks). From here an
+RTL change needs a reason from a report, a review or a failing test. The
+outline derived from the frozen netlist (`make derive-outline` on run
+r22's floorplan: 18,106 um2 of cells with 27,583 scan flops, 51.01% of the
+core less the keep-out) is 322.92 x 161.46 um, with a reduced-outline strip
+of 8.64 um (doc/spec.rst, sections 10 and 12; doc/floorplan.rst, section
+2).
 
 The figures below come from the runs named, whose commits are in the run table
 (runs/runs.csv). Bench, gatesim, mutant and coverage figures are on the frozen
