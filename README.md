@@ -128,10 +128,10 @@ RTL. The r15 figures are from its sign-off run on the block after its ECO
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs, BENCH PASS, under 40 s | 16 of 16 items pass, 12.4 s of RTL simulation | r15 sign-off run (bench, rtl) |
+| Bench | 12 runs, BENCH PASS, under 40 s | 16 of 16 items pass, 22.7 s of RTL simulation beside a router | r22 checks (bench) |
 | Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | r15 sign-off run (synthesis and final netlists) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20; survivors listed below | r15 sign-off run |
-| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | r15 sign-off run |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20; survivors listed below | r22 checks (mutants) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | r22 checks (coverage) |
 | Turns per 1000 cycles | at least 1000 | 1000 | r15, bench |
 | Egress bytes per 1000 cycles | at least 23,530, with all 40 slots in use at the line rate of 23.53 bytes a cycle | 23,559 | r15, bench |
 | Slot-to-egress latency | at most 9 cycles | 8 | r15, bench; `make check-latency` passes |
@@ -228,6 +228,15 @@ Open (signoff/pending holds no row; these are the project's own):
   that the run never writes, whose contents differ from any written word;
   the sweep of SEC-DED columns puts one error in each quarter of a word and
   does not pair double errors with every column.
+- The broken-map test (in the regreset run) checks client 0's bytes with
+  the model off, so its phase codes and the counts are not checked in that
+  part. A client with a broken map still reads wrapped addresses, other
+  clients' words among them (its data is undefined by the specification).
+  The shift test (in the corereset run) holds the register write data at
+  0xFFFF0200 so that the open clock gates give every client the same map;
+  with random data it failed the RTL before the mend at 1 seed of 16. Its
+  assertions are held off between the shift and the resets, which the
+  RTL simulation does not need (it passed 16 seeds without the hold-off).
 - Two branches are not covered: the saturation of the sent count and of the GMP
   error, which need over 30,000 cycles without a GMP transfer.
 - The DR-16 test's bad case (tests/cases/scan_bad) loads 49 scan flops of the
@@ -375,10 +384,9 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 13 minutes 36 seconds from a clean clone of commit e36329d, with
-an empty HOME and no other environment but PATH, beside run
-r21-reduced's detailed router (11 minutes 9 seconds at ce1ee82 beside a
-sign-off run); its lock check had nothing to compare there, since no
+It took 14 minutes 40 seconds from a clean clone of commit 5598c18, with
+an empty HOME and no other environment but PATH, beside run r22's
+detailed router; its lock check had nothing to compare there, since no
 locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
