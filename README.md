@@ -222,8 +222,10 @@ Open (signoff/pending holds no row; these are the project's own):
   calendar decode of `client_active`, with the register file's read select
   third (runs/r13a_routability.rst, section 2), and the RTL stays frozen.
 - Two mutant survivors cannot be caught by legal stimulus: a same-edge read
-  and write of one leftover address, which is always forwarded, and a reset
-  held for fewer than 4 of its 8 cycles. The checks added for the three
+  and write of one leftover address, which is always forwarded (survivor 5
+  of the r22 checks, the leftover file's write clock inverted), and a reset
+  held for fewer than 4 of its 8 cycles (survivor 96, the phase bank's
+  `valid_late` left out of the core reset). The checks added for the three
   others have limits: the base-bit check of client 0 relies on a segment
   that the run never writes, whose contents differ from any written word;
   the sweep of SEC-DED columns puts one error in each quarter of a word and
