@@ -18,22 +18,18 @@ and phase codes to the transmit synthesizers on the south edge, and is
 configured through a register port on the north edge. Its behaviour is given
 in the Kannur-CSB Specification and the Kannur-CSB Interface Specification.
 
-Run r18 is the last routed run of the full outline. One ``make signoff``
-from a clean clone at commit 82ed56f built it and ended with SIGNOFF PASS
-(setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD), and the
-project's own checks passed on it in the same make. A release sign-off
-(``--release``) passed on r18's results at commit 0d44aba. The reduced
-outline was routed in run r19-reduced and closed by an ECO of
-threshold-voltage swaps in run r20-reduced, whose sign-off passed every
-check but the frozen-design logic item: its scan chains were ordered by
-its own placement and clock tree, not as in the full outline. It is
-therefore not signed off; section 2 gives its figures. The flow now gives
-the reduced outline the full outline's chain order, so that both
-revisions shift the same pattern through the same chains (run
-r21-reduced, not yet routed). The project's README gives
-the state and the release. Views built from r18's routed block
-pass ``make check-views``. The tables below were written from those views,
-from r18's final database and from its sign-off report. The pin, model,
+The figures of this datasheet are from run r18 and the reduced runs up to
+r21-reduced, which were made on the RTL before commit 4f100d2. That commit
+changes the store's write address and the assertions' guards, which adds
+one register (27,583 scan flops) and a few gates, and moves no port.
+Neither outline has been signed off on it yet, so the timing, power and
+size figures below describe the earlier netlist. The abstract of section 8
+is as the current views flow writes it. Run r18 was built by one ``make
+signoff`` from a clean clone at commit 82ed56f and ended with SIGNOFF PASS
+(setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD). The
+project's README gives the state and the release. Views built from r18's
+routed block pass ``make check-views``. The tables below were written from
+those views, from r18's final database and from its sign-off report. The pin, model,
 budget, strap and file-size figures of sections 3, 4, 5, 7 and 10 are
 printed from the views by ``scripts/integration_tables.py``. Every figure
 below names the run that made it.
@@ -344,8 +340,9 @@ given in the following table.
 File                   Size         Content
 =====================  ===========  ============================================
 kannur_csb.gds         190,232,424  layout, as streamed by the flow
-kannur_csb.lef         116,989      abstract (``write_abstract_lef
-                                    -bloat_occupied_layers``)
+kannur_csb.lef         116,989      abstract, obstructing the whole outline
+                                    in r18 (section 8 gives the current
+                                    form)
 kannur_csb_ss.lib      616,896      timing model at SS, 0.63 V, 100 C
 kannur_csb_ff.lib      615,569      timing model at FF, 0.77 V, 0 C
 kannur_csb.v           15,964,985   gate netlist

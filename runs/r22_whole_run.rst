@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. r22_whole_run.rst  Full outline on the RTL of 4f100d2
+.. ===========================================================================
+
+=====================================================
+Run r22: Full Outline on the Mended Store and Guards
+=====================================================
+
+1. Run
+======
+
+Commit 4f100d2 changes the RTL after the freeze of 07a66f1, for two faults
+that the bench did not cover:
+
+- The elastic store formed its write address, eight times the map's base
+  plus the pointer, in 9 bits. A client whose map broke the rule base +
+  count <= 40 wrote past word 511 onto the low words of bank 0, which
+  belong to legal clients, with valid ECC. The address is now 10 bits and a
+  bank is written only when bits 9 to 7 name it, so words 384 and up reach
+  no macro.
+- Every functional assertion was guarded by the reset alone, so an RTL
+  simulation of shift mode, in which every clock gate is open, stopped on
+  the store's collision assertion. Each is now held off while ``scan_en``
+  is high as well.
+
+The netlist gains one flop (the address's bit 9, 27,583 scan flops) and a
+few gates, and the outline derived from it is unchanged (``make
+derive-outline``: 18,106 um2 of cells, 51.01% of the core less the
+keep-out). Run r22 lays the full outline out again from an empty build
+folder, on the Makefile's 12 threads, with ``make cts OUTLINE=full`` and
+then ``make eco OUTLINE=full`` at commit 4f100d2 (the ECO stage at the
+flow files of 1c0496f, which read the routed parasitics for each corner by
+name). The bench, coverage and mutants were run on the same RTL beside it
+(section 6).
+
+2. Stages to detailed routing
+=============================
+
+The stages' times and peaks (ORFS logs), with run r18's:
+
+====================  ===========  ===========  ===========
+Stage                 Time         Peak memory  r18 time
+====================  ===========  ===========  ===========
+Synthesis             3 min 32 s   1.0 GB       3 min 29 s
+Floorplan and grid    1 min 27 s   1.3 GB       1 min 19 s
+Global placement      8 min 36 s   2.3 GB       8 min 37 s
+Resizing and detail   2 min 8 s    1.6 GB       2 min 15 s
+Clock tree            12 min 50 s  3.2 GB       15 min 22 s
+Global routing        28 min 53 s  4.6 GB       21 min 49 s
+====================  ===========  ===========  ===========
+
+The tree stage inserted 2,174 hold buffers and ended at setup -22.56 ps
+and hold +8.60 ps. Global routing had no overflow, 1,449,590 um, 33.02% of
+capacity (M2 53.12%, M3 58.39%, M7 3.08%; r18 32.08%). Its setup repair
+ended at +15.42 ps, with 98 endpoints under the 35 ps margin (r18 +34.2
+ps, one), and hold at +5.08 ps after 65 buffers:
+
+.. code-block:: none
+
+       final |       0 |     911 |      119 |      7 |    37 |    +0.1% |   15.424 |  ...  |     98 | u_phase.u_context_ram.u_macro/wdata_in[31]
+       final |       0 |      65 |            0 |    +0.0% |   5.076 |   0.000 | u_funnel.out_data[208]$_SDFF_PP0_/SI
+
+3. Detailed routing
+===================
+
+Detailed routing started at 19:09, 31 min into ``make eco OUTLINE=full``,
+on 12 threads. Its passes, against run r18's (router's log):
+
+====  ===========  ==========  ==========
+Pass  r22 time     r22 viol.   r18 viol.
+====  ===========  ==========  ==========
+0     42 min 17 s  49,523      48,412
+1     61 min 26 s  8,125       7,861
+2     50 min 42 s  6,272       5,954
+3     29 min 20 s  606         395
+4     14 min 18 s  175         19
+5     12 min 27 s  92          5
+6     19 min 58 s  19          5
+====  ===========  ==========  ==========
+
+Every pass left more than r18's at the same pass, and the router's process
+stayed between 34 and 39 GB. The reduced outline's stages to global
+routing (run r22-reduced) ran beside passes 5 to 7, and the bench,
+coverage and mutants (section 6) and CI beside passes 1 and 2, so the
+times are longer than alone.
+
+6. Bench, coverage and mutants
+==============================
+
+``signoff run signoff/kannur_csb.toml --only
+lock,design,bench,coverage,mutants`` at commit 5598c18 (the RTL of
+4f100d2 and the bench with its two new tests) passed every check: bench
+16 of 16 items with 22.7 s of RTL simulation, 100% of lines and 99.27% of
+branches, mutants 29 of 30 over all modules and 19 of 20 in control logic.
+The survivors:
+
+.. code-block:: none
+
+   survivor 5 (all): rtl/csb_rf_64x64.sv:15: u_store.g_bank[0].g_column[0].u_ram.clk inverted at pin wclk of u_funnel.g_part[2].u_leftover_ram.u_macro
+   survivor 96 (control): rtl/csb_phase_bank.sv:375: u_core_reset.rst stuck at 0 as the condition of 'valid_late <= '0;', in the logic of u_phase.valid_late
+
+The same bench on the RTL of a551777, before the mend, failed the two
+runs that carry the new tests:
+
+.. code-block:: none
+
+   fail run/test=corereset: %Error: csb_elastic_store.sv:487: Assertion failed in kannur_csb_tb.dut.u_store: store word 10 read and written on one edge
+   fail run/test=regreset: BENCH FAIL, after: ERROR regreset cycle 11700: client 0 word 6 byte 0 is 26, expected 1e; the turn's bytes are word 358 of client 1
+
+CI (``.ci/run``) passed at 5598c18 from a clean clone with an empty HOME in
+14 min 40 s.
+
+7. What this run does not show
+==============================
+
+- Gate-level simulation and equivalence on the new netlists: they are
+  checks of a sign-off run, which has not run on this block.
+- The reduced outline on the new netlist past global routing.
+- The views of the new netlist and the integration datasheet's figures.

@@ -11,106 +11,66 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Routed layout of kannur_csb](doc/images/kannur_csb_route.png)
 
-The picture is the routed layout of run r15 after its ECO (322.92 x 161.46
-um, signal layers M2 to M7, made by `make final-image`): the elastic
+The picture is the routed layout of run r15 after its ECO, on the RTL
+before 4f100d2 (322.92 x 161.46 um, signal layers M2 to M7, made by `make
+final-image`): the elastic
 store's 15 macros in the middle, the context and leftover macros along the
 south, and the empty keep-out at the north-east corner.
 
 ## Status
 
-The full outline is signed off, on run r15's block after its ECO and
-again on run r18's: `signoff run signoff/kannur_csb.toml --release` gave
-SIGNOFF PASS on each (29 checks passed, the rest not applicable; release
-bars applied, the figures within the record) in both modes, func and
-shift, and the project's own checks pass. r18's release run was made from
-commit 0d44aba, in 49 min. Run r15
-(runs/r15_whole_run.rst) is `make signoff` from an empty build folder at
-commit f55e564 to detailed routing, and its ECO and sign-off in a later
-session with the ECO routing script of be77e21. The figures:
+**Neither outline is signed off on the RTL of commit 4f100d2.** That
+commit changes the RTL after the earlier freeze: the elastic store forms
+its write address in 10 bits, so that a client whose store map breaks the
+rules can no longer overwrite a legal client's words, and every functional
+assertion is held off while `scan_en` is high. The freeze is declared again
+on it (below). The bench, with a test of each fault that fails on the RTL
+before the mend, coverage and mutants pass on it (r22 checks, in the table
+below), and CI passes.
 
-- setup +4.9 ps at func SS (r14: -3.4 ps), hold +2.5 ps at FF;
-- slew: no pin over 0.32 ns, worst 286 ps (r14: 37 pins over at FF);
-- static drop VDD 2.00%, VSS 1.66% (r14: 3.07% and 2.81%), from the M7
-  straps at 8.64 um;
-- routing, drc and lvs pass, as do latency, the floorplan check, scan shift
-  through all 16 chains and the four-state reset simulation.
+Run r22 (runs/r22_whole_run.rst) lays the full outline out on that RTL from
+an empty build folder at 12 threads. Global routing ended with no overflow
+at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps. Detailed routing
+was at 19 violations after pass 6 (3 h 50 min) when this was written, and
+its ECO and sign-off had not run.
 
-Run r18 (runs/r18_whole_run.rst) is one `make signoff` from a clean clone
-of commit 82ed56f with an empty build folder, 12 threads and no other
-argument. It repeated r15 to the routed block pass for pass (eight passes,
-3 h 29 min, peak 39.4 GB, beside other runs), and its ECO, now with the
-tree's non-default rules taken off before the router, routed its 82 new or
-changed cells clean in 17 min 34 s after one DRT-1231 restart: the stage
-took 29 min 34 s, against r15's 3 h 1 min. Its sign-off run, in the same
-make, gave SIGNOFF PASS for kannur_csb in both modes (29 checks passed,
-the rest not applicable): setup +5.25 ps at func SS, hold +2.8 ps at FF,
-static drop 2.00%, routing, drc and lvs clean. The project's checks in the
-same make passed too: latency 8 cycles, the floorplan check, scan shift
-through all 16 chains and the four-state reset simulation. The make then
-went on to the reduced outline and was stopped there, so the make as a
-whole did not end; its full-outline part took 6 h 2 min, beside other
-runs (record, sections 5 and 6). `make views` on r18's results passed.
+The reduced outline has not been laid out on the RTL of 4f100d2 beyond
+global routing (run r22-reduced, started beside the full outline's
+router). Its last routed run, r21-reduced on the RTL before it, had the
+full outline's scan chain order, and a partial sign-off passed `[frozen]`
+there and failed on one slew (0.3219 ns against 0.32 ns) and one hold miss
+(-0.83 ps at SS on scan_in[14]). The reduced outline's ECO now swaps the
+driver of each pin over its slew limit to its faster twin, and every ECO
+script reads the routed parasitics for each corner by name, as sign-off
+gives them. Whether that closes the hold miss has not been seen.
 
-**The reduced outline is not signed off.** Run r20-reduced
-(runs/r20_reduced.rst) closed its timing on run r19-reduced's clean
-detailed route with an ECO of threshold-voltage swaps only
-(eco/reduced_eco.tcl: 58 cells swapped to twins of the same size and pin
-shapes, no cell moved, no wire changed, no router run), and `make
-signoff-reduced SIGNOFF_ARGS=--record` at commit 55a9269 then gave SIGNOFF
-OPEN (28 checks passed, the only failure the pending `[frozen]` logic
-item; not signed off). Every check but one passed: setup +5.16 ps at func
-SS, hold +2.90 ps at FF, static drop 2.42%, power 221.3 mW at TT, die area
-49,348.6 um2, routing, drc, lvs, equivalence and rtl, and the project's
-own checks (latency, floorplan, scan shift and four-state). The one miss
-is the `[frozen]` logic item: against the full outline's final layout,
-25,588 changes, which are the SI inputs of 25,572 scan flops and the 16
-scan_out ports, since the reduced outline then ordered its scan chains by
-its own placement and clock tree; every D and SE input kept its source. A
-first sign-off, before the ECO's clock swap, had also failed the port skew
-at one register (57.67 ps against 47.05 ps; 41.2 ps after it). Its views
-pass `make check-views`, and its pins match the full outline's final
-layout (PINS PASS).
-
-Since commit 27959ff the reduced outline keeps the full outline's scan
-chain order, link for link, and stitches it before global placement
-(commit 0365c0e), so its pending row is gone. Run r21-reduced
-(runs/r21_reduced.rst) builds it so from an empty build folder: the
-`[frozen]` check of the two outlines' tree-stage layouts reads 0 changes
-in logic, ports and pin order, and global routing ends with no overflow at
-31.45% of capacity (r18-reduced 33.48%), setup +28.6 ps and hold +5.09 ps
-(r18-reduced +0.96 and +5.03 ps). Detailed routing reached no violation
-in 4 h 5 min (peak 38.7 GB), and the ECO's 54 threshold-voltage swaps
-gave setup +21.15 ps and hold +5.02 ps in its view. A partial sign-off on
-that block, with the full outline's tree-stage layout as the `[frozen]`
-start, passed `[frozen]` (logic, ports, pin order) and failed on two small
-misses that the ECO does not yet repair: one slew of 0.3219 ns at a clock
-gate's enable (limit 0.32) and hold -0.8 ps at SS on the first flop of
-scan chain 14. Its pins match (PINS PASS) and its views pass their checks.
-The full outline's detailed routing in this build folder, which gives the
-`[frozen]` start, has not run (record, section 5).
+The earlier sign-offs (runs r15 and r18 of the full outline, release 1.0)
+and the reduced runs r17-reduced to r21-reduced are of the RTL before
+4f100d2, so they no longer stand for the block. Their figures are kept in
+the tables below, marked with their runs, until run r22's replace them.
 
 What stands against closure:
 
-- The reduced outline's sign-off with the full outline's chain order
-  (run r21-reduced, above): the ECO's repair of one slew and one hold
-  miss, `make signoff-reduced SIGNOFF_ARGS=--record` and its release run. Its `[frozen]` start is the
-  full outline's final layout, which has to be routed again in the same
-  build folder first (3 h 29 min in r18).
+- The full outline on run r22's block: its detailed routing and ECO,
+  then `make signoff SIGNOFF_REDUCED=no SIGNOFF_ARGS=--record` on its
+  results and the release run.
+- The reduced outline on the RTL of 4f100d2: detailed routing (4 h 5 min
+  in r21-reduced), ECO, `make signoff-reduced SIGNOFF_ARGS=--record`, the
+  pin comparison and the release run. Both detailed routes (about 4 h
+  each at 38 to 40 GB) cannot run side by side here and do not fit one
+  working session one after the other.
+- The hand-off views of both outlines on the new netlist. The abstract now
+  leaves the keep-out open and the supply straps reachable, and it was
+  built and checked on the full outline's tree-stage database only. The
+  integration datasheet's figures are still those of run r18's views,
+  final database and sign-off.
 - No single `make signoff` of both outlines has ended from a clean
-  checkout: r18's passed for the full outline and was stopped at the
-  reduced one, whose stages r17-reduced to r20-reduced ran in parts.
-  Both detailed routes (3 h 29 min and 4 h 13 min at 38 to 40 GB) cannot
-  run side by side here and do not fit one working session one after the
-  other.
+  checkout.
 - The full outline's ECO router meets DRT-1231 at an untouched scan
   flop's pin and is restarted once (r15, r18). On the reduced outline it
-  met a new one in each of three runs and the stage failed, with every
-  scan-enable net rerouted and with pin access computed ahead alike (run
+  met a new one in each of three runs and the stage failed (run
   r19-reduced, runs/r19_reduced.rst); its cause is not known. The reduced
   outline's ECO avoids the router altogether.
-- The reduced outline's ECO leaves three input-port hold endpoints under
-  its 5 ps margin in its own view (+1.06 to +3.90 ps), since no swap gains
-  more there; sign-off reads hold +2.90 ps at FF.
 
 **RTL freeze** is declared on the RTL of commit 4f100d2 (rtl/ and sim/
 are unchanged since, as are design.json's files and clocks). From here an
@@ -122,9 +82,11 @@ of 8.64 um (doc/spec.rst, sections 10 and 12; doc/floorplan.rst, section
 2).
 
 The figures below come from the runs named, whose commits are in the run table
-(runs/runs.csv). Bench, gatesim, mutant and coverage figures are on the frozen
-RTL. The r15 figures are from its sign-off run on the block after its ECO
-(record, section 6), with the clone at f55e564 and be77e21's ECO script.
+(runs/runs.csv). Bench, mutant and coverage figures (r22 checks) are on the
+frozen RTL of 4f100d2. Every other figure, gate-level simulation included,
+is from a run on the RTL before it: the r15 figures are from its sign-off
+run on the block after its ECO (record, section 6), with the clone at
+f55e564 and be77e21's ECO script.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -179,9 +141,10 @@ Closed:
   reviews answered there, DR-16 now with its test.
 - Full-size RTL with `LOOP_LANES` set to 2 from the first cell count
   (doc/floorplan.rst), pipelined for 941 ps in two rounds (runs r04 to r07),
-  and frozen.
-- Self-checking bench and reference model, gate-level simulation, mutants and
-  coverage as above; coverage is in CI.
+  mended at 4f100d2 (store write address, assertion guards) and frozen
+  there.
+- Self-checking bench and reference model, mutants and coverage on the
+  frozen RTL as above; coverage is in CI.
 - Outline derived from the frozen netlist's floorplan, full and reduced.
 - Power grid: clean on the floorplan alone in two draws of DRC windows and
   in r15's routed block, reviewed (DR-17 to DR-25), with sparse rail vias
@@ -189,23 +152,24 @@ Closed:
   bring the drop to 2.00% (r15).
 - Synthesis at 3 and 6 lanes for DR-9 (105,693 and 131,533 cells).
 - Pin comparison of the two outlines with its bad cases, the reduced
-  outline's ECO footprint and sign-off configuration, and the hand-off views.
+  outline's ECO footprint and sign-off configuration, and the hand-off
+  views' flow and checks, the abstract's keep-out and supply pins with
+  their bad cases in CI.
 - Routability: routability-driven placement with the keep-out's obstructions
   lifted, one site of padding and the pin-layer reserve
   (runs/r13a_routability.rst); detailed routing converges to no violation
   in 2 h 55 min at 38.4 GB on 12 threads (r15).
 - Setup, hold and slew after routing, with margins at global routing and the
-  ECO as the last stage (r15: +4.9 ps, +2.5 ps, 286 ps), and every scan
-  input buffered.
+  ECO as the last stage (r15, on the RTL before 4f100d2: +4.9 ps, +2.5 ps,
+  286 ps), and every scan input buffered.
 - Flow from a clean checkout to GDS, with stage stamps by content.
 
 Open (signoff/pending holds no row; these are the project's own):
-- The reduced outline's sign-off: run r20-reduced failed only the
-  `[frozen]` logic item, on its scan chain order, and its release run did
-  not pass (Release). The flow now keeps the full outline's order (run
-  r21-reduced), whose routing and sign-off have not ended.
+- Layout and sign-off of both outlines on the RTL of 4f100d2, as listed
+  under Status, with gate-level simulation and equivalence on its
+  netlists, which only a sign-off run makes.
 - One whole `make signoff` of both outlines from a clean checkout; the
-  full outline's part passed in run r18 (see above).
+  full outline's part passed in run r18, on the RTL before 4f100d2.
 - The ECO router's DRT-1231 at pins of untouched scan flops: one restart
   on the full outline (r15, r18), and a failed stage on the reduced
   outline (r19-reduced), whose ECO now routes nothing. Since commit
@@ -346,6 +310,9 @@ figures come from r18's views, final database and sign-off report, the
 tables of views from scripts/integration_tables.py.
 
 ## Release
+
+No release has been made on the RTL of 4f100d2. The release runs below
+are of the RTL before it, so they describe an earlier netlist.
 
 Release 1.0 of the full outline: `signoff run signoff/kannur_csb.toml
 --release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15
