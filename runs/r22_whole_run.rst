@@ -76,13 +76,34 @@ Pass  r22 time     r22 viol.   r18 viol.
 4     14 min 18 s  175         19
 5     12 min 27 s  92          5
 6     19 min 58 s  19          5
+7     12 min 15 s  18          0
+8     10 min 0 s   18          (ended)
 ====  ===========  ==========  ==========
 
+After pass 8 (4 h 13 min in all) the 18 violations were metal spacing,
+end-of-line keep-out and two shorts on M4, four spacing violations on M3
+and two cut spacing violations (V3, V6), and the router went on to its
+stubborn-tiles passes. The peak was 39.8 GB in the router's report.
+
 Every pass left more than r18's at the same pass, and the router's process
-stayed between 34 and 39 GB. The reduced outline's stages to global
-routing (run r22-reduced) ran beside passes 5 to 7, and the bench,
+stayed between 34 and 40 GB. The reduced outline's stages to global
+routing (section 4) ran beside passes 5 to 8, and the bench,
 coverage and mutants (section 6) and CI beside passes 1 and 2, so the
 times are longer than alone.
+
+4. Reduced outline to global routing
+====================================
+
+``make grt OUTLINE=reduced`` (run r22-reduced) started at 22:41 beside the
+full outline's router, with the chains of r22's tree-stage layout (27,583
+flops in 16 chains) stitched before global placement. The tree stage
+inserted 2,582 hold buffers and ended at setup +20.15 ps and hold +0.48
+ps. Global routing had no overflow, 1,319,170 um, 31.63% of capacity (M2
+54.64%, M3 54.63%, M7 2.71%; r21-reduced 31.45%), and its repair ended at
+setup +28.69 ps with 6 endpoints under the 35 ps margin and hold +5.05 ps
+after 41 buffers. The stage ended at 23:22. Its detailed routing has not
+run, and its ``[frozen]`` check against the full outline was not run on
+these layouts.
 
 6. Bench, coverage and mutants
 ==============================

@@ -31,12 +31,13 @@ below), and CI passes.
 Run r22 (runs/r22_whole_run.rst) lays the full outline out on that RTL from
 an empty build folder at 12 threads. Global routing ended with no overflow
 at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps. Detailed routing
-was at 19 violations after pass 6 (3 h 50 min) when this was written, and
-its ECO and sign-off had not run.
+was at 18 violations after pass 8 (4 h 13 min, peak 39.8 GB; r18 reached 0
+at pass 7) when this was written, and its ECO and sign-off had not run.
+Run r22-reduced took the reduced outline to global routing beside it: no
+overflow at 31.63% of capacity, setup +28.69 ps and hold +5.05 ps.
 
 The reduced outline has not been laid out on the RTL of 4f100d2 beyond
-global routing (run r22-reduced, started beside the full outline's
-router). Its last routed run, r21-reduced on the RTL before it, had the
+global routing (run r22-reduced). Its last routed run, r21-reduced on the RTL before it, had the
 full outline's scan chain order, and a partial sign-off passed `[frozen]`
 there and failed on one slew (0.3219 ns against 0.32 ns) and one hold miss
 (-0.83 ps at SS on scan_in[14]). The reduced outline's ECO now swaps the
