@@ -85,6 +85,15 @@ end-of-line keep-out and two shorts on M4, four spacing violations on M3
 and two cut spacing violations (V3, V6), and the router went on to its
 stubborn-tiles passes. The peak was 39.8 GB in the router's report.
 
+The router's report after its fifth pass (92 violations) put 67 of them in
+one 10.8 um bin, with its lower-left corner at (151.2, 129.6) um (``python3
+scripts/drc_map.py`` on 5_route_drc.rpt-5.rpt). The global-routing
+database holds 427 cells there, among them the 40 clock gates of the
+registers' per-client map clocks (``u_regs.g_client[*].map_clk``) with a
+BUFx12 root buffer each, 73 BUFx12 in all, which carry the tree's
+double-spacing rule. The gates share one write decode, so the placer puts
+them side by side. Spreading them was not tried in this run.
+
 Every pass left more than r18's at the same pass, and the router's process
 stayed between 34 and 40 GB. The reduced outline's stages to global
 routing (section 4) ran beside passes 5 to 8, and the bench,
