@@ -78,9 +78,28 @@ Pass  r22 time     r22 viol.   r18 viol.
 6     19 min 58 s  19          5
 7     12 min 15 s  18          0
 8     10 min 0 s   18          (ended)
+9     27 min 13 s  6
+10    1 min 56 s   2
+11    4 min 24 s   2
+15-63 under 7 min  1
 ====  ===========  ==========  ==========
 
-After pass 8 (4 h 13 min in all) the 18 violations were metal spacing,
+Passes 12 to 14 and some later ones were skipped by the router. The stage
+ended at 00:09 after its last pass (63), 4 h 59 min 53 s of detailed
+routing in all (ORFS log, peak 40.8 GB for the process), with one
+violation left:
+
+.. code-block:: none
+
+   violation type: Metal Spacing
+       srcs: obstruction: ... net:scan_in_buffered_11
+       bbox = (193.7390, 158.6340) - (193.7520, 158.6520) on Layer M2
+
+It is an M2 wire of the buffered ``scan_in[11]`` 13 nm west of the
+keep-out's edge, too close to the keep-out's routing obstruction, which
+the GDS does not contain.
+
+After pass 8 (4 h 13 min) the 18 violations were metal spacing,
 end-of-line keep-out and two shorts on M4, four spacing violations on M3
 and two cut spacing violations (V3, V6), and the router went on to its
 stubborn-tiles passes. The peak was 39.8 GB in the router's report.
