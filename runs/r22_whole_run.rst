@@ -66,23 +66,23 @@ ps, one), and hold at +5.08 ps after 65 buffers:
 Detailed routing started at 19:09, 31 min into ``make eco OUTLINE=full``,
 on 12 threads. Its passes, against run r18's (router's log):
 
-====  ===========  ==========  ==========
-Pass  r22 time     r22 viol.   r18 viol.
-====  ===========  ==========  ==========
-0     42 min 17 s  49,523      48,412
-1     61 min 26 s  8,125       7,861
-2     50 min 42 s  6,272       5,954
-3     29 min 20 s  606         395
-4     14 min 18 s  175         19
-5     12 min 27 s  92          5
-6     19 min 58 s  19          5
-7     12 min 15 s  18          0
-8     10 min 0 s   18          (ended)
-9     27 min 13 s  6
-10    1 min 56 s   2
-11    4 min 24 s   2
-15-63 under 7 min  1
-====  ===========  ==========  ==========
+========  ================  =========  =========
+Pass      r22 time          r22 viol.  r18 viol.
+========  ================  =========  =========
+0         42 min 17 s       49,523     48,412
+1         61 min 26 s       8,125      7,861
+2         50 min 42 s       6,272      5,954
+3         29 min 20 s       606        395
+4         14 min 18 s       175        19
+5         12 min 27 s       92         5
+6         19 min 58 s       19         5
+7         12 min 15 s       18         0
+8         10 min 0 s        18         (ended)
+9         27 min 13 s       6
+10        1 min 56 s        2
+11        4 min 24 s        2
+15 to 63  under 7 min each  1
+========  ================  =========  =========
 
 Passes 12 to 14 and some later ones were skipped by the router. The stage
 ended at 00:09 after its last pass (63), 4 h 59 min 53 s of detailed
@@ -115,11 +115,30 @@ them side by side. Spreading them was not tried in this run.
 
 Every pass left more than r18's at the same pass, and the router's process
 stayed between 34 and 40 GB. The reduced outline's stages to global
-routing (section 4) ran beside passes 5 to 8, and the bench,
+routing (section 5) ran beside passes 5 to 8, and the bench,
 coverage and mutants (section 6) and CI beside passes 1 and 2, so the
 times are longer than alone.
 
-4. Reduced outline to global routing
+4. ECO stage
+============
+
+The ECO stage followed in the same make at 00:07. Extraction in its own
+session took 1 min 14 s. The repair, which now reads the routed
+parasitics for each corner by name, read setup -13.79 ps and hold -1.09 ps
+on the routed block (r18: +4.90 and -6.37 ps, with one read for both
+corners). It inserted 6 slew buffers and 7 hold buffers and resized 2
+cells, and reached setup +8.02 ps, but one hold endpoint stayed at -1.09
+ps (RSZ-0064, ``u_packer.append_data[53]$_DFF_P_/SI``): 15 cells new,
+resized or moved, 30 nets rerouted, 6 min 40 s.
+
+Before routing, the script took the tree's non-default rule off 931 nets.
+The router stopped with DRT-1231 twice, at the untouched scan-enable pins
+of ``u_regs.g_client[24].offset_entry[8]`` and
+``u_packer.g_client[9].stored[157]``, and the script removed each net's
+wires and ran it again. The third run started at 335 violations.
+ECO_ROUTE_RESULT
+
+5. Reduced outline to global routing
 ====================================
 
 ``make grt OUTLINE=reduced`` (run r22-reduced) started at 22:41 beside the
