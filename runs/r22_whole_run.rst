@@ -135,8 +135,15 @@ Before routing, the script took the tree's non-default rule off 931 nets.
 The router stopped with DRT-1231 twice, at the untouched scan-enable pins
 of ``u_regs.g_client[24].offset_entry[8]`` and
 ``u_packer.g_client[9].stored[157]``, and the script removed each net's
-wires and ran it again. The third run started at 335 violations.
-ECO_ROUTE_RESULT
+wires and ran it again. The third run started at 335 violations and was
+at 66 after its fifth pass (68, 67, 66, 66 after passes 1 to 4; r18's
+reached 0 after its sixth), 19 of them on ``net27117`` and 15 on
+``net23749``, the scan-enable net whose wires the second restart had
+removed. It was still running when this record was written, and the stage's
+fill, final report and GDS had not run. The hold endpoint at -1.09 ps
+needs a repair that the script does not make yet (insert_buffer with a
+delay cell at the endpoint, or a slower twin on the path as in the reduced
+outline's ECO).
 
 5. Reduced outline to global routing
 ====================================
@@ -181,7 +188,8 @@ CI (``.ci/run``) passed at 5598c18 from a clean clone with an empty HOME in
 7. What this run does not show
 ==============================
 
-- Gate-level simulation and equivalence on the new netlists: they are
-  checks of a sign-off run, which has not run on this block.
+- The ECO stage's end, and sign-off: gate-level simulation and
+  equivalence on the new netlists are checks of a sign-off run, which has
+  not run on this block.
 - The reduced outline on the new netlist past global routing.
 - The views of the new netlist and the integration datasheet's figures.

@@ -31,8 +31,15 @@ below), and CI passes.
 Run r22 (runs/r22_whole_run.rst) lays the full outline out on that RTL from
 an empty build folder at 12 threads. Global routing ended with no overflow
 at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps. Detailed routing
-was at 18 violations after pass 8 (4 h 13 min, peak 39.8 GB; r18 reached 0
-at pass 7) when this was written, and its ECO and sign-off had not run.
+ended after its last pass in 5 h 0 min (peak 40.8 GB; r18 reached 0 at
+pass 7 in 3 h 29 min) with one violation, an M2 wire of the buffered
+`scan_in[11]` 13 nm from the keep-out's routing obstruction. Its ECO,
+which reads the routed parasitics for each corner by name, took setup
+from -13.79 to +8.02 ps and left one hold endpoint at -1.09 ps
+(`u_packer.append_data[53]`, pin SI), which the script cannot repair yet.
+The ECO's router restarted twice after DRT-1231 at untouched scan-enable
+pins and was at 66 violations after five passes when this was written,
+so the stage had not ended and sign-off had not run.
 Run r22-reduced took the reduced outline to global routing beside it: no
 overflow at 31.63% of capacity, setup +28.69 ps and hold +5.05 ps.
 
@@ -52,9 +59,12 @@ the tables below, marked with their runs, until run r22's replace them.
 
 What stands against closure:
 
-- The full outline on run r22's block: its detailed routing and ECO,
-  then `make signoff SIGNOFF_REDUCED=no SIGNOFF_ARGS=--record` on its
-  results and the release run.
+- The full outline on run r22's block: an ECO that mends the hold
+  endpoint it leaves (a delay cell at the endpoint or a slower twin on the
+  path) and routes clean, then `make signoff SIGNOFF_REDUCED=no
+  SIGNOFF_ARGS=--record` on its results and the release run. The routed
+  database before the ECO (build/flow/results/asap7/kannur_csb/full,
+  5_route.odb) is kept by its stamps.
 - The reduced outline on the RTL of 4f100d2: detailed routing (4 h 5 min
   in r21-reduced), ECO, `make signoff-reduced SIGNOFF_ARGS=--record`, the
   pin comparison and the release run. Both detailed routes (about 4 h
