@@ -193,3 +193,8 @@ CI (``.ci/run``) passed at 5598c18 from a clean clone with an empty HOME in
   not run on this block.
 - The reduced outline on the new netlist past global routing.
 - The views of the new netlist and the integration datasheet's figures.
+  Only the abstract was written from the routed database before the ECO
+  (flow/views.tcl through ``make step-run``, into a scratch folder): 68
+  obstruction rectangles on 16 layers, none in the keep-out, none of the
+  38 supply shapes covered, and ``scripts/check_views.py --only lef``
+  passed.

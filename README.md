@@ -71,8 +71,11 @@ What stands against closure:
   each at 38 to 40 GB) cannot run side by side here and do not fit one
   working session one after the other.
 - The hand-off views of both outlines on the new netlist. The abstract now
-  leaves the keep-out open and the supply straps reachable, and it was
-  built and checked on the full outline's tree-stage database only. The
+  leaves the keep-out open and the supply straps reachable. Written by
+  flow/views.tcl from run r22's routed database before its ECO, it passed
+  the abstract and netlist checks of scripts/check_views.py (68 rectangles
+  on 16 layers, none in the keep-out, none of the 38 supply shapes
+  covered); the other views were not checked there. The
   integration datasheet's figures are still those of run r18's views,
   final database and sign-off.
 - No single `make signoff` of both outlines has ended from a clean
