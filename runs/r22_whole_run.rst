@@ -135,15 +135,29 @@ Before routing, the script took the tree's non-default rule off 931 nets.
 The router stopped with DRT-1231 twice, at the untouched scan-enable pins
 of ``u_regs.g_client[24].offset_entry[8]`` and
 ``u_packer.g_client[9].stored[157]``, and the script removed each net's
-wires and ran it again. The third run started at 335 violations and was
-at 66 after its fifth pass (68, 67, 66, 66 after passes 1 to 4; r18's
-reached 0 after its sixth), 19 of them on ``net27117`` and 15 on
-``net23749``, the scan-enable net whose wires the second restart had
-removed. It was still running when this record was written, and the stage's
-fill, final report and GDS had not run. The hold endpoint at -1.09 ps
+wires and ran it again. The third run started at 335 violations, reached
+66 after its third pass (r18's reached 0 after its sixth) and ended with
+66 after 45 passes at 00:48. After its fifth pass 19 of them were on
+``net27117``, 10 on ``net27115``, 9 on ``net27118`` and 15 on
+``net23749``, the scan-enable net whose wires the first restart had
+removed; they lie west of x = 54 um and around (205, 108) um. The timing
+from the new routing's extraction was far from the repair's view:
+
+.. code-block:: none
+
+   ECO: after repair and routing
+   worst slack max -32.83
+   worst slack min -1.59
+   tns max -647.54
+
+The make was stopped at 00:55 in the flow's final report, before the
+stage's stamp was written, so ``make eco OUTLINE=full`` runs the whole ECO
+again from the routed database, which its stamp keeps. The hold endpoint
 needs a repair that the script does not make yet (insert_buffer with a
-delay cell at the endpoint, or a slower twin on the path as in the reduced
-outline's ECO).
+delay cell at the endpoint, or a slower twin on the path as in the
+reduced outline's ECO), and the setup lost in the ECO's routing, with the
+violations on the rerouted scan-enable and new nets, has to be traced
+before the next ECO; which paths lost it was not read.
 
 5. Reduced outline to global routing
 ====================================

@@ -38,5 +38,5 @@ r20-reduced,2026-12-23,92a5f9a then 55a9269,322.92x152.82,2,signoff,,19457,5.16,
 r20-release,2026-12-23,f0898d5,322.92x152.82,2,release,,19457,5.16,0,2.90,0,0,signoff run signoff/kannur_csb_reduced.toml --release on r20-reduced results (reduced_eco; full start r18 full_eco 6_final) from commit f0898d5: SIGNOFF FAIL in 52m21s (29 passed; record 18 of 18; lock compared; frozen failed on its logic item alone since the release bars allow nothing open); not signed off
 r21-reduced,2026-12-24,27959ff then 0365c0e then e36329d,322.92x152.82,2,eco,,,21.15,0,5.02,0,0,"scan chains in the full outline's order from its tree-stage layout (scan_order.txt, 27582 flops); stitched after placement: tree hold 700 buffers and global routing 39.25% of capacity, not routed; stitched before placement (reduced pre-placement hook): frozen logic ports and pin order 0 changes on the tree-stage layouts, global routing crashed (signal 11 in UnbufferMove); without buffer removal: no overflow 31.45% of capacity 1309841 um setup +28.6 ps (4 endpoints under the 35 ps margin) hold +5.09 ps (81 buffers); full outline rebuilt to global routing as r18 (32.08%); detailed routing 0 violations in 4h04m51s peak 38.7 GB; ECO 54 Vt swaps to +21.15/+5.02 ps in its view; partial sign-off (frozen slack clocks electrical; frozen start full 4_cts): frozen PASS, slew 0.3219 ns at u_funnel.u_merge_gate.u_icg/ENA and hold -0.83 ps at SS on scan_in[14] to the first flop of chain 14 fail; PINS PASS against the full floorplan; views passed check-views"
 r22-checks,2026-12-24,5598c18,,2,bench,,,,,,,,"signoff run --only lock design bench coverage mutants on the RTL of 4f100d2 (store write address in 10 bits; assertions held off while scan_en is high) with the bench's broken-map and shift tests (in the regreset and corereset runs): all passed; bench 16 of 16 with 22.7 s of RTL simulation; lines 100% branches 99.27%; mutants 29 of 30 and 19 of 20 (survivors 5 and 96); on a551777 the same bench failed corereset (store collision assertion during the shift) and regreset (client 0 word 6 was client 1's word 359); CI passed at 5598c18 in 14m40s"
-r22,2026-12-24,4f100d2 then 1c0496f,322.92x161.46,2,route,,,15.42,0,5.08,0,,"full outline on the RTL of 4f100d2 from an empty build folder (12 threads): synthesis to tree as r18 in shape (tree setup -22.56 ps hold +8.60 ps after 2174 hold buffers); global routing no overflow 33.02% of capacity 1449590 um setup +15.42 ps (98 endpoints under the 35 ps margin) hold +5.08 ps; detailed routing 49523 8125 6272 606 175 92 19 18 18 after passes 0 to 8 (4h13m, peak 39.8 GB; r18 48412 to 0 at pass 7), then stubborn-tiles passes to 1 violation after pass 63 (4h59m53s, peak 40.8 GB; M2 spacing of scan_in_buffered_11 to the keep-out's obstruction); ECO with per-corner parasitics setup -13.79 to +8.02 ps, hold -1.09 ps left at u_packer.append_data[53]/SI (RSZ-0064), 15 cells, router restarted twice after DRT-1231 and at 66 violations after 5 passes when recorded; not signed off"
+r22,2026-12-24,4f100d2 then 1c0496f,322.92x161.46,2,route,,,15.42,0,5.08,0,,"full outline on the RTL of 4f100d2 from an empty build folder (12 threads): synthesis to tree as r18 in shape (tree setup -22.56 ps hold +8.60 ps after 2174 hold buffers); global routing no overflow 33.02% of capacity 1449590 um setup +15.42 ps (98 endpoints under the 35 ps margin) hold +5.08 ps; detailed routing 49523 8125 6272 606 175 92 19 18 18 after passes 0 to 8 (4h13m, peak 39.8 GB; r18 48412 to 0 at pass 7), then stubborn-tiles passes to 1 violation after pass 63 (4h59m53s, peak 40.8 GB; M2 spacing of scan_in_buffered_11 to the keep-out's obstruction); ECO with per-corner parasitics setup -13.79 to +8.02 ps, hold -1.09 ps left at u_packer.append_data[53]/SI (RSZ-0064), 15 cells, router restarted twice after DRT-1231 and ended with 66 violations after 45 passes; after its routing setup -32.83 ps hold -1.59 ps; make stopped in the final report before the ECO stamp; not signed off"
 r22-reduced,2026-12-24,1c0496f,322.92x152.82,2,grt,,,28.69,0,5.05,0,,"reduced outline on the RTL of 4f100d2 with the full outline's chain order (scan_order.txt from r22's tree, 27583 flops), floorplan to global routing beside the full outline's router (12 threads): tree hold 2582 buffers, setup +20.15 ps hold +0.48 ps; global routing no overflow 31.63% of capacity 1319170 um setup +28.69 ps (6 endpoints under the 35 ps margin) hold +5.05 ps (41 buffers), 11m44s; not routed"

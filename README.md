@@ -38,8 +38,9 @@ which reads the routed parasitics for each corner by name, took setup
 from -13.79 to +8.02 ps and left one hold endpoint at -1.09 ps
 (`u_packer.append_data[53]`, pin SI), which the script cannot repair yet.
 The ECO's router restarted twice after DRT-1231 at untouched scan-enable
-pins and was at 66 violations after five passes when this was written,
-so the stage had not ended and sign-off had not run.
+pins and ended with 66 violations, and the timing from its routing read
+setup -32.83 ps and hold -1.59 ps. The stage was stopped before its
+stamp, and sign-off has not run.
 Run r22-reduced took the reduced outline to global routing beside it: no
 overflow at 31.63% of capacity, setup +28.69 ps and hold +5.05 ps.
 
@@ -61,7 +62,8 @@ What stands against closure:
 
 - The full outline on run r22's block: an ECO that mends the hold
   endpoint it leaves (a delay cell at the endpoint or a slower twin on the
-  path) and routes clean, then `make signoff SIGNOFF_REDUCED=no
+  path), keeps the setup that its repair reaches through its routing, and
+  routes clean, then `make signoff SIGNOFF_REDUCED=no
   SIGNOFF_ARGS=--record` on its results and the release run. The routed
   database before the ECO (build/flow/results/asap7/kannur_csb/full,
   5_route.odb) is kept by its stamps.
