@@ -82,11 +82,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# The delay cells are free for the hold repair alone. Left free for
+# repair_design, they became its wire buffers: in run r22's ECO two HB1xp67
+# drove 12.7 and 14.5 fF at 294 and 273 ps of slew on the path that was
+# worst after routing (-32.83 ps).
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+set_dont_use $delay_cells
 # Without the critical-path threshold-voltage swap, which ends the repair:
 # at the reduced outline's global routing it swapped about 650 cells after
 # the last pass and took the worst slack from +8.0 to -14.0 ps (record of

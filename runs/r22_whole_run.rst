@@ -157,7 +157,18 @@ needs a repair that the script does not make yet (insert_buffer with a
 delay cell at the endpoint, or a slower twin on the path as in the
 reduced outline's ECO), and the setup lost in the ECO's routing, with the
 violations on the rerouted scan-enable and new nets, has to be traced
-before the next ECO; which paths lost it was not read.
+before the next ECO.
+
+The worst path after the ECO's routing, read from its final database
+with the flow's final SPEF for each corner (a scratch session), runs from
+``u_phase.far_t1`` to ``u_phase.accumulator_t2[31]`` through two HB1xp67
+delay cells, ``wire27117`` and ``wire27114``, that the ECO's first
+repair_design had inserted as wire buffers. They drove 12.7 and 14.5 fF
+at 294 and 273 ps of slew, 159 and 129 ps of delay. The script had freed
+the delay cells for its hold repair before repair_design. flow/eco.tcl now
+frees them for the hold repair alone, a change that has not been run.
+Their nets (net27114 to net27118) carried most of the router's
+violations.
 
 5. Reduced outline to global routing
 ====================================

@@ -39,8 +39,11 @@ from -13.79 to +8.02 ps and left one hold endpoint at -1.09 ps
 (`u_packer.append_data[53]`, pin SI), which the script cannot repair yet.
 The ECO's router restarted twice after DRT-1231 at untouched scan-enable
 pins and ended with 66 violations, and the timing from its routing read
-setup -32.83 ps and hold -1.59 ps. The stage was stopped before its
-stamp, and sign-off has not run.
+setup -32.83 ps and hold -1.59 ps. The worst path ran through two HB1xp67
+delay cells that the ECO's repair_design had used as wire buffers, whose
+nets carried most of the violations; flow/eco.tcl now frees the delay
+cells for its hold repair alone, not yet run. The stage was stopped
+before its stamp, and sign-off has not run.
 Run r22-reduced took the reduced outline to global routing beside it: no
 overflow at 31.63% of capacity, setup +28.69 ps and hold +5.05 ps.
 
