@@ -327,18 +327,21 @@ ci-early:
 # own, or with ECO_SPEF_DIR set, from a sign-off run's SS.spef and FF.spef.
 ECO_VARIANT = $(OUTLINE)_eco
 ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
-ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(FINAL_INPUTS)
+ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_router.tcl flow/eco_clean.tcl $(FINAL_INPUTS)
 ECO_SPEF    = $(ECO_RESULTS)/5_route.spef
 ECO_EXTRACT = $(if $(ECO_SPEF_DIR),true,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
               RUN_LOG_NAME_STEM=eco_extract ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF))
 ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-              ECO_DB=$(RESULTS)/5_route.odb ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_SPEF=$(ECO_SPEF)
+              ECO_DB=$(RESULTS)/5_route.odb ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_SPEF=$(ECO_SPEF) \
+              ECO_ROUTE_DRC=$(REPORTS)/5_route_drc.rpt
 ECO_ROUTE   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
               ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
+ECO_CLEAN   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=eco_clean \
+              ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DRC=$(WORK)/reports/asap7/kannur_csb/$(ECO_VARIANT)/eco_drc.rpt
+ECO_FINISH  = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
               cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
-              $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && \
-              $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+              $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && $(ECO_CLEAN) && $(ECO_FINISH)
 
 # The reduced outline's ECO swaps cells to their twins of another threshold
 # voltage on its routed database, moving no cell and routing nothing, so its
@@ -346,13 +349,14 @@ ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
 # gives the reason). Its script replaces the full outline's two in the
 # inputs, which leaves the full outline's stamps standing.
 ifeq ($(OUTLINE),reduced)
-ECO_INPUTS  = flow/eco_extract.tcl eco/reduced_eco.tcl $(FINAL_INPUTS)
+ECO_INPUTS  = flow/eco_extract.tcl eco/reduced_eco.tcl eco/vt_twins.tcl $(FINAL_INPUTS)
 ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/reduced_eco.tcl RUN_LOG_NAME_STEM=eco \
               ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF)
 ECO_ROUTE   = true
+ECO_CLEAN   = true
 endif
 
-.PHONY: eco eco-now eco-repair
+.PHONY: eco eco-now eco-clean-now eco-repair
 eco: route $(WORK)/settings-final.mk
 	@new=$$($(call digest,$(ECO_INPUTS),$(RESULTS)/route.stamp,)) || exit 1; \
 	if [ -f $(RESULTS)/eco.stamp ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(RESULTS)/eco.stamp)" = "$$new" ]; then \
@@ -365,6 +369,11 @@ eco: route $(WORK)/settings-final.mk
 # a run by hand
 eco-now:
 	$(ECO_STEPS)
+
+# The ECO's last steps, from the cleanup of the router's markers on, on the
+# ECO's routed database as it stands, without stamps
+eco-clean-now:
+	$(ECO_CLEAN) && $(ECO_FINISH)
 
 eco-repair:
 	@mkdir -p $(ECO_RESULTS)
@@ -449,7 +458,7 @@ scan-shift:
 # The whole block from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure. Every part runs
 # even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff check-final
+.PHONY: signoff signoff-now check-final
 
 # The checks read the results of SIGNOFF_VARIANT: by default the outline's
 # ECO variant, the flow's last stage (SIGNOFF_VARIANT=full reads the routed
@@ -472,6 +481,11 @@ check-final:
 	    CHECK_DB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb
 
 signoff: eco
+	@$(MAKE) --no-print-directory signoff-now
+
+# The same parts on the results as they stand, without the flow's stamps, to
+# continue a run by hand (as eco-now and eco-clean-now)
+signoff-now:
 	@failed=""; \
 	{ signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) && \
 	  $(SIGNOFF_VERDICT) $(SIGNOFF_OUT)/report.json; } || failed="$$failed signoff"; \

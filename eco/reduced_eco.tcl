@@ -64,51 +64,13 @@ report_tns
 # Swaps
 # ============================================================================
 
-# Voltages from slowest to fastest
-set vt_order {R L SL}
+source [file join [file dirname [file normalize [info script]]] vt_twins.tcl]
 
-# The twin of a master at the next voltage up (+1, faster) or down (-1), or
-# "" where there is none
-proc vt_twin {master_name step} {
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} { return "" }
-    set i [expr {[lsearch -exact $::vt_order $vt] + $step}]
-    if {$i < 0 || $i >= [llength $::vt_order]} { return "" }
-    set twin "$stem[lindex $::vt_order $i]"
-    if {[$::db findMaster $twin] eq "NULL"} { return "" }
-    return $twin
-}
-
-# A master's size and every pin's shapes, to compare twins
-proc master_shape {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        set boxes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend boxes [list [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        lappend shape [$mterm getName] [lsort $boxes]
-    }
-    return $shape
-}
-
-# Cells are the timer's instances; the database's master gives the shapes
-set swaps [dict create]
 # Each swapped cell's first master and its last, for the summary
+set swaps [dict create]
 proc note_swap {name old twin} {
     if {[dict exists $::swaps $name]} { set old [lindex [dict get $::swaps $name] 0] }
     dict set ::swaps $name [list $old $twin]
-}
-proc master_of {cell} { return [[sta::sta_to_db_inst $cell] getMaster] }
-proc swap {cell twin} {
-    set old [[master_of $cell] getName]
-    if {[master_shape [master_of $cell]] ne [master_shape [$::db findMaster $twin]]} {
-        error "ECO: $old and $twin differ in size or pin shapes"
-    }
-    replace_cell $cell $twin
-    return $old
 }
 
 # An endpoint is a register's pin or an output port
@@ -324,49 +286,7 @@ foreach kind {max min} {
 
 # Slew: the driver of a pin over its limit is swapped to its faster twin,
 # twice at most, under the same slack floors
-proc slew_violators {} {
-    with_output_to_variable report { report_check_types -max_slew -violators -no_line_splits -max_count 100 }
-    set pins {}
-    foreach line [split $report \n] {
-        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            lappend pins $name
-        }
-    }
-    # -max_count does not bound the violators' list
-    return [lrange $pins 0 99]
-}
-
-foreach name [slew_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        puts "ECO: slew over the limit at port $name, not repaired"
-        continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {[llength $driver] != 1} {
-        puts "ECO: slew over the limit at $name, driven by a port, not repaired"
-        continue
-    }
-    set inst [get_cells -of_objects $driver]
-    foreach attempt {1 2} {
-        if {[lsearch -exact [slew_violators] $name] < 0} break
-        set twin [vt_twin [[master_of $inst] getName] 1]
-        if {$twin eq ""} break
-        set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
-        set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
-        set old [swap $inst $twin]
-        if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
-            swap $inst $old
-            puts "ECO: [get_full_name $inst] kept as $old: a worst slack would fall below its floor"
-            break
-        }
-        note_swap [get_full_name $inst] $old $twin
-        puts "ECO: [get_full_name $inst] $old -> $twin, for the slew at $name"
-    }
-    if {[lsearch -exact [slew_violators] $name] >= 0} {
-        puts "ECO: slew still over the limit at $name"
-    }
-}
+foreach kept [swap_slew_drivers $setup_margin $hold_margin] { note_swap {*}$kept }
 
 # ============================================================================
 # Result

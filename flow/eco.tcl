@@ -12,8 +12,9 @@
 # in this session: on the routed block of run r14, a database written after
 # extraction in the same session made the router's first pass report
 # 2,125,585 violations at 30%, where the same block unextracted gives 1,216
-# (record of run r14, section 7). Slew is repaired first, then hold with
-# setup free to fall to zero, then setup, then slew again. Cells that the
+# (record of run r14, section 7). Slew is repaired first (pins over the
+# limit only), then hold with setup free to fall to zero, then setup; each
+# hold endpoint that the repair leaves gets a delay cell. Cells that the
 # repair does not touch are locked while the detailed placer legalizes the
 # new and resized ones, so that only those move. The nets of every new,
 # resized or moved cell lose their wires; global routing is redone for those
@@ -26,8 +27,6 @@
 
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
-# Percent of Liberty's slew and capacitance limits kept free
-set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
@@ -89,8 +88,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # worst after routing (-32.83 ps).
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
+# Buffers go only where a pin is over its slew or capacitance limit, with
+# no margin. With a margin of 10%, run r22's second ECO buffered seven nets
+# that were under the limits (none was over them before the repair): four
+# long scan and clock-gate enable nets got BUFx2 repeaters, whose new wires
+# ran north-south along x = 50 to 52 um and carried 29 of the ECO router's
+# 46 violations, which it kept through its last pass. Its third ECO sought
+# the margin by swapping those nets' drivers to faster twins instead, with
+# their wires kept; the router then kept 92 violations, 39 of them on the
+# nets of three swapped buffers (record of run r22, section 4). The margin
+# is left to sign-off's own limit, at which the routed block had no pin
+# over (report before the repair).
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+repair_design -slew_margin 0 -cap_margin 0 -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 set_dont_use $delay_cells
@@ -101,8 +111,63 @@ set_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -max_iterations 300 \
     -skip_crit_vt_swap -verbose
 # Setup repair's swaps to faster cells raise input capacitance, which left
-# three pins of one register's net 6 ps over the slew limit on r12's database
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+# three pins of one register's net 6 ps over the slew limit on r12's
+# database. A second repair_design here stopped r22's third ECO with
+# RSZ-0074 (no tree from the global routes of net17752, found to 1 pin of
+# 11) after the hold repair's buffers, so it is not run; the report below
+# lists any pin over its limit, and sign-off judges it.
+
+# ============================================================================
+# Hold endpoints that the repair leaves
+# ============================================================================
+
+# repair_timing -hold can leave endpoints under the margin (RSZ-0064): in run
+# r22's ECO, u_packer.append_data[53]$_DFF_P_/SI stayed at -1.09 ps after 7
+# hold buffers elsewhere. Each endpoint still under the hold margin gets a
+# delay cell (HB1xp67, RVT) ahead of its own pin, the other loads of its
+# net unchanged, where the setup slack at that pin is at least 50 ps. One
+# round only: once the cell is in, its nets have no parasitics from the
+# routing and the timer reads the wire-load model, under which the driver's
+# load falls and the endpoint looks earlier than it is. In r22's second
+# ECO a second and a third round put two more cells ahead of the same pin,
+# having read -13.69 and -2.00 ps after the first; the routed result was
+# +5.04 ps of hold at the worst endpoint. An endpoint left is printed; the
+# ECO view's report and sign-off judge it.
+set mend_cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
+if {[llength $mend_cells] == 0} { error "ECO: HB1xp67_ASAP7_75t_R not in the libraries" }
+set mend_cell [lindex $mend_cells 0]
+unset_dont_use $mend_cells
+set mended 0
+for {set round 1} {$round <= 1} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 0.001}] \
+                  -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} break
+    set inserted 0
+    foreach path_end $ends {
+        set pin [$path_end pin]
+        set pin_name [get_full_name $pin]
+        set hold [sta::time_sta_ui [$path_end slack]]
+        set setup_ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        set setup [expr {[llength $setup_ends] ? [sta::time_sta_ui [[lindex $setup_ends 0] slack]] : 1e9}]
+        if {$setup < 50} {
+            puts [format "ECO: hold %.2f ps at %s left, setup there %.2f ps" $hold $pin_name $setup]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: $pin_name has no net" }
+        lassign [[$iterm getInst] getLocation] x y
+        incr mended
+        insert_buffer -buffer_cell $mend_cell -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+        puts [format "ECO: round %d, delay cell eco_hold_%d ahead of %s (hold %.2f ps, setup %.2f ps)" \
+                  $round $mended $pin_name $hold $setup]
+        incr inserted
+    }
+    if {$inserted == 0} break
+}
+set_dont_use $mend_cells
+puts "ECO: $mended delay cells ahead of hold endpoints that the repair left"
 
 # Unchanged cells are locked while the detailed placer legalizes the rest,
 # with the padding that the flow's own legalizations use (one site on each
@@ -126,7 +191,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Nets of every cell that is new, resized or moved lose their wires
+# Nets of every cell that is new, resized or moved lose their wires, a cell
+# swapped in place to its twin of another threshold voltage too: with their
+# wires kept, r22's third ECO router kept 39 violations on such nets.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -156,6 +223,24 @@ dict for {name before} $wired {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             dict set touched $net_name $net
         }
+    }
+}
+# Nets that the route stage's last report names are routed again too: run
+# r22's route ended with an M2 spacing of scan_in_buffered_11 to the
+# keep-out's routing obstruction
+if {[info exists ::env(ECO_ROUTE_DRC)]} {
+    if {![file exists $::env(ECO_ROUTE_DRC)]} { error "ECO: $::env(ECO_ROUTE_DRC) not found" }
+    set f [open $::env(ECO_ROUTE_DRC)]
+    set drc_nets [lsort -unique [regexp -all -inline {net:\S+} [read $f]]]
+    close $f
+    foreach item $drc_nets {
+        set net_name [string range $item 4 end]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $net_name]] }
+        if {$net eq "NULL"} { error "ECO: net $net_name of the route stage's report not found" }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+        puts "ECO: [$net getName] routed again, named in the route stage's report"
     }
 }
 dict for {name net} $touched {

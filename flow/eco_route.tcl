@@ -12,20 +12,13 @@
 # pin that the repair did not touch) has its net's wires removed too, and
 # routing is run again, up to three runs in all. Then fill and the supply
 # connections; ECO_OUT and its SDC are written, and the timing with
-# parasitics extracted from the new routing is reported.
+# parasitics extracted from the new routing is reported. The routing and
+# the finish are flow/eco_router.tcl's, which flow/eco_clean.tcl shares.
 
 read_db $::env(ECO_REPAIRED)
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] eco_router.tcl]
 
-proc wired_nets {block} {
-    set wired 0
-    set bare 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] eq "NULL"} { incr bare } else { incr wired }
-    }
-    return [list $wired $bare]
-}
 lassign [wired_nets $block] wired bare
 puts "ECO: before detailed routing, $wired nets with wires, $bare without"
 
@@ -46,67 +39,6 @@ foreach net [$block getNets] {
 }
 puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
 
-# Routing layers come from the floorplan, kept in the database. The report
-# is written after every pass, so that a pass stopped early leaves its
-# violations.
-set drc_report [file join $::env(REPORTS_DIR) eco_drc.rpt]
-set route_args [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
-# The router's log goes to a variable as well as to the log, since the error
-# that reaches Tcl carries only the message's number (DRT-1231 on r14's
-# probe); the pin is read from the log's text.
-proc eco_detailed_route {} { detailed_route {*}$::route_args }
-
-# Up to three runs: each DRT-1231 pin has its net's wires removed first
-for {set run 1} {1} {incr run} {
-    set route_log ""
-    if {![catch {tee -variable route_log eco_detailed_route} message]} break
-    if {$run == 3} { error "ECO: detailed_route failed in its third run: $message" }
-    set again 0
-    # The router words it either way; the instance name holds no slash. The
-    # log escapes the brackets of the name, which the database holds plain.
-    set text "$message\n$route_log"
-    set pins [concat \
-        [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] \
-        [regexp -all -inline {No access point for (\S+)/(\S+) \(} $text]]
-    foreach {- inst_name pin_name} $pins {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { puts "ECO: instance $inst_name not found"; continue }
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "ECO: wires of [[$iterm getNet] getName] removed, for [$inst getName]/$pin_name"
-        incr again
-    }
-    if {$again == 0} { error "ECO: detailed_route failed: $message" }
-    puts "ECO: detailed_route stopped ($message); wires of $again more nets removed, routing again"
-}
-unset -nocomplain route_log
-lassign [wired_nets $block] wired bare
-puts "ECO: after detailed routing, $wired nets with wires, $bare without"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(ECO_OUT)
-# The database is written before extraction, which changes its wires (see
-# flow/eco_extract.tcl); the timing below is a report only.
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $::env(CSB_SDC_FILE)
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
-source $::env(LAYER_PARASITICS_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) eco.spef]
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-puts "ECO: after repair and routing"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+set violations [route_with_restarts $block [file join $::env(REPORTS_DIR) eco_drc.rpt]]
+puts "ECO: detailed routing ended with $violations violations"
+finish_and_report $block

@@ -1,0 +1,49 @@
+# ============================================================================
+# eco_clean.tcl  Routing violations that the ECO's router leaves
+# ============================================================================
+
+# Run through the flow's 'run' target after flow/eco_route.tcl (make eco). It
+# reads ECO_OUT and the ECO router's last report (ECO_DRC). Where the report
+# holds markers, every signal net that they name, on either side, loses its
+# wires, and those nets are routed again with the fill taken out, at most
+# two rounds, each reading the report of the round before (the same
+# routing as flow/eco_route.tcl, flow/eco_router.tcl). The database is then
+# written again with fill, and the timing from the new routing is
+# reported; a marker left after the second round is printed, and sign-off's
+# routing check judges it. With no marker to begin with, nothing is routed
+# or written.
+#
+# Why: in run r22's fourth ECO the router kept 21 markers through its last
+# pass on nets that its third run found in its way, old wires among them
+# (shorts of a rerouted scan-enable net, net23749, to untouched nets), since
+# on a routed block it reroutes only where a net was opened (record of run
+# r22, section 4).
+
+read_db $::env(ECO_OUT)
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] eco_router.tcl]
+
+set report $::env(ECO_DRC)
+lassign [report_nets $block $report] markers nets
+puts "ECO: $markers markers in [file tail $report], on [dict size $nets] signal nets"
+if {$markers > 0 && [dict size $nets] == 0} { error "ECO: the markers of $report name no signal net" }
+if {$markers > 0} {
+    remove_fillers
+    for {set round 1} {$round <= 2} {incr round} {
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "ECO: round $round, wires of [dict size $nets] nets removed: [lsort [dict keys $nets]]"
+        set report [file join $::env(REPORTS_DIR) eco_clean_drc_$round.rpt]
+        set violations [route_with_restarts $block $report]
+        lassign [report_nets $block $report] markers nets
+        if {$markers != $violations} { error "ECO: $report holds $markers markers, the router counted $violations" }
+        puts "ECO: round $round ended with $violations violations"
+        if {$violations == 0} break
+    }
+    if {$violations > 0} { puts "ECO: $violations violations left after the second round" }
+    finish_and_report $block
+} else {
+    puts "ECO: no marker, nothing routed again and nothing written"
+}
