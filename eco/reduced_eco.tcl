@@ -238,14 +238,8 @@ dict for {clock registers} $port_registers {
             if {abs([arrival $clk] - $mean) <= $limit} break
             set twin [vt_twin [[master_of $buffer] getName] $step]
             if {$twin eq ""} continue
-            set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
-            set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
-            set old [swap $buffer $twin]
-            if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
-                swap $buffer $old
-                puts "ECO: [get_full_name $buffer] kept as $old: a worst slack would fall below its floor"
-                continue
-            }
+            set old [swap_under_floors $buffer $twin $setup_margin $hold_margin]
+            if {$old eq ""} continue
             note_swap [get_full_name $buffer] $old $twin
             puts "ECO: [get_full_name $buffer] $old -> $twin, for the clock of $name"
         }

@@ -56,6 +56,21 @@ proc swap {cell twin} {
     return $old
 }
 
+# A swap kept only if neither worst slack falls below its floor: the
+# margin, or the worst slack before the swap where that is lower. Returns
+# the old master, or "" where the swap was taken back.
+proc swap_under_floors {cell twin setup_margin hold_margin} {
+    set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+    set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+    set old [swap $cell $twin]
+    if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
+        swap $cell $old
+        puts "ECO: [get_full_name $cell] kept as $old: a worst slack would fall below its floor"
+        return ""
+    }
+    return $old
+}
+
 # Pins over their slew limit, at most 100
 proc slew_violators {} {
     with_output_to_variable report { report_check_types -max_slew -violators -no_line_splits -max_count 100 }
@@ -70,9 +85,8 @@ proc slew_violators {} {
 }
 
 # The driver of each pin over its slew limit is swapped to its faster twin,
-# twice at most, so long as neither worst slack falls below its floor: the
-# margin, or the worst slack before the swap where that is lower. Returns
-# the swaps kept, each a list of cell name, old master and twin.
+# twice at most, under the slack floors (swap_under_floors). Returns the
+# swaps kept, each a list of cell name, old master and twin.
 proc swap_slew_drivers {setup_margin hold_margin} {
     set kept {}
     foreach name [slew_violators] {
@@ -91,14 +105,8 @@ proc swap_slew_drivers {setup_margin hold_margin} {
             if {[lsearch -exact [slew_violators] $name] < 0} break
             set twin [vt_twin [[master_of $inst] getName] 1]
             if {$twin eq ""} break
-            set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
-            set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
-            set old [swap $inst $twin]
-            if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
-                swap $inst $old
-                puts "ECO: [get_full_name $inst] kept as $old: a worst slack would fall below its floor"
-                break
-            }
+            set old [swap_under_floors $inst $twin $setup_margin $hold_margin]
+            if {$old eq ""} break
             lappend kept [list [get_full_name $inst] $old $twin]
             puts "ECO: [get_full_name $inst] $old -> $twin, for the slew at $name"
         }
