@@ -327,7 +327,8 @@ ci-early:
 # own, or with ECO_SPEF_DIR set, from a sign-off run's SS.spef and FF.spef.
 ECO_VARIANT = $(OUTLINE)_eco
 ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
-ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_router.tcl flow/eco_clean.tcl $(FINAL_INPUTS)
+ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_router.tcl flow/eco_clean.tcl \
+              eco/vt_eco.tcl eco/vt_twins.tcl $(FINAL_INPUTS)
 ECO_SPEF    = $(ECO_RESULTS)/5_route.spef
 ECO_EXTRACT = $(if $(ECO_SPEF_DIR),true,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
               RUN_LOG_NAME_STEM=eco_extract ECO_DB=$(RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF))
@@ -338,25 +339,33 @@ ECO_ROUTE   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/
               ECO_REPAIRED=$(ECO_RESULTS)/5_1_eco_repaired.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb
 ECO_CLEAN   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=eco_clean \
               ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DRC=$(WORK)/reports/asap7/kannur_csb/$(ECO_VARIANT)/eco_drc.rpt
+# Last, threshold-voltage swaps on the routed result (eco/vt_eco.tcl, the
+# reduced outline's whole ECO), with the parasitics of its final routing:
+# they bring the port registers' clocks toward their mean, which the
+# repair above does not see (run r22's first sign-off after the ECO failed
+# port skew alone, 60.0 ps against 47.05 ps), and touch no wire.
+ECO_VT      = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/vt_eco.tcl RUN_LOG_NAME_STEM=eco_vt \
+              ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/eco.spef
 ECO_FINISH  = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
               cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
-              $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && $(ECO_CLEAN) && $(ECO_FINISH)
+              $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && $(ECO_CLEAN) && $(ECO_VT) && $(ECO_FINISH)
 
 # The reduced outline's ECO swaps cells to their twins of another threshold
 # voltage on its routed database, moving no cell and routing nothing, so its
-# wires, fill and supply connections stand as routed (eco/reduced_eco.tcl
-# gives the reason). Its script replaces the full outline's two in the
-# inputs, which leaves the full outline's stamps standing.
+# wires, fill and supply connections stand as routed (eco/vt_eco.tcl gives
+# the reason). Its inputs are its own, which leaves the full outline's
+# stamps standing.
 ifeq ($(OUTLINE),reduced)
-ECO_INPUTS  = flow/eco_extract.tcl eco/reduced_eco.tcl eco/vt_twins.tcl $(FINAL_INPUTS)
-ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/reduced_eco.tcl RUN_LOG_NAME_STEM=eco \
+ECO_INPUTS  = flow/eco_extract.tcl eco/vt_eco.tcl eco/vt_twins.tcl $(FINAL_INPUTS)
+ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/vt_eco.tcl RUN_LOG_NAME_STEM=eco \
               ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF)
 ECO_ROUTE   = true
 ECO_CLEAN   = true
+ECO_VT      = true
 endif
 
-.PHONY: eco eco-now eco-clean-now eco-repair
+.PHONY: eco eco-now eco-clean-now eco-vt-now eco-repair
 eco: route $(WORK)/settings-final.mk
 	@new=$$($(call digest,$(ECO_INPUTS),$(RESULTS)/route.stamp,)) || exit 1; \
 	if [ -f $(RESULTS)/eco.stamp ] && [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(RESULTS)/eco.stamp)" = "$$new" ]; then \
@@ -373,7 +382,11 @@ eco-now:
 # The ECO's last steps, from the cleanup of the router's markers on, on the
 # ECO's routed database as it stands, without stamps
 eco-clean-now:
-	$(ECO_CLEAN) && $(ECO_FINISH)
+	$(ECO_CLEAN) && $(ECO_VT) && $(ECO_FINISH)
+
+# The threshold-voltage step and the finish alone, in the same way
+eco-vt-now:
+	$(ECO_VT) && $(ECO_FINISH)
 
 eco-repair:
 	@mkdir -p $(ECO_RESULTS)

@@ -90,8 +90,8 @@ All signal pins are 0.024 um wide and reach 0.192 um into the block from its
 edge. They sit on the routing tracks, so the spacing between neighbours varies
 by one track pitch (0.048 um on M4 and M5) around its mean. Buses run from bit
 0. West and east pins are ordered from north to south, and north and south
-pins from west to east, as given in the following table (run r18's
-abstract).
+pins from west to east, as given in the following table (run r22's
+abstract, the same as run r18's).
 
 =====  =====  ====  ===========================  ===========  =================================================
 Edge   Layer  Pins  Span (um)                    Mean pitch   Order
@@ -112,7 +112,7 @@ South  M5     14    x = 198.300 to 210.780       0.960 um     ``tx_valid``, ``tx
 South pins lie on the die's lower edge, at y = 0 in the full outline and at
 y = 8.64 in the reduced one, with the same x coordinates. The lowest west and
 east pins are at the same height in both outlines. The clock, reset and scan
-enable pins are given in the following table (pin centres, run r18's
+enable pins are given in the following table (pin centres, run r22's
 abstract).
 
 ================  ==============
@@ -158,15 +158,15 @@ starts, and may be released in either order.
 
 The clock insertion delays, from the clock pin to the registers, are given in
 the following table. The first two rows come from the clock-pin arcs of the
-timing models of section 10, written from run r18's routed database, without
-derate, for a rising edge. The last row gives the mean clock arrival at the
+timing models of section 10, written from run r22's routed database after
+its ECO, without derate, for a rising edge. The last row gives the mean clock arrival at the
 registers and its skew in the sign-off of run r18.
 
 ==========================  =====================  =====================
 Figure                      SS                     FF
 ==========================  =====================  =====================
-``clk_core``                339.2 to 514.8 ps      208.0 to 345.3 ps
-``clk_reg``                 57.8 to 66.3 ps        35.7 to 42.3 ps
+``clk_core``                357.2 to 522.9 ps      217.5 to 335.1 ps
+``clk_reg``                 77.7 to 87.3 ps        47.5 to 54.3 ps
 ``clk_core``, sign-off      514 ps, skew 116 ps    297 ps, skew 96 ps
 ==========================  =====================  =====================
 
@@ -178,7 +178,7 @@ register. Each budget counts from the mean clock arrival at the block's
 registers, and the constraints give the delay against the clock pin of the
 register nearest that mean. The inputs are driven by a ``BUFx2_ASAP7_75t_R``
 and every output drives 5 fF. The budgets of the func mode are given in the
-following table, each from 0 (min) to the value shown (max), as in run r18's
+following table, each from 0 (min) to the value shown (max), as in run r22's
 constraints.
 
 ====================================================  =====  =========  ==============
@@ -199,30 +199,32 @@ ports get 4.0 ns each way. The resets and ``scan_en`` have no budget.
 
 The timing models give what the block asks at its pins, against the clock at
 its clock pin. Their worst figures by interface are given in the following
-table (run r18, without derate or uncertainty, clock-to-output at 5 fF). A
+table (run r22, without derate or uncertainty, clock-to-output at 5 fF). A
 positive hold figure means that the data must stay that long after the clock
 edge at the block's pin, because of the block's clock insertion delay.
 
 =====================================  ======================  ======================
 Ports                                  SS                      FF
 =====================================  ======================  ======================
-``in_*``, setup and hold               -67.4 ps, 328.7 ps      -105.0 ps, 211.2 ps
-``gmp_*``, setup and hold              -182.3 ps, 277.0 ps     -143.4 ps, 188.8 ps
-``out_*``, clock to output             558.5 to 678.4 ps       324.5 to 380.2 ps
-``tx_*``, clock to output              584.7 to 613.4 ps       346.8 to 359.8 ps
-``reg_*`` inputs, setup and hold       129.6 ps, 22.0 ps       80.4 ps, 22.0 ps
-``reg_*`` outputs, clock to output     195.9 to 292.6 ps       107.0 to 153.0 ps
-``scan_in[14:0]``, setup and hold      -100.6 ps, 336.6 ps     -110.8 ps, 212.4 ps
-``scan_out[14:0]``, clock to output    576.1 to 636.2 ps       346.8 to 382.9 ps
+``in_*``, setup and hold               -157.6 ps, 318.2 ps     -144.7 ps, 210.6 ps
+``gmp_*``, setup and hold              -205.2 ps, 337.8 ps     -151.9 ps, 211.6 ps
+``out_*``, clock to output             583.0 to 697.2 ps       340.2 to 401.3 ps
+``tx_*``, clock to output              619.2 to 636.0 ps       372.3 to 378.9 ps
+``reg_*`` inputs, setup and hold       123.4 ps, 41.5 ps       58.4 ps, 33.8 ps
+``reg_*`` outputs, clock to output     219.6 to 339.1 ps       122.1 to 173.2 ps
+``scan_in[14:0]``, setup and hold      -147.2 ps, 327.6 ps     -129.5 ps, 212.0 ps
+``scan_out[14:0]``, clock to output    526.7 to 609.8 ps       327.7 to 372.7 ps
 =====================================  ======================  ======================
 
 The reduced outline's models, written the same way from run r20-reduced's
-final database (``make views OUTLINE=reduced``, printed by
-``scripts/integration_tables.py build/views/reduced``), give the figures
-of the following table. Its own tree gives other insertion delays
-(clk_core 343.5 to 484.3 ps at SS and 214.7 to 312.9 ps at FF, against
-339.2 to 514.8 ps and 208.0 to 345.3 ps), so a top that holds both
-revisions must be balanced to the one it instantiates.
+final database on the RTL before commit 4f100d2 (``make views
+OUTLINE=reduced``, printed by ``scripts/integration_tables.py
+build/views/reduced``), give the figures of the following table. Its own
+tree gives other insertion delays (clk_core 343.5 to 484.3 ps at SS and
+214.7 to 312.9 ps at FF, against the full outline's 357.2 to 522.9 ps and
+217.5 to 335.1 ps in run r22), so a top that holds both revisions must be
+balanced to the one it instantiates. The reduced outline has not been
+routed on the current netlist, so these figures will change.
 
 =====================================  ======================  ======================
 Ports, reduced outline                 SS                      FF
@@ -333,23 +335,22 @@ build/views/ followed by the outline's name. The abstract, netlist and
 parasitics come from one OpenROAD session, and each model and each mode's
 constraints from a session of its own. A model is written with one corner's
 libraries loaded, since with both loaded the fast model can take the slow
-corner's clock-to-output. The views of run r18's database (full outline) are
-given in the following table.
+corner's clock-to-output. The views of run r22's database after its ECO
+(full outline) are given in the following table.
 
 =====================  ===========  ============================================
 File                   Size         Content
 =====================  ===========  ============================================
-kannur_csb.gds         190,232,424  layout, as streamed by the flow
-kannur_csb.lef         116,989      abstract, obstructing the whole outline
-                                    in r18 (section 8 gives the current
-                                    form)
-kannur_csb_ss.lib      616,896      timing model at SS, 0.63 V, 100 C
-kannur_csb_ff.lib      615,569      timing model at FF, 0.77 V, 0 C
-kannur_csb.v           15,964,985   gate netlist
-kannur_csb_ss.spef     241,377,906  parasitics for SS
-kannur_csb_ff.spef     241,377,906  parasitics for FF
-kannur_csb.func.sdc    326,535      func mode constraints
-kannur_csb.shift.sdc   322,602      shift mode constraints
+kannur_csb.gds         192,269,196  layout, as streamed by the flow
+kannur_csb.lef         119,359      abstract, open over the keep-out and
+                                    the supply straps (section 8)
+kannur_csb_ss.lib      617,020      timing model at SS, 0.63 V, 100 C
+kannur_csb_ff.lib      615,587      timing model at FF, 0.77 V, 0 C
+kannur_csb.v           16,031,168   gate netlist
+kannur_csb_ss.spef     244,887,832  parasitics for SS
+kannur_csb_ff.spef     244,887,832  parasitics for FF
+kannur_csb.func.sdc    327,541      func mode constraints
+kannur_csb.shift.sdc   316,998      shift mode constraints
 =====================  ===========  ============================================
 
 The sizes are in bytes. The netlist leaves out taps, fillers and decaps,
@@ -363,8 +364,9 @@ The models are written in the func mode from its constraints without the
 driving cell, since a model counts the driving cell into every arc from the
 port, the clock ports' included, and the top adds its own driver. They carry
 no derate and no uncertainty. With the block's 5% derate, the setup and hold
-arcs of ``in_valid`` at SS come out 32 ps and 31 ps more demanding in a path
-report on run r18's views, counted from the clock pin as in the models. The
+arcs of ``in_valid`` at SS came out 32 ps and 31 ps more demanding in a path
+report on run r18's views, counted from the clock pin as in the models; the
+report was not repeated on run r22's views. The
 models have no arc for ``scan_en``, which the func mode holds at 0.
 
 The SDC files hold each mode's constraints, with the register nearest the
@@ -383,11 +385,12 @@ fail on that pin alone. ``make check-views-bad`` holds the abstract checks to
 trimmed abstracts without a routed block, and CI runs it.
 
 Read together in OpenSTA, outside ``make check-views``, the netlist, the SS
-parasitics and the func constraints of run r18 give a worst setup slack of
+parasitics and the func constraints of run r18 gave a worst setup slack of
 +5.25 ps with no negative slack, and with the FF libraries and parasitics a
 worst hold slack of +2.785 ps, the figures of run r18's sign-off. Of the
-drivers, 3,104 have no parasitics: 2,973 dummy clock loads with no output net
-and 131 register-file outputs whose nets have no load.
+drivers, 3,104 had no parasitics: 2,973 dummy clock loads with no output net
+and 131 register-file outputs whose nets have no load. This reading was not
+repeated on run r22's views.
 
 11. Not checked
 ===============

@@ -2,7 +2,7 @@
 # vt_twins.tcl  Threshold-voltage twins, shared by the ECO scripts
 # ============================================================================
 
-# Sourced by eco/reduced_eco.tcl and flow/eco.tcl after the database, the
+# Sourced by eco/vt_eco.tcl after the database, the
 # libraries and the parasitics are loaded, with ::db set to the database.
 # A cell's _R, _L and _SL masters have the same size and pin shapes (checked
 # at each swap), so a swap needs no new placement and no new routing.

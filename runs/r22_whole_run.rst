@@ -153,10 +153,10 @@ from the new routing's extraction was far from the repair's view:
 The make was stopped at 00:55 in the flow's final report, before the
 stage's stamp was written, so ``make eco OUTLINE=full`` runs the whole ECO
 again from the routed database, which its stamp keeps. The hold endpoint
-needs a repair that the script does not make yet (insert_buffer with a
+needed a repair that the script did not make yet (insert_buffer with a
 delay cell at the endpoint, or a slower twin on the path as in the
 reduced outline's ECO), and the setup lost in the ECO's routing, with the
-violations on the rerouted scan-enable and new nets, has to be traced
+violations on the rerouted scan-enable and new nets, had to be traced
 before the next ECO.
 
 The worst path after the ECO's routing, read from its final database
@@ -166,9 +166,140 @@ delay cells, ``wire27117`` and ``wire27114``, that the ECO's first
 repair_design had inserted as wire buffers. They drove 12.7 and 14.5 fF
 at 294 and 273 ps of slew, 159 and 129 ps of delay. The script had freed
 the delay cells for its hold repair before repair_design. flow/eco.tcl now
-frees them for the hold repair alone, a change that has not been run.
+frees them for the hold repair alone, a change run in the second form
+below.
 Their nets (net27114 to net27118) carried most of the router's
 violations.
+
+The ECO run again
+-----------------
+
+``make eco OUTLINE=full`` ran four more times on the same routed
+database (stamps from synthesis to detailed routing held), on 12
+threads. In each, extraction and the repair read setup -13.79 ps and hold
+-1.09 ps before the repair, the hold repair inserted 7 buffers and left
+``u_packer.append_data[53]$_DFF_P_/SI`` at -1.09 ps (RSZ-0064), setup
+repair swapped 2 cells to their faster twins and reached +8.02 ps, and
+the router stopped twice with DRT-1231 at the same untouched scan-enable
+pins as before, each time running again after that net's wires were
+removed (net23749, then net23950).
+
+Second form (commit 69eef23 and the hold mend; not committed by itself).
+The delay cells were free for the hold repair alone, and a new step put a
+delay cell (HB1xp67, RVT) ahead of each hold endpoint that the repair
+left, for up to three rounds. The first repair_design, with its 10%
+margin, buffered seven nets that were under the limits (the report
+before the repair lists no pin over them): four BUFx2 repeaters
+(wire27116 to wire27119) on long scan and clock-gate enable nets, one
+BUFx16f on a net of 73 loads, one more BUFx2. The mend put three cells
+ahead of the same pin: once the first was in, its nets had lost their
+routed parasitics and the timer read the wire-load model (-13.69 ps, then
+-2.00 ps). The route stage's one marker net, ``scan_in_buffered_11``, was
+routed again too. 18 cells new, resized or moved, 35 nets rerouted. The
+router's third run went from 268 violations after pass 0 to 52, 47 and 46,
+and kept 46 to its last pass (22 min 5 s, peak 33.8 GB): 29 on the
+repeaters' nets, which ran north-south along x = 50 to 52 um between y =
+72 and 124 um, and 9 on net23749. The timing from the routing's
+extraction read setup +5.58 ps and hold +5.04 ps; the earlier -32.83 ps
+did not come back, since no delay cell was a wire buffer.
+
+Third form (not committed). repair_design with no margin, the margin
+sought by swapping each driver over 90% of the 320 ps limit to its faster
+twin (7 drivers; two pins were left between 288 and 320 ps), one round
+of the hold mend, and twins swapped in place keeping their wires (9
+cells). A second repair_design after setup repair first stopped the stage
+with RSZ-0074 (no tree from the global routes of net17752, to 1 pin of
+11) and was dropped. 8 cells new, resized or moved, 17 nets rerouted. The
+router went from 424 violations after pass 0 to 98, 93 and 92, and kept
+92 (21 min 36 s, peak 34.1 GB): 39 of them on the output nets of three
+buffers swapped in place with their wires kept (net21753 of place21754,
+net18633 of place18634, net18650 of place18651), 21 on net22567 and 15
+on net23749. Setup +6.42 ps and hold +5.15 ps from its
+extraction. The make was stopped in the fill step.
+
+Fourth form (commit c036d75, as run). repair_design with no margin and
+no second repair_design; twins swapped in place lose their wires as
+before; one round of the hold mend; the route stage's marker net routed
+again. The repair inserted the 7 hold buffers and the delay cell
+``eco_hold_1`` (HB1xp67, RVT) ahead of ``u_packer.append_data[53]`` pin
+SI, whose setup slack there was 322.74 ps, and swapped 2 cells: 10 cells
+new, resized or moved, 21 nets rerouted, setup +8.02 ps and hold +5.04
+ps in the repair's view. The router's third run went from 142 violations
+after pass 0 to 21 after pass 1 and kept 21 to its last pass (20 min 0 s,
+peak 34.1 GB): 15 on net23749 (shorts and end-of-line spacing to
+untouched nets and to a leaf clock net of the registers' offset tree), 3
+shorts of ``_012902_``, and single shorts elsewhere, among them the
+rerouted ``scan_in_buffered_11`` to ``_073151_`` on M4. Setup +6.45 ps
+and hold +5.15 ps from its extraction.
+
+The router, on a routed block, reroutes only near the nets that were
+opened, and the old wires in its way stay, so a new stage,
+flow/eco_clean.tcl (``make eco-clean-now`` on the ECO's routed database,
+the same step that ``make eco`` now runs after the ECO's router), removed
+the wires of the 15 signal nets that the 21 markers name on either side,
+clock nets among them, and ran the router again with the fill taken out.
+It met no DRT-1231 and went from 108 violations after pass 0 to 1 and
+then 0 (20 min 4 s, peak 33.5 GB). The timing from the new routing's
+extraction:
+
+.. code-block:: none
+
+   ECO: round 1 ended with 0 violations
+   ECO: after repair and routing
+   worst slack max 6.02
+   worst slack min 5.15
+   tns max 0.00
+
+The fourth form ran at the scripts of c036d75 but for two things that the
+commit changed after the run started: the routing and finish of
+flow/eco_route.tcl, which the commit moved unchanged into
+flow/eco_router.tcl to share with the cleanup stage, and two figures in
+a comment of flow/eco.tcl. The ECO's stamp therefore does not match
+c036d75, and the next ``make eco OUTLINE=full`` runs the ECO again; at
+the same thread count it is expected to give the same database, which
+has not been seen.
+
+
+First sign-off
+--------------
+
+``make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--record`` (the
+sign-off run and the project's own checks on the ECO's results as they
+stood, without the flow's stamps) ran at 04:32 beside ``make views
+OUTLINE=full`` and ended in 61 min with SIGNOFF FAIL: 27 checks passed,
+frozen, antenna, rebuilt, levels, faults and record not applicable, and
+clocks failed on one item:
+
+.. code-block:: none
+
+   PASS  routing      6 of 6 items passed, 1282 s
+   FAIL  clocks       15 of 16 items passed, 3298 s
+           fail port_skew/func/SS/clk_core: 0.059992 ns (at most 0.04705), u_phase.tx_valid$_SDFF_PP0_/CLK at 0.5785, mean 0.5185; 15 of 660 port registers over
+
+Its figures (report.json): setup +6.02 ps at func SS, +256.9 ps at TT,
++295.3 ps at FF, shift +624.0 ps at SS; hold +5.54 ps at FF, +13.2 ps at
+TT, +18.1 ps at SS; 0 router violations and 0 DRC violations (79,009
+markers in the 17 rules that stock blocks break too, not judged); IR drop
+2.01% (14.0 mV); power 222.0 mW at TT (177.2 mW in the macros); clock
+latency 518.5 ps at SS, skew 135.5 ps, clock slew 46.9 ps; 109,951 placed
+cells, 19,585 um2 of cells, 1,200,129 um of wire and 1,437,878 vias;
+gate-level simulation 24 of 24, equivalence and rtl passed (rtl: 251 of
+86,162 compare points rest on 20,000 random cycles). The run wrote
+runs/signoff.csv with these figures (--record). The project's own checks
+passed: latency 8 cycles (limit 9), floorplan (0 rules failed), scan shift
+and four-state.
+
+``make views OUTLINE=full`` on the same results passed ``make
+check-views`` (VIEWS PASS; the copy without scan_en rejected on that pin
+alone).
+
+The full outline's ECO repairs setup, hold and slew, and port skew is not
+among them. The ECO now ends with eco/vt_eco.tcl, the reduced outline's
+threshold-voltage ECO (renamed from reduced_eco.tcl), whose first step
+brings each port register's clock toward its clock's mean by its leaf and
+branch buffers, on the cleaned routing with its parasitics (``make
+eco-vt-now OUTLINE=full``).
+
 
 5. Reduced outline to global routing
 ====================================

@@ -40,3 +40,4 @@ r21-reduced,2026-12-24,27959ff then 0365c0e then e36329d,322.92x152.82,2,eco,,,2
 r22-checks,2026-12-24,5598c18,,2,bench,,,,,,,,"signoff run --only lock design bench coverage mutants on the RTL of 4f100d2 (store write address in 10 bits; assertions held off while scan_en is high) with the bench's broken-map and shift tests (in the regreset and corereset runs): all passed; bench 16 of 16 with 22.7 s of RTL simulation; lines 100% branches 99.27%; mutants 29 of 30 and 19 of 20 (survivors 5 and 96); on a551777 the same bench failed corereset (store collision assertion during the shift) and regreset (client 0 word 6 was client 1's word 359); CI passed at 5598c18 in 14m40s"
 r22,2026-12-24,4f100d2 then 1c0496f,322.92x161.46,2,route,,,15.42,0,5.08,0,,"full outline on the RTL of 4f100d2 from an empty build folder (12 threads): synthesis to tree as r18 in shape (tree setup -22.56 ps hold +8.60 ps after 2174 hold buffers); global routing no overflow 33.02% of capacity 1449590 um setup +15.42 ps (98 endpoints under the 35 ps margin) hold +5.08 ps; detailed routing 49523 8125 6272 606 175 92 19 18 18 after passes 0 to 8 (4h13m, peak 39.8 GB; r18 48412 to 0 at pass 7), then stubborn-tiles passes to 1 violation after pass 63 (4h59m53s, peak 40.8 GB; M2 spacing of scan_in_buffered_11 to the keep-out's obstruction); ECO with per-corner parasitics setup -13.79 to +8.02 ps, hold -1.09 ps left at u_packer.append_data[53]/SI (RSZ-0064), 15 cells, router restarted twice after DRT-1231 and ended with 66 violations after 45 passes; after its routing setup -32.83 ps hold -1.59 ps; make stopped in the final report before the ECO stamp; not signed off"
 r22-reduced,2026-12-24,1c0496f,322.92x152.82,2,grt,,,28.69,0,5.05,0,,"reduced outline on the RTL of 4f100d2 with the full outline's chain order (scan_order.txt from r22's tree, 27583 flops), floorplan to global routing beside the full outline's router (12 threads): tree hold 2582 buffers, setup +20.15 ps hold +0.48 ps; global routing no overflow 31.63% of capacity 1319170 um setup +28.69 ps (6 endpoints under the 35 ps margin) hold +5.05 ps (41 buffers), 11m44s; not routed"
+r22-eco,2026-12-25,c036d75,322.92x161.46,2,eco,,,6.02,0,5.15,0,0,"ECO of the full outline run again four times on r22's routed database (12 threads): every form read setup -13.79 ps hold -1.09 ps, inserted 7 hold buffers (u_packer.append_data[53]/SI left at -1.09 ps, RSZ-0064) and swapped 2 cells for setup (+8.02 ps), and its router stopped twice with DRT-1231 at untouched scan-enable pins (net23749, net23950); second form (HB cells for hold only, up to 3 mend rounds, 10% slew margin in repair_design): 6 buffers on nets under the limits, router kept 46 (29 on the repeaters' nets), setup +5.58 ps hold +5.04 ps; third form (no margin, margin by twin swaps with wires kept): router kept 92 (39 on the nets of 3 buffers swapped in place), stage stopped in fill; fourth form (c036d75: no margin, one mend round, a delay cell ahead of the SI pin): router kept 21 (15 on net23749) setup +6.45 ps hold +5.15 ps; cleanup stage (flow/eco_clean.tcl, make eco-clean-now) removed the wires of the 15 signal nets that the 21 markers name and routed again: 108 after pass 0 then 0 in 20m04s peak 33.5 GB; setup +6.02 ps hold +5.15 ps from its extraction"

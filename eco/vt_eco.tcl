@@ -1,10 +1,16 @@
 # ============================================================================
-# reduced_eco.tcl  Threshold-voltage ECO on the reduced outline's routed block
+# vt_eco.tcl  Threshold-voltage ECO on a routed block
 # ============================================================================
 
-# Run through the flow's 'run' target in place of flow/eco.tcl and
-# flow/eco_route.tcl, for the reduced outline only (make eco OUTLINE=reduced).
-# It changes no placement and no wire: each change replaces a cell by its
+# Run through the flow's 'run' target: for the reduced outline in place of
+# flow/eco.tcl and flow/eco_route.tcl (make eco OUTLINE=reduced), and for the
+# full outline as the ECO's last step, on its routed and cleaned result with
+# the parasitics of that routing (flow/eco_router.tcl writes them). For the
+# full outline its port-register step is the one that counts: the repair
+# of flow/eco.tcl does not see port skew, and run r22's first sign-off
+# after its ECO failed on it alone (60.0 ps at u_phase.tx_valid against
+# 47.05 ps, 15 of 660 port registers over). It changes no placement and no
+# wire: each change replaces a cell by its
 # twin of another threshold voltage (the _R, _L and _SL masters of one cell
 # have the same size and pin shapes, which the script checks), so the
 # detailed route, fill and supply connections stand as routed.

@@ -11,11 +11,11 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![Routed layout of kannur_csb](doc/images/kannur_csb_route.png)
 
-The picture is the routed layout of run r15 after its ECO, on the RTL
-before 4f100d2 (322.92 x 161.46 um, signal layers M2 to M7, made by `make
-final-image`): the elastic
-store's 15 macros in the middle, the context and leftover macros along the
-south, and the empty keep-out at the north-east corner.
+The picture is the routed layout of run r22 after its ECO's cleanup, on
+the RTL of 4f100d2 (322.92 x 161.46 um, signal layers M2 to M7, made by
+`make final-image`): the elastic store's 15 macros in the middle, the
+context and leftover macros along the south, and the empty keep-out at
+the north-east corner.
 
 ## Status
 
@@ -33,28 +33,44 @@ an empty build folder at 12 threads. Global routing ended with no overflow
 at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps. Detailed routing
 ended after its last pass in 5 h 0 min (peak 40.8 GB; r18 reached 0 at
 pass 7 in 3 h 29 min) with one violation, an M2 wire of the buffered
-`scan_in[11]` 13 nm from the keep-out's routing obstruction. Its ECO,
-which reads the routed parasitics for each corner by name, took setup
-from -13.79 to +8.02 ps and left one hold endpoint at -1.09 ps
-(`u_packer.append_data[53]`, pin SI), which the script cannot repair yet.
-The ECO's router restarted twice after DRT-1231 at untouched scan-enable
-pins and ended with 66 violations, and the timing from its routing read
-setup -32.83 ps and hold -1.59 ps. The worst path ran through two HB1xp67
-delay cells that the ECO's repair_design had used as wire buffers, whose
-nets carried most of the violations; flow/eco.tcl now frees the delay
-cells for its hold repair alone, not yet run. The stage was stopped
-before its stamp, and sign-off has not run.
-Run r22-reduced took the reduced outline to global routing beside it: no
-overflow at 31.63% of capacity, setup +28.69 ps and hold +5.05 ps.
+`scan_in[11]` 13 nm from the keep-out's routing obstruction.
 
-The reduced outline has not been laid out on the RTL of 4f100d2 beyond
-global routing (run r22-reduced). Its last routed run, r21-reduced on the RTL before it, had the
-full outline's scan chain order, and a partial sign-off passed `[frozen]`
-there and failed on one slew (0.3219 ns against 0.32 ns) and one hold miss
-(-0.83 ps at SS on scan_in[14]). The reduced outline's ECO now swaps the
-driver of each pin over its slew limit to its faster twin, and every ECO
-script reads the routed parasitics for each corner by name, as sign-off
-gives them. Whether that closes the hold miss has not been seen.
+Its ECO (record, section 4) took five forms on that routed database. In
+its last form (commit c036d75) the repair buffers only pins over their
+limits, puts a delay cell ahead of the one hold endpoint that
+repair_timing leaves (`u_packer.append_data[53]`, pin SI, -1.09 ps), and
+reroutes the route stage's marker net; the ECO's router, restarted twice
+after DRT-1231 at untouched scan-enable pins, kept 21 markers, 15 of them
+on a rerouted scan-enable net, and a new cleanup stage
+(flow/eco_clean.tcl) that removes the wires of every net that those
+markers name and routes them again brought them to 0 in one round (20
+min). Timing from that routing's extraction: setup +6.02 ps, hold +5.15
+ps.
+
+Its first sign-off run (`make signoff-now SIGNOFF_REDUCED=no
+SIGNOFF_ARGS=--record`, commit c036d75's flow) gave **SIGNOFF FAIL on one
+item**: 27 checks passed, among them routing (0 violations), drc, lvs,
+equivalence, gate-level simulation (24 of 24), slack (setup +6.0 ps at
+func SS, hold +5.5 ps at FF), electrical, ir (2.01%) and power (222.0 mW),
+and clocks failed on port skew: 60.0 ps at `u_phase.tx_valid` against
+47.05 ps, 15 of 660 port registers over. The project's own checks passed
+(latency 8 cycles, floorplan, scan shift, four-state). The ECO now ends
+with the threshold-voltage step of eco/vt_eco.tcl (the reduced outline's
+ECO, renamed), which moves the clocks of port registers far from their
+mean by swapping their leaf and branch buffers and touches no wire; it
+is running on that result, with a second sign-off run to follow.
+
+Run r22-reduced took the reduced outline to global routing beside the
+full outline's router: no overflow at 31.63% of capacity, setup +28.69 ps
+and hold +5.05 ps. The reduced outline has not been laid out on the RTL
+of 4f100d2 beyond that. Its last routed run, r21-reduced on the RTL before
+it, had the full outline's scan chain order, and a partial sign-off
+passed `[frozen]` there and failed on one slew (0.3219 ns against 0.32 ns)
+and one hold miss (-0.83 ps at SS on scan_in[14]). The reduced outline's
+ECO now swaps the driver of each pin over its slew limit to its faster
+twin, and every ECO script reads the routed parasitics for each corner by
+name, as sign-off gives them. Whether that closes the hold miss has not
+been seen.
 
 The earlier sign-offs (runs r15 and r18 of the full outline, release 1.0)
 and the reduced runs r17-reduced to r21-reduced are of the RTL before
@@ -63,33 +79,31 @@ the tables below, marked with their runs, until run r22's replace them.
 
 What stands against closure:
 
-- The full outline on run r22's block: an ECO that mends the hold
-  endpoint it leaves (a delay cell at the endpoint or a slower twin on the
-  path), keeps the setup that its repair reaches through its routing, and
-  routes clean, then `make signoff SIGNOFF_REDUCED=no
-  SIGNOFF_ARGS=--record` on its results and the release run. The routed
-  database before the ECO (build/flow/results/asap7/kannur_csb/full,
-  5_route.odb) is kept by its stamps.
+- The full outline on run r22's block: the second sign-off run after the
+  threshold-voltage step, and the release run. A `make eco OUTLINE=full`
+  runs the whole ECO again, since its inputs changed while it ran (record,
+  section 4); the routed database before the ECO
+  (build/flow/results/asap7/kannur_csb/full, 5_route.odb) is kept by its
+  stamps.
 - The reduced outline on the RTL of 4f100d2: detailed routing (4 h 5 min
   in r21-reduced), ECO, `make signoff-reduced SIGNOFF_ARGS=--record`, the
   pin comparison and the release run. Both detailed routes (about 4 h
   each at 38 to 40 GB) cannot run side by side here and do not fit one
   working session one after the other.
-- The hand-off views of both outlines on the new netlist. The abstract now
-  leaves the keep-out open and the supply straps reachable. Written by
-  flow/views.tcl from run r22's routed database before its ECO, it passed
-  the abstract and netlist checks of scripts/check_views.py (68 rectangles
-  on 16 layers, none in the keep-out, none of the 38 supply shapes
-  covered); the other views were not checked there. The
-  integration datasheet's figures are still those of run r18's views,
-  final database and sign-off.
+- The hand-off views of the reduced outline on the new netlist. The full
+  outline's views, written by `make views` from run r22's result before
+  the threshold-voltage step, passed `make check-views` (VIEWS PASS, and
+  the copy without scan_en rejected on that pin alone); the integration
+  datasheet's full-outline figures of sections 3, 4, 5 and 10 are from
+  them.
 - No single `make signoff` of both outlines has ended from a clean
   checkout.
-- The full outline's ECO router meets DRT-1231 at an untouched scan
-  flop's pin and is restarted once (r15, r18). On the reduced outline it
-  met a new one in each of three runs and the stage failed (run
-  r19-reduced, runs/r19_reduced.rst); its cause is not known. The reduced
-  outline's ECO avoids the router altogether.
+- The ECO router meets DRT-1231 at untouched scan-enable pins: twice in
+  every ECO of run r22, at the same two pins, each time restarted with
+  that net's wires removed; on the reduced outline it failed the stage
+  (run r19-reduced, runs/r19_reduced.rst). Its cause is not known. The
+  rerouted scan-enable net then carried most of the router's last markers,
+  which the cleanup stage removed in run r22.
 
 **RTL freeze** is declared on the RTL of commit 4f100d2 (rtl/ and sim/
 are unchanged since, as are design.json's files and clocks). From here an
@@ -271,7 +285,7 @@ r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
 under the margin and hold +5.03 ps (runs/r18_reduced.rst). Run
 r19-reduced routed that database to no violation in 16 passes and 4 h 13
 min, and its ECO failed in the router (runs/r19_reduced.rst). The
-reduced outline's ECO is therefore its own (eco/reduced_eco.tcl, selected
+reduced outline's ECO is therefore its own (eco/vt_eco.tcl, selected
 by the Makefile for `OUTLINE=reduced`): it swaps cells to their twins of
 another threshold voltage, whose size and pin shapes it compares first, so
 the routed block's wires, fill and supply connections stand. It first
@@ -394,8 +408,10 @@ Other targets:
 | `make scan-shift` | scan shift simulation of a layout, with its two bad cases |
 | `make place-image`, `make final-image` | pictures of the placed and routed layout |
 | `make drc-map` | detailed-routing violations by type, layer and place |
-| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, in a variant of its own that sign-off reads; with `OUTLINE=reduced`, threshold-voltage swaps only (eco/reduced_eco.tcl) |
+| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, its routing, the cleanup of the router's last markers and the threshold-voltage step, in a variant of its own that sign-off reads; with `OUTLINE=reduced`, threshold-voltage swaps only (eco/vt_eco.tcl) |
 | `make eco-now`, `make eco-repair` | the ECO on the results as they stand, without stamps; its repair alone, which routes and keeps nothing |
+| `make eco-clean-now`, `make eco-vt-now` | the ECO's last steps on its routed result as it stands, from the cleanup or from the threshold-voltage step on, without stamps |
+| `make signoff-now` | the sign-off run and the project's own checks on the results as they stand, without the flow's stamps |
 | `make synth-units` | cell counts by unit |
 | `make derive-outline` | full and reduced outlines from the floorplan's area |
 | `make views` | the top's views of the routed block in build/views/, with `make check-views` |
