@@ -152,19 +152,24 @@ proc best_swap {kind endpoint candidates} {
     return $best_gain
 }
 
-# Port registers whose clock strays from their mean: sign-off holds every
+# Port registers whose clock strays from the mean: sign-off holds every
 # register on a port path within 5% of the period of the mean arrival
 # (clocks, port_skew; 47.05 ps), and the first sign-off of run r20-reduced
-# found one of 660 at 57.67 ps. Each register beyond its limit (below) gets
-# its clock buffers, from the leaf up and at most three, swapped to faster
-# twins (late registers) or slower ones (early registers) until it is back
-# within it, so long as neither worst slack falls below its floor. Done
-# first, so that the timing steps below see the new tree.
+# found one of 660 at 57.67 ps. The mean is that of all the clock's
+# registers, as sign-off's report gives it (run r22's first sign-off:
+# "u_phase.tx_valid at 0.5785, mean 0.5185", the mean being the clock's
+# latency over its 27,589 registers); scan inputs and outputs are ports
+# too (660 port registers there, 631 without them). Each register beyond
+# its limit (below) gets its clock buffers, from the leaf up and at most
+# four, swapped to faster twins (late registers) or slower ones (early
+# registers) until it is back within it, so long as neither worst slack
+# falls below its floor. Done first, so that the timing steps below see the
+# new tree.
 
 proc clock_buffers {cell} {
     set buffers {}
     set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
-    while {[llength $buffers] < 3} {
+    while {[llength $buffers] < 4} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         if {[llength $driver] != 1} break
         set buffer [get_cells -of_objects $driver]
@@ -176,7 +181,7 @@ proc clock_buffers {cell} {
 }
 
 # Registers that capture from a data input or launch to a data output, by
-# the netlist's logic cones; clocks, resets and scan ports aside
+# the netlist's logic cones; clocks, resets and the scan enable aside
 proc cone_registers {nets forward} {
     set seen [dict create]
     set registers [dict create]
@@ -205,7 +210,7 @@ proc cone_registers {nets forward} {
 set input_nets {}
 set output_nets {}
 foreach bterm [$block getBTerms] {
-    if {[regexp {^(clk_|rst_|scan_)} [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[regexp {^(clk_|rst_|scan_en$)} [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} continue
     if {[$bterm getIoType] eq "INPUT"} { lappend input_nets [$bterm getNet] }
     if {[$bterm getIoType] eq "OUTPUT"} { lappend output_nets [$bterm getNet] }
 }
@@ -215,11 +220,14 @@ set on_port_paths [dict merge [cone_registers $input_nets 1] [cone_registers $ou
 # clk_core) for the difference from sign-off's view
 set port_skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 12}]
 set port_registers [dict create]
+set clock_pins [dict create]
 foreach cell [get_cells -filter "ref_name=~SDFH*" *] {
+    set clk [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set clock [get_full_name [get_property $clk clocks]]
+    dict lappend clock_pins $clock $clk
     set name [[sta::sta_to_db_inst $cell] getName]
     if {![dict exists $on_port_paths $name]} continue
-    set clk [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
-    dict set port_registers [get_full_name [get_property $clk clocks]] $name [list $cell $clk]
+    dict set port_registers $clock $name [list $cell $clk]
 }
 
 proc arrival {pin} { return [get_property $pin arrival_max_rise] }
@@ -227,12 +235,12 @@ proc arrival {pin} { return [get_property $pin arrival_max_rise] }
 dict for {clock registers} $port_registers {
     set limit [expr {max(0.05 * [get_property [get_clocks $clock] period], 30) - $port_skew_margin}]
     set sum 0.0
-    dict for {name entry} $registers {
-        set sum [expr {$sum + [arrival [lindex $entry 1]]}]
+    foreach clk [dict get $clock_pins $clock] {
+        set sum [expr {$sum + [arrival $clk]}]
     }
-    set mean [expr {$sum / [dict size $registers]}]
-    puts [format "ECO: %s, %d port registers, mean clock arrival %.2f ps at the slow corner, held within %.2f ps" \
-        $clock [dict size $registers] $mean $limit]
+    set mean [expr {$sum / [llength [dict get $clock_pins $clock]]}]
+    puts [format "ECO: %s, %d port registers of %d, mean clock arrival of all %.2f ps at the slow corner, held within %.2f ps" \
+        $clock [dict size $registers] [llength [dict get $clock_pins $clock]] $mean $limit]
 
     dict for {name entry} $registers {
         lassign $entry cell clk
