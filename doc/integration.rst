@@ -11,25 +11,23 @@ Kannur-CSB Integration Datasheet
 
 ``kannur_csb`` is one client clock synthesizer bank of the OTN demapper, a
 flat ASAP7 block of about 109,500 placed cells and 20 register-file macros
-(15 fakeregfile_128x64, 5 fakeregfile_64x64). Run r18 placed 109,468 cells
+(15 fakeregfile_128x64, 5 fakeregfile_64x64). Run r22 placed 109,951 cells
 besides taps, fillers and decaps. The block takes client bytes from the
 demapper on the west edge, sends them to the client framers on the east edge
 and phase codes to the transmit synthesizers on the south edge, and is
 configured through a register port on the north edge. Its behaviour is given
 in the Kannur-CSB Specification and the Kannur-CSB Interface Specification.
 
-The figures of this datasheet are from run r18 and the reduced runs up to
-r21-reduced, which were made on the RTL before commit 4f100d2. That commit
-changes the store's write address and the assertions' guards, which adds
-one register (27,583 scan flops) and a few gates, and moves no port.
-Neither outline has been signed off on it yet, so the timing, power and
-size figures below describe the earlier netlist. The abstract of section 8
-is as the current views flow writes it. Run r18 was built by one ``make
-signoff`` from a clean clone at commit 82ed56f and ended with SIGNOFF PASS
-(setup +5.25 ps at SS, hold +2.8 ps at FF, drop 2.00% on VDD). The
-project's README gives the state and the release. Views built from r18's
-routed block pass ``make check-views``. The tables below were written from
-those views, from r18's final database and from its sign-off report. The pin, model,
+The full outline's figures of this datasheet are from run r22, on the
+frozen RTL of commit 4f100d2: its views (``make views`` on its final
+database after the ECO), its final database, and its release sign-off run
+(SIGNOFF PASS; setup +6.10 ps at SS, hold +5.54 ps at FF, drop 2.01% on
+VDD). The reduced outline's figures are from run r20-reduced and earlier,
+made on the RTL before commit 4f100d2, which changed the store's write
+address and the assertions' guards (one register more, 27,583 scan flops,
+a few gates, no port moved); the reduced outline has not been laid out on
+the current netlist past global routing, so those figures will change.
+The project's README gives the state and the release. The pin, model,
 budget, strap and file-size figures of sections 3, 4, 5, 7 and 10 are
 printed from the views by ``scripts/integration_tables.py``. Every figure
 below names the run that made it.
@@ -49,25 +47,26 @@ Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
 Size (um)       322.92 x 161.46                 322.92 x 152.82
 Area (um2)      52,139                          49,349
 Core margin     1.08 um on each side            1.08 um on each side
-Routed          run r18                         run r19-reduced, with the
+Routed          run r22                         run r19-reduced, with the
                                                 ECO of run r20-reduced
-                                                (not signed off)
+                                                (not signed off; RTL
+                                                before 4f100d2)
 ==============  ==============================  ==============================
 
 The sign-off figures of the two revisions are given in the following
-table (run r18's sign-off, and run r20-reduced's second sign-off at commit
-55a9269, both in mode func). The reduced outline's figures are not signed
-off, since its frozen-design logic item is open.
+table (run r22's release sign-off, and run r20-reduced's second sign-off
+at commit 55a9269 on the RTL before 4f100d2, both in mode func). The
+reduced outline's figures are not signed off.
 
 =========================  =========================  =========================
-Figure                     Full (r18)                 Reduced (r20-reduced)
+Figure                     Full (r22)                 Reduced (r20-reduced)
 =========================  =========================  =========================
-Setup at SS                +5.25 ps                   +5.16 ps
-Hold at FF                 +2.785 ps                  +2.90 ps
-Static IR drop             2.00%                      2.42%
-Power at TT                221.6 mW                   221.3 mW
-Clock latency at SS        514 ps                     504 ps
-Port skew at SS            34.6 ps                    41.2 ps
+Setup at SS                +6.10 ps                   +5.16 ps
+Hold at FF                 +5.54 ps                   +2.90 ps
+Static IR drop             2.01%                      2.42%
+Power at TT                222.0 mW                   221.3 mW
+Clock latency at SS        518 ps                     504 ps
+Port skew at SS            41.2 ps                    41.2 ps
 Verdict                    SIGNOFF PASS               SIGNOFF OPEN
 =========================  =========================  =========================
 
@@ -158,16 +157,16 @@ starts, and may be released in either order.
 
 The clock insertion delays, from the clock pin to the registers, are given in
 the following table. The first two rows come from the clock-pin arcs of the
-timing models of section 10, written from run r22's routed database after
+timing models of section 10, written from run r22's final database after
 its ECO, without derate, for a rising edge. The last row gives the mean clock arrival at the
-registers and its skew in the sign-off of run r18.
+registers and its skew in the release sign-off of run r22.
 
 ==========================  =====================  =====================
 Figure                      SS                     FF
 ==========================  =====================  =====================
-``clk_core``                357.2 to 522.9 ps      217.5 to 335.1 ps
+``clk_core``                357.2 to 523.0 ps      217.5 to 335.1 ps
 ``clk_reg``                 77.7 to 87.3 ps        47.5 to 54.3 ps
-``clk_core``, sign-off      514 ps, skew 116 ps    297 ps, skew 96 ps
+``clk_core``, sign-off      518 ps, skew 136 ps    304 ps
 ==========================  =====================  =====================
 
 5. Port budgets
@@ -209,11 +208,11 @@ Ports                                  SS                      FF
 ``in_*``, setup and hold               -157.6 ps, 318.2 ps     -144.7 ps, 210.6 ps
 ``gmp_*``, setup and hold              -205.2 ps, 337.8 ps     -151.9 ps, 211.6 ps
 ``out_*``, clock to output             583.0 to 697.2 ps       340.2 to 401.3 ps
-``tx_*``, clock to output              619.2 to 636.0 ps       372.3 to 378.9 ps
+``tx_*``, clock to output              596.6 to 613.3 ps       364.6 to 371.1 ps
 ``reg_*`` inputs, setup and hold       123.4 ps, 41.5 ps       58.4 ps, 33.8 ps
 ``reg_*`` outputs, clock to output     219.6 to 339.1 ps       122.1 to 173.2 ps
 ``scan_in[14:0]``, setup and hold      -147.2 ps, 327.6 ps     -129.5 ps, 212.0 ps
-``scan_out[14:0]``, clock to output    526.7 to 609.8 ps       327.7 to 372.7 ps
+``scan_out[14:0]``, clock to output    534.1 to 600.5 ps       330.0 to 372.7 ps
 =====================================  ======================  ======================
 
 The reduced outline's models, written the same way from run r20-reduced's
@@ -221,7 +220,7 @@ final database on the RTL before commit 4f100d2 (``make views
 OUTLINE=reduced``, printed by ``scripts/integration_tables.py
 build/views/reduced``), give the figures of the following table. Its own
 tree gives other insertion delays (clk_core 343.5 to 484.3 ps at SS and
-214.7 to 312.9 ps at FF, against the full outline's 357.2 to 522.9 ps and
+214.7 to 312.9 ps at FF, against the full outline's 357.2 to 523.0 ps and
 217.5 to 335.1 ps in run r22), so a top that holds both revisions must be
 balanced to the one it instantiates. The reduced outline has not been
 routed on the current netlist, so these figures will change.
@@ -245,7 +244,7 @@ Ports, reduced outline                 SS                      FF
 The keep-out is the north-east rectangle from (193.752, 120.960) to
 (322.920, 161.460) um, in both outlines. The block has no cell, pin, wire or
 power strap inside it, and its database holds a placement blockage and an
-obstruction on every routing and cut layer there (run r18, final database).
+obstruction on every routing and cut layer there (run r22, final database).
 
 7. Power
 ========
@@ -253,7 +252,7 @@ obstruction on every routing and cut layer there (run r18, final database).
 The block is joined to the top's supply at its M9 straps, which are its
 ``VDD`` and ``VSS`` pins. Each strap is 1.6 um wide and runs north to south.
 They come in pairs, ``VSS`` then ``VDD`` 1.6 um apart, repeating every
-17.28 um. The straps are given in the following table (run r18's abstract).
+17.28 um. The straps are given in the following table (run r22's abstract).
 
 =====  ======  ================================  =================================
 Net    Straps  Left edges (um)                   Extent in y (um)
@@ -270,15 +269,16 @@ straps were not tabulated from its abstract here.
 
 Inside the block, M1 and M2 carry the rails, M5 and M6 the straps over cells
 and macros, M7 straps of 0.544 um lie under the M9 straps, and M8 and M9 form
-the mesh (Kannur-CSB Specification, section 10). Run r18's M9 pins are the
-same as run r12's.
+the mesh (Kannur-CSB Specification, section 10). Run r22's M9 pins are the
+same as runs r12's and r18's.
 
-The static IR drop of run r18, with the M7 straps at 8.64 um, is VDD 2.00%
-(14.0 mV) and VSS 1.66% (11.6 mV) against the 3% limit, both at the funnel's
-leftover register file ``u_funnel.g_part[1]``. The figure counts each
-register file's Liberty power plus 3 mW. The power of run r18 is 221.6 mW at
-TT on the bench's workload, 177.2 mW of it in the register files, and is an
-estimate, since the register files have a typical view only.
+The static IR drop of run r22, with the M7 straps at 8.64 um, is VDD
+2.01% (14.0 mV) and VSS 1.66% (11.6 mV) against the 3% limit, both at the
+funnel's leftover register file ``u_funnel.g_part[1]``. The figure counts
+each register file's Liberty power plus 3 mW. The power of run r22 is
+222.0 mW at TT on the bench's workload, 177.2 mW of it in the register
+files, and is an estimate, since the register files have a typical view
+only (release sign-off of run r22).
 
 8. Layers
 =========
@@ -312,7 +312,7 @@ The latencies seen at the ports are given in the following table.
 Figure                          Value                            Source
 ==============================  ===============================  =====================================
 Slot to egress                  8 ``clk_core`` cycles, fixed     Kannur-CSB Specification, section
-                                                                 6.3, and 8 measured in run r18
+                                                                 6.3, and 8 measured in run r22
 Register access                 ``reg_ack`` rises on the fourth  Kannur-CSB Specification, section
                                 or fifth ``clk_reg`` edge after  8.1
                                 the one that samples
@@ -341,16 +341,16 @@ corner's clock-to-output. The views of run r22's database after its ECO
 =====================  ===========  ============================================
 File                   Size         Content
 =====================  ===========  ============================================
-kannur_csb.gds         192,269,196  layout, as streamed by the flow
+kannur_csb.gds         192,269,212  layout, as streamed by the flow
 kannur_csb.lef         119,359      abstract, open over the keep-out and
                                     the supply straps (section 8)
 kannur_csb_ss.lib      617,020      timing model at SS, 0.63 V, 100 C
 kannur_csb_ff.lib      615,587      timing model at FF, 0.77 V, 0 C
-kannur_csb.v           16,031,168   gate netlist
-kannur_csb_ss.spef     244,887,832  parasitics for SS
-kannur_csb_ff.spef     244,887,832  parasitics for FF
-kannur_csb.func.sdc    327,541      func mode constraints
-kannur_csb.shift.sdc   316,998      shift mode constraints
+kannur_csb.v           16,031,176   gate netlist
+kannur_csb_ss.spef     244,887,848  parasitics for SS
+kannur_csb_ff.spef     244,887,848  parasitics for FF
+kannur_csb.func.sdc    328,863      func mode constraints
+kannur_csb.shift.sdc   331,540      shift mode constraints
 =====================  ===========  ============================================
 
 The sizes are in bytes. The netlist leaves out taps, fillers and decaps,
@@ -405,15 +405,15 @@ Views of the reduced outline               Built from run r20-reduced's final da
                                            passed ``make check-views``. Sections 3, 4 and 7
                                            tabulate the full outline's views only; the reduced
                                            abstract's pins and straps differ by the strip.
-DRC and LVS of the views                   The sign-off of run r18 found routing, DRC and LVS
-                                           clean, with no routing or DRC violation and no short
-                                           or open. Its DRC deck ran on 113 of the die's 561
-                                           windows and did not judge 78,114 markers of rules
-                                           that stock blocks break too. Its LVS traced metal
+DRC and LVS of the views                   The release sign-off of run r22 found routing, DRC
+                                           and LVS clean, with no routing or DRC violation and
+                                           no short or open. Its DRC deck ran on 113 of the
+                                           die's 561 windows and did not judge 79,009
+                                           markers of rules that stock blocks break too. Its LVS traced metal
                                            and vias to the cells' pins without extracting
                                            devices, since the kit has no LVS deck.
 Internal timing                            Setup and hold are met in both modes at SS, TT and
-                                           FF in the sign-off of run r18 (section 10). The
+                                           FF in the release sign-off of run r22. The
                                            register files have a typical view only, timed with
                                            a 10% derate at SS and FF, so every internal figure
                                            through them is an estimate.

@@ -301,6 +301,75 @@ branch buffers, on the cleaned routing with its parasitics (``make
 eco-vt-now OUTLINE=full``).
 
 
+Threshold-voltage step
+----------------------
+
+``make eco-vt-now OUTLINE=full`` ran eco/vt_eco.tcl on the cleaned
+routing with its parasitics (eco.spef). Its first form held port
+registers to the mean of the port registers alone, without the scan
+ports (631 registers, mean 576.40 ps in its derated view), found three
+over its 35.05 ps and swapped their leaf buffers; it was stopped before
+its finish, and the database was put back. Sign-off's report reads port
+skew against the mean of all the clock's registers (its sink arrivals
+give 0.518506 ns over 27,505 clk_core registers, its mean), and counts
+660 port registers. In its second form (commit d8caa75) the step takes
+the mean of all the clock's scan registers (27,501, 553.74 ps in the
+derated view), counts the scan ports, and swaps up to four buffers from
+the leaf up:
+
+.. code-block:: none
+
+   ECO: clk_core, 660 port registers of 27501, mean clock arrival of all 553.74 ps at the slow corner, held within 35.05 ps
+   ECO: clock of u_phase.tx_valid$_SDFF_PP0_ +55.89 ps from the mean
+   ECO: clock of u_phase.tx_valid$_SDFF_PP0_ now +38.94 ps from the mean
+   ECO: clock of u_regs.cal_client\[2\]$_SDFFE_PP0P_ +59.37 ps from the mean
+   ECO: clock of u_regs.cal_client\[2\]$_SDFFE_PP0P_ now +42.03 ps from the mean
+   ECO: clk_core port register clocks from -34.98 to +42.03 ps of the first mean
+   ECO: 10 cells swapped to another threshold voltage, none moved or resized
+   ECO:   8 x BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   ECO:   2 x BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_R
+   worst slack max 6.10
+   worst slack min 5.15
+
+Swaps higher in the tree (clkbuf_2_3_0 and clkbuf_3_6_0 of the core
+tree) were taken back, since a worst slack would have fallen below its
+5 ps floor, so two registers stay over the step's own 35.05 ps. The
+view's offsets differ from sign-off's by a few ps either way (tx_valid
++55.89 ps against sign-off's +60.0 ps before the step; cal_client[2]
++59.37 ps against +56.7 ps from sign-off's sink arrivals). The flow's
+fill, final report and GDS followed.
+
+
+Release sign-off
+----------------
+
+``make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--release
+SIGNOFF_OUT=build/signoff/kannur_csb_release`` from commit d8caa75, on the
+ECO's results after the threshold-voltage step, ran from 05:59 beside
+``make views OUTLINE=full`` and ended with:
+
+.. code-block:: none
+
+   PASS  clocks       16 of 16 items passed, 2973 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kannur_csb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record compared the figures with runs/signoff.csv as the first
+sign-off run of this block had written it (--record), before the
+threshold-voltage step. Port skew at SS is now 41.2 ps at
+``u_regs.cal_client[2]`` (mean 0.5182 ns; 47.05 ps allowed; 0 of 660 over),
+and 25.4 ps at FF. Setup +6.10 ps at func SS, +256.9 ps at TT, +302.8 ps
+at FF, shift +624.0 ps at SS; hold +5.54 ps at FF, +13.2 ps at TT, +18.1
+ps at SS; worst slew 0.3193 ns at SS (0.32 ns allowed), at the scan input
+of ``u_packer.g_client[11].stored[155]``; drop VDD 2.01% and VSS 1.66%;
+222.0 mW at TT; clock latency 518 ps at SS, skew 136 ps; routing, DRC and
+LVS clean; gate-level simulation 24 of 24; mutants 29 of 30 and 19 of 20;
+coverage 100% and 99.27%. ``make views OUTLINE=full`` on the same results
+passed ``make check-views``, and doc/integration.rst's full-outline
+figures come from these views and this run. This is release 2.0 of the
+full outline.
+
+
 5. Reduced outline to global routing
 ====================================
 
@@ -344,13 +413,14 @@ CI (``.ci/run``) passed at 5598c18 from a clean clone with an empty HOME in
 7. What this run does not show
 ==============================
 
-- The ECO stage's end, and sign-off: gate-level simulation and
-  equivalence on the new netlists are checks of a sign-off run, which has
-  not run on this block.
 - The reduced outline on the new netlist past global routing.
-- The views of the new netlist and the integration datasheet's figures.
-  Only the abstract was written from the routed database before the ECO
-  (flow/views.tcl through ``make step-run``, into a scratch folder): 68
-  obstruction rectangles on 16 layers, none in the keep-out, none of the
-  38 supply shapes covered, and ``scripts/check_views.py --only lef``
-  passed.
+- The ECO from the committed flow in one make: its steps ran as they were
+  written (``make eco`` with the fourth form, then ``make eco-clean-now``
+  and ``make eco-vt-now`` by hand), so the stamp does not match, and
+  whether one ``make eco OUTLINE=full`` gives the same block at 12
+  threads has not been seen.
+- A path-by-path comparison of the ECO's view and sign-off's: the slacks
+  agreed to within 0.4 ps (setup +6.02 and +6.02 ps, hold +5.15 and +5.54
+  ps before the threshold-voltage step), the port-register offsets to a
+  few ps either way, and the cause of those differences was not traced.
+- The views read together in OpenSTA, as was done on run r18's views.

@@ -19,91 +19,92 @@ the north-east corner.
 
 ## Status
 
-**Neither outline is signed off on the RTL of commit 4f100d2.** That
-commit changes the RTL after the earlier freeze: the elastic store forms
-its write address in 10 bits, so that a client whose store map breaks the
-rules can no longer overwrite a legal client's words, and every functional
-assertion is held off while `scan_en` is high. The freeze is declared again
-on it (below). The bench, with a test of each fault that fails on the RTL
-before the mend, coverage and mutants pass on it (r22 checks, in the table
-below), and CI passes.
+**The full outline is signed off on the frozen RTL of commit 4f100d2:
+SIGNOFF PASS with the release bars (run r22, release run from commit
+d8caa75).** That commit changed the RTL after the earlier freeze: the
+elastic store forms its write address in 10 bits, so that a client whose
+store map breaks the rules can no longer overwrite a legal client's words,
+and every functional assertion is held off while `scan_en` is high. The
+freeze is declared again on it (below). **The reduced outline is not
+signed off on it**: it has been taken to global routing only (run
+r22-reduced).
 
-Run r22 (runs/r22_whole_run.rst) lays the full outline out on that RTL from
-an empty build folder at 12 threads. Global routing ended with no overflow
-at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps. Detailed routing
-ended after its last pass in 5 h 0 min (peak 40.8 GB; r18 reached 0 at
-pass 7 in 3 h 29 min) with one violation, an M2 wire of the buffered
-`scan_in[11]` 13 nm from the keep-out's routing obstruction.
+Run r22 (runs/r22_whole_run.rst) laid the full outline out on that RTL
+from an empty build folder at 12 threads. Global routing ended with no
+overflow at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps.
+Detailed routing ended after its last pass in 5 h 0 min (peak 40.8 GB;
+r18 reached 0 at pass 7 in 3 h 29 min) with one violation, an M2 wire of
+the buffered `scan_in[11]` 13 nm from the keep-out's routing obstruction.
 
 Its ECO (record, section 4) took five forms on that routed database. In
-its last form (commit c036d75) the repair buffers only pins over their
-limits, puts a delay cell ahead of the one hold endpoint that
-repair_timing leaves (`u_packer.append_data[53]`, pin SI, -1.09 ps), and
-reroutes the route stage's marker net; the ECO's router, restarted twice
-after DRT-1231 at untouched scan-enable pins, kept 21 markers, 15 of them
-on a rerouted scan-enable net, and a new cleanup stage
-(flow/eco_clean.tcl) that removes the wires of every net that those
-markers name and routes them again brought them to 0 in one round (20
-min). Timing from that routing's extraction: setup +6.02 ps, hold +5.15
-ps.
+its last form the repair buffers only pins over their limits, puts a
+delay cell ahead of the one hold endpoint that repair_timing leaves
+(`u_packer.append_data[53]`, pin SI, -1.09 ps), and reroutes the route
+stage's marker net; the ECO's router, restarted twice after DRT-1231 at
+untouched scan-enable pins, kept 21 markers, 15 of them on a rerouted
+scan-enable net, and a cleanup stage (flow/eco_clean.tcl) that removes the
+wires of every net that those markers name and routes them again brought
+them to 0 in one round (20 min). Setup +6.02 ps and hold +5.15 ps from
+that routing's extraction.
 
-Its first sign-off run (`make signoff-now SIGNOFF_REDUCED=no
-SIGNOFF_ARGS=--record`, commit c036d75's flow) gave **SIGNOFF FAIL on one
-item**: 27 checks passed, among them routing (0 violations), drc, lvs,
-equivalence, gate-level simulation (24 of 24), slack (setup +6.0 ps at
-func SS, hold +5.5 ps at FF), electrical, ir (2.01%) and power (222.0 mW),
-and clocks failed on port skew: 60.0 ps at `u_phase.tx_valid` against
-47.05 ps, 15 of 660 port registers over. The project's own checks passed
-(latency 8 cycles, floorplan, scan shift, four-state). The ECO now ends
-with the threshold-voltage step of eco/vt_eco.tcl (the reduced outline's
-ECO, renamed), which moves the clocks of port registers far from their
-mean by swapping their leaf and branch buffers and touches no wire; it
-is running on that result, with a second sign-off run to follow.
+A first sign-off run on that result (commit c036d75's flow) gave SIGNOFF
+FAIL on one item, port skew: `u_phase.tx_valid` 60.0 ps from the clock's
+mean register arrival, against 47.05 ps, 15 of 660 port registers over;
+its 27 other checks passed, and so did the project's own checks. The ECO
+now ends with a threshold-voltage step (eco/vt_eco.tcl, the reduced
+outline's ECO, renamed), which holds the port registers to the mean of
+all the clock's registers, as sign-off reads it; 10 clock buffers were
+swapped to other threshold voltages, no wire changed. The release
+sign-off run on that result (record, section 4):
+SIGNOFF PASS with the release bars, 29 checks passed (the record 18 of
+18 against the figures that the first run wrote, the lock compared),
+frozen, antenna, rebuilt, levels and faults not applicable; setup +6.10
+ps at func SS, hold +5.54 ps at FF, port skew 41.2 ps at SS
+(`u_regs.cal_client[2]`, 47.05 ps allowed), drop 2.01%, 222.0 mW.
+
+The ECO steps of run r22 ran partly by hand (`make eco`, then `make
+eco-clean-now` and `make eco-vt-now` as the steps were written; record,
+section 4), so the ECO's stamp does not match the committed flow: the
+next `make eco OUTLINE=full` or `make signoff` runs the whole ECO again on
+the kept routed database, which is expected, not seen, to give the same
+block at 12 threads.
 
 Run r22-reduced took the reduced outline to global routing beside the
 full outline's router: no overflow at 31.63% of capacity, setup +28.69 ps
-and hold +5.05 ps. The reduced outline has not been laid out on the RTL
-of 4f100d2 beyond that. Its last routed run, r21-reduced on the RTL before
-it, had the full outline's scan chain order, and a partial sign-off
+and hold +5.05 ps. Its last routed run, r21-reduced on the RTL before
+4f100d2, had the full outline's scan chain order, and a partial sign-off
 passed `[frozen]` there and failed on one slew (0.3219 ns against 0.32 ns)
 and one hold miss (-0.83 ps at SS on scan_in[14]). The reduced outline's
-ECO now swaps the driver of each pin over its slew limit to its faster
-twin, and every ECO script reads the routed parasitics for each corner by
-name, as sign-off gives them. Whether that closes the hold miss has not
-been seen.
+ECO (eco/vt_eco.tcl) now also swaps the driver of each pin over its slew
+limit to its faster twin and holds port registers to the mean of all the
+clock's registers; whether that closes those misses has not been seen.
 
 The earlier sign-offs (runs r15 and r18 of the full outline, release 1.0)
 and the reduced runs r17-reduced to r21-reduced are of the RTL before
-4f100d2, so they no longer stand for the block. Their figures are kept in
-the tables below, marked with their runs, until run r22's replace them.
+4f100d2, so they no longer stand for the block; the reduced outline's
+table below still holds r20-reduced's figures, marked so.
 
 What stands against closure:
 
-- The full outline on run r22's block: the second sign-off run after the
-  threshold-voltage step, and the release run. A `make eco OUTLINE=full`
-  runs the whole ECO again, since its inputs changed while it ran (record,
-  section 4); the routed database before the ECO
-  (build/flow/results/asap7/kannur_csb/full, 5_route.odb) is kept by its
-  stamps.
 - The reduced outline on the RTL of 4f100d2: detailed routing (4 h 5 min
   in r21-reduced), ECO, `make signoff-reduced SIGNOFF_ARGS=--record`, the
-  pin comparison and the release run. Both detailed routes (about 4 h
-  each at 38 to 40 GB) cannot run side by side here and do not fit one
-  working session one after the other.
-- The hand-off views of the reduced outline on the new netlist. The full
-  outline's views, written by `make views` from run r22's result before
-  the threshold-voltage step, passed `make check-views` (VIEWS PASS, and
-  the copy without scan_en rejected on that pin alone); the integration
-  datasheet's full-outline figures of sections 3, 4, 5 and 10 are from
-  them.
+  pin comparison against run r22's final layout, its views and the
+  release run. Its detailed routing cannot run beside the full outline's
+  router or a sign-off run here (38 to 41 GB of the machine's 47).
 - No single `make signoff` of both outlines has ended from a clean
   checkout.
 - The ECO router meets DRT-1231 at untouched scan-enable pins: twice in
   every ECO of run r22, at the same two pins, each time restarted with
   that net's wires removed; on the reduced outline it failed the stage
   (run r19-reduced, runs/r19_reduced.rst). Its cause is not known. The
-  rerouted scan-enable net then carried most of the router's last markers,
-  which the cleanup stage removed in run r22.
+  rerouted net then carried most of the router's last markers, which the
+  cleanup stage removed in run r22.
+- The ECO's view of port skew differs from sign-off's by a few ps either
+  way, and two port registers stay between 35 and 42 ps from the mean in
+  that view, since swaps higher in the tree would take a worst slack
+  under its 5 ps floor (record, section 4). The worst slew at SS is
+  0.3193 ns against 0.32 ns, at the scan input of
+  `u_packer.g_client[11].stored[155]`, a long scan link.
 
 **RTL freeze** is declared on the RTL of commit 4f100d2 (rtl/ and sim/
 are unchanged since, as are design.json's files and clocks). From here an
@@ -114,38 +115,37 @@ core less the keep-out) is 322.92 x 161.46 um, with a reduced-outline strip
 of 8.64 um (doc/spec.rst, sections 10 and 12; doc/floorplan.rst, section
 2).
 
-The figures below come from the runs named, whose commits are in the run table
-(runs/runs.csv). Bench, mutant and coverage figures (r22 checks) are on the
-frozen RTL of 4f100d2. Every other figure, gate-level simulation included,
-is from a run on the RTL before it: the r15 figures are from its sign-off
-run on the block after its ECO (record, section 6), with the clone at
-f55e564 and be77e21's ECO script.
+The figures below come from the runs named, whose commits are in the run
+table (runs/runs.csv). "r22 release" is the release sign-off run on run
+r22's block after its ECO (`make signoff-now SIGNOFF_REDUCED=no
+SIGNOFF_ARGS=--release`, commit d8caa75; record, section 4), on the
+frozen RTL of 4f100d2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | 12 runs, BENCH PASS, under 40 s | 16 of 16 items pass, 22.7 s of RTL simulation beside a router | r22 checks (bench) |
-| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | r15 sign-off run (synthesis and final netlists) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20; survivors listed below | r22 checks (mutants) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | r22 checks (coverage) |
-| Turns per 1000 cycles | at least 1000 | 1000 | r15, bench |
-| Egress bytes per 1000 cycles | at least 23,530, with all 40 slots in use at the line rate of 23.53 bytes a cycle | 23,559 | r15, bench |
-| Slot-to-egress latency | at most 9 cycles | 8 | r15, bench; `make check-latency` passes |
-| Cells | about 98,000 planned from synthesis at 2 lanes (the first estimate, 50,000, left out the 40-way selects around the per-client state), at most 150,000 | 90,275 with buffers and ties aside (98,080 from synthesis, 2 lanes; 109,468 placed) | r15, size |
-| Die area | at most 52,140 um2 (goal) | 52,138.7 um2 | r15, goals |
-| Utilization at the floorplan | 51% of the core less the keep-out | 50.9% | r15, `make check-final` |
-| Global routing | no overflow | none, M7 at 2.98% | r15 |
-| Detailed routing | no violation, within about 4 hours and 40 GB | 0 after eight passes, 2 h 55 min, peak 38.4 GB on 12 threads; the ECO's router then left 2,957 markers (see above) | r15 |
-| Routing, DRC and LVS | clean | clean (78,286 markers in the 17 rules that stock blocks break too are not judged; DRC on 113 of 561 windows) | r15, routing, drc, lvs |
-| Setup, signed off | met in both modes at SS, TT and FF | +4.9 ps at func SS, +236 ps at TT, +310 ps at FF; shift +634 ps at SS | r15, slack |
-| Hold, signed off | met in both modes at SS, TT and FF | +2.5 ps at FF, +13.9 ps at TT, +22.5 ps at SS | r15, slack |
-| Slew | at most 0.32 ns | 0.286 ns worst, no pin over | r15, electrical |
-| Port buffers | every digital port | passed | r15, electrical |
-| Power | measured on the workload | 221.6 mW at TT (177.2 mW in the macros) | r15, power |
-| Static IR drop | at most 3% a rail | VDD 2.00%, VSS 1.66% | r15, ir |
-| Clock tree | signoff | 513 ps latency at SS, 116 ps skew, port skew 34 ps; passed | r15, clocks |
-| Equivalence, structure, crossings, constraints | signoff | passed | r15 |
-| Scan shift | every chain shifts | 16 of 16 chains on the final netlist, bad case rejected | r15, `make scan-shift` |
-| Four-state reset | no unknown control output | passed, bad case rejected | r15, `make ci-fourstate` |
+| Bench | 12 runs, BENCH PASS, under 40 s | 16 of 16 items pass, 25.5 s of RTL simulation | r22 release (bench) |
+| Gate-level simulation | every run on both netlists, three random starts and all ones | 24 of 24 | r22 release (gatesim) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 19 of 20; survivors listed below | r22 release (mutants) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.27% of branches | r22 release (coverage) |
+| Turns per 1000 cycles | at least 1000 | 1000 | r22 release, bench |
+| Egress bytes per 1000 cycles | at least 23,530, with all 40 slots in use at the line rate of 23.53 bytes a cycle | 23,559 | r22 release, bench |
+| Slot-to-egress latency | at most 9 cycles | 8 | r22 release, bench; `make check-latency` passes |
+| Cells | about 98,000 planned from synthesis at 2 lanes (the first estimate, 50,000, left out the 40-way selects around the per-client state), at most 150,000 | 90,627 with buffers and ties aside (98,412 from synthesis, 2 lanes; 109,951 placed) | r22 release, size |
+| Die area | at most 52,140 um2 (goal) | 52,138.7 um2 | r22 release, goals |
+| Utilization at the floorplan | 51% of the core less the keep-out | 51.01% (`make derive-outline`) | r22 |
+| Global routing | no overflow | none, 33.02% of capacity, M7 at 3.08% | r22 |
+| Detailed routing | no violation, within about 4 hours and 40 GB | 1 after 63 passes, 5 h 0 min, peak 40.8 GB on 12 threads; 0 after the ECO's router and its cleanup stage | r22, record sections 3 and 4 |
+| Routing, DRC and LVS | clean | clean (79,009 markers in the 17 rules that stock blocks break too are not judged; DRC on 113 of 561 windows) | r22 release, routing, drc, lvs |
+| Setup, signed off | met in both modes at SS, TT and FF | +6.10 ps at func SS, +256.9 ps at TT, +302.8 ps at FF; shift +624.0 ps at SS | r22 release, slack |
+| Hold, signed off | met in both modes at SS, TT and FF | +5.54 ps at FF, +13.2 ps at TT, +18.1 ps at SS | r22 release, slack |
+| Slew | at most 0.32 ns | 0.3193 ns worst (SS, scan input of `u_packer.g_client[11].stored[155]`), no pin over | r22 release, electrical |
+| Port buffers | every digital port | passed | r22 release, electrical |
+| Power | measured on the workload | 222.0 mW at TT (177.2 mW in the macros) | r22 release, power |
+| Static IR drop | at most 3% a rail | VDD 2.01%, VSS 1.66% | r22 release, ir |
+| Clock tree | signoff | 518 ps latency at SS, 136 ps skew, port skew 41.2 ps (47.05 ps allowed); passed | r22 release, clocks |
+| Equivalence, structure, crossings, constraints | signoff | passed | r22 release |
+| Scan shift | every chain shifts | 16 of 16 chains on the final netlist, bad case rejected | r22 release, `make scan-shift` |
+| Four-state reset | no unknown control output | passed, bad case rejected | r22 release, `make ci-fourstate` |
 
 The reduced outline against the same targets, from the sign-off run of run
 r20-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` at commit
@@ -192,20 +192,23 @@ Closed:
   lifted, one site of padding and the pin-layer reserve
   (runs/r13a_routability.rst); detailed routing converges to no violation
   in 2 h 55 min at 38.4 GB on 12 threads (r15).
-- Setup, hold and slew after routing, with margins at global routing and the
-  ECO as the last stage (r15, on the RTL before 4f100d2: +4.9 ps, +2.5 ps,
-  286 ps), and every scan input buffered.
+- The full outline on the frozen RTL of 4f100d2: laid out, signed off and
+  released (run r22, release 2.0): setup +6.10 ps, hold +5.54 ps, slew
+  0.3193 ns, port skew 41.2 ps, routing, DRC and LVS clean, with the ECO
+  as the last stage (repair, routing, cleanup of the router's markers,
+  threshold-voltage step) and every scan input buffered.
 - Flow from a clean checkout to GDS, with stage stamps by content.
 
 Open (signoff/pending holds no row; these are the project's own):
-- Layout and sign-off of both outlines on the RTL of 4f100d2, as listed
-  under Status, with gate-level simulation and equivalence on its
-  netlists, which only a sign-off run makes.
+- Layout and sign-off of the reduced outline on the RTL of 4f100d2, as
+  listed under Status.
 - One whole `make signoff` of both outlines from a clean checkout; the
-  full outline's part passed in run r18, on the RTL before 4f100d2.
+  full outline's part passed in run r18, on the RTL before 4f100d2, and
+  run r22's ECO ran partly by hand.
 - The ECO router's DRT-1231 at pins of untouched scan flops: one restart
-  on the full outline (r15, r18), and a failed stage on the reduced
-  outline (r19-reduced), whose ECO now routes nothing. Since commit
+  on the full outline (r15, r18), two in every ECO of run r22, and a
+  failed stage on the reduced outline (r19-reduced), whose ECO routes
+  nothing. Since commit
   ac6e26a the router runs without the tree's non-default rules, and r18's
   ECO routed clean in 17 min 34 s (r15: 2,957 markers left after 64
   passes, 2,939 of them at those rules). Its cause is not known, and the
@@ -338,14 +341,27 @@ its end), and the copy without scan_en is rejected on that pin alone.
 OUTLINE=reduced` on run r20-reduced's final database passed them too
 (107,442 nets in each SPEF; the abstract 322.92 x 152.82 um with its
 origin 8.64 um above the frame's, `FOREIGN kannur_csb 0.000 -8.640`).
-doc/integration.rst is the top-level owner's datasheet; its
-figures come from r18's views, final database and sign-off report, the
-tables of views from scripts/integration_tables.py.
+On run r22's final database after its ECO (the frozen RTL of 4f100d2),
+`make views` passed every check as well (VIEWS PASS; the copy without
+scan_en rejected on that pin alone). doc/integration.rst is the top-level
+owner's datasheet; its full-outline figures come from r22's views, final
+database and release sign-off report, the tables of views from
+scripts/integration_tables.py, and its reduced-outline figures are still
+r20-reduced's, on the RTL before 4f100d2.
 
 ## Release
 
-No release has been made on the RTL of 4f100d2. The release runs below
-are of the RTL before it, so they describe an earlier netlist.
+Release 2.0 of the full outline, on the frozen RTL of 4f100d2: `make
+signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--release` on run r22's block
+after its ECO, from commit d8caa75, gave SIGNOFF PASS with the release
+bars (29 checks passed; the record 18 of 18, against runs/signoff.csv as
+written by the first sign-off run of the same block before the
+threshold-voltage step; the lock compared; setup +6.10 ps at func SS,
+hold +5.54 ps at FF, drop 2.01%; 50 min; record of run r22, section 4).
+The figures of this README's first table are from that run.
+
+The release runs below are of the RTL before 4f100d2, so they describe an
+earlier netlist.
 
 Release 1.0 of the full outline: `signoff run signoff/kannur_csb.toml
 --release` on run r15's block after its ECO gave SIGNOFF PASS (runs r15
