@@ -342,8 +342,8 @@ ECO_CLEAN   = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/
 # Last, threshold-voltage swaps on the routed result (eco/vt_eco.tcl, the
 # reduced outline's whole ECO), with the parasitics of its final routing:
 # they bring the port registers' clocks toward their mean, which the
-# repair above does not see (run r22's first sign-off after the ECO failed
-# port skew alone, 60.0 ps against 47.05 ps), and touch no wire.
+# repair above does not see (record of run r22, section 4), and touch no
+# wire.
 ECO_VT      = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/vt_eco.tcl RUN_LOG_NAME_STEM=eco_vt \
               ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_RESULTS)/eco.spef
 ECO_FINISH  = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

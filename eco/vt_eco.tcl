@@ -6,11 +6,9 @@
 # flow/eco.tcl and flow/eco_route.tcl (make eco OUTLINE=reduced), and for the
 # full outline as the ECO's last step, on its routed and cleaned result with
 # the parasitics of that routing (flow/eco_router.tcl writes them). For the
-# full outline its port-register step is the one that counts: the repair
-# of flow/eco.tcl does not see port skew, and run r22's first sign-off
-# after its ECO failed on it alone (60.0 ps at u_phase.tx_valid against
-# 47.05 ps, 15 of 660 port registers over). It changes no placement and no
-# wire: each change replaces a cell by its
+# full outline its port-register step is the one that counts, since the
+# repair of flow/eco.tcl does not see port skew (record of run r22,
+# section 4). It changes no placement and no wire: each change replaces a cell by its
 # twin of another threshold voltage (the _R, _L and _SL masters of one cell
 # have the same size and pin shapes, which the script checks), so the
 # detailed route, fill and supply connections stand as routed.
@@ -156,10 +154,8 @@ proc best_swap {kind endpoint candidates} {
 # register on a port path within 5% of the period of the mean arrival
 # (clocks, port_skew; 47.05 ps), and the first sign-off of run r20-reduced
 # found one of 660 at 57.67 ps. The mean is that of all the clock's
-# registers, as sign-off's report gives it (run r22's first sign-off:
-# "u_phase.tx_valid at 0.5785, mean 0.5185", the mean being the clock's
-# latency over its 27,589 registers); scan inputs and outputs are ports
-# too (660 port registers there, 631 without them). Each register beyond
+# registers, as sign-off's report gives it, and scan inputs and outputs
+# are ports too (record of run r22, section 4). Each register beyond
 # its limit (below) gets its clock buffers, from the leaf up and at most
 # four, swapped to faster twins (late registers) or slower ones (early
 # registers) until it is back within it, so long as neither worst slack

@@ -82,23 +82,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The delay cells are free for the hold repair alone. Left free for
-# repair_design, they became its wire buffers: in run r22's ECO two HB1xp67
-# drove 12.7 and 14.5 fF at 294 and 273 ps of slew on the path that was
-# worst after routing (-32.83 ps).
+# The delay cells are free for the hold repair alone: repair_design would
+# take them as wire buffers, slow ones on critical paths (record of run
+# r22, section 4).
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # Buffers go only where a pin is over its slew or capacitance limit, with
-# no margin. With a margin of 10%, run r22's second ECO buffered seven nets
-# that were under the limits (none was over them before the repair): four
-# long scan and clock-gate enable nets got BUFx2 repeaters, whose new wires
-# ran north-south along x = 50 to 52 um and carried 29 of the ECO router's
-# 46 violations, which it kept through its last pass. Its third ECO sought
-# the margin by swapping those nets' drivers to faster twins instead, with
-# their wires kept; the router then kept 92 violations, 39 of them on the
-# nets of three swapped buffers (record of run r22, section 4). The margin
-# is left to sign-off's own limit, at which the routed block had no pin
-# over (report before the repair).
+# no margin: repeaters on long nets under the limits bring new wires that
+# the router, on a routed block, does not route clean (record of run r22,
+# section 4). Sign-off judges slew at its own limit.
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 unset_dont_use $delay_cells
@@ -110,29 +102,25 @@ set_dont_use $delay_cells
 # run r17-reduced, section 3)
 repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -max_iterations 300 \
     -skip_crit_vt_swap -verbose
-# Setup repair's swaps to faster cells raise input capacitance, which left
-# three pins of one register's net 6 ps over the slew limit on r12's
-# database. A second repair_design here stopped r22's third ECO with
-# RSZ-0074 (no tree from the global routes of net17752, found to 1 pin of
-# 11) after the hold repair's buffers, so it is not run; the report below
-# lists any pin over its limit, and sign-off judges it.
+# No second repair_design after setup repair: after the hold repair's
+# buffers it can stop with RSZ-0074 (no tree from the global routes of a
+# net). Setup repair's swaps raise input capacitance, so the report below
+# lists any pin over its limit, and the threshold-voltage step at the end
+# of the ECO (eco/vt_eco.tcl) swaps the driver of each.
 
 # ============================================================================
 # Hold endpoints that the repair leaves
 # ============================================================================
 
-# repair_timing -hold can leave endpoints under the margin (RSZ-0064): in run
-# r22's ECO, u_packer.append_data[53]$_DFF_P_/SI stayed at -1.09 ps after 7
-# hold buffers elsewhere. Each endpoint still under the hold margin gets a
-# delay cell (HB1xp67, RVT) ahead of its own pin, the other loads of its
-# net unchanged, where the setup slack at that pin is at least 50 ps. One
-# round only: once the cell is in, its nets have no parasitics from the
-# routing and the timer reads the wire-load model, under which the driver's
-# load falls and the endpoint looks earlier than it is. In r22's second
-# ECO a second and a third round put two more cells ahead of the same pin,
-# having read -13.69 and -2.00 ps after the first; the routed result was
-# +5.04 ps of hold at the worst endpoint. An endpoint left is printed; the
-# ECO view's report and sign-off judge it.
+# repair_timing -hold can leave endpoints under the margin (RSZ-0064). Each
+# endpoint still under the hold margin gets a delay cell (HB1xp67, RVT)
+# ahead of its own pin, the other loads of its net unchanged, where the
+# setup slack at that pin is at least 50 ps. One round only: once the cell
+# is in, its nets have no parasitics from the routing and the timer reads
+# the wire-load model, under which the driver's load falls and the
+# endpoint looks earlier than it is, so a second round would add cells
+# that are not needed. An endpoint left is printed; the ECO view's report
+# and sign-off judge it.
 set mend_cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
 if {[llength $mend_cells] == 0} { error "ECO: HB1xp67_ASAP7_75t_R not in the libraries" }
 set mend_cell [lindex $mend_cells 0]
@@ -193,7 +181,8 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Nets of every cell that is new, resized or moved lose their wires, a cell
 # swapped in place to its twin of another threshold voltage too: with their
-# wires kept, r22's third ECO router kept 39 violations on such nets.
+# wires kept, the router on a routed block left violations on such nets
+# (record of run r22, section 4).
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -225,9 +214,7 @@ dict for {name before} $wired {
         }
     }
 }
-# Nets that the route stage's last report names are routed again too: run
-# r22's route ended with an M2 spacing of scan_in_buffered_11 to the
-# keep-out's routing obstruction
+# Nets that the route stage's last report names are routed again too
 if {[info exists ::env(ECO_ROUTE_DRC)]} {
     if {![file exists $::env(ECO_ROUTE_DRC)]} { error "ECO: $::env(ECO_ROUTE_DRC) not found" }
     set f [open $::env(ECO_ROUTE_DRC)]

@@ -13,10 +13,9 @@
 # routing check judges it. With no marker to begin with, nothing is routed
 # or written.
 #
-# Why: in run r22's fourth ECO the router kept 21 markers through its last
-# pass on nets that its third run found in its way, old wires among them
-# (shorts of a rerouted scan-enable net, net23749, to untouched nets), since
-# on a routed block it reroutes only where a net was opened (record of run
+# Why: on a routed block the router reroutes only where a net was opened,
+# and the old wires in its way stay, so it can keep markers between a
+# rerouted net and untouched ones through its last pass (record of run
 # r22, section 4).
 
 read_db $::env(ECO_OUT)

@@ -30,44 +30,31 @@ signed off on it**: it has been taken to global routing only (run
 r22-reduced).
 
 Run r22 (runs/r22_whole_run.rst) laid the full outline out on that RTL
-from an empty build folder at 12 threads. Global routing ended with no
-overflow at 33.02% of capacity, setup +15.42 ps and hold +5.08 ps.
-Detailed routing ended after its last pass in 5 h 0 min (peak 40.8 GB;
-r18 reached 0 at pass 7 in 3 h 29 min) with one violation, an M2 wire of
-the buffered `scan_in[11]` 13 nm from the keep-out's routing obstruction.
-
-Its ECO (record, section 4) took five forms on that routed database. In
-its last form the repair buffers only pins over their limits, puts a
-delay cell ahead of the one hold endpoint that repair_timing leaves
-(`u_packer.append_data[53]`, pin SI, -1.09 ps), and reroutes the route
-stage's marker net; the ECO's router, restarted twice after DRT-1231 at
-untouched scan-enable pins, kept 21 markers, 15 of them on a rerouted
-scan-enable net, and a cleanup stage (flow/eco_clean.tcl) that removes the
-wires of every net that those markers name and routes them again brought
-them to 0 in one round (20 min). Setup +6.02 ps and hold +5.15 ps from
-that routing's extraction.
-
-A first sign-off run on that result (commit c036d75's flow) gave SIGNOFF
-FAIL on one item, port skew: `u_phase.tx_valid` 60.0 ps from the clock's
-mean register arrival, against 47.05 ps, 15 of 660 port registers over;
-its 27 other checks passed, and so did the project's own checks. The ECO
-now ends with a threshold-voltage step (eco/vt_eco.tcl, the reduced
-outline's ECO, renamed), which holds the port registers to the mean of
-all the clock's registers, as sign-off reads it; 10 clock buffers were
-swapped to other threshold voltages, no wire changed. The release
-sign-off run on that result (record, section 4):
+from an empty build folder at 12 threads: global routing with no overflow
+(33.02% of capacity), detailed routing to one marker at the keep-out's
+edge in 5 h 0 min (peak 40.8 GB), then the ECO. The ECO is the flow's last
+stage (flow/eco.tcl, flow/eco_route.tcl, flow/eco_clean.tcl,
+eco/vt_eco.tcl): it repairs slew over the limits, hold and setup on the
+routed database and puts a delay cell ahead of each hold endpoint that
+the repair leaves, routes the changed nets, removes the wires of every net
+that the router's last markers name and routes them again, and last swaps
+clock buffers to other threshold voltages to hold the port registers'
+clocks to the mean of all the clock's registers. On r22 it ended with no
+router marker, setup +6.10 ps and hold +5.15 ps in its own view. Its
+first sign-off run failed on port skew alone (60.0 ps against 47.05 ps),
+which the threshold-voltage step then brought to 41.2 ps. The release
+sign-off run on the result (record, section 4):
 SIGNOFF PASS with the release bars, 29 checks passed (the record 18 of
 18 against the figures that the first run wrote, the lock compared),
 frozen, antenna, rebuilt, levels and faults not applicable; setup +6.10
 ps at func SS, hold +5.54 ps at FF, port skew 41.2 ps at SS
 (`u_regs.cal_client[2]`, 47.05 ps allowed), drop 2.01%, 222.0 mW.
 
-The ECO steps of run r22 ran partly by hand (`make eco`, then `make
-eco-clean-now` and `make eco-vt-now` as the steps were written; record,
-section 4), so the ECO's stamp does not match the committed flow: the
-next `make eco OUTLINE=full` or `make signoff` runs the whole ECO again on
-the kept routed database, which is expected, not seen, to give the same
-block at 12 threads.
+The ECO steps of run r22 ran as they were written (`make eco`, then
+`make eco-clean-now` and `make eco-vt-now`), so the ECO's stamp does not
+match the committed flow: the next `make eco OUTLINE=full` or `make
+signoff` runs the whole ECO again on the kept routed database, which is
+expected, not seen, to give the same block at 12 threads.
 
 Run r22-reduced took the reduced outline to global routing beside the
 full outline's router: no overflow at 31.63% of capacity, setup +28.69 ps
