@@ -366,8 +366,13 @@ of ``u_packer.g_client[11].stored[155]``; drop VDD 2.01% and VSS 1.66%;
 LVS clean; gate-level simulation 24 of 24; mutants 29 of 30 and 19 of 20;
 coverage 100% and 99.27%. ``make views OUTLINE=full`` on the same results
 passed ``make check-views``, and doc/integration.rst's full-outline
-figures come from these views and this run. This is release 2.0 of the
-full outline.
+figures come from these views and this run. The same make's own checks
+then passed: latency 8 cycles (limit 9), floorplan (0 rules failed), scan
+shift through all 16 chains of the final netlist (SCAN PASS) with the
+cut-link case rejected, and four-state with its negative case ("make
+signoff: every part passed; the reduced outline and the pin comparison
+were left out"). This is release 2.0 of the full outline. CI (.ci/run)
+passed from a clean clone of d403290 with an empty HOME in 10 min 55 s.
 
 
 5. Reduced outline to global routing

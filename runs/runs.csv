@@ -43,4 +43,4 @@ r22-reduced,2026-12-24,1c0496f,322.92x152.82,2,grt,,,28.69,0,5.05,0,,"reduced ou
 r22-eco,2026-12-25,c036d75,322.92x161.46,2,eco,,,6.02,0,5.15,0,0,"ECO of the full outline run again four times on r22's routed database (12 threads): every form read setup -13.79 ps hold -1.09 ps, inserted 7 hold buffers (u_packer.append_data[53]/SI left at -1.09 ps, RSZ-0064) and swapped 2 cells for setup (+8.02 ps), and its router stopped twice with DRT-1231 at untouched scan-enable pins (net23749, net23950); second form (HB cells for hold only, up to 3 mend rounds, 10% slew margin in repair_design): 6 buffers on nets under the limits, router kept 46 (29 on the repeaters' nets), setup +5.58 ps hold +5.04 ps; third form (no margin, margin by twin swaps with wires kept): router kept 92 (39 on the nets of 3 buffers swapped in place), stage stopped in fill; fourth form (c036d75: no margin, one mend round, a delay cell ahead of the SI pin): router kept 21 (15 on net23749) setup +6.45 ps hold +5.15 ps; cleanup stage (flow/eco_clean.tcl, make eco-clean-now) removed the wires of the 15 signal nets that the 21 markers name and routed again: 108 after pass 0 then 0 in 20m04s peak 33.5 GB; setup +6.02 ps hold +5.15 ps from its extraction"
 r22-signoff1,2026-12-25,c036d75,322.92x161.46,2,signoff,90627,19585,6.02,0,5.54,0,0,"make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--record on r22's ECO results after the cleanup stage (flow of c036d75; 61 min): SIGNOFF FAIL, 27 passed (routing 0 violations, drc, lvs, equiv, rtl, gatesim 24 of 24, slack, electrical, ir 2.01%, power 222.0 mW), clocks failed on port skew alone: 60.0 ps at u_phase.tx_valid against 47.05 ps, 15 of 660 port registers over; setup +6.02 ps func SS hold +5.54 ps FF; runs/signoff.csv written; own checks passed (latency 8, floorplan, scan shift 16 of 16 with the cut-link case rejected, four-state); views beside it passed check-views"
 r22-vt,2026-12-25,d8caa75,322.92x161.46,2,eco,,,6.10,0,5.15,0,0,"make eco-vt-now OUTLINE=full: eco/vt_eco.tcl on the cleaned routing with its parasitics; first form (mean of port registers only, scan ports left out: 631 registers) swapped 3 leaf buffers and was stopped and undone; second form (d8caa75: mean of all 27501 clock_core scan registers, scan ports counted: 660 port registers, up to four buffers from the leaf) swapped 10 clock buffers (8 L to SL, 2 L to R), port registers -34.98 to +42.03 ps of the mean in its derated view, two still over its 35.05 ps since higher swaps would break the 5 ps slack floor; setup +6.10 ps hold +5.15 ps in its view; fill, final report and GDS followed"
-r22-release,2026-12-25,d8caa75,322.92x161.46,2,release,90627,19585,6.10,0,5.54,0,0,"make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/kannur_csb_release on r22's ECO results after the threshold-voltage step (flow of d8caa75): SIGNOFF PASS with release bars, 29 passed (record 18 of 18 against runs/signoff.csv from r22-signoff1, lock compared; frozen antenna rebuilt levels faults not applicable) in about 50 min; setup +6.10 ps func SS +256.9 TT +302.8 FF, shift +624.0 SS; hold +5.54 ps FF +13.2 TT +18.1 SS; port skew 41.2 ps at SS (u_regs.cal_client[2], 47.05 allowed); slew 0.3193 ns worst; IR VDD 2.01% VSS 1.66%; power 222.0 mW (177.2 in macros); clock latency 518 ps skew 136 ps; routing 0, DRC 0 (79009 stock markers not judged, 113 of 561 windows), LVS clean; gatesim 24 of 24; mutants 29/30 19/20; coverage 100%/99.27%; release 2.0 of the full outline; views from the same results passed check-views"
+r22-release,2026-12-25,d8caa75,322.92x161.46,2,release,90627,19585,6.10,0,5.54,0,0,"make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/kannur_csb_release on r22's ECO results after the threshold-voltage step (flow of d8caa75): SIGNOFF PASS with release bars, 29 passed (record 18 of 18 against runs/signoff.csv from r22-signoff1, lock compared; frozen antenna rebuilt levels faults not applicable) in about 50 min; setup +6.10 ps func SS +256.9 TT +302.8 FF, shift +624.0 SS; hold +5.54 ps FF +13.2 TT +18.1 SS; port skew 41.2 ps at SS (u_regs.cal_client[2], 47.05 allowed); slew 0.3193 ns worst; IR VDD 2.01% VSS 1.66%; power 222.0 mW (177.2 in macros); clock latency 518 ps skew 136 ps; routing 0, DRC 0 (79009 stock markers not judged, 113 of 561 windows), LVS clean; gatesim 24 of 24; mutants 29/30 19/20; coverage 100%/99.27%; release 2.0 of the full outline; own checks of the same make passed (latency 8, floorplan, scan shift 16 of 16 with the cut-link case rejected, four-state); views from the same results passed check-views; CI passed at d403290 in 10m55s"

@@ -344,8 +344,12 @@ after its ECO, from commit d8caa75, gave SIGNOFF PASS with the release
 bars (29 checks passed; the record 18 of 18, against runs/signoff.csv as
 written by the first sign-off run of the same block before the
 threshold-voltage step; the lock compared; setup +6.10 ps at func SS,
-hold +5.54 ps at FF, drop 2.01%; 50 min; record of run r22, section 4).
-The figures of this README's first table are from that run.
+hold +5.54 ps at FF, drop 2.01%; 50 min; record of run r22, section 4),
+and the same make's own checks passed (latency 8 cycles, floorplan, scan
+shift through all 16 chains of the final netlist with the cut-link case
+rejected, four-state with its negative case): "make signoff: every part
+passed; the reduced outline and the pin comparison were left out". The
+figures of this README's first table are from that run.
 
 The release runs below are of the RTL before 4f100d2, so they describe an
 earlier netlist.
@@ -389,10 +393,10 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 14 minutes 40 seconds from a clean clone of commit 5598c18, with
-an empty HOME and no other environment but PATH, beside run r22's
-detailed router; its lock check had nothing to compare there, since no
-locked copy lay beside that clone. It runs
+It took 10 minutes 55 seconds from a clean clone of commit d403290, with
+an empty HOME and no other environment but PATH, beside the release
+sign-off run's own checks; its lock check had nothing to compare there,
+since no locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
