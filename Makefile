@@ -352,17 +352,27 @@ ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
               $(ECO_EXTRACT) && $(ECO_RUN) && $(ECO_ROUTE) && $(ECO_CLEAN) && $(ECO_VT) && $(ECO_FINISH)
 
 # The reduced outline's ECO swaps cells to their twins of another threshold
-# voltage on its routed database, moving no cell and routing nothing, so its
-# wires, fill and supply connections stand as routed (eco/vt_eco.tcl gives
-# the reason). Its inputs are its own, which leaves the full outline's
-# stamps standing.
+# voltage on its routed database, moving no cell, so its wires, fill and
+# supply connections stand as routed (eco/vt_eco.tcl gives the reason).
+# Ahead of the swaps, the cleanup stage (flow/eco_clean.tcl) reads the
+# detailed router's own last report: where it holds markers, the nets that
+# they name are routed again; with none it changes nothing. The parasitics
+# are then extracted from the result. Its inputs are its own, which leaves
+# the full outline's stamps standing.
 ifeq ($(OUTLINE),reduced)
-ECO_INPUTS  = flow/eco_extract.tcl eco/vt_eco.tcl eco/vt_twins.tcl $(FINAL_INPUTS)
+ECO_INPUTS  = flow/eco_extract.tcl flow/eco_clean.tcl flow/eco_router.tcl eco/vt_eco.tcl eco/vt_twins.tcl \
+              $(FINAL_INPUTS)
+ECO_CLEAN   = cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb && \
+              $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=eco_clean \
+              ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_DRC=$(REPORTS)/5_route_drc.rpt
+ECO_EXTRACT = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+              RUN_LOG_NAME_STEM=eco_extract ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF)
 ECO_RUN     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/vt_eco.tcl RUN_LOG_NAME_STEM=eco \
-              ECO_DB=$(RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF)
-ECO_ROUTE   = true
-ECO_CLEAN   = true
-ECO_VT      = true
+              ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_SPEF)
+ECO_VT      = $(ECO_EXTRACT) && $(ECO_RUN)
+ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
+              cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/ && \
+              $(ECO_CLEAN) && $(ECO_VT) && $(ECO_FINISH)
 endif
 
 .PHONY: eco eco-now eco-clean-now eco-vt-now eco-repair

@@ -2,8 +2,11 @@
 # eco_clean.tcl  Routing violations that the ECO's router leaves
 # ============================================================================
 
-# Run through the flow's 'run' target after flow/eco_route.tcl (make eco). It
-# reads ECO_OUT and the ECO router's last report (ECO_DRC). Where the report
+# Run through the flow's 'run' target after flow/eco_route.tcl (make eco),
+# and for the reduced outline, whose ECO routes nothing, ahead of its
+# threshold-voltage step on a copy of the routed database. It reads ECO_OUT
+# and a router's last report (ECO_DRC): the ECO router's, or for the
+# reduced outline the detailed router's. Where the report
 # holds markers, every signal net that they name, on either side, loses its
 # wires, and those nets are routed again with the fill taken out, at most
 # two rounds, each reading the report of the round before (the same
@@ -28,6 +31,7 @@ puts "ECO: $markers markers in [file tail $report], on [dict size $nets] signal 
 if {$markers > 0 && [dict size $nets] == 0} { error "ECO: the markers of $report name no signal net" }
 if {$markers > 0} {
     remove_fillers
+    drop_ndr_rules $block
     for {set round 1} {$round <= 2} {incr round} {
         dict for {name net} $nets {
             set wire [$net getWire]

@@ -22,22 +22,9 @@ source [file join [file dirname [file normalize [info script]]] eco_router.tcl]
 lassign [wired_nets $block] wired bare
 puts "ECO: before detailed routing, $wired nets with wires, $bare without"
 
-# The clock tree's non-default rules (double spacing) are taken off before
-# routing. In r15's ECO the router, on the routed block, counted 2,939
-# markers of 2,957 at clock nets with such a rule, nearly all spacing of M1
-# and M2 shapes to the rails, and kept them unchanged through 60 passes,
-# although the route stage had ended with no violation; its first passes
-# over them took 14 to 32 minutes each, for 165 nets rerouted.
-# Sign-off holds those nets to the kit's own spacing. The count of nets is
-# printed, so that the change can be read back.
-set ndr_nets 0
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-}
-puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
+# The clock tree's non-default rules are taken off before routing
+# (flow/eco_router.tcl, drop_ndr_rules, gives the reason).
+drop_ndr_rules $block
 
 set violations [route_with_restarts $block [file join $::env(REPORTS_DIR) eco_drc.rpt]]
 puts "ECO: detailed routing ended with $violations violations"

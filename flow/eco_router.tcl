@@ -60,6 +60,24 @@ proc route_with_restarts {block drc_report} {
     return [lindex $counts end]
 }
 
+# The clock tree's non-default rules (double spacing) are taken off before
+# routing. In r15's ECO the router, on the routed block, counted 2,939
+# markers of 2,957 at clock nets with such a rule, nearly all spacing of M1
+# and M2 shapes to the rails, and kept them unchanged through 60 passes,
+# although the route stage had ended with no violation; its first passes
+# over them took 14 to 32 minutes each, for 165 nets rerouted.
+# Sign-off holds those nets to the kit's own spacing. The count of nets is
+# printed, so that the change can be read back.
+proc drop_ndr_rules {block} {
+    set ndr_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+    puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
+}
+
 # The signal nets that a router's report names, and its count of markers.
 # A missing report, or a marker line that is not read, stops the session.
 proc report_nets {block drc_report} {
