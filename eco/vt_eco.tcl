@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run through the flow's 'run' target: for the reduced outline in place of
-# flow/eco.tcl and flow/eco_route.tcl (make eco OUTLINE=reduced), and for the
+# flow/eco.tcl and flow/eco_route.tcl, after the cleanup stage and on
+# parasitics extracted from its result (make eco OUTLINE=reduced), and for the
 # full outline as the ECO's last step, on its routed and cleaned result with
 # the parasitics of that routing (flow/eco_router.tcl writes them). For the
 # full outline its port-register step is the one that counts, since the

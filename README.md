@@ -275,10 +275,14 @@ r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
 under the margin and hold +5.03 ps (runs/r18_reduced.rst). Run
 r19-reduced routed that database to no violation in 16 passes and 4 h 13
 min, and its ECO failed in the router (runs/r19_reduced.rst). The
-reduced outline's ECO is therefore its own (eco/vt_eco.tcl, selected
-by the Makefile for `OUTLINE=reduced`): it swaps cells to their twins of
+reduced outline's ECO is therefore its own (selected by the Makefile for
+`OUTLINE=reduced`). On a copy of the routed database, the cleanup stage
+(flow/eco_clean.tcl) first reads the detailed router's last report and,
+where it holds markers, routes the nets that they name again, as in the
+full outline's ECO; with none it changes nothing. Then eco/vt_eco.tcl, on
+parasitics extracted from that result, swaps cells to their twins of
 another threshold voltage, whose size and pin shapes it compares first, so
-the routed block's wires, fill and supply connections stand. It first
+the wires, fill and supply connections stand. It first
 brings each port register whose clock lies more than 35 ps from its
 clock's mean back toward it by its leaf and branch buffers (r20-reduced
 named the one register that its first sign-off found; the script now
@@ -415,7 +419,7 @@ Other targets:
 | `make scan-shift` | scan shift simulation of a layout, with its two bad cases |
 | `make place-image`, `make final-image` | pictures of the placed and routed layout |
 | `make drc-map` | detailed-routing violations by type, layer and place |
-| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, its routing, the cleanup of the router's last markers and the threshold-voltage step, in a variant of its own that sign-off reads; with `OUTLINE=reduced`, threshold-voltage swaps only (eco/vt_eco.tcl) |
+| `make eco` | the flow's last stage: slew, hold and setup ECO on the routed database, its routing, the cleanup of the router's last markers and the threshold-voltage step, in a variant of its own that sign-off reads; with `OUTLINE=reduced`, the cleanup of the detailed router's last markers and threshold-voltage swaps (eco/vt_eco.tcl) |
 | `make eco-now`, `make eco-repair` | the ECO on the results as they stand, without stamps; its repair alone, which routes and keeps nothing |
 | `make eco-clean-now`, `make eco-vt-now` | the ECO's last steps on its routed result as it stands, from the cleanup or from the threshold-voltage step on, without stamps |
 | `make signoff-now` | the sign-off run and the project's own checks on the results as they stand, without the flow's stamps |
