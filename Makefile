@@ -124,8 +124,16 @@ grt: cts $(WORK)/settings-route.mk
 
 # A pass limit given on the command line (DETAILED_ROUTE_END_ITERATION=1 for a
 # first look) enters the digest, so a later run without it routes again.
+# The reduced outline's detailed routing stops after 10 passes, and its
+# ECO's cleanup stage routes the nets of the markers left (flow/eco_clean.tcl).
+# Why: in run r22-reduced passes 5 to 9 took 14 to 19 min each and went
+# from 319 to 97 markers at two dense spots, where the cleanup stage took the
+# full outline's 21 ECO markers to none in 20 min (records of runs
+# r22-reduced, section 2, and r22, section 4). The full outline routes to
+# the stock 64 passes.
+ROUTE_PASSES = $(or $(DETAILED_ROUTE_END_ITERATION),$(if $(filter reduced,$(OUTLINE)),10))
 route: grt $(WORK)/settings-route.mk
-	$(call stage,route,$(WORK)/settings-route.mk,$(RESULTS)/grt.stamp,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,passes=$(DETAILED_ROUTE_END_ITERATION))
+	$(call stage,route,$(WORK)/settings-route.mk,$(RESULTS)/grt.stamp,5_route.odb,$(if $(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,passes=$(ROUTE_PASSES))
 
 final: route $(WORK)/settings-final.mk
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/route.stamp,6_final.odb,do-finish)
