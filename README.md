@@ -418,10 +418,10 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 10 minutes 55 seconds from a clean clone of commit d403290, with
-an empty HOME and no other environment but PATH, beside the release
-sign-off run's own checks; its lock check had nothing to compare there,
-since no locked copy lay beside that clone. It runs
+It took 10 minutes 23 seconds from a clean clone of commit b3c7355, with
+an empty HOME and no other environment but PATH, alone on the machine;
+its lock check had nothing to compare there, since no locked copy lay
+beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
