@@ -125,6 +125,25 @@ routed database: 931 nets lost their rule, as in the ECO router's log of
 run r22. The full outline's ECO inputs thereby changed, and its
 stamp, already out of step (record of run r22, section 7), stays so.
 
+The cleanup stage as the reduced outline now runs it, on a routed
+database that still has the tree's non-default rules, was tried once on
+the full outline's route-stage database (run r22's 5_route.odb, with its
+router's one marker; a scratch variant, through the flow's 'run' target
+with flow/eco_clean.tcl, 12 threads). It took the rules off 931 nets and
+removed the wires of scan_in_buffered_11. The router then stopped twice
+with DRT-1231 at the same two scan-enable pins as in every ECO of run r22
+(``u_regs.g_client[24].offset_entry[8]``, net23749, and
+``u_packer.g_client[9].stored[157]``, net23950), and each time routed
+again with that net's wires removed. So that error comes with the router
+on this routed block even where no cell was changed. Its third run went
+43, 17, 17, then 16 through 45 passes (about 30 min from the start), and
+round 2 began on the 7 nets that those 16 markers name, a clock leaf net
+among them. The probe was stopped at 14:16 in round 2, with the session's
+time, so whether the stage ends clean there is not known. On this evidence
+the cleanup is not yet shown to clear a route's markers, and a run of the
+reduced outline with the 10-pass limit may end with markers that sign-off
+fails.
+
 4. Not done
 ===========
 

@@ -45,3 +45,4 @@ r22-signoff1,2026-12-25,c036d75,322.92x161.46,2,signoff,90627,19585,6.02,0,5.54,
 r22-vt,2026-12-25,d8caa75,322.92x161.46,2,eco,,,6.10,0,5.15,0,0,"make eco-vt-now OUTLINE=full: eco/vt_eco.tcl on the cleaned routing with its parasitics; first form (mean of port registers only, scan ports left out: 631 registers) swapped 3 leaf buffers and was stopped and undone; second form (d8caa75: mean of all 27501 clock_core scan registers, scan ports counted: 660 port registers, up to four buffers from the leaf) swapped 10 clock buffers (8 L to SL, 2 L to R), port registers -34.98 to +42.03 ps of the mean in its derated view, two still over its 35.05 ps since higher swaps would break the 5 ps slack floor; setup +6.10 ps hold +5.15 ps in its view; fill, final report and GDS followed"
 r22-release,2026-12-25,d8caa75,322.92x161.46,2,release,90627,19585,6.10,0,5.54,0,0,"make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/kannur_csb_release on r22's ECO results after the threshold-voltage step (flow of d8caa75): SIGNOFF PASS with release bars, 29 passed (record 18 of 18 against runs/signoff.csv from r22-signoff1, lock compared; frozen antenna rebuilt levels faults not applicable) in about 50 min; setup +6.10 ps func SS +256.9 TT +302.8 FF, shift +624.0 SS; hold +5.54 ps FF +13.2 TT +18.1 SS; port skew 41.2 ps at SS (u_regs.cal_client[2], 47.05 allowed); slew 0.3193 ns worst; IR VDD 2.01% VSS 1.66%; power 222.0 mW (177.2 in macros); clock latency 518 ps skew 136 ps; routing 0, DRC 0 (79009 stock markers not judged, 113 of 561 windows), LVS clean; gatesim 24 of 24; mutants 29/30 19/20; coverage 100%/99.27%; release 2.0 of the full outline; own checks of the same make passed (latency 8, floorplan, scan shift 16 of 16 with the cut-link case rejected, four-state); views from the same results passed check-views; CI passed at d403290 in 10m55s"
 r22-reduced-route,2026-12-25,82329e5,322.92x152.82,2,detailed route,,,,,,0,97,"make route OUTLINE=reduced on r22-reduced's global routing kept by its stamps (12 threads): passes 0 to 9 went 50724 9680 8014 936 319 230 169 157 105 97 in 4h31m (r21-reduced 48066 to 0 in 4h05m), peak 36.5 GB; markers at the keep-out's south-west corner (root nets of the nominal clocks with the double-spacing rule) and around (80 140) um; pass 10 at 10% after 26 min when stopped as not converging at 4h58m; no database kept; the reduced outline's routing now stops after 10 passes and its ECO starts with the cleanup stage on the router's last report (not yet run)"
+r22-cleanup-probe,2026-12-25,b3c7355,322.92x161.46,2,eco,,,,,,0,16,"flow/eco_clean.tcl as the reduced outline now runs it, on a scratch copy of r22's route-stage database (12 threads): non-default rule taken off 931 nets, wires of scan_in_buffered_11 removed; DRT-1231 at net23749 and net23950 (the same two scan-enable pins as in every r22 ECO), each rerouted; third router run 43 17 17 then 16 through 45 passes; round 2 on 7 nets stopped unfinished at 14:16"

@@ -94,13 +94,18 @@ What stands against closure:
   layout, its views and the release run. Its detailed routing cannot run
   beside the full outline's router or a sign-off run here (36 to 41 GB of
   the machine's 47). Whether the cleanup stage clears about 100 markers
-  at two dense spots is not known, nor is the cause of those spots.
+  at two dense spots is not known, nor is the cause of those spots: on
+  the full outline's route-stage database, with its router's one marker,
+  the same stage kept 16 markers after its first round, and its second
+  round was stopped unfinished (runs/r22_reduced.rst, section 3).
 - No single `make signoff` of both outlines has ended from a clean
   checkout.
 - The ECO router meets DRT-1231 at untouched scan-enable pins: twice in
   every ECO of run r22, at the same two pins, each time restarted with
   that net's wires removed; on the reduced outline it failed the stage
-  (run r19-reduced, runs/r19_reduced.rst). Its cause is not known. The
+  (run r19-reduced, runs/r19_reduced.rst). It also came at the same two
+  pins when the cleanup stage rerouted one net of the route-stage
+  database, with no cell changed. Its cause is not known. The
   rerouted net then carried most of the router's last markers, which the
   cleanup stage removed in run r22.
 - The ECO's view of port skew differs from sign-off's by a few ps either
