@@ -54,6 +54,7 @@ GPLACE_INPUTS    = $(FLOW_FILES) $(WORK)/settings-place.mk flow/outline.tcl flow
 PLACE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-place.mk
 CTS_INPUTS       = $(FLOW_FILES) $(WORK)/settings-cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl
 ROUTE_INPUTS     = $(FLOW_FILES) $(WORK)/settings-route.mk flow/layer_reserve.tcl flow/pre_global_route.tcl
+DROUTE_INPUTS    = $(WORK)/settings-route.mk
 FINAL_INPUTS     = $(FLOW_FILES) $(WORK)/settings-final.mk
 
 section_end_synth     = Floorplan
@@ -133,7 +134,7 @@ grt: cts $(WORK)/settings-route.mk
 # the stock 64 passes.
 ROUTE_PASSES = $(or $(DETAILED_ROUTE_END_ITERATION),$(if $(filter reduced,$(OUTLINE)),10))
 route: grt $(WORK)/settings-route.mk
-	$(call stage,route,$(WORK)/settings-route.mk,$(RESULTS)/grt.stamp,5_route.odb,$(if $(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,passes=$(ROUTE_PASSES))
+	$(call stage,route,$(DROUTE_INPUTS),$(RESULTS)/grt.stamp,5_route.odb,$(if $(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,passes=$(ROUTE_PASSES))
 
 final: route $(WORK)/settings-final.mk
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/route.stamp,6_final.odb,do-finish)
@@ -157,6 +158,7 @@ ifeq ($(OUTLINE),reduced)
 FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
 GPLACE_INPUTS    += eco/reduced_pre_global_place.tcl eco/reduced_post_global_place.tcl $(RESULTS)/scan_order.txt
 ROUTE_INPUTS     += eco/reduced_global_route.tcl
+DROUTE_INPUTS    += eco/reduced_detail_route.tcl flow/eco_router.tcl
 
 .PHONY: full-floorplan scan-order
 floorplan: full-floorplan
