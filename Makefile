@@ -158,7 +158,7 @@ ifeq ($(OUTLINE),reduced)
 FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
 GPLACE_INPUTS    += eco/reduced_pre_global_place.tcl eco/reduced_post_global_place.tcl $(RESULTS)/scan_order.txt
 ROUTE_INPUTS     += eco/reduced_global_route.tcl
-DROUTE_INPUTS    += eco/reduced_detail_route.tcl flow/eco_router.tcl
+DROUTE_INPUTS    += eco/reduced_detail_route.tcl flow/ndr.tcl
 
 .PHONY: full-floorplan scan-order
 floorplan: full-floorplan
@@ -337,7 +337,7 @@ ci-early:
 # own, or with ECO_SPEF_DIR set, from a sign-off run's SS.spef and FF.spef.
 ECO_VARIANT = $(OUTLINE)_eco
 ECO_RESULTS = $(WORK)/results/asap7/kannur_csb/$(ECO_VARIANT)
-ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_router.tcl flow/eco_clean.tcl \
+ECO_INPUTS  = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_router.tcl flow/ndr.tcl flow/eco_clean.tcl \
               eco/vt_eco.tcl eco/vt_twins.tcl $(FINAL_INPUTS)
 ECO_SPEF    = $(ECO_RESULTS)/5_route.spef
 ECO_EXTRACT = $(if $(ECO_SPEF_DIR),true,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
@@ -370,7 +370,7 @@ ECO_STEPS   = mkdir -p $(ECO_RESULTS) && \
 # are then extracted from the result. Its inputs are its own, which leaves
 # the full outline's stamps standing.
 ifeq ($(OUTLINE),reduced)
-ECO_INPUTS  = flow/eco_extract.tcl flow/eco_clean.tcl flow/eco_router.tcl eco/vt_eco.tcl eco/vt_twins.tcl \
+ECO_INPUTS  = flow/eco_extract.tcl flow/eco_clean.tcl flow/eco_router.tcl flow/ndr.tcl eco/vt_eco.tcl eco/vt_twins.tcl \
               $(FINAL_INPUTS)
 ECO_CLEAN   = cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb && \
               $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_clean.tcl RUN_LOG_NAME_STEM=eco_clean \

@@ -4,8 +4,8 @@
 
 # The reduced outline's detailed routing starts with the clock tree's
 # non-default rules (double spacing) taken off, through the procedure that
-# the ECO router and the cleanup stage share (flow/eco_router.tcl,
-# drop_ndr_rules, gives the reason there). The global router's guides,
+# the ECO router and the cleanup stage share (flow/ndr.tcl gives the
+# reason). The global router's guides,
 # which were made with the rules, are kept, so each such net keeps at least
 # the room that global routing gave it.
 #
@@ -20,5 +20,5 @@
 if {$::env(OUTLINE) ne "reduced"} {
     error "reduced_detail_route: OUTLINE is $::env(OUTLINE), not reduced"
 }
-source $::env(CSB_FLOW_DIR)/eco_router.tcl
+source $::env(CSB_FLOW_DIR)/ndr.tcl
 drop_ndr_rules [ord::get_db_block]

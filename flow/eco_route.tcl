@@ -23,7 +23,7 @@ lassign [wired_nets $block] wired bare
 puts "ECO: before detailed routing, $wired nets with wires, $bare without"
 
 # The clock tree's non-default rules are taken off before routing
-# (flow/eco_router.tcl, drop_ndr_rules, gives the reason).
+# (flow/ndr.tcl gives the reason).
 drop_ndr_rules $block
 
 set violations [route_with_restarts $block [file join $::env(REPORTS_DIR) eco_drc.rpt]]

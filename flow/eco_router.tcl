@@ -22,7 +22,7 @@ proc wired_nets {block} {
 # violations. The router's log goes to a variable as well as to the log,
 # since the error that reaches Tcl carries only the message's number
 # (DRT-1231 on r14's probe); the pin is read from the log's text. Up to
-# three runs: each pin without access point has its net's wires removed
+# five runs: each pin without access point has its net's wires removed
 # first (DRT-1231, on r14 at a scan-enable pin that the repair did not
 # touch). Returns the violations that the last pass counted.
 proc eco_detailed_route {} { detailed_route {*}$::route_args }
@@ -31,7 +31,7 @@ proc route_with_restarts {block drc_report} {
     for {set run 1} {1} {incr run} {
         set ::route_log ""
         if {![catch {tee -variable ::route_log eco_detailed_route} message]} break
-        if {$run == 3} { error "ECO: detailed_route failed in its third run: $message" }
+        if {$run == 5} { error "ECO: detailed_route failed in its fifth run: $message" }
         set again 0
         # The router words it either way; the instance name holds no slash.
         # The log escapes the brackets of the name, which the database holds
@@ -60,23 +60,8 @@ proc route_with_restarts {block drc_report} {
     return [lindex $counts end]
 }
 
-# The clock tree's non-default rules (double spacing) are taken off before
-# routing. In r15's ECO the router, on the routed block, counted 2,939
-# markers of 2,957 at clock nets with such a rule, nearly all spacing of M1
-# and M2 shapes to the rails, and kept them unchanged through 60 passes,
-# although the route stage had ended with no violation; its first passes
-# over them took 14 to 32 minutes each, for 165 nets rerouted.
-# Sign-off holds those nets to the kit's own spacing. The count of nets is
-# printed, so that the change can be read back.
-proc drop_ndr_rules {block} {
-    set ndr_nets 0
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL"} continue
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-    puts "ECO: non-default rule taken off $ndr_nets nets before detailed routing"
-}
+# drop_ndr_rules
+source [file join [file dirname [file normalize [info script]]] ndr.tcl]
 
 # The signal nets that a router's report names, and its count of markers.
 # A missing report, or a marker line that is not read, stops the session.
@@ -95,6 +80,39 @@ proc report_nets {block drc_report} {
         dict set nets [$net getName] $net
     }
     return [list $markers $nets]
+}
+
+# The signal nets with a pin on a cell within $margin um of a marker of the
+# report, supply nets aside. A marker line without its box stops the session.
+proc nearby_nets {block drc_report margin} {
+    set f [open $drc_report]
+    set text [read $f]
+    close $f
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    if {[llength $boxes] / 5 != [regexp -all {violation type:} $text]} {
+        error "ECO: $drc_report has markers without a box"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set windows {}
+    foreach {- x0 y0 x1 y1} $boxes {
+        lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+                              [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set b [$inst getBBox]
+        foreach w $windows {
+            lassign $w wx0 wy0 wx1 wy1
+            if {[$b xMax] < $wx0 || [$b xMin] > $wx1 || [$b yMax] < $wy0 || [$b yMin] > $wy1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                dict set nets [$net getName] $net
+            }
+            break
+        }
+    }
+    return $nets
 }
 
 # Fill and the supply connections, the database and its SDC, then the
