@@ -7,12 +7,15 @@
 # threshold-voltage step on a copy of the routed database. It reads ECO_OUT
 # and a router's last report (ECO_DRC): the ECO router's, or for the
 # reduced outline the detailed router's. Where the report
-# holds markers, every signal net that they name, on either side, and
-# every signal net with a pin on a cell within 2 um of a marker, loses its
-# wires, and those nets are routed again with the fill taken out, at most
-# three rounds, each reading the report of the round before (the same
-# routing as flow/eco_route.tcl, flow/eco_router.tcl). The database is then
-# written again with fill, and the timing from the new routing is
+# holds markers, every signal net that they name, on either side, loses
+# its wires, and those nets are routed again with the fill taken out, at
+# most three rounds, each reading the report of the round before (the same
+# routing as flow/eco_route.tcl, flow/eco_router.tcl). A marker against an
+# obstruction (the keep-out's blockage) gets a temporary guard, an
+# obstruction over its box grown by 0.1 um on its layer and the routing
+# layers next to it, and the nets with wires at a guard are routed again
+# too; the guards are removed before the database is written again with
+# fill, and the timing from the new routing is
 # reported; a marker left after the third round is printed, and sign-off's
 # routing check judges it. With no marker to begin with, nothing is routed
 # or written.
@@ -20,13 +23,14 @@
 # Why: on a routed block the router reroutes only where a net was opened,
 # and the old wires in its way stay, so it can keep markers between a
 # rerouted net and untouched ones through its last pass (record of run
-# r22, section 4). The nets around a marker are routed again with it,
-# since a marker can lie where the tracks are taken: in run r23-reduced
-# the detailed router left one marker, a wire of one net 13 nm from the
-# keep-out's obstruction at its south-west corner; a round that routed
-# that net alone put the marker back 0.85 um further along the same edge,
-# and a second such round's first pass again counted one (record of run
-# r23-reduced, section 3).
+# r22, section 4). In run r23-reduced the detailed router left one marker,
+# an M2 via enclosure of one net 13 nm from the keep-out's obstruction at
+# its south-west corner, where that net's wire hugs the obstruction's
+# edge on the last M3 track; a round that routed that net alone put the
+# marker back 0.85 um along the same edge, and a round that routed it with
+# the 80 nets with a pin within 2 um of it ended with 178 markers (record
+# of run r23-reduced, section 3). The guard keeps the rerouted net off
+# that last track, and moves only the few nets whose wires are there.
 
 read_db $::env(ECO_OUT)
 set block [ord::get_db_block]
@@ -39,8 +43,14 @@ if {$markers > 0 && [dict size $nets] == 0} { error "ECO: the markers of $report
 if {$markers > 0} {
     remove_fillers
     drop_ndr_rules $block
+    set guards {}
     for {set round 1} {$round <= 3} {incr round} {
-        set nets [dict merge $nets [nearby_nets $block $report 2.0]]
+        set new_guards [obstruction_guards $block $report 0.1]
+        set guards [concat $guards $new_guards]
+        set nets [dict merge $nets [nets_at_guards $block $new_guards 0.05]]
+        if {[llength $new_guards] > 0} {
+            puts "ECO: round $round, [llength $new_guards] guards at markers against an obstruction: [lmap g $new_guards {lrange $g 1 end}]"
+        }
         dict for {name net} $nets {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -54,6 +64,8 @@ if {$markers > 0} {
         if {$violations == 0} break
     }
     if {$violations > 0} { puts "ECO: $violations violations left after the third round" }
+    foreach g $guards { odb::dbObstruction_destroy [lindex $g 0] }
+    puts "ECO: [llength $guards] guards removed"
     finish_and_report $block
 } else {
     puts "ECO: no marker, nothing routed again and nothing written"

@@ -82,35 +82,97 @@ proc report_nets {block drc_report} {
     return [list $markers $nets]
 }
 
-# The signal nets with a pin on a cell within $margin um of a marker of the
-# report, supply nets aside. A marker line without its box stops the session.
-proc nearby_nets {block drc_report margin} {
+# Markers against an obstruction: the router's last report names an
+# obstruction among a marker's sources where a wire or a via's enclosure
+# came too close to the keep-out's blockage. Each such marker gets a
+# temporary guard, an obstruction over the marker's box grown by $margin
+# um, on its metal layer and the routing layers next to it (M2 to M7), so
+# that the rerouted nets keep a track further off. Returns the guards as
+# a list of {obstruction layer xMin yMin xMax yMax}. A marker without its
+# box or layer stops the session.
+proc obstruction_guards {block drc_report margin} {
     set f [open $drc_report]
     set text [read $f]
     close $f
-    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
-    if {[llength $boxes] / 5 != [regexp -all {violation type:} $text]} {
-        error "ECO: $drc_report has markers without a box"
-    }
     set dbu [$block getDbUnitsPerMicron]
-    set windows {}
-    foreach {- x0 y0 x1 y1} $boxes {
-        lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-                              [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
-    }
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        set b [$inst getBBox]
-        foreach w $windows {
-            lassign $w wx0 wy0 wx1 wy1
-            if {[$b xMax] < $wx0 || [$b xMin] > $wx1 || [$b yMax] < $wy0 || [$b yMin] > $wy1} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                dict set nets [$net getName] $net
-            }
-            break
+    set tech [[$block getDataBase] getTech]
+    set grow [expr {round($margin * $dbu)}]
+    set guards {}
+    set chunks [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end]
+    foreach chunk $chunks {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $chunk - x0 y0 x1 y1 layer_name]} {
+            error "ECO: $drc_report has a marker without a box: [string range $chunk 0 80]"
         }
+        if {![string match "*obstruction:*" $chunk]} continue
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "ECO: layer $layer_name of $drc_report not found" }
+        if {[$layer getType] eq "CUT"} {
+            set metals [list [$layer getLowerLayer] [$layer getUpperLayer]]
+        } else {
+            set metals [list [$layer getLowerLayer] $layer [$layer getUpperLayer]]
+            set metals [list [expr {[$layer getLowerLayer] eq "NULL" ? "NULL" : [[$layer getLowerLayer] getLowerLayer]}] $layer \
+                             [expr {[$layer getUpperLayer] eq "NULL" ? "NULL" : [[$layer getUpperLayer] getUpperLayer]}]]
+        }
+        foreach metal $metals {
+            if {$metal eq "NULL" || [$metal getName] ni {M2 M3 M4 M5 M6 M7}} continue
+            set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                          [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+            set obstruction [odb::dbObstruction_create $block $metal {*}$box]
+            lappend guards [list $obstruction [$metal getName] {*}$box]
+        }
+    }
+    return $guards
+}
+
+# The signal nets whose wires or vias come within $reach um of a guard on
+# its layer, read from each wire's path (centre lines and via points).
+proc nets_at_guards {block guards reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set r [expr {round($reach * $dbu)}]
+    set nets [dict create]
+    if {[llength $guards] == 0} { return $nets }
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set layer ""
+        set last {}
+        set hit 0
+        while {!$hit} {
+            set op [$decoder next]
+            if {$op == 12} break
+            switch $op {
+                0 - 1 - 2 { set layer [[$decoder getLayer] getName]; set last {} }
+                4 - 5 - 6 - 7 {
+                    if {$op == 6 || $op == 7} {
+                        set names {}
+                        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+                        lappend names [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+                        set points [list $last $last]
+                        set layer [[$decoder getLayer] getName]
+                    } else {
+                        set p [$decoder getPoint]
+                        set names [list $layer]
+                        set points [list [expr {$last eq "" ? $p : $last}] $p]
+                        set last $p
+                    }
+                    if {[lindex $points 0] eq ""} continue
+                    lassign [lindex $points 0] ax ay
+                    lassign [lindex $points 1] bx by
+                    foreach g $guards {
+                        lassign $g - gl gx0 gy0 gx1 gy1
+                        if {$gl ni $names} continue
+                        if {max($ax,$bx) + $r < $gx0 || min($ax,$bx) - $r > $gx1 ||
+                            max($ay,$by) + $r < $gy0 || min($ay,$by) - $r > $gy1} continue
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} { dict set nets [$net getName] $net }
     }
     return $nets
 }
