@@ -11,11 +11,11 @@
 # its wires, and those nets are routed again with the fill taken out, at
 # most three rounds, each reading the report of the round before (the same
 # routing as flow/eco_route.tcl, flow/eco_router.tcl). A marker against an
-# obstruction (the keep-out's blockage) gets a temporary guard, an
-# obstruction over its box grown by 0.1 um on its layer and the routing
-# layers next to it, and the nets with wires at a guard are routed again
-# too; the guards are removed before the database is written again with
-# fill, and the timing from the new routing is
+# obstruction (the keep-out's blockage) gets a temporary guard on the via
+# layers next to its metal, a strip 0.05 um wide along the whole edge of
+# the obstruction that it lies against, and the nets with a via in a guard
+# are routed again too; the guards are removed before the database is
+# written again with fill, and the timing from the new routing is
 # reported; a marker left after the third round is printed, and sign-off's
 # routing check judges it. With no marker to begin with, nothing is routed
 # or written.
@@ -29,8 +29,12 @@
 # edge on the last M3 track; a round that routed that net alone put the
 # marker back 0.85 um along the same edge, and a round that routed it with
 # the 80 nets with a pin within 2 um of it ended with 178 markers (record
-# of run r23-reduced, section 3). The guard keeps the rerouted net off
-# that last track, and moves only the few nets whose wires are there.
+# of run r23-reduced, section 3). A guard over the marker's box grown by
+# 0.1 um on M2 and M3 left two such markers on the same edge, outside the
+# guard, and 20 on the nets rerouted with it. The
+# strip along the whole edge bars a via on the track next to the edge,
+# whose enclosure breaks the spacing to the obstruction, and leaves that
+# track open to wires.
 
 read_db $::env(ECO_OUT)
 set block [ord::get_db_block]
@@ -45,9 +49,9 @@ if {$markers > 0} {
     drop_ndr_rules $block
     set guards {}
     for {set round 1} {$round <= 3} {incr round} {
-        set new_guards [obstruction_guards $block $report 0.1]
+        set new_guards [obstruction_guards $block $report 0.05]
         set guards [concat $guards $new_guards]
-        set nets [dict merge $nets [nets_at_guards $block $new_guards 0.05]]
+        set nets [dict merge $nets [nets_at_guards $block $new_guards 0.0]]
         if {[llength $new_guards] > 0} {
             puts "ECO: round $round, [llength $new_guards] guards at markers against an obstruction: [lmap g $new_guards {lrange $g 1 end}]"
         }

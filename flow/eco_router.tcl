@@ -84,20 +84,24 @@ proc report_nets {block drc_report} {
 
 # Markers against an obstruction: the router's last report names an
 # obstruction among a marker's sources where a wire or a via's enclosure
-# came too close to the keep-out's blockage. Each such marker gets a
-# temporary guard, an obstruction over the marker's box grown by $margin
-# um, on its metal layer and the routing layers next to it (M2 to M7), so
-# that the rerouted nets keep a track further off. Returns the guards as
-# a list of {obstruction layer xMin yMin xMax yMax}. A marker without its
-# box or layer stops the session.
-proc obstruction_guards {block drc_report margin} {
+# came too close to the keep-out's blockage. For each such marker, the
+# edge of the obstruction that it lies against gets a temporary guard on
+# the via layers that join the marker's metal to the layers next to it
+# (V2 to V6; V1 stays open for the cells' pins): an obstruction $width um
+# wide along that whole edge, outside it. A via on the track next to the
+# edge then cannot be placed, while wires may still run on that track.
+# Returns the guards as a list of {obstruction layer xMin yMin xMax yMax},
+# one for each edge and layer. A marker without its box or layer, or one
+# whose obstruction is not found, stops the session.
+proc obstruction_guards {block drc_report width} {
     set f [open $drc_report]
     set text [read $f]
     close $f
     set dbu [$block getDbUnitsPerMicron]
     set tech [[$block getDataBase] getTech]
-    set grow [expr {round($margin * $dbu)}]
-    set guards {}
+    set w [expr {round($width * $dbu)}]
+    set near [expr {round(0.05 * $dbu)}]
+    set guards [dict create]
     set chunks [lrange [split [string map [list "violation type:" "\x01"] $text] "\x01"] 1 end]
     foreach chunk $chunks {
         if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $chunk - x0 y0 x1 y1 layer_name]} {
@@ -106,26 +110,49 @@ proc obstruction_guards {block drc_report margin} {
         if {![string match "*obstruction:*" $chunk]} continue
         set layer [$tech findLayer $layer_name]
         if {$layer eq "NULL"} { error "ECO: layer $layer_name of $drc_report not found" }
-        if {[$layer getType] eq "CUT"} {
-            set metals [list [$layer getLowerLayer] [$layer getUpperLayer]]
-        } else {
-            set metals [list [$layer getLowerLayer] $layer [$layer getUpperLayer]]
-            set metals [list [expr {[$layer getLowerLayer] eq "NULL" ? "NULL" : [[$layer getLowerLayer] getLowerLayer]}] $layer \
-                             [expr {[$layer getUpperLayer] eq "NULL" ? "NULL" : [[$layer getUpperLayer] getUpperLayer]}]]
+        lassign [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]] mx0 my0 mx1 my1
+        # The obstruction on the marker's layer that the marker touches
+        set edge ""
+        foreach obstruction [$block getObstructions] {
+            set b [$obstruction getBBox]
+            if {[$b getTechLayer] ne $layer} continue
+            lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] ox0 oy0 ox1 oy1
+            if {$mx1 < $ox0 - $near || $mx0 > $ox1 + $near || $my1 < $oy0 - $near || $my0 > $oy1 + $near} continue
+            if {$mx1 <= $ox0 + $near && $mx0 < $ox0} {
+                set edge [list [expr {$ox0 - $w}] $oy0 $ox0 $oy1]
+            } elseif {$mx0 >= $ox1 - $near && $mx1 > $ox1} {
+                set edge [list $ox1 $oy0 [expr {$ox1 + $w}] $oy1]
+            } elseif {$my1 <= $oy0 + $near && $my0 < $oy0} {
+                set edge [list $ox0 [expr {$oy0 - $w}] $ox1 $oy0]
+            } elseif {$my0 >= $oy1 - $near && $my1 > $oy1} {
+                set edge [list $ox0 $oy1 $ox1 [expr {$oy1 + $w}]]
+            } else {
+                continue
+            }
+            break
         }
-        foreach metal $metals {
-            if {$metal eq "NULL" || [$metal getName] ni {M2 M3 M4 M5 M6 M7}} continue
-            set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-                          [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
-            set obstruction [odb::dbObstruction_create $block $metal {*}$box]
-            lappend guards [list $obstruction [$metal getName] {*}$box]
+        if {$edge eq ""} { error "ECO: no obstruction edge on $layer_name at the marker ($x0, $y0) of $drc_report" }
+        if {[$layer getType] eq "CUT"} {
+            set cuts [list $layer]
+        } else {
+            set cuts [list [$layer getLowerLayer] [$layer getUpperLayer]]
+        }
+        foreach cut $cuts {
+            if {$cut eq "NULL" || [$cut getName] ni {V2 V3 V4 V5 V6}} continue
+            dict set guards [list [$cut getName] {*}$edge] $cut
         }
     }
-    return $guards
+    set result {}
+    dict for {key cut} $guards {
+        set obstruction [odb::dbObstruction_create $block $cut {*}[lrange $key 1 end]]
+        lappend result [list $obstruction {*}$key]
+    }
+    return $result
 }
 
-# The signal nets whose wires or vias come within $reach um of a guard on
-# its layer, read from each wire's path (centre lines and via points).
+# The signal nets with a via within $reach um of a guard on its layer, read
+# from each wire's path.
 proc nets_at_guards {block guards reach} {
     set dbu [$block getDbUnitsPerMicron]
     set r [expr {round($reach * $dbu)}]
@@ -137,39 +164,22 @@ proc nets_at_guards {block guards reach} {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         $decoder begin $wire
-        set layer ""
         set last {}
         set hit 0
         while {!$hit} {
             set op [$decoder next]
             if {$op == 12} break
-            switch $op {
-                0 - 1 - 2 { set layer [[$decoder getLayer] getName]; set last {} }
-                4 - 5 - 6 - 7 {
-                    if {$op == 6 || $op == 7} {
-                        set names {}
-                        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-                        lappend names [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-                        set points [list $last $last]
-                        set layer [[$decoder getLayer] getName]
-                    } else {
-                        set p [$decoder getPoint]
-                        set names [list $layer]
-                        set points [list [expr {$last eq "" ? $p : $last}] $p]
-                        set last $p
-                    }
-                    if {[lindex $points 0] eq ""} continue
-                    lassign [lindex $points 0] ax ay
-                    lassign [lindex $points 1] bx by
-                    foreach g $guards {
-                        lassign $g - gl gx0 gy0 gx1 gy1
-                        if {$gl ni $names} continue
-                        if {max($ax,$bx) + $r < $gx0 || min($ax,$bx) - $r > $gx1 ||
-                            max($ay,$by) + $r < $gy0 || min($ay,$by) - $r > $gy1} continue
-                        set hit 1
-                        break
-                    }
-                }
+            if {$op == 4 || $op == 5} { set last [$decoder getPoint]; continue }
+            if {($op != 6 && $op != 7) || $last eq ""} continue
+            set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+            set cut [[[$via getBottomLayer] getUpperLayer] getName]
+            lassign $last px py
+            foreach g $guards {
+                lassign $g - gl gx0 gy0 gx1 gy1
+                if {$gl ne $cut} continue
+                if {$px + $r < $gx0 || $px - $r > $gx1 || $py + $r < $gy0 || $py - $r > $gy1} continue
+                set hit 1
+                break
             }
         }
         if {$hit} { dict set nets [$net getName] $net }
