@@ -158,7 +158,7 @@ ifeq ($(OUTLINE),reduced)
 FLOORPLAN_INPUTS += eco/reduced_footprint.tcl $(FULL)/floorplan.stamp
 GPLACE_INPUTS    += eco/reduced_pre_global_place.tcl eco/reduced_post_global_place.tcl $(RESULTS)/scan_order.txt
 ROUTE_INPUTS     += eco/reduced_global_route.tcl
-DROUTE_INPUTS    += eco/reduced_detail_route.tcl flow/ndr.tcl
+DROUTE_INPUTS    += eco/reduced_detail_route.tcl eco/reduced_detail_route_post.tcl flow/ndr.tcl
 
 .PHONY: full-floorplan scan-order
 floorplan: full-floorplan

@@ -154,7 +154,8 @@ export ASYNC_INPUTS = rst_core_n rst_reg_n
 # Global routing of the reduced outline runs its own hook, which sources the
 # flow's and leaves out the setup repair's closing Vt swap (the hook gives
 # the measurement). Its detailed routing runs a hook that takes the clock
-# tree's non-default rules off first (the hook gives the reason). This section lies outside every stage's settings, so
+# tree's non-default rules off first and keeps vias off the keep-out's west
+# edge while the router runs (the hook gives the reasons). This section lies outside every stage's settings, so
 # that the full outline's stamps stand; the Makefile adds the hook to the
 # reduced outline's global-route and route inputs instead.
 #
@@ -166,5 +167,6 @@ ifeq ($(OUTLINE),reduced)
   export POST_GLOBAL_PLACE_TCL = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_post_global_place.tcl)
   export PRE_GLOBAL_ROUTE_TCL  = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_global_route.tcl)
   export PRE_DETAIL_ROUTE_TCL  = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_detail_route.tcl)
+  export POST_DETAIL_ROUTE_TCL = $(abspath $(CSB_FLOW_DIR)/../eco/reduced_detail_route_post.tcl)
   export SCAN_ORDER            = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/reduced/scan_order.txt
 endif
