@@ -27,7 +27,7 @@ store map breaks the rules can no longer overwrite a legal client's words,
 and every functional assertion is held off while `scan_en` is high. The
 freeze is declared again on it (below). **The reduced outline is not
 signed off on it**: its global routing stands (run r22-reduced), and its
-detailed routing was stopped as not converging (run r22-reduced-route).
+detailed routing, ECO and sign-off are in progress (run r23-reduced).
 
 Run r22 (runs/r22_whole_run.rst) laid the full outline out on that RTL
 from an empty build folder at 12 threads: global routing with no overflow
@@ -58,19 +58,21 @@ expected, not seen, to give the same block at 12 threads.
 
 Run r22-reduced took the reduced outline to global routing beside the
 full outline's router: no overflow at 31.63% of capacity, setup +28.69 ps
-and hold +5.05 ps. Its detailed routing (runs/r22_reduced.rst, section
-2) went from 50,724 violations after pass 0 to 97 after pass 9 in 4 h 31
-min (r21-reduced, on the RTL before 4f100d2, had 6 to 8 by then and
-reached none), each pass from the fifth on taking about a quarter of an
-hour for a tenth to a third fewer markers, at two dense spots: the
-keep-out's south-west corner, where the root nets of the clients'
-nominal clocks with the tree's double-spacing rule pass, and the store's
-word-gate clocks around (80, 140) um. It was stopped in pass 10 at 4 h
-58 min, and no database of it is kept. The reduced outline's routing now
-stops after 10 passes, and its ECO starts with the cleanup stage on the
-router's last report, which routes the nets of the markers left again,
-as it did the full outline's ECO markers in run r22; neither has run on
-the reduced outline yet (record, section 3).
+and hold +5.05 ps. Its first detailed routing (run r22-reduced-route,
+runs/r22_reduced.rst, section 2) went from 50,724 violations to 97 in 10
+passes and 4 h 31 min and was stopped, with most markers at the
+keep-out's south-west corner on nets that carried the clock tree's
+double-spacing rule. Run r23-reduced (runs/r23_reduced.rst) routes the
+same global routing with those rules taken off first: 41,438 violations
+after pass 0, 183 after pass 3 and one from pass 5 on, in 43 min 33 s
+(peak 33.6 GB, 12 threads). That marker was a V2 on the last M3 track
+beside the keep-out's west edge, whose M2 enclosure came 13 nm from the
+keep-out's obstruction. Four tries of the ECO's cleanup stage on the
+routed block either put such a via back on that edge or made more
+markers (record, section 3), so the reduced outline's detailed routing
+now also keeps vias off that track while it runs (record, section 4).
+That routing, its ECO and its sign-off are the reduced outline's open
+steps.
 
 r21-reduced had the full outline's scan chain order, and a partial
 sign-off passed `[frozen]` there and failed on one slew (0.3219 ns
@@ -87,17 +89,12 @@ table below still holds r20-reduced's figures, marked so.
 
 What stands against closure:
 
-- The reduced outline on the RTL of 4f100d2: detailed routing (10
-  passes, about 4 h 31 min in r22-reduced-route), the ECO with its
-  cleanup of the router's markers, `make signoff-reduced
-  SIGNOFF_ARGS=--record`, the pin comparison against run r22's final
-  layout, its views and the release run. Its detailed routing cannot run
-  beside the full outline's router or a sign-off run here (36 to 41 GB of
-  the machine's 47). Whether the cleanup stage clears about 100 markers
-  at two dense spots is not known, nor is the cause of those spots: on
-  the full outline's route-stage database, with its router's one marker,
-  the same stage kept 16 markers after its first round, and its second
-  round was stopped unfinished (runs/r22_reduced.rst, section 3).
+- The reduced outline on the RTL of 4f100d2: detailed routing with the
+  tree's rules off and vias kept off the keep-out's west edge (about 45
+  min), the ECO, `make signoff-reduced SIGNOFF_ARGS=--record`, the pin
+  comparison against run r22's final layout, its views and the release
+  run. Its detailed routing cannot run beside the full outline's router
+  or a sign-off run here (33 to 41 GB of the machine's 47).
 - No single `make signoff` of both outlines has ended from a clean
   checkout.
 - The ECO router meets DRT-1231 at untouched scan-enable pins: twice in
@@ -210,8 +207,7 @@ Closed:
 
 Open (signoff/pending holds no row; these are the project's own):
 - Layout and sign-off of the reduced outline on the RTL of 4f100d2, as
-  listed under Status; its last detailed routing (r22-reduced-route) was
-  stopped as not converging.
+  listed under Status (run r23-reduced).
 - One whole `make signoff` of both outlines from a clean checkout; the
   full outline's part passed in run r18, on the RTL before 4f100d2, and
   run r22's ECO ran partly by hand.
@@ -302,10 +298,14 @@ reduced outline's ECO is therefore its own (selected by the Makefile for
 `OUTLINE=reduced`). On a copy of the routed database, the cleanup stage
 (flow/eco_clean.tcl) first reads the detailed router's last report and,
 where it holds markers, routes the nets that they name again, as in the
-full outline's ECO; with none it changes nothing. The reduced outline's
-detailed routing therefore stops after 10 passes (`ROUTE_PASSES` in the
-Makefile), since its later passes cleared markers slowly in run
-r22-reduced-route (runs/r22_reduced.rst). Then eco/vt_eco.tcl, on
+full outline's ECO, with a temporary via guard along the edge of an
+obstruction that a marker lies against; with none it changes nothing.
+The reduced outline's detailed routing stops after 10 passes
+(`ROUTE_PASSES` in the Makefile), takes the clock tree's non-default
+rules off before it starts (eco/reduced_detail_route.tcl) and keeps vias
+off the track beside the keep-out's west edge while it runs
+(runs/r22_reduced.rst and runs/r23_reduced.rst give the runs behind
+each). Then eco/vt_eco.tcl, on
 parasitics extracted from that result, swaps cells to their twins of
 another threshold voltage, whose size and pin shapes it compares first, so
 the wires, fill and supply connections stand. It first
