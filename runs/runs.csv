@@ -46,3 +46,5 @@ r22-vt,2026-12-25,d8caa75,322.92x161.46,2,eco,,,6.10,0,5.15,0,0,"make eco-vt-now
 r22-release,2026-12-25,d8caa75,322.92x161.46,2,release,90627,19585,6.10,0,5.54,0,0,"make signoff-now SIGNOFF_REDUCED=no SIGNOFF_ARGS=--release SIGNOFF_OUT=build/signoff/kannur_csb_release on r22's ECO results after the threshold-voltage step (flow of d8caa75): SIGNOFF PASS with release bars, 29 passed (record 18 of 18 against runs/signoff.csv from r22-signoff1, lock compared; frozen antenna rebuilt levels faults not applicable) in about 50 min; setup +6.10 ps func SS +256.9 TT +302.8 FF, shift +624.0 SS; hold +5.54 ps FF +13.2 TT +18.1 SS; port skew 41.2 ps at SS (u_regs.cal_client[2], 47.05 allowed); slew 0.3193 ns worst; IR VDD 2.01% VSS 1.66%; power 222.0 mW (177.2 in macros); clock latency 518 ps skew 136 ps; routing 0, DRC 0 (79009 stock markers not judged, 113 of 561 windows), LVS clean; gatesim 24 of 24; mutants 29/30 19/20; coverage 100%/99.27%; release 2.0 of the full outline; own checks of the same make passed (latency 8, floorplan, scan shift 16 of 16 with the cut-link case rejected, four-state); views from the same results passed check-views; CI passed at d403290 in 10m55s"
 r22-reduced-route,2026-12-25,82329e5,322.92x152.82,2,detailed route,,,,,,0,97,"make route OUTLINE=reduced on r22-reduced's global routing kept by its stamps (12 threads): passes 0 to 9 went 50724 9680 8014 936 319 230 169 157 105 97 in 4h31m (r21-reduced 48066 to 0 in 4h05m), peak 36.5 GB; markers at the keep-out's south-west corner (root nets of the nominal clocks with the double-spacing rule) and around (80 140) um; pass 10 at 10% after 26 min when stopped as not converging at 4h58m; no database kept; the reduced outline's routing now stops after 10 passes and its ECO starts with the cleanup stage on the router's last report (not yet run)"
 r22-cleanup-probe,2026-12-25,b3c7355,322.92x161.46,2,eco,,,,,,0,16,"flow/eco_clean.tcl as the reduced outline now runs it, on a scratch copy of r22's route-stage database (12 threads): non-default rule taken off 931 nets, wires of scan_in_buffered_11 removed; DRT-1231 at net23749 and net23950 (the same two scan-enable pins as in every r22 ECO), each rerouted; third router run 43 17 17 then 16 through 45 passes; round 2 on 7 nets stopped unfinished at 14:16"
+r23-reduced-route,2026-12-25,429ce7f,322.92x152.82,2,detailed route,,,,,,0,1,"make route OUTLINE=reduced on r22-reduced's global routing kept by its stamps (12 threads) with the clock tree's non-default rules taken off 919 nets first (eco/reduced_detail_route.tcl): 41438 6252 4680 183 2 then 1 through pass 10 in 43 min 33 s (router 41 min 55 s), peak 33.6 GB; the marker: M2 enclosure of a V2 on the last M3 track 13 nm from the keep-out's obstruction (net _015743_ at 193.739 122.346); repeated pass for pass at 3a779de"
+r23-reduced-eco-tries,2026-12-25,429ce7f to a88bcc0,322.92x152.82,2,eco,,,,,,0,3,"make eco OUTLINE=reduced, four tries of the cleanup stage on r23-reduced-route (each with DRT-1231 at net22860 and a restart): the marked net alone 1 marker left 0.85 um along the same edge; with the 80 nets with a pin within 2 um 178; with a 0.1 um box guard on M2 and M3 22 with 2 on the same edge; with a V2 strip guard along the edge 3 (the net's via inside the guard); each stopped in its second round; no database kept"
