@@ -158,3 +158,24 @@ The hooks enter the reduced route stage's digest; ``make route
 OUTLINE=full`` still kept its stamp.
 
 ``make route OUTLINE=reduced`` started again at 18:36, 12 threads, alone.
+The hook took the rule off 919 nets and set the five guards. The
+router's passes (router's log):
+
+====  =========  ==========
+Pass  Time       Violations
+====  =========  ==========
+0     11 min 23  41,419
+1     12 min 26  6,263
+2     7 min 42   4,805
+3     3 min 37   146
+4     27 s       14
+5     19 s       7
+6     13 s       3
+7     11 s       3
+8     49 s       0
+====  =========  ==========
+
+The router stopped at no violation after pass 8 (37 min 13 s; the stage
+38 min 39 s, peak 33.7 GB), and the post-routing hook removed the five
+guards. The route stage's report holds no marker, so the ECO's cleanup
+stage reads it and changes nothing.

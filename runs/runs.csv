@@ -48,3 +48,4 @@ r22-reduced-route,2026-12-25,82329e5,322.92x152.82,2,detailed route,,,,,,0,97,"m
 r22-cleanup-probe,2026-12-25,b3c7355,322.92x161.46,2,eco,,,,,,0,16,"flow/eco_clean.tcl as the reduced outline now runs it, on a scratch copy of r22's route-stage database (12 threads): non-default rule taken off 931 nets, wires of scan_in_buffered_11 removed; DRT-1231 at net23749 and net23950 (the same two scan-enable pins as in every r22 ECO), each rerouted; third router run 43 17 17 then 16 through 45 passes; round 2 on 7 nets stopped unfinished at 14:16"
 r23-reduced-route,2026-12-25,429ce7f,322.92x152.82,2,detailed route,,,,,,0,1,"make route OUTLINE=reduced on r22-reduced's global routing kept by its stamps (12 threads) with the clock tree's non-default rules taken off 919 nets first (eco/reduced_detail_route.tcl): 41438 6252 4680 183 2 then 1 through pass 10 in 43 min 33 s (router 41 min 55 s), peak 33.6 GB; the marker: M2 enclosure of a V2 on the last M3 track 13 nm from the keep-out's obstruction (net _015743_ at 193.739 122.346); repeated pass for pass at 3a779de"
 r23-reduced-eco-tries,2026-12-25,429ce7f to a88bcc0,322.92x152.82,2,eco,,,,,,0,3,"make eco OUTLINE=reduced, four tries of the cleanup stage on r23-reduced-route (each with DRT-1231 at net22860 and a restart): the marked net alone 1 marker left 0.85 um along the same edge; with the 80 nets with a pin within 2 um 178; with a 0.1 um box guard on M2 and M3 22 with 2 on the same edge; with a V2 strip guard along the edge 3 (the net's via inside the guard); each stopped in its second round; no database kept"
+r23-reduced-route2,2026-12-25,57e384e,322.92x152.82,2,detailed route,,,,,,0,0,"make route OUTLINE=reduced on r22-reduced's global routing (12 threads), the tree's rules off 919 nets and vias kept off the track beside the keep-out's west edge by temporary guards on V2 to V6 (removed after routing): 41419 6263 4805 146 14 7 3 3 0 in 37 min 13 s (stage 38 min 39 s), peak 33.7 GB"

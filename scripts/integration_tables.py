@@ -149,6 +149,11 @@ def strap_table(pins):
 
 # Timing models
 
+# The tables of a timing arc, whatever their template: a model may use more
+# than one (the reduced outline's two scan outputs have a second one).
+TABLE_KINDS = r"(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(\w+\)"
+
+
 def read_liberty(path):
     pins = {}
     current, arc, table = None, None, None
@@ -164,15 +169,18 @@ def read_liberty(path):
             current["direction"] = text.split(":")[1].strip(" ;")
         elif text.startswith("timing()"):
             arc = {"tables": {}}
+            table = None
             current["arcs"].append(arc)
         elif arc is not None and text.startswith("related_pin"):
             arc["related"] = text.split(":")[1].strip(' ";')
         elif arc is not None and text.startswith("timing_type"):
             arc["type"] = text.split(":")[1].strip(" ;")
-        elif arc is not None and re.match(r"\w+\((template_1|scalar)\)", text):
+        elif arc is not None and re.match(TABLE_KINDS, text):
             table = text.split("(")[0]
             arc["tables"][table] = {}
-        elif arc is not None and table and text.startswith(("index_1", "values")):
+        elif arc is not None and text.startswith(("index_1", "values")):
+            if table is None:
+                sys.exit(f"integration_tables: {path}: {text[:40]} outside a table of a timing arc")
             key = text.split("(")[0]
             numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*", text.split("(", 1)[1])]
             arc["tables"][table][key] = numbers
@@ -187,7 +195,15 @@ def at_load(table, load):
     for low, high, v_low, v_high in zip(index, index[1:], values, values[1:]):
         if low <= load <= high:
             return v_low + (v_high - v_low) * (load - low) / (high - low)
-    raise SystemExit(f"integration_tables: load {load} fF outside {index}")
+    # Outside the table, the line through its two nearest points, as a
+    # timer reads such a table; the arcs so read are counted and printed.
+    EXTRAPOLATED.append(load)
+    low, high, v_low, v_high = (index[0], index[1], values[0], values[1]) if load < index[0] \
+        else (index[-2], index[-1], values[-2], values[-1])
+    return v_low + (v_high - v_low) * (load - low) / (high - low)
+
+
+EXTRAPOLATED = []
 
 
 def model_figures(models):
@@ -230,6 +246,9 @@ def model_figures(models):
                                for edge in ("cell_rise", "cell_fall")]
             cells.append(f"{corner} {min(delays):.1f} to {max(delays):.1f}")
         print(f"  {label:16} clock to output     " + " | ".join(cells))
+    if EXTRAPOLATED:
+        print(f"  ({len(EXTRAPOLATED)} clock-to-output tables read beyond their loads"
+              f" by the line through their two nearest points)")
 
 
 # Constraints
