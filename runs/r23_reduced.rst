@@ -179,3 +179,22 @@ The router stopped at no violation after pass 8 (37 min 13 s; the stage
 38 min 39 s, peak 33.7 GB), and the post-routing hook removed the five
 guards. The route stage's report holds no marker, so the ECO's cleanup
 stage reads it and changes nothing.
+
+5. ECO
+======
+
+``make signoff-reduced SIGNOFF_ARGS=--record`` started at 19:17 and ran
+``make eco OUTLINE=reduced`` first, with the route stage kept by its
+stamp. The cleanup stage read no marker in the router's report and
+changed nothing. The threshold-voltage step (eco/vt_eco.tcl) read the
+parasitics extracted from the copy of the routed database: before it,
+setup +14.70 ps and hold -12.96 ps in its derated view, clk_core's 660
+port registers from -22.94 to +34.09 ps of the mean clock arrival of all
+27,501 of the clock's registers (555.34 ps at SS, held within 35.05 ps),
+and clk_reg's 77 from -2.99 to +4.52 ps. It swapped 36 cells, none moved
+or resized (26 scan flops L to R, 3 BUFx3 and 3 BUFx2 L to R, 2 BUFx12 L
+to SL, one AO21 and one INV SL to L), for setup +14.70 ps and hold +4.61
+ps in its view; at ``u_packer.g_client[14].stored[118]``'s scan input no
+swap gained, so that endpoint stays under the step's own 5 ps floor.
+Fill, the final report and the GDS followed; the ECO took about 15
+minutes.
