@@ -22,12 +22,11 @@ The full outline's figures of this datasheet are from run r22, on the
 frozen RTL of commit 4f100d2: its views (``make views`` on its final
 database after the ECO), its final database, and its release sign-off run
 (SIGNOFF PASS; setup +6.10 ps at SS, hold +5.54 ps at FF, drop 2.01% on
-VDD). The reduced outline's figures are from run r20-reduced and earlier,
-made on the RTL before commit 4f100d2, which changed the store's write
-address and the assertions' guards (one register more, 27,583 scan flops,
-a few gates, no port moved); the reduced outline has not been laid out on
-the current netlist past global routing, so those figures will change.
-The project's README gives the state and the release. The pin, model,
+VDD). The reduced outline's figures are from run r23-reduced, on the same
+frozen RTL: its views (``make views OUTLINE=reduced``), its final database
+and its sign-off run (SIGNOFF PASS; setup +14.70 ps at SS, hold +5.06 ps
+at FF, drop 2.41% on VDD). The project's README gives the state and the
+release. The pin, model,
 budget, strap and file-size figures of sections 3, 4, 5, 7 and 10 are
 printed from the views by ``scripts/integration_tables.py``. Every figure
 below names the run that made it.
@@ -47,27 +46,23 @@ Die (um)        (0, 0) to (322.92, 161.46)      (0, 8.64) to (322.92, 161.46)
 Size (um)       322.92 x 161.46                 322.92 x 152.82
 Area (um2)      52,139                          49,349
 Core margin     1.08 um on each side            1.08 um on each side
-Routed          run r22                         run r19-reduced, with the
-                                                ECO of run r20-reduced
-                                                (not signed off; RTL
-                                                before 4f100d2)
+Routed          run r22                         run r23-reduced
 ==============  ==============================  ==============================
 
 The sign-off figures of the two revisions are given in the following
-table (run r22's release sign-off, and run r20-reduced's second sign-off
-at commit 55a9269 on the RTL before 4f100d2, both in mode func). The
-reduced outline's figures are not signed off.
+table (run r22's release sign-off, and run r23-reduced's sign-off at
+commit 57e384e, both on the frozen RTL of 4f100d2 and in mode func).
 
 =========================  =========================  =========================
-Figure                     Full (r22)                 Reduced (r20-reduced)
+Figure                     Full (r22)                 Reduced (r23-reduced)
 =========================  =========================  =========================
-Setup at SS                +6.10 ps                   +5.16 ps
-Hold at FF                 +5.54 ps                   +2.90 ps
-Static IR drop             2.01%                      2.42%
-Power at TT                222.0 mW                   221.3 mW
-Clock latency at SS        518 ps                     504 ps
-Port skew at SS            41.2 ps                    41.2 ps
-Verdict                    SIGNOFF PASS               SIGNOFF OPEN
+Setup at SS                +6.10 ps                   +14.70 ps
+Hold at FF                 +5.54 ps                   +5.06 ps
+Static IR drop             2.01%                      2.41%
+Power at TT                222.0 mW                   221.2 mW
+Clock latency at SS        518 ps                     520 ps
+Port skew at SS            41.2 ps                    31.2 ps
+Verdict                    SIGNOFF PASS               SIGNOFF PASS
 =========================  =========================  =========================
 
 The revision is selected with the make variable ``OUTLINE``, which is
@@ -215,27 +210,29 @@ Ports                                  SS                      FF
 ``scan_out[14:0]``, clock to output    534.1 to 600.5 ps       330.0 to 372.7 ps
 =====================================  ======================  ======================
 
-The reduced outline's models, written the same way from run r20-reduced's
-final database on the RTL before commit 4f100d2 (``make views
-OUTLINE=reduced``, printed by ``scripts/integration_tables.py
-build/views/reduced``), give the figures of the following table. Its own
-tree gives other insertion delays (clk_core 343.5 to 484.3 ps at SS and
-214.7 to 312.9 ps at FF, against the full outline's 357.2 to 523.0 ps and
-217.5 to 335.1 ps in run r22), so a top that holds both revisions must be
-balanced to the one it instantiates. The reduced outline has not been
-routed on the current netlist, so these figures will change.
+The reduced outline's models, written the same way from run r23-reduced's
+final database on the same frozen RTL (``make views OUTLINE=reduced``,
+printed by ``scripts/integration_tables.py build/views/reduced``), give
+the figures of the following table. Its own tree gives other insertion
+delays (clk_core 334.6 to 478.0 ps at SS and 204.1 to 304.4 ps at FF,
+against the full outline's 357.2 to 523.0 ps and 217.5 to 335.1 ps in run
+r22), so a top that holds both revisions must be balanced to the one it
+instantiates. Two scan outputs, ``scan_out[1]`` and ``scan_out[14]``, have
+a larger driver whose tables start at 11.52 fF; their clock to output at
+5 fF is read by the line through the tables' first two points, as a timer
+reads them.
 
 =====================================  ======================  ======================
 Ports, reduced outline                 SS                      FF
 =====================================  ======================  ======================
-``in_*``, setup and hold               -129.8 ps, 312.5 ps     -125.2 ps, 202.9 ps
-``gmp_*``, setup and hold              -160.9 ps, 312.5 ps     -140.8 ps, 202.3 ps
-``out_*``, clock to output             560.8 to 667.2 ps       326.2 to 372.3 ps
-``tx_*``, clock to output              580.5 to 623.0 ps       347.7 to 365.8 ps
-``reg_*`` inputs, setup and hold       128.2 ps, 21.5 ps       69.1 ps, 21.2 ps
-``reg_*`` outputs, clock to output     193.4 to 242.6 ps       105.6 to 129.4 ps
-``scan_in[14:0]``, setup and hold      -155.7 ps, 323.6 ps     -139.4 ps, 201.5 ps
-``scan_out[14:0]``, clock to output    561.0 to 602.4 ps       332.7 to 365.3 ps
+``in_*``, setup and hold               -67.6 ps, 309.0 ps      -112.0 ps, 212.7 ps
+``gmp_*``, setup and hold              -194.4 ps, 339.5 ps     -166.2 ps, 217.1 ps
+``out_*``, clock to output             558.4 to 716.0 ps       326.9 to 405.3 ps
+``tx_*``, clock to output              581.5 to 677.4 ps       340.5 to 386.7 ps
+``reg_*`` inputs, setup and hold       122.2 ps, 0.5 ps        65.4 ps, 11.2 ps
+``reg_*`` outputs, clock to output     211.3 to 333.8 ps       120.9 to 172.9 ps
+``scan_in[14:0]``, setup and hold      -160.5 ps, 341.6 ps     -141.3 ps, 223.9 ps
+``scan_out[14:0]``, clock to output    570.0 to 734.5 ps       344.2 to 441.2 ps
 =====================================  ======================  ======================
 
 6. Keep-out
@@ -264,8 +261,12 @@ VDD    19      7.80 + 17.28 k, k = 0 to 18       as VSS
 
 The straps east of x = 193.752 end 1 um below the keep-out. Both ends stop
 1.071 um inside the die, so a top strap reaches into the outline to meet them.
-The reduced outline's grid is built the same way on its smaller core; its
-straps were not tabulated from its abstract here.
+The reduced outline's grid is built the same way on its smaller core. Its
+abstract (run r23-reduced) gives the same 19 straps of each net, with the
+same widths and left edges; in the frame they run from y = 9.711 to
+160.389 um for k = 0 to 10 and to 119.960 um for k = 11 to 18, so they end
+at the same places as the full outline's at the north and 1.071 um inside
+the reduced die at the south.
 
 Inside the block, M1 and M2 carry the rails, M5 and M6 the straps over cells
 and macros, M7 straps of 0.544 um lie under the M9 straps, and M8 and M9 form
@@ -401,19 +402,24 @@ following table, each with its reason.
 =========================================  =====================================================
 Item                                       Reason
 =========================================  =====================================================
-Views of the reduced outline               Built from run r20-reduced's final database and
-                                           passed ``make check-views``. Sections 3, 4 and 7
-                                           tabulate the full outline's views only; the reduced
-                                           abstract's pins and straps differ by the strip.
+Pins of the reduced outline's abstract     Built from run r23-reduced's final database and
+                                           passed ``make check-views``. Sections 3 and 4
+                                           tabulate the full outline's abstract; the reduced
+                                           one's pins differ by the strip alone, as the pin
+                                           comparison of the two final layouts shows.
 DRC and LVS of the views                   The release sign-off of run r22 found routing, DRC
                                            and LVS clean, with no routing or DRC violation and
                                            no short or open. Its DRC deck ran on 113 of the
                                            die's 561 windows and did not judge 79,009
                                            markers of rules that stock blocks break too. Its LVS traced metal
                                            and vias to the cells' pins without extracting
-                                           devices, since the kit has no LVS deck.
+                                           devices, since the kit has no LVS deck. The
+                                           sign-off of run r23-reduced found the reduced
+                                           outline clean in the same way (77,769 markers
+                                           not judged).
 Internal timing                            Setup and hold are met in both modes at SS, TT and
-                                           FF in the release sign-off of run r22. The
+                                           FF in the release sign-off of run r22 and the
+                                           sign-off of run r23-reduced. The
                                            register files have a typical view only, timed with
                                            a 10% derate at SS and FF, so every internal figure
                                            through them is an estimate.

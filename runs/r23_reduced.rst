@@ -198,3 +198,78 @@ ps in its view; at ``u_packer.g_client[14].stored[118]``'s scan input no
 swap gained, so that endpoint stays under the step's own 5 ps floor.
 Fill, the final report and the GDS followed; the ECO took about 15
 minutes.
+
+6. Sign-off
+===========
+
+The sign-off run (``signoff run signoff/kannur_csb_reduced.toml`` through
+``make signoff-reduced SIGNOFF_ARGS=--record``, with the full outline's
+final layout of run r22 as the frozen start) started at 19:31 on the
+ECO's results and ended with:
+
+.. code-block:: none
+
+   SIGNOFF PASS kannur_csb_reduced: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` wrote 16 figures to runs/signoff.csv, the reduced outline's
+rows, in place of run r20-reduced's. From its report:
+
+- slack: setup +14.70 ps at func SS (``u_store.g_bank_register[2].word[81]``
+  to ``u_store.read_data[85]``), +235.7 ps at TT and +283.0 ps at FF;
+  shift +639.8 ps at SS; hold +5.06 ps at FF, +11.8 ps at TT, +16.1 ps at
+  SS.
+- clocks: 520 ps latency at SS, 72 ps skew; port skew 31.2 ps at SS
+  (``u_packer.g_client[24].stored[48]``, 47.05 ps allowed), 0 of 660 port
+  registers over; clock slew 32.3 ps at TT.
+- electrical: worst slew 0.3008 ns at SS against 0.32 ns, no pin over;
+  port buffers passed.
+- routing: 0 violations, no open or short; drc: 0 (77,769 markers in the
+  17 rules that stock blocks break too not judged); lvs: no short, no
+  open of 108,475 nets.
+- ir: VDD 2.41%, VSS 1.83%; power 221.2 mW at TT, 177.2 mW of it in the
+  macros.
+- frozen: 0 changes in logic, ports and pin order against run r22's final
+  layout; equiv and rtl passed (scan_en at 0); gatesim 24 of 24.
+- mutants 29 of 30 and 19 of 20; coverage 100% of lines and 99.27% of
+  branches; goals: die area 49,348.6 um2 against 49,349.
+- cells: 109,917 placed, 19,549.8 um2 of cell area, 12,444 of 108,505
+  logic cells SLVT (11.5%).
+
+The same make's own checks followed: ``make check-latency`` (8 cycles,
+limit 9) and ``make check-final`` (0 rules failed; utilization 54.3% of
+the free area at the floorplan, target 54.3% +-1.5; the keep-out empty and
+blocked on every routing layer; 16 scan chains of one clock each).
+
+7. Pins and views
+=================
+
+``make pin-compare`` on the final layouts of runs r22 and r23-reduced
+gave ``PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14
+south raised by 8.640 um in order`` (runs/pin_compare_excerpt.txt).
+
+``make views OUTLINE=reduced`` ran beside the sign-off run from 19:32 and
+passed every check of ``make check-views`` (VIEWS PASS: the netlist's 745
+port bits, the GDS read to its end, the abstract 322.92 x 152.82 um with
+745 signal pins on M4 and M5 at the outline, 19 M9 straps of each supply,
+no obstruction inside the keep-out and no supply pin under an
+obstruction, both Liberty models with 745 ports and every arc but
+scan_en's, both SPEF files with 108,342 nets, the SDC's periods), and the
+abstract without scan_en was rejected. ``scripts/integration_tables.py
+build/views/reduced`` first stopped on the models: two scan outputs
+(``scan_out[1]``, ``scan_out[14]``) have a larger driver whose tables use
+a second template, starting at 11.52 fF, which the script did not read.
+It now reads every template and reads such a table at 5 fF by the line
+through its first two points (commit 0e06dcc); its output on the full
+outline's views of run r22 is unchanged. The datasheet's reduced columns
+are from that output.
+
+8. Not done
+===========
+
+- The full outline was not routed again with the reduced outline's
+  detailed-routing hooks; its released block keeps its own routing.
+- The ECO's cleanup stage, with its via guard, was not seen to clear a
+  marker on this block (section 3); it had nothing to do in the final
+  run.
+- DRT-1231 came at the same scan-enable pin (``net22860``) in every
+  cleanup try; its cause is not known.

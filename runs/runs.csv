@@ -49,3 +49,5 @@ r22-cleanup-probe,2026-12-25,b3c7355,322.92x161.46,2,eco,,,,,,0,16,"flow/eco_cle
 r23-reduced-route,2026-12-25,429ce7f,322.92x152.82,2,detailed route,,,,,,0,1,"make route OUTLINE=reduced on r22-reduced's global routing kept by its stamps (12 threads) with the clock tree's non-default rules taken off 919 nets first (eco/reduced_detail_route.tcl): 41438 6252 4680 183 2 then 1 through pass 10 in 43 min 33 s (router 41 min 55 s), peak 33.6 GB; the marker: M2 enclosure of a V2 on the last M3 track 13 nm from the keep-out's obstruction (net _015743_ at 193.739 122.346); repeated pass for pass at 3a779de"
 r23-reduced-eco-tries,2026-12-25,429ce7f to a88bcc0,322.92x152.82,2,eco,,,,,,0,3,"make eco OUTLINE=reduced, four tries of the cleanup stage on r23-reduced-route (each with DRT-1231 at net22860 and a restart): the marked net alone 1 marker left 0.85 um along the same edge; with the 80 nets with a pin within 2 um 178; with a 0.1 um box guard on M2 and M3 22 with 2 on the same edge; with a V2 strip guard along the edge 3 (the net's via inside the guard); each stopped in its second round; no database kept"
 r23-reduced-route2,2026-12-25,57e384e,322.92x152.82,2,detailed route,,,,,,0,0,"make route OUTLINE=reduced on r22-reduced's global routing (12 threads), the tree's rules off 919 nets and vias kept off the track beside the keep-out's west edge by temporary guards on V2 to V6 (removed after routing): 41419 6263 4805 146 14 7 3 3 0 in 37 min 13 s (stage 38 min 39 s), peak 33.7 GB"
+r23-reduced-signoff,2026-12-25,57e384e,322.92x152.82,2,signoff,90627,19550,14.70,0,5.06,0,0,"make signoff-reduced SIGNOFF_ARGS=--record (ECO first: cleanup found no marker; eco/vt_eco.tcl swapped 36 cells, none moved, setup +14.70 hold +4.61 ps in its view): SIGNOFF PASS, 29 passed, antenna rebuilt levels faults record not applicable; setup +14.70 ps func SS +235.7 TT +283.0 FF, shift +639.8 SS; hold +5.06 ps FF +11.8 TT +16.1 SS; port skew 31.2 ps at SS (47.05 allowed); slew 0.3008 ns; IR VDD 2.41% VSS 1.83%; power 221.2 mW; clock latency 520 ps skew 72 ps; routing 0, DRC 0 (77769 stock markers not judged), LVS clean; frozen 0 changes against r22's final layout; gatesim 24 of 24; mutants 29/30 19/20; runs/signoff.csv's reduced rows written; own checks: latency 8, floorplan 0 rules failed (54.3%)"
+r23-reduced-views,2026-12-25,57e384e,322.92x152.82,2,views,,,,,,,,"make views OUTLINE=reduced on r23-reduced's ECO results beside its sign-off run: VIEWS PASS (745 ports, abstract 322.92x152.82 with the keep-out open, 108342 nets in each SPEF), the abstract without scan_en rejected; make pin-compare against r22's final layout: PINS PASS; scripts/integration_tables.py read the reduced models after commit 0e06dcc"

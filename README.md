@@ -25,9 +25,11 @@ d8caa75).** That commit changed the RTL after the earlier freeze: the
 elastic store forms its write address in 10 bits, so that a client whose
 store map breaks the rules can no longer overwrite a legal client's words,
 and every functional assertion is held off while `scan_en` is high. The
-freeze is declared again on it (below). **The reduced outline is not
-signed off on it**: its global routing stands (run r22-reduced), and its
-detailed routing, ECO and sign-off are in progress (run r23-reduced).
+freeze is declared again on it (below). **The reduced outline is signed
+off on the same RTL: SIGNOFF PASS in its record run (run r23-reduced,
+`make signoff-reduced SIGNOFF_ARGS=--record` at commit 57e384e), with
+its pins matching the full outline's final layout and its views
+checked.** Its release run is given under Release.
 
 Run r22 (runs/r22_whole_run.rst) laid the full outline out on that RTL
 from an empty build folder at 12 threads: global routing with no overflow
@@ -58,45 +60,30 @@ expected, not seen, to give the same block at 12 threads.
 
 Run r22-reduced took the reduced outline to global routing beside the
 full outline's router: no overflow at 31.63% of capacity, setup +28.69 ps
-and hold +5.05 ps. Its first detailed routing (run r22-reduced-route,
-runs/r22_reduced.rst, section 2) went from 50,724 violations to 97 in 10
-passes and 4 h 31 min and was stopped, with most markers at the
-keep-out's south-west corner on nets that carried the clock tree's
-double-spacing rule. Run r23-reduced (runs/r23_reduced.rst) routes the
-same global routing with those rules taken off first: 41,438 violations
-after pass 0, 183 after pass 3 and one from pass 5 on, in 43 min 33 s
-(peak 33.6 GB, 12 threads). That marker was a V2 on the last M3 track
-beside the keep-out's west edge, whose M2 enclosure came 13 nm from the
-keep-out's obstruction. Four tries of the ECO's cleanup stage on the
-routed block either put such a via back on that edge or made more
-markers (record, section 3), so the reduced outline's detailed routing
-now also keeps vias off that track while it runs (record, section 4).
-That routing, its ECO and its sign-off are the reduced outline's open
-steps.
+and hold +5.05 ps. Run r23-reduced (runs/r23_reduced.rst) routed it with
+the clock tree's non-default rules taken off first and vias kept off the
+track beside the keep-out's west edge while the router ran: 41,419
+violations after pass 0 and none after pass 8, in 37 min 13 s (peak 33.7
+GB, 12 threads). Its ECO found no router marker to clean and swapped 36
+cells to other threshold voltages (setup +14.70 ps, hold +4.61 ps in its
+own view). The sign-off run on the result gave SIGNOFF PASS: 29 checks
+passed (antenna, rebuilt, levels, faults and record not applicable, the
+record writing the reduced rows of runs/signoff.csv); setup +14.70 ps at
+func SS, hold +5.06 ps at FF, port skew 31.2 ps, slew 0.3008 ns, drop
+2.41%, 221.2 mW, `[frozen]` 0 changes in logic, ports and pin order
+against run r22's final layout. `make pin-compare` on the two final
+layouts gave PINS PASS, and `make views OUTLINE=reduced` passed every
+check of the views.
 
-r21-reduced had the full outline's scan chain order, and a partial
-sign-off passed `[frozen]` there and failed on one slew (0.3219 ns
-against 0.32 ns) and one hold miss (-0.83 ps at SS on scan_in[14]). The
-reduced outline's ECO (eco/vt_eco.tcl) now also swaps the driver of each
-pin over its slew limit to its faster twin and holds port registers to
-the mean of all the clock's registers; whether that closes those misses
-has not been seen.
-
-The earlier sign-offs (runs r15 and r18 of the full outline, release 1.0)
-and the reduced runs r17-reduced to r21-reduced are of the RTL before
-4f100d2, so they no longer stand for the block; the reduced outline's
-table below still holds r20-reduced's figures, marked so.
+The earlier sign-offs (runs r15 and r18 of the full outline, release 1.0,
+and run r20-reduced) and the reduced runs r17-reduced to r21-reduced are
+of the RTL before 4f100d2, so they no longer stand for the block.
 
 What stands against closure:
 
-- The reduced outline on the RTL of 4f100d2: detailed routing with the
-  tree's rules off and vias kept off the keep-out's west edge (about 45
-  min), the ECO, `make signoff-reduced SIGNOFF_ARGS=--record`, the pin
-  comparison against run r22's final layout, its views and the release
-  run. Its detailed routing cannot run beside the full outline's router
-  or a sign-off run here (33 to 41 GB of the machine's 47).
 - No single `make signoff` of both outlines has ended from a clean
-  checkout.
+  checkout, and the full outline's ECO stamp does not match the committed
+  flow (above).
 - The ECO router meets DRT-1231 at untouched scan-enable pins: twice in
   every ECO of run r22, at the same two pins, each time restarted with
   that net's wires removed; on the reduced outline it failed the stage
@@ -154,26 +141,27 @@ frozen RTL of 4f100d2.
 | Four-state reset | no unknown control output | passed, bad case rejected | r22 release, `make ci-fourstate` |
 
 The reduced outline against the same targets, from the sign-off run of run
-r20-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` at commit
-55a9269, on r19-reduced's route after the threshold-voltage ECO; record,
-section 5):
+r23-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` at commit
+57e384e, on its route after the threshold-voltage ECO; record, section 6):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Die area | at most 49,349 um2 (goal of the reduced outline) | 49,348.6 um2 | r20-reduced, goals |
-| Utilization at the floorplan | 51% scaled to the reduced free area, 54.3% +-1.5 | 54.1% | r20-reduced, `make check-final` |
-| Detailed routing | no violation | 0 after 16 passes, 4 h 13 min, peak 39.8 GB on 12 threads; the ECO changes no wire | r19-reduced |
-| Routing, DRC and LVS | clean | clean | r20-reduced, routing, drc, lvs |
-| Setup, signed off | met in both modes at SS, TT and FF | +5.16 ps at func SS, +245.9 ps at TT, +296.1 ps at FF; shift +624.9 ps at SS | r20-reduced, slack |
-| Hold, signed off | met in both modes at SS, TT and FF | +2.90 ps at FF, +11.8 ps at TT, +22.5 ps at SS | r20-reduced, slack |
-| Slew, port buffers | as the full outline | passed | r20-reduced, electrical |
-| Power | measured on the workload | 221.3 mW at TT | r20-reduced, power |
-| Static IR drop | at most 3% a rail | 2.42% | r20-reduced, ir |
-| Clock tree | signoff | 504 ps latency at SS, 94 ps skew, port skew 41.2 ps (47.05 ps allowed); passed | r20-reduced, clocks |
-| Equivalence, rtl | signoff | passed (scan_en at 0) | r20-reduced |
-| Frozen design | only sizes and buffers differ; ports and pin order kept | ports and pin order passed; logic failed on the scan chain order (then pending; 0 changes on the tree-stage layouts of r21-reduced, which keeps the full outline's order) | r20-reduced, frozen; r21-reduced |
-| Pins against the full outline | west, north and east identical, south in order and raised by the strip | PINS PASS | r20-reduced, `make pin-compare` |
-| Latency, scan shift, four-state | as the full outline | latency 8 cycles (limit 9); scan shift through all 16 chains of the final netlist, both bad cases rejected; four-state passed, bad case rejected | r20-reduced |
+| Die area | at most 49,349 um2 (goal of the reduced outline) | 49,348.6 um2 | r23-reduced, goals |
+| Utilization at the floorplan | 51% scaled to the reduced free area, 54.3% +-1.5 | 54.3% | r23-reduced, `make check-final` |
+| Global routing | no overflow | none, 31.63% of capacity | r22-reduced |
+| Detailed routing | no violation | 0 after 9 passes, 38 min 39 s, peak 33.7 GB on 12 threads; the ECO changes no wire | r23-reduced, record section 4 |
+| Routing, DRC and LVS | clean | clean (77,769 markers in the rules that stock blocks break too are not judged) | r23-reduced, routing, drc, lvs |
+| Setup, signed off | met in both modes at SS, TT and FF | +14.70 ps at func SS, +235.7 ps at TT, +283.0 ps at FF; shift +639.8 ps at SS | r23-reduced, slack |
+| Hold, signed off | met in both modes at SS, TT and FF | +5.06 ps at FF, +11.8 ps at TT, +16.1 ps at SS | r23-reduced, slack |
+| Slew | at most 0.32 ns | 0.3008 ns worst (SS), no pin over | r23-reduced, electrical |
+| Port buffers | every digital port | passed | r23-reduced, electrical |
+| Power | measured on the workload | 221.2 mW at TT (177.2 mW in the macros) | r23-reduced, power |
+| Static IR drop | at most 3% a rail | VDD 2.41%, VSS 1.83% | r23-reduced, ir |
+| Clock tree | signoff | 520 ps latency at SS, 72 ps skew, port skew 31.2 ps (47.05 ps allowed); passed | r23-reduced, clocks |
+| Equivalence, rtl, gate-level simulation | signoff | passed; gatesim 24 of 24 | r23-reduced |
+| Frozen design | only sizes and buffers differ; ports and pin order kept | 0 changes in logic, ports and pin order against run r22's final layout | r23-reduced, frozen |
+| Pins against the full outline | west, north and east identical, south in order and raised by the strip | PINS PASS | r23-reduced, `make pin-compare` |
+| Latency, scan shift, four-state | as the full outline | OWNCHECKS | r23-reduced |
 
 Closed:
 - Specification, interface and review table (doc/), with every case of both
@@ -203,18 +191,31 @@ Closed:
   0.3193 ns, port skew 41.2 ps, routing, DRC and LVS clean, with the ECO
   as the last stage (repair, routing, cleanup of the router's markers,
   threshold-voltage step) and every scan input buffered.
+- The reduced outline on the same RTL: laid out and signed off (run
+  r23-reduced): setup +14.70 ps, hold +5.06 ps, slew 0.3008 ns, port skew
+  31.2 ps, routing, DRC and LVS clean, `[frozen]` 0 changes, PINS PASS
+  against run r22's final layout, views checked.
 - Flow from a clean checkout to GDS, with stage stamps by content.
 
 Open (signoff/pending holds no row; these are the project's own):
-- Layout and sign-off of the reduced outline on the RTL of 4f100d2, as
-  listed under Status (run r23-reduced).
+- The full outline's detailed routing keeps the clock tree's non-default
+  rules and has no via guard at the keep-out's edge (5 h 0 min to one
+  marker in run r22); the reduced outline's routing with both took 38 min
+  to none. The full outline was not routed again that way, since its
+  block is released.
+- The ECO's cleanup stage was not seen to clear a marker in any try on
+  run r23-reduced's routed block: routing the marked net alone, with its
+  2 um neighbourhood, or with a via guard along the keep-out's edge left
+  1, 178 and 3 markers (runs/r23_reduced.rst, section 3). The guard now
+  stands in the detailed routing of the reduced outline instead, where
+  every net can move.
 - One whole `make signoff` of both outlines from a clean checkout; the
   full outline's part passed in run r18, on the RTL before 4f100d2, and
   run r22's ECO ran partly by hand.
 - The ECO router's DRT-1231 at pins of untouched scan flops: one restart
-  on the full outline (r15, r18), two in every ECO of run r22, and a
-  failed stage on the reduced outline (r19-reduced), whose ECO routes
-  nothing. Since commit
+  on the full outline (r15, r18), two in every ECO of run r22, one at
+  the same pin (net22860) in each cleanup try of run r23-reduced, and a
+  failed stage on the reduced outline (r19-reduced). Since commit
   ac6e26a the router runs without the tree's non-default rules, and r18's
   ECO routed clean in 17 min 34 s (r15: 2,957 markers left after 64
   passes, 2,939 of them at those rules). Its cause is not known, and the
@@ -266,7 +267,7 @@ Open (signoff/pending holds no row; these are the project's own):
 ## Reduced outline
 
 The reduced outline gives up a strip of 8.64 um along the south edge
-(322.92 x 152.82 um, 54.1% at the floorplan). It is an ECO on the frozen
+(322.92 x 152.82 um, 54.3% at the floorplan). It is an ECO on the frozen
 netlist: `OUTLINE=reduced` runs the same flow with the footprint of
 eco/reduced_footprint.tcl, which copies every west, north and east pin from
 the full outline's floorplan and raises every south pin by the strip, and
@@ -280,48 +281,32 @@ name, layer, place and size of every west, north and east pin and the order
 and shift of the south pins. On the two floorplans it gives
 `PINS PASS: 745 pins, 322 west, 114 north and 295 east identical, 14 south
 raised by 8.640 um in order`, and it rejects each of its bad cases in
-tests/cases/pins_bad (runs/pin_compare_excerpt.txt). Run r17-reduced
-placed the reduced outline from an empty build folder at commit a18f415;
-its global routing had no overflow (1,381,827 um, 33.5% of capacity), but
-setup ended at -15.1 ps with 739 endpoints under the 35 ps margin, and its
-detailed routing took 13 passes and 4 h 28 min to 5 violations, kept one M4
-short through pass 20 (5 h 19 min) and was stopped (record, section 4).
-The setup repair's passes had reached +0.96 ps there; its closing swap of
-370 cells to faster threshold voltages took it down. The reduced outline's
-global routing therefore runs its own hook (eco/reduced_global_route.tcl),
-which leaves that swap out: run r18-reduced, global routing again on
-r17-reduced's tree at commit 088248a, ended at +0.96 ps with 86 endpoints
-under the margin and hold +5.03 ps (runs/r18_reduced.rst). Run
-r19-reduced routed that database to no violation in 16 passes and 4 h 13
-min, and its ECO failed in the router (runs/r19_reduced.rst). The
-reduced outline's ECO is therefore its own (selected by the Makefile for
-`OUTLINE=reduced`). On a copy of the routed database, the cleanup stage
-(flow/eco_clean.tcl) first reads the detailed router's last report and,
-where it holds markers, routes the nets that they name again, as in the
-full outline's ECO, with a temporary via guard along the edge of an
-obstruction that a marker lies against; with none it changes nothing.
-The reduced outline's detailed routing stops after 10 passes
-(`ROUTE_PASSES` in the Makefile), takes the clock tree's non-default
-rules off before it starts (eco/reduced_detail_route.tcl) and keeps vias
-off the track beside the keep-out's west edge while it runs
-(runs/r22_reduced.rst and runs/r23_reduced.rst give the runs behind
-each). Then eco/vt_eco.tcl, on
-parasitics extracted from that result, swaps cells to their twins of
+tests/cases/pins_bad (runs/pin_compare_excerpt.txt); on the final
+layouts of runs r22 and r23-reduced it gives the same line.
+
+The reduced outline's stages differ from the full outline's in four
+hooks, each with its reason in the hook and the run record named there.
+Its global routing (eco/reduced_global_route.tcl) leaves out the setup
+repair's closing swap to faster threshold voltages and its buffer-removal
+move (runs r18-reduced and r21-reduced). Its detailed routing
+(eco/reduced_detail_route.tcl and eco/reduced_detail_route_post.tcl)
+takes the clock tree's non-default rules off before the router starts,
+keeps vias off the track beside the keep-out's west edge while it runs,
+and stops after 10 passes (`ROUTE_PASSES` in the Makefile; runs
+r22-reduced and r23-reduced). Its ECO is its own (selected by the
+Makefile for `OUTLINE=reduced`): on a copy of the routed database the
+cleanup stage (flow/eco_clean.tcl) reads the detailed router's last
+report and, where it holds markers, routes the nets that they name again;
+with none, as in run r23-reduced, it changes nothing. Then eco/vt_eco.tcl,
+on parasitics extracted from that result, swaps cells to their twins of
 another threshold voltage, whose size and pin shapes it compares first, so
-the wires, fill and supply connections stand. It first
-brings each port register whose clock lies more than 35 ps from its
-clock's mean back toward it by its leaf and branch buffers (r20-reduced
-named the one register that its first sign-off found; the script now
-finds them, since commit 27959ff), then closes setup and hold endpoint
-by endpoint under a 5 ps margin. On
-r19-reduced's block it took setup from -13.52 to +5.16 ps and hold from
--5.56 to +1.06 ps in its own view, with 58 swaps in 14 min for the whole
-stage (runs/r20_reduced.rst). Its `[frozen]` check starts from the full
+the wires, fill and supply connections stand. It first brings each port
+register whose clock lies more than 35 ps from its clock's mean back
+toward it by its leaf and branch buffers, then closes setup and hold
+endpoint by endpoint under a 5 ps margin; in run r23-reduced it swapped
+36 cells in about 10 min. Its `[frozen]` check starts from the full
 outline's routed layout in the same build folder; `SIGNOFF_REDUCED_START`
-and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage. Equivalence
-(equiv and rtl) passes on the reduced outline's final netlist, as on the
-full one; in r20-reduced `[frozen]` passed ports and pin order and failed
-logic, as given under Status.
+and `SIGNOFF_REDUCED_LAYOUT` name another folder and stage.
 
 The scan chains of the reduced outline keep the full outline's order:
 `make` writes each chain of the full outline's tree-stage layout, from
@@ -335,10 +320,9 @@ needed 39.25% of capacity (run r21-reduced, section 2).
 
 ![Routed layout of the reduced outline](doc/images/kannur_csb_reduced_route.png)
 
-The reduced outline's routed layout of run r21-reduced after its ECO
-(322.92 x 152.82 um, signal layers M2 to M7, `make final-image
-OUTLINE=reduced`), with the full outline's scan chain order; not signed
-off.
+The reduced outline's routed layout of run r23-reduced after its ECO, on
+the RTL of 4f100d2 (322.92 x 152.82 um, signal layers M2 to M7, `make
+final-image OUTLINE=reduced`).
 
 ## Hand-off views
 
@@ -349,22 +333,19 @@ SS and FF (each written in a session with one corner loaded, from
 flow/kannur_csb.views.sdc, which has no driving cell), the netlist, SPEF for
 each corner (the kit has one set of extraction rules, so both come from one
 extraction) and the SDC of each mode; `make check-views` reads them back and
-rejects a bad abstract. They were built and checked on r15's block after its ECO (`make views
-VIEWS_RESULTS=` its full_eco results, in the clone of run r15, 4 min 37 s):
-every check passes (745 ports in the netlist, the abstract, both Liberty
-models, both SPEF files with 108,031 nets and both SDC files, the GDS read to
-its end), and the copy without scan_en is rejected on that pin alone.
-`make views` on r18's results passed the same checks, and `make views
-OUTLINE=reduced` on run r20-reduced's final database passed them too
-(107,442 nets in each SPEF; the abstract 322.92 x 152.82 um with its
+rejects a bad abstract. On the final databases of both outlines on the
+frozen RTL of 4f100d2, after their ECOs, every check passed (VIEWS PASS;
+745 ports in the netlist, the abstract, both Liberty models, both SPEF
+files and both SDC files, the GDS read to its end; the abstract leaves
+the keep-out open on every layer and no supply pin under an obstruction),
+and the copy without scan_en was rejected on that pin alone: `make views`
+on run r22's block and `make views OUTLINE=reduced` on run r23-reduced's
+(108,342 nets in each SPEF; the abstract 322.92 x 152.82 um with its
 origin 8.64 um above the frame's, `FOREIGN kannur_csb 0.000 -8.640`).
-On run r22's final database after its ECO (the frozen RTL of 4f100d2),
-`make views` passed every check as well (VIEWS PASS; the copy without
-scan_en rejected on that pin alone). doc/integration.rst is the top-level
-owner's datasheet; its full-outline figures come from r22's views, final
-database and release sign-off report, the tables of views from
-scripts/integration_tables.py, and its reduced-outline figures are still
-r20-reduced's, on the RTL before 4f100d2.
+doc/integration.rst is the top-level owner's datasheet; its figures come
+from those views, the final databases and the sign-off reports of runs
+r22 (release) and r23-reduced, and its tables of views from
+scripts/integration_tables.py.
 
 ## Release
 
@@ -395,20 +376,14 @@ SIGNOFF PASS (29 checks passed, the rest not applicable; release bars
 applied; setup +5.25 ps at func SS, hold +2.8 ps at FF, drop 2.00%; 49
 min; runs/r18_whole_run.rst, section 7).
 
-Release 1.0 of the reduced outline is not signed off. After three attempts
-with the full outline's ECO (run r19-reduced at b53d8e2, a15eda8 and
-8de465c, whose router stopped at untouched scan pins or left 527
-violations) and a fourth, the threshold-voltage ECO of run r20-reduced,
-its best routed database is r20-reduced's final layout
-(build/flow/results/asap7/kannur_csb/reduced_eco). `signoff run
-signoff/kannur_csb_reduced.toml --release` on it, from commit f0898d5 (its
-sign-off figures recorded there), gave SIGNOFF FAIL in 52 min: 29 checks
-passed, the record 18 of 18 and the lock compared, and frozen failed on
-its logic item alone, since the release bars allow nothing open
-(runs/r20_reduced.rst, section 7). That item's cause, the chain order, is
-removed in the flow since commit 27959ff (run r21-reduced), and the items
-listed under Open above stay open. Its pins match the full outline's final
-layout (PINS PASS) and its views pass their checks.
+The reduced outline on the same RTL is signed off by its record run
+(run r23-reduced, above); its release run, `signoff run
+signoff/kannur_csb_reduced.toml --release` on the same results, has no
+verdict recorded at this commit.
+
+Release 1.0 of the reduced outline, on the RTL before 4f100d2, was not
+signed off: its release run on run r20-reduced's block failed on
+`[frozen]` logic alone (runs/r20_reduced.rst, section 7).
 
 ## Tools
 
