@@ -238,7 +238,12 @@ rows, in place of run r20-reduced's. From its report:
 The same make's own checks followed: ``make check-latency`` (8 cycles,
 limit 9) and ``make check-final`` (0 rules failed; utilization 54.3% of
 the free area at the floorplan, target 54.3% +-1.5; the keep-out empty and
-blocked on every routing layer; 16 scan chains of one clock each).
+blocked on every routing layer; 16 scan chains of one clock each),
+``make scan-shift`` on the final netlist (SCAN PASS, all 16 chains
+shifting, 509 s; the netlist with a cut link failed that chain alone, and
+the stale write was rejected) and ``make ci-fourstate`` (FOURSTATE PASS,
+the run without core reset rejected). The make ended with "make signoff:
+every part passed" at 20:39.
 
 7. Pins and views
 =================

@@ -161,7 +161,7 @@ r23-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` at commit
 | Equivalence, rtl, gate-level simulation | signoff | passed; gatesim 24 of 24 | r23-reduced |
 | Frozen design | only sizes and buffers differ; ports and pin order kept | 0 changes in logic, ports and pin order against run r22's final layout | r23-reduced, frozen |
 | Pins against the full outline | west, north and east identical, south in order and raised by the strip | PINS PASS | r23-reduced, `make pin-compare` |
-| Latency, scan shift, four-state | as the full outline | OWNCHECKS | r23-reduced |
+| Latency, scan shift, four-state | as the full outline | latency 8 cycles (limit 9); scan shift through all 16 chains of the final netlist, the cut-link and stale-write cases rejected; four-state passed, bad case rejected; "make signoff: every part passed" | r23-reduced |
 
 Closed:
 - Specification, interface and review table (doc/), with every case of both
