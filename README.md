@@ -398,10 +398,11 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 10 minutes 23 seconds from a clean clone of commit b3c7355, with
-an empty HOME and no other environment but PATH, alone on the machine;
-its lock check had nothing to compare there, since no locked copy lay
-beside that clone. It runs
+It took 9 minutes 2 seconds from a clean clone of commit 0e06dcc, with
+an empty HOME and no other environment but PATH and PDK_ROOT, beside a
+sign-off run (10 minutes 23 seconds at b3c7355 with PATH alone, alone on
+the machine); its lock check had nothing to compare there, since no
+locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
 case, synthesis and global placement with the constraint, supply and floorplan
