@@ -245,6 +245,22 @@ the stale write was rejected) and ``make ci-fourstate`` (FOURSTATE PASS,
 the run without core reset rejected). The make ended with "make signoff:
 every part passed" at 20:39.
 
+The release run, ``signoff run signoff/kannur_csb_reduced.toml
+--release -D results=build/flow/results/asap7/kannur_csb/reduced_eco -D
+full=build/flow/results/asap7/kannur_csb/full_eco -D full_layout=6_final
+--out build/signoff/kannur_csb_reduced_release``, ran on the same results
+from 20:14, beside the own checks, with the reduced rows of
+runs/signoff.csv as the record run wrote them (committed at 5e5c293; the
+release is named from 481b9a7, whose flow and configuration are those of
+the run). It ended at 20:59 with:
+
+.. code-block:: none
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kannur_csb_reduced: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the release bars applied and the same figures as the record run.
+
 7. Pins and views
 =================
 

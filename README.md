@@ -29,7 +29,8 @@ freeze is declared again on it (below). **The reduced outline is signed
 off on the same RTL: SIGNOFF PASS in its record run (run r23-reduced,
 `make signoff-reduced SIGNOFF_ARGS=--record` at commit 57e384e), with
 its pins matching the full outline's final layout and its views
-checked.** Its release run is given under Release.
+checked; its release run passed the release bars too (release 2.0 of
+the reduced outline, under Release).**
 
 Run r22 (runs/r22_whole_run.rst) laid the full outline out on that RTL
 from an empty build folder at 12 threads: global routing with no overflow
@@ -376,10 +377,16 @@ SIGNOFF PASS (29 checks passed, the rest not applicable; release bars
 applied; setup +5.25 ps at func SS, hold +2.8 ps at FF, drop 2.00%; 49
 min; runs/r18_whole_run.rst, section 7).
 
-The reduced outline on the same RTL is signed off by its record run
-(run r23-reduced, above); its release run, `signoff run
-signoff/kannur_csb_reduced.toml --release` on the same results, has no
-verdict recorded at this commit.
+Release 2.0 of the reduced outline, on the same frozen RTL: `signoff run
+signoff/kannur_csb_reduced.toml --release` (with the full outline's final
+layout of run r22 as the frozen start, its own out folder) on run
+r23-reduced's block after its ECO, from commit 481b9a7, gave SIGNOFF PASS
+with the release bars: 30 checks passed (the record 18 of 18 against the
+reduced rows that the record run wrote to runs/signoff.csv, the lock
+compared; antenna, rebuilt, levels and faults not applicable), setup
++14.70 ps at func SS, hold +5.06 ps at FF, port skew 31.2 ps, drop 2.41%,
+in 45 min (record of run r23-reduced, section 6). The reduced outline's
+table above gives its figures.
 
 Release 1.0 of the reduced outline, on the RTL before 4f100d2, was not
 signed off: its release run on run r20-reduced's block failed on
@@ -450,5 +457,5 @@ config.mk only up to its own section. `build/` may be a link to a scratch folder
 | scripts/ | floorplan, latency, four-state and scan shift scripts |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, review table, floorplan data |
-| eco/ | the reduced outline's scripts: its footprint, its global-routing hook and its threshold-voltage ECO |
+| eco/ | the reduced outline's scripts: its footprint, scan order, placement, global-routing and detailed-routing hooks, and the threshold-voltage ECO that both outlines run |
 | runs/ | run table and run records |
