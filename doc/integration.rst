@@ -50,8 +50,8 @@ Routed          run r22                         run r23-reduced
 ==============  ==============================  ==============================
 
 The sign-off figures of the two revisions are given in the following
-table (run r22's release sign-off, and run r23-reduced's sign-off at
-commit 57e384e, both on the frozen RTL of 4f100d2 and in mode func).
+table (the release sign-off runs of runs r22 and r23-reduced, both on
+the frozen RTL of 4f100d2 and in mode func).
 
 =========================  =========================  =========================
 Figure                     Full (r22)                 Reduced (r23-reduced)

@@ -250,9 +250,8 @@ The release run, ``signoff run signoff/kannur_csb_reduced.toml
 full=build/flow/results/asap7/kannur_csb/full_eco -D full_layout=6_final
 --out build/signoff/kannur_csb_reduced_release``, ran on the same results
 from 20:14, beside the own checks, with the reduced rows of
-runs/signoff.csv as the record run wrote them (committed at 5e5c293; the
-release is named from 481b9a7, whose flow and configuration are those of
-the run). It ended at 20:59 with:
+runs/signoff.csv as the record run wrote them, from commit 5e5c293,
+which committed those rows. It ended at 20:59 with:
 
 .. code-block:: none
 

@@ -51,4 +51,4 @@ r23-reduced-eco-tries,2026-12-25,429ce7f to a88bcc0,322.92x152.82,2,eco,,,,,,0,3
 r23-reduced-route2,2026-12-25,57e384e,322.92x152.82,2,detailed route,,,,,,0,0,"make route OUTLINE=reduced on r22-reduced's global routing (12 threads), the tree's rules off 919 nets and vias kept off the track beside the keep-out's west edge by temporary guards on V2 to V6 (removed after routing): 41419 6263 4805 146 14 7 3 3 0 in 37 min 13 s (stage 38 min 39 s), peak 33.7 GB"
 r23-reduced-signoff,2026-12-25,57e384e,322.92x152.82,2,signoff,90627,19550,14.70,0,5.06,0,0,"make signoff-reduced SIGNOFF_ARGS=--record (ECO first: cleanup found no marker; eco/vt_eco.tcl swapped 36 cells, none moved, setup +14.70 hold +4.61 ps in its view): SIGNOFF PASS, 29 passed, antenna rebuilt levels faults record not applicable; setup +14.70 ps func SS +235.7 TT +283.0 FF, shift +639.8 SS; hold +5.06 ps FF +11.8 TT +16.1 SS; port skew 31.2 ps at SS (47.05 allowed); slew 0.3008 ns; IR VDD 2.41% VSS 1.83%; power 221.2 mW; clock latency 520 ps skew 72 ps; routing 0, DRC 0 (77769 stock markers not judged), LVS clean; frozen 0 changes against r22's final layout; gatesim 24 of 24; mutants 29/30 19/20; runs/signoff.csv's reduced rows written; own checks: latency 8, floorplan 0 rules failed (54.3%)"
 r23-reduced-views,2026-12-25,57e384e,322.92x152.82,2,views,,,,,,,,"make views OUTLINE=reduced on r23-reduced's ECO results beside its sign-off run: VIEWS PASS (745 ports, abstract 322.92x152.82 with the keep-out open, 108342 nets in each SPEF), the abstract without scan_en rejected; make pin-compare against r22's final layout: PINS PASS; scripts/integration_tables.py read the reduced models after commit 0e06dcc"
-r23-reduced-release,2026-12-25,481b9a7,322.92x152.82,2,release,90627,19550,14.70,0,5.06,0,0,"signoff run signoff/kannur_csb_reduced.toml --release on r23-reduced's ECO results with r22's final layout as the frozen start (own out folder), beside the record run's own checks: SIGNOFF PASS with release bars, 30 passed (record 18 of 18 against the reduced rows of runs/signoff.csv, lock compared; antenna rebuilt levels faults not applicable) in 45 min; the same figures as r23-reduced-signoff; release 2.0 of the reduced outline"
+r23-reduced-release,2026-12-25,5e5c293,322.92x152.82,2,release,90627,19550,14.70,0,5.06,0,0,"signoff run signoff/kannur_csb_reduced.toml --release on r23-reduced's ECO results with r22's final layout as the frozen start (own out folder), beside the record run's own checks: SIGNOFF PASS with release bars, 30 passed (record 18 of 18 against the reduced rows of runs/signoff.csv, lock compared; antenna rebuilt levels faults not applicable) in 45 min; the same figures as r23-reduced-signoff; release 2.0 of the reduced outline"

@@ -27,10 +27,10 @@ store map breaks the rules can no longer overwrite a legal client's words,
 and every functional assertion is held off while `scan_en` is high. The
 freeze is declared again on it (below). **The reduced outline is signed
 off on the same RTL: SIGNOFF PASS in its record run (run r23-reduced,
-`make signoff-reduced SIGNOFF_ARGS=--record` at commit 57e384e), with
-its pins matching the full outline's final layout and its views
-checked; its release run passed the release bars too (release 2.0 of
-the reduced outline, under Release).**
+`make signoff-reduced SIGNOFF_ARGS=--record` with the flow of commit
+57e384e), with its pins matching the full outline's final layout and its
+views checked; its release run passed the release bars too (release 2.0
+of the reduced outline, under Release).**
 
 Run r22 (runs/r22_whole_run.rst) laid the full outline out on that RTL
 from an empty build folder at 12 threads: global routing with no overflow
@@ -142,8 +142,8 @@ frozen RTL of 4f100d2.
 | Four-state reset | no unknown control output | passed, bad case rejected | r22 release, `make ci-fourstate` |
 
 The reduced outline against the same targets, from the sign-off run of run
-r23-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` at commit
-57e384e, on its route after the threshold-voltage ECO; record, section 6):
+r23-reduced (`make signoff-reduced SIGNOFF_ARGS=--record` with the flow of
+commit 57e384e, on its route after the threshold-voltage ECO; record, section 6):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -380,7 +380,7 @@ min; runs/r18_whole_run.rst, section 7).
 Release 2.0 of the reduced outline, on the same frozen RTL: `signoff run
 signoff/kannur_csb_reduced.toml --release` (with the full outline's final
 layout of run r22 as the frozen start, its own out folder) on run
-r23-reduced's block after its ECO, from commit 481b9a7, gave SIGNOFF PASS
+r23-reduced's block after its ECO, from commit 5e5c293, gave SIGNOFF PASS
 with the release bars: 30 checks passed (the record 18 of 18 against the
 reduced rows that the record run wrote to runs/signoff.csv, the lock
 compared; antenna, rebuilt, levels and faults not applicable), setup
