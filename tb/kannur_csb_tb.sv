@@ -2451,6 +2451,12 @@ module kannur_csb_tb;
   // ==========================================================================
   // Test: integrator windup before traffic
   // ==========================================================================
+  // Bytes sent in the saturated-step part: from S = 0 at least those above
+  // the fill target, and from S = 2^32 - 1 in 15 turns at most 10 turns of
+  // 16 bytes and 5 of 32
+  localparam int WINDUP_RISE_BYTES = 480 - 64;
+  localparam int WINDUP_FALL_BYTES = 10 * 16 + 5 * 32;
+
   // With a fill target of 400 bytes the proportional term alone holds S at 0
   // while the store is empty (40000 x 256 x 400 is above N). Without the
   // anti-windup rule IF reaches -2^31 within the idle time, and S then
@@ -2497,6 +2503,36 @@ module kannur_csb_tb;
     gmp_fixed_client.push_back(29);
     gmp_fixed_count.push_back(20'hF_FFFF);
     wait_core(400);
+
+    // Integrator updates against a saturated step. An update is skipped at
+    // S = 0 only for a negative increment, and at S = 2^32 - 1 only for a
+    // positive one. Both clients hold 480 bytes before their slots come on,
+    // and KI_F acts alone.
+    program_client(17, 6, 2, 32'h0000_0000, 32'h0);
+    program_client(18, 8, 2, 32'hFFFF_FFFF, 32'h0);
+    wait_core(40);
+    traffic.burst[17] = 480;
+    traffic.burst[18] = 480;
+    wait_bursts();
+
+    // From S = 0 with the fill above target only IF can raise the step
+    set_gains(0, 0, 0, 65535, 64);
+    set_slot(15, 17, 1'b1);
+    reg_sync();
+    wait_core(4000);
+    check(model.bytes_out[17] >= WINDUP_RISE_BYTES,
+          $sformatf("client 17 sent %0d bytes from a zero step with the fill above target",
+                    model.bytes_out[17]));
+
+    // From S = 2^32 - 1 with the fill below target IF takes the step down to
+    // N - 2^31 within a few refreshes, about 16 bytes a turn
+    set_gains(0, 0, 0, 65535, 16383);
+    set_slot(16, 18, 1'b1);
+    reg_sync();
+    wait_core(15 * SLOTS);
+    check(model.bytes_out[18] <= WINDUP_FALL_BYTES,
+          $sformatf("client 18 sent %0d bytes in 15 turns from a full step with the fill below target",
+                    model.bytes_out[18]));
   endtask
 
   // ==========================================================================
