@@ -173,6 +173,22 @@ Closed:
   there.
 - Self-checking bench and reference model, mutants and coverage on the
   frozen RTL as above; coverage is in CI.
+- The windup run ends with both directions of the integrators' skip rule
+  under KI_F alone. From S = 0 with the fill above target IF must raise the
+  step (client 17 sends all 480 of its bytes in 4,000 cycles, at least the
+  416 above target are required), and from S = 2^32 - 1 with the fill below
+  target IF must lower it (client 18 sends 256 bytes in 15 turns, at most
+  320 are allowed). The check fails on the RTL with the fill integrator's
+  skip condition `!(step_full && fill_positive)` made
+  `!(step_full || fill_positive)` (0 bytes sent), and on a variant that
+  skips every update at a full step (479 bytes). This part came after both
+  releases, whose sign-off runs used the bench without it. At commit
+  b538b83 CI's bench, coverage and mutants checks passed with it (31.0 s
+  of RTL simulation, 100% of lines, 99.27% of branches, 29 of 30 and 19 of
+  20 mutants), and gate-level simulation passed 24 of 24 on CI's
+  synthesized netlist and its globally placed database
+  (`signoff run --only gatesim` with `-D results` and `-D layout` pointed
+  there). It has not run on the netlists of either released layout.
 - Outline derived from the frozen netlist's floorplan, full and reduced.
 - Power grid: clean on the floorplan alone in two draws of DRC windows and
   in r15's routed block, reviewed (DR-17 to DR-25), with sparse rail vias
