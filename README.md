@@ -421,10 +421,9 @@ The test command, which CI runs:
 
     make -j 3 ci
 
-It took 9 minutes 2 seconds from a clean clone of commit 0e06dcc, with
-an empty HOME and no other environment but PATH and PDK_ROOT, beside a
-sign-off run (10 minutes 23 seconds at b3c7355 with PATH alone, alone on
-the machine); its lock check had nothing to compare there, since no
+It took 13 minutes 53 seconds from a clean clone of commit c34b92c, with
+an empty HOME and no other environment but PATH and PDK_ROOT, alone on
+the machine; its lock check had nothing to compare there, since no
 locked copy lay beside that clone. It runs
 `signoff run signoff/kannur_csb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation with its negative case, the latency check's bad
